@@ -1,0 +1,526 @@
+Walrus-MDM specification
+========================
+
+Walrus-MDM is the coherent turnaround crosslink modem of a navigation satellite's transponder.
+It takes the uplink as one complex sample per core cycle, tracks its carrier and ranging code,
+and turns both around for the downlink at a programmable ratio.
+It demodulates the QPSK data channel, finds the frame marker, and decodes each frame with a layered scaled min-sum LDPC decoder.
+Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
+
+The block is one flat level, ``walrus_mdm``, on IHP SG13G2 with the sg13g2_stdcell library and the new sg13g2_sram release.
+It runs at 118 MHz and contains about 32,000 standard cells and ten SRAM macros.
+The decoder's nine macros are accessed in every cycle over buses of 80 and 96 bits, and the carrier loop and the decoder's layer loop close within a few cycles.
+A partition boundary would only add budgets to these loops, so the block is hardened flat.
+Ports and registers are specified in the interface document (Walrus-MDM interface).
+
+Data flow
+---------
+
+Data flows from west to east.
+The samples pass the carrier loop's mixer, and the baseband signal feeds the code DLL and the data demodulator.
+The frame sync turns soft symbols into channel LLRs and writes them, ten to a word, into the channel buffer, which holds two frames.
+The decoder loads a committed frame into its APP memory, iterates, and sends the hard decisions of the information bits to the output stage.
+
+Units
+-----
+
+Every unit is one module in one file.
+SRAMs, clock gates, synchronizers and reset synchronizers are used only through the wrappers listed at the end of the table.
+
+=======================  ==========================================================================================
+unit                     function
+=======================  ==========================================================================================
+``adc_capture``          Registers ``adc_i`` and ``adc_q`` (10-bit two's complement) at the pins in every cycle. Outputs 0 in reset.
+``carrier_loop``         Complex mixer driven by a 32-bit NCO, Costas detector and proportional-integral loop filter. Drives the transmit NCO.
+``nco_sincos``           Sine and cosine table of the carrier NCO.
+``code_dll``             PN generator, 32-bit code NCO, early, prompt and late correlators at half-chip spacing, early-minus-late power discriminator and loop filter. Drives ``tx_range_chip``.
+``pn_generator``         Ranging code LFSR of the code DLL.
+``data_demod``           Half-band decimation by two, root-raised-cosine matched filter, cubic Farrow interpolator, Gardner detector with proportional-integral loop and symbol NCO. Gives 6-bit soft symbols.
+``halfband_decimator``   Half-band filter and decimation by two of the data demodulator.
+``matched_filter``       Root-raised-cosine matched filter of the data demodulator.
+``farrow_interpolator``  Cubic Farrow interpolator of the data demodulator.
+``frame_sync``           Marker search over the four QPSK phase ambiguities with search, verify and lock states, phase correction, derandomizer and LLR writer.
+``derandomizer``         Pseudo-randomizer sequence of the frame sync, two bits a symbol.
+``channel_buffer``       The channel LLR memory with its two frame slots, write priority and overflow detection.
+``ldpc_decoder``         Container of the decoder units and the APP and message memories. Parameter ``LANES`` (12).
+``ldpc_ctrl``            Frame sequencing: APP load, iterations up to the cap, early stop, output, slot release and frame status.
+``ldpc_schedule``        One ROM per rate holding the layer order, read order, write order, block column, shift, Q slot, row group, return rotation and message address.
+``ldpc_rotate``          Circulant alignment of the 12 lanes on the way to the lanes and back.
+``ldpc_cnu``             One lane: Q, two-minimum update, scaling, new message and new APP value.
+``ldpc_qstore``          The Q values of the layers in flight, 88 words of 96 bits in flops.
+``ldpc_state``           Minimum, second minimum, index and sign of the 96 rows of a layer, in two banks.
+``ldpc_output``          Hard decisions in bit order, 32-bit AXI4-Stream beats with frame status, two-entry skid buffer.
+``apb_bridge``           ``pclk`` side of register access: four-phase request and acknowledge, ``pready``, ``pslverr``, core reset flag, interrupt.
+``mdm_regs``             ``clk`` side of register access: configuration, status, counters and the decoder test input.
+``walrus_mdm``           Top level: unit instances, reset synchronizers, scan ports.
+``sram_1p_512x64``       Wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist with its read register.
+``sram_2p_256x32``       Wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist with its read register.
+``sram_2p_512x32``       Wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist with its read register.
+``sram_2p_512x16``       Wrapper of RM_IHPSG13_2P_512x16_c2_bm_bist with its read register.
+``clock_gate``           Wrapper of sg13g2_slgcp_1. The test enable is ``scan_en``.
+``sync_bit``             Synchronizer of one bit, two stages, with a reset value.
+``sync_reset``           Reset synchronizer: asynchronous assertion, release after two edges, bypassed when ``test_mode`` is 1.
+=======================  ==========================================================================================
+
+The SRAM wrappers register the macro's read data at once, with no enable and no reset.
+Address and read enable are applied in cycle n and the data is valid at the wrapper output in cycle n + 2.
+A_DLY and B_DLY are tied high, the BIST inputs are held inactive and the bit masks are all ones.
+Port A of a two-port macro only reads and port B only writes, and one address is never read and written on the same edge.
+
+Carrier loop
+~~~~~~~~~~~~
+
+The receive NCO starts from CARRIER_FREQ, which is loaded while CTRL.demod_en is 0.
+The mixer output (``base_i``, ``base_q``, 12 bits signed) feeds the Costas detector, whose error steers the NCO through the loop filter.
+From the mixer output to the NCO update the loop takes at most 6 cycles, to keep its phase margin.
+The transmit NCO advances in every cycle by a step derived from the receive NCO's frequency word (the loop integrator) and TURNAROUND, an unsigned 2.30 ratio.
+The step is bits [61:30] of the signed product of the two, formed by a serial multiplier that takes 33 cycles, so the step follows the receive frequency 33 to 66 cycles late.
+A ratio of 0x40000000 (1.0) repeats the receive frequency word exactly.
+``tx_nco_word`` is the transmit NCO's phase accumulator.
+``tx_carrier_en`` is CTRL.tx_carrier_en while the carrier is locked.
+
+Code DLL
+~~~~~~~~
+
+The ranging code is a Fibonacci LFSR with a 24-bit state that is reloaded with all ones at chip 0 of every period.
+The chip value is bit 0 of the state, and the next state is the state shifted up by one with the parity of (state AND CODE_POLY) entering at bit 0.
+After chip CODE_LENGTH - 1 the state is reloaded.
+The chip rate is CODE_RATE x 118 MHz / 2^32.
+``tx_range_chip`` is the regenerated prompt chip, aligned with the received code at a fixed latency.
+``tx_range_en`` is CTRL.tx_range_en while the code is locked.
+
+Data demodulator
+~~~~~~~~~~~~~~~~
+
+The nominal symbol rate is 15 Msym/s, which is 7.8667 samples per symbol at 118 MHz.
+After the decimator the sample rate is 59 MHz, and the Gardner loop places two interpolants a symbol.
+The soft symbols ``sym_i`` and ``sym_q`` are 6-bit values in -31 to +31, delivered with a one-cycle ``sym_valid``.
+
+Frame sync
+~~~~~~~~~~
+
+The marker is searched for on the hard decisions under each of the four phase rotations, accepting up to SYNC_CTRL[2:0] bit errors.
+Lock is declared after SYNC_CTRL[5:4] markers in a row at the frame distance of 1,168 symbols, and a count of 0 acts as 1.
+In lock, the soft symbols are rotated back by the found phase, derandomized and packed into LLR words.
+The frame after every marker position is written, also when the marker was missed, until SYNC_CTRL[9:8] markers in a row have been missed (again 0 acts as 1).
+Lock then ends with the ``frame_lost`` event.
+Lock also ends at once when the carrier loop loses lock, which discards the partial frame (``wr_abort``) and raises ``frame_lost``, or when the demodulator is disabled, which discards the partial frame without the event.
+
+Channel buffer
+~~~~~~~~~~~~~~
+
+The buffer holds two frame slots, slot 0 at words 0 to 230 and slot 1 at words 256 to 486.
+The writer counts words itself, and the 231st word commits the frame.
+If two committed frames are waiting when a frame's first word arrives, that whole frame is dropped and ``overflow`` is pulsed once.
+The memory has a single port.
+A write always takes the port in the cycle in which its word arrives, and a decoder read in that cycle is refused (``rd_grant`` low) and must be repeated.
+The decoder releases a slot once the APP load of its frame is complete.
+When CTRL.test_input is 1 the words come from the test registers and the frame sync is ignored, and a change of CTRL.test_input discards the partial frame.
+
+Air format
+----------
+
+A frame on the air is the 32-bit marker (MARKER, 0x1ACFFC1D after reset, sent most significant bit first) followed by 2,304 randomized coded bits.
+Frames follow back to back, 2,336 bits or 1,168 QPSK symbols each.
+
+The randomizer is the pseudo-randomizer of CCSDS 131.0-B, TM Synchronization and Channel Coding, section Pseudo-Randomizer, with h(x) = x^8 + x^7 + x^5 + x^3 + 1.
+It starts from all ones at the first coded bit after the marker and is added to the coded bits only.
+Its sequence begins 1111 1111 0100 1000 0000 1110.
+
+A bit pair (b[2k], b[2k+1]) is sent as I = 1 - 2 b[2k] and Q = 1 - 2 b[2k+1].
+A positive LLR means bit 0, ``sym_i`` is the LLR of b[2k] and ``sym_q`` that of b[2k+1].
+Derandomizing negates the LLR of every bit whose randomizer bit is 1.
+Phase ambiguity k (0 to 3) is a rotation of the constellation by k x 90 degrees.
+
+Channel LLR word n of a frame holds coded bits 10n to 10n + 9, LLR j in bits [6j+5:6j] as 6-bit two's complement.
+Word 230 holds bits 2,300 to 2,303 in LLRs 0 to 3, and its LLRs 4 to 9 are zero.
+Bits [63:60] of the memory word are written as zero.
+
+The ranging code is added to the in-phase component ahead of the carrier rotation, as rectangular chips (bit 0 as +R, bit 1 as -R) at one quarter of the data amplitude.
+
+Number ranges
+-------------
+
+Every range is symmetric, so that a negation never wraps, and every negation, subtraction and addition saturates to its range.
+
+=============================  =================  ======
+quantity                       range              bits
+=============================  =================  ======
+soft symbol, channel LLR       -31 to +31         6
+check message R                -31 to +31         6
+APP value, Q value             -127 to +127       8
+=============================  =================  ======
+
+The value -32 never leaves the frame sync, and -128 never appears in the APP memory or the Q store.
+The test input is not clamped (Walrus-MDM interface, section Test input).
+
+Decoder arithmetic
+------------------
+
+The model and the RTL agree bit for bit on the following.
+
+The codes are the quasi-cyclic codes of IEEE Std 802.16e-2005, section 8.4.9.2.5, with n = 2,304 and z = 96.
+Rate 1/2 has 12 layers and 76 circulants, rate 2/3 (class A) has 8 layers and 80 circulants.
+z = 96 is the standard's reference expansion, so the listed shifts are used unchanged.
+Variable v = 96c + i of block column c is coded bit v.
+A circulant with shift s in block row r and block column c connects row i of layer r to variable 96c + ((i + s) mod 96).
+The information bits are v = 0 to K - 1, with K = 1,152 at rate 1/2 and 1,536 at rate 2/3.
+
+Layers are processed in base-matrix row order 0 to L - 1 in every iteration, and a layer's circulants are read in ascending block column.
+At the start of a frame APP[v] = LLR[v] and every R is 0.
+With sat127(x) clamping x to -127 to +127, each layer does the following for every row m and every variable v of the row:
+
+1. Q[v] = sat127(APP[v] - R[m][v]).
+2. mag[v] = min(\|Q[v]\|, 31), and sgn[v] = 1 if Q[v] < 0, else 0 (zero counts as positive).
+3. min1 is the smallest mag and idx its position, the first in read order on a tie.
+   min2 is the smallest mag over the other positions, and S is the XOR of every sgn.
+4. Rnew[m][v] = (-1)^(S xor sgn[v]) x floor(3 x M / 4), where M is min2 at v = idx and min1 elsewhere, so \|Rnew\| is at most 23.
+5. APP[v] = sat127(Q[v] + Rnew[m][v]).
+
+During a layer the row parity P[m] is the XOR over the row of (APP[v] < 0), taken on the APP values as read, before R is subtracted.
+An iteration passes when every row of every layer had P[m] = 0.
+With early stop on, decoding ends after the first passing iteration, otherwise exactly the capped number of iterations is run.
+``parity_ok`` states that the last iteration passed.
+Note that the check is taken while the layers update, so an output frame with ``parity_ok`` set has not been checked again after the last layer's writes.
+
+The hard decision is 1 where APP < 0, and the frame's output is information bits 0 to K - 1.
+The iteration cap is 1 to 10 (10 after reset), and the number of iterations run is reported with the frame.
+
+Decoder schedule
+----------------
+
+The decoder has 12 lanes, so a circulant of 96 rows takes 8 cycles.
+Row group g (0 to 7) of a layer holds rows g + 8l, one in each lane l.
+APP word w of block column c holds variables 96c + w + 8l, lane l in bits [8l+7:8l], at address 8c + w.
+For a circulant with shift s = 8q + r (0 <= r < 8), row group g reads APP word (g + r) mod 8, and lane l of the row group takes APP lane (l + q) mod 12, or (l + q + 1) mod 12 where g + r >= 8.
+The return alignment applies the inverse rotation.
+
+A layer of degree d is read in 8d cycles, one word a cycle, while its rows' two-minimum states build up in one bank of ``ldpc_state``.
+Each word then makes the round trip of read, circulant alignment, two-minimum update, message scaling, APP update, return alignment and write, which takes at most 8 cycles.
+The layer's writes start when its last read has passed the round trip, 8 cycles after it.
+The next layer's reads start one cycle after that and run alongside the writes, using the other state bank.
+A layer therefore occupies 8(d + 1) cycles of the read port.
+
+The write order of a layer starts with the block columns that the next layer reads, in the order in which it reads them.
+Within each of these columns the words are written in the next layer's word order, which starts at word (s mod 8) for the next layer's shift s.
+Each APP word that two consecutive layers share is thereby written at least one cycle before it is read again.
+The schedule ROM gives, for each written word, its Q slot, row group and return rotation.
+Consecutive layers differ in degree by at most one, so that the write phases of two layers never overlap.
+
+The following rules hold at both rates, across the iteration wrap, and are proved word by word by the schedule generator and asserted by the testbench on the running RTL:
+
+* A layer writes every APP word at least one cycle before the next layer that uses the word reads it.
+* No Q entry is overwritten before it is used.
+* No two writes of one memory fall into one cycle.
+
+The generator is committed with the ROM that it writes and reports the Q store depth that it needs.
+
+Memories
+--------
+
+================  =======================================  ==================================  ==================================
+memory            macros                                   organisation                        access
+================  =======================================  ==================================  ==================================
+channel LLRs      1 x RM_IHPSG13_1P_512x64_c2_bm_bist      two slots of 231 words, 60 bits     writer with priority, APP load
+APP               3 x RM_IHPSG13_2P_256x32_c2_bm_bist      192 words of 12 x 8 bits            port A reads, port B writes
+check messages    4 x RM_IHPSG13_2P_512x32_c2_bm_bist,     640 words of 12 x 6 bits in two     port A reads, port B writes
+                  2 x RM_IHPSG13_2P_512x16_c2_bm_bist      depth banks
+================  =======================================  ==================================  ==================================
+
+The APP macros ``u_app0``, ``u_app1`` and ``u_app2`` hold lanes 0 to 3, 4 to 7 and 8 to 11.
+Message word bits [6l+5:6l] hold lane l.
+Bits [31:0] are in the first 512x32 macro of a bank, bits [63:32] in the second, and bits [71:64] in the 512x16 macro, whose upper 8 bits are unused.
+Bank 0 (``u_msg0_0``, ``u_msg0_1``, ``u_msg0_2``) holds words 0 to 511 and bank 1 (``u_msg1_0``, ``u_msg1_1``, ``u_msg1_2``) words 512 to 639.
+The message word of circulant k, counted in schedule order over the layers, and row group g is at address 8k + g.
+
+Each bank's read data is registered at its macros by the wrapper, and the bank select (address bit 9 of the read, delayed to match) is applied in the next stage.
+The select adds a multiplexer to that stage and no register, so the read latency and the loop latency are unchanged.
+
+The release withdrew the two-port 1024x32, which held the messages in three macros of 1,024 words.
+The technology setup script drops that shape from the kit's macro set when it builds the flow's platform, outside the repository.
+A project script shows that no instance of it is in the netlist or the layout.
+
+Sizes
+~~~~~
+
+==================  ==================================================  =============================================
+memory              derivation                                          result
+==================  ==================================================  =============================================
+channel LLRs        ceil(2,304 / 10) = 231 words a frame, two frames    462 of 512 words, 60 of 64 bits
+APP                 24 block columns x 8 words, 12 lanes x 8 bits       192 of 256 words, 96 bits over 3 macros
+check messages      8 words a circulant, 80 circulants at rate 2/3      640 words (608 at rate 1/2) of 72 bits
+message banks       640 = 512 + 128                                     bank 0 full, bank 1 uses 128 of 512 words
+Q store             8 words x the largest row degree of 11              88 words of 96 bits, 8,448 flops
+state banks         96 rows x (5 + 5 + 4 + 1) bits x 2 banks            2,880 flops
+==================  ==================================================  =============================================
+
+The row degrees are 6 and 7 at rate 1/2 and 10 at rate 2/3, so at most 80 Q words are live at once.
+The 88 words planned cover a row degree of 11.
+
+Throughput
+----------
+
+A frame's 2,304 coded bits take 76.8 us at the 30 Mbit/s coded rate, which is 9,062 cycles at 118 MHz.
+This is the frame budget.
+A frame on the air also carries its 32-bit marker, so frames actually arrive every 9,188 cycles, and the 126 marker cycles are margin beyond the budget.
+
+================  =======================  ===========  ===========
+quantity          derivation               rate 1/2     rate 2/3
+================  =======================  ===========  ===========
+circulants        base matrix              76           80
+layers            base matrix              12           8
+read cycles       8 x circulants           608          640
+round trips       8 x layers               96           64
+iteration         8 x (circulants+layers)  704          704
+================  =======================  ===========  ===========
+
+A frame's decoding time at ten iterations with early stop off adds up as follows.
+The figures other than the iterations are estimates.
+
+=================================================  ===========  ===========
+step                                               rate 1/2     rate 2/3
+=================================================  ===========  ===========
+APP load, 231 reads, refused reads and latency     about 240    about 240
+ten iterations                                     7,040        7,040
+last write phase, 8 x the last layer's degree      48           80
+output, 8 reads a column of information bits       about 110    about 140
+total (estimate)                                   about 7,450  about 7,500
+budget                                             9,062        9,062
+=================================================  ===========  ===========
+
+The margin of about 1,500 cycles absorbs short output stalls.
+The iteration cap of 10 belongs to 12 lanes.
+The decoder is parameterized for 8 to 16 lanes, with caps of 7 and 13 at the ends of that range, but the memory words above are those of 12 lanes and the release has no other shapes for them, so the block is built at 12.
+
+The testbench's sustained workload prints three figures.
+
+==============================  ==============================================================  ==========
+figure                          measured as                                                     bound
+==============================  ==============================================================  ==========
+``iteration_cycles_rate1_2``    difference of two runs of one frame at different caps           exactly 704
+``iteration_cycles_rate2_3``    the same at rate 2/3                                            exactly 704
+``frame_cycles``                APP load's first read to the frame's ``tlast``, ten iterations  at most 9,062
+==============================  ==============================================================  ==========
+
+The iteration figures are measured at the ports and checked against the decoder's own iteration counter.
+``frame_cycles`` is taken with early stop off and ``m_axis_tready`` high, and equals LAST_DECODE[31:16].
+
+LLR writer and APP load
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame sync completes an LLR word every 10 / 30 Mbit/s, which is 39.3 cycles.
+The APP load reads a frame's 231 words in one-word steps and is refused one cycle for every word written meanwhile.
+At the nominal symbol rate words are at least 38 cycles apart, so at most 7 writes fall into the load's 238 cycles and the load is stretched by at most 7 cycles.
+The writer never waits, so it holds only the word that it is writing.
+Through the test input a word can follow every APB write, and the stretch is then the number of words written during the load.
+No LLR is lost in either case.
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  ===================  ==============  =============================================
+clock      port       func                 shift           logic
+=========  =========  ===================  ==============  =============================================
+``clk``    ``clk``    8.474 ns (118 MHz)   40 ns (25 MHz)  demodulator, frame sync, decoder, register file
+``pclk``   ``pclk``   20 ns (50 MHz)       40 ns (25 MHz)  APB bridge, interrupt
+=========  =========  ===================  ==============  =============================================
+
+``clk`` and ``pclk`` are asynchronous.
+The uncertainty is 250 ps for setup and 50 ps for hold on ``clk`` and in shift, and 600 ps and 50 ps on ``pclk``.
+Timing is signed off at slow_1p08V_125C, fast_1p32V_m40C and typ_1p20V_25C with 5% OCV.
+Signals cross between the clocks only in the APB bridge.
+The request, acknowledge, core reset flag and interrupt pass through ``sync_bit`` or ``sync_reset``, and the request holders and the read data are sampled only while the handshake holds them stable.
+
+======  ============  ===========  =========================================================
+mode    ``scan_en``   test_mode    clocks
+======  ============  ===========  =========================================================
+func    0             0            ``clk`` at 118 MHz, ``pclk`` at 50 MHz
+shift   1             1            both driven by the tester at 25 MHz
+======  ============  ===========  =========================================================
+
+Each clock has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``.
+Both are asserted asynchronously and released through a two-stage ``sync_reset`` in their own domain (``u_rst_core``, ``u_rst_apb``).
+When ``test_mode`` is 1 the synchronizers pass the reset pin straight through.
+No port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low every ``clk`` register with a reset takes its reset value and ``pclk`` keeps running.
+The demodulator, decoder and transmit enables are off (CTRL is 0), the configuration registers hold their reset values, and the counters, sticky status and interrupt status are cleared.
+The channel buffer is empty, so frames waiting in it are lost without being counted.
+``m_axis_tvalid`` falls at once and the frame in flight on the east port is dropped.
+Samples on ``adc_i`` and ``adc_q`` are not taken, and the transmit outputs are 0.
+The Q store, state banks and pipeline data have no reset and are not read before they are written again.
+
+On the ``pclk`` side the reset asynchronously sets the core reset flag.
+An APB transfer that is open when the flag is set, or that starts while it is set, ends with ``s_apb_pslverr`` high and no effect.
+The flag is cleared by the bridge once no request is outstanding, the acknowledge has been low for four ``pclk`` cycles and the synchronized reset has been released.
+The core's request detector leaves reset in the state "request seen", so a request held across a core reset is never executed.
+``irq`` falls within three ``pclk`` cycles, because the interrupt status is cleared.
+After the reset the configuration must be written again.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+While ``presetn`` is low the bridge ignores ``s_apb_psel``, holds ``s_apb_pready``, ``s_apb_pslverr`` and ``irq`` low, and drops its request.
+The core keeps running and keeps its configuration, and frames keep flowing.
+The bridge's address, data and direction holders are not cleared by ``presetn``, because the core may still be reading them.
+A transfer cut by ``presetn`` is therefore executed whole or not at all.
+After the release the bridge waits until the acknowledge has been low for four cycles before it raises a new request, and ``irq`` again follows the core's interrupt status.
+
+Scan
+----
+
+Scan is full, and every flop is a scan flop.
+Chains hold one clock domain each, at most 1,000 flops, and never end on a synchronizer's first stage, because that stage can capture a metastable value.
+
+======================================  ================================================
+quantity                                value
+======================================  ================================================
+``clk`` flops (estimate)                about 15,500, within 15,400 to 16,600
+chains for ``clk`` with a 10% margin    ceil(1.1 x 16,600 / 1,000) = 19, chains 0 to 18
+chains for ``pclk``                     1, chain 19
+ports                                   ``scan_in[19:0]``, ``scan_out[19:0]``
+======================================  ================================================
+
+The chain count is confirmed from the first synthesis with the 10% margin.
+The scan ports stand in the RTL with ``scan_out`` tied low and are stitched in the flow.
+The clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``, with the test enable on ``scan_en``, so that every gated flop shifts.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.5 : 1 with the long side east-west, sized so that the synthesized cells and the macros fill 56% of it.
+
+========================  ==================================================================  ===============
+item                      derivation                                                          result
+========================  ==================================================================  ===============
+macro area                150,103 + 3 x 96,267 + 4 x 150,650 + 2 x 88,482 um2                 1.218 mm2
+cell area (estimate)      15,500 scan flops at 63.5 um2 and 27,500 other cells at 12 um2      1.31 mm2
+core area                 (1.31 + 1.22) / 0.56                                                4.51 mm2
+outline                   1.5 h x h = 4.51 mm2                                                2.60 x 1.73 mm
+========================  ==================================================================  ===============
+
+The outline is set again from the area of the first synthesis.
+
+=============================  ========================================================================
+region                         contents
+=============================  ========================================================================
+west, about 0.55 mm wide       demodulator and frame sync, channel buffer
+north edge, east part          message bank 0 (512x32, 512x32, 512x16), orientation R0, pins facing south
+south edge, east part          message bank 1, orientation MX, pins facing north
+east edge, between the banks   the three APP macros stacked, orientation R0, pins facing south
+centre-east                    decoder datapath at about 60% local density, Q store and state banks in placement regions
+north, west part               APB bridge and register file
+=============================  ========================================================================
+
+The channel buffer (784.48 x 191.34 um) is placed flush with the west edge at mid-height in orientation R90, so that its long side runs along the edge and its pins face east towards the frame sync.
+Unturned it would not fit the 0.55 mm west region.
+Every macro is placed flush with the core edge.
+The halos are 40 um on the sides away from the pins and 15 um on the pin side, so that the read registers, hold cells and tie cells can be placed by script along the pins.
+Each APP macro has an 80 um placement channel below it for its bus, and soft placement blockages cover the mouths of the channels.
+
+The outline is checked against the macro widths as well as the area.
+
+================================  ===========================================================  ==============
+check                             derivation                                                   result
+================================  ===========================================================  ==============
+north and south rows              685.49 + 685.49 + 402.61 um, two 40 um gaps, 40 um west end  1,894 um
+rows against the core width       550 um west region + 1,894 um                                2,444 of 2,600 um
+height of the east column         2 x (219.77 + 15) um banks, 3 x (136.97 + 80) + 40 um APP    1,160 of 1,733 um
+================================  ===========================================================  ==============
+
+The remaining height below the APP column holds the output stage and the east pins.
+
+=======  =====================================================================
+edge     pins
+=======  =====================================================================
+west     ``adc_*`` and ``tx_*``, above and below the channel buffer
+north    APB and ``irq``, west part
+east     ``m_axis_*``, below the APP column
+south    ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and scan ports, west part
+=======  =====================================================================
+
+Signals route on Metal2 to Metal5, and over the macros only Metal5 is free.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers.
+Every input is driven by sg13g2_buf_2 and every output drives 20 fF.
+Inputs are registered at the pin and outputs come straight from flops.
+The exception is ``m_axis_tready``, which drives the load enable of the output register, because a registered ready would repeat or drop beats.
+
+=====================  ======  ===========  ============  ================================================
+ports                  clock   outside      inside        path inside
+=====================  ======  ===========  ============  ================================================
+``adc_*``              clk     3.4 ns       4.82 ns       input buffer to the pin register
+``tx_*``               clk     3.4 ns       4.82 ns       output flop to the pin
+``m_axis_*`` outputs   clk     4.6 ns       3.62 ns       output flop to the pin
+``m_axis_tready``      clk     4.6 ns       3.62 ns       load enable of 42 output flops and the skid buffer
+``s_apb_*``, ``irq``   pclk    9.0 ns       10.4 ns       pin register or output flop
+scan ports             both    10 ns        29.75 ns      scan path, 25% of the 40 ns shift period
+=====================  ======  ===========  ============  ================================================
+
+The inside figure is the period less the outside delay and the setup uncertainty.
+
+Clock tree
+----------
+
+``clk`` reaches about 15,500 flops and the clock pins of ten macros, and ``pclk`` about a hundred flops.
+Register groups that load together (configuration words, request holders, read data) are clocked through ``clock_gate``.
+
+The SRAM inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast one, on about 550 pins.
+The macros' clock pins are therefore tapped about 0.4 ns early against the flops around them.
+This takes 0.4 ns off the hold needed at the macro inputs and adds the same to the read path, and hold cells placed along the pins cover the rest.
+
+==========================================================  ==============
+SRAM read path at the slow corner                           ns
+==========================================================  ==============
+period                                                      8.474
+setup uncertainty                                           -0.25
+access of the 512-word macros, 6.56 ns with a 5% derate     -6.89
+left for the DOUT net and the read register                 1.33
+slack without the early tap (estimate)                      about 0.8
+slack with the 0.4 ns early tap (estimate)                  about 1.2
+==========================================================  ==============
+
+==========================================================  ========  ========
+hold at the SRAM inputs                                     slow      fast
+==========================================================  ========  ========
+hold required by the macro, with 50 ps uncertainty          0.90      0.39
+early clock tap                                             -0.40     -0.40
+left to the data path and hold cells (estimate)             0.50      about 0
+==========================================================  ========  ========
+
+The read register of each DOUT pin is placed at the pin, because a far DOUT pin of a 700 um macro would otherwise drive more than its 64 fF limit.
+
+Power grid
+----------
+
+The grid has Metal1 rails, vertical TopMetal1 straps over the whole core, and horizontal Metal5 straps over the macros that cross their Metal4 VDD!, VDDARRAY! and VSS! pins.
+VDD! and VDDARRAY! are both connected to the block's VDD.
+The block's supply pins are on TopMetal1, and TopMetal2 is left to the chip.
+The static IR drop must stay within 3% on each rail, measured from the block's supply pins at an estimated total power of about 0.12 W.
+The drop in the chip's own grid adds to this and is budgeted at the chip level.
+
+Size
+----
+
+The cell count is an estimate until it is measured at the first synthesis and again after placement, when the planned size is corrected to the measured one.
+
+==============================================================================  ================
+part                                                                            cells (estimate)
+==============================================================================  ================
+Q store and its read selection                                                  11,000
+state banks, 12 lanes, rotators, memory interfaces, schedule ROM, control       9,000
+demodulator                                                                     11,000
+frame sync, registers, APB bridge, output                                       3,000
+fanout trees for clock, scan enable and reset, shared tie cells, hold cells     9,000
+total as placed                                                                 about 43,000
+==============================================================================  ================
+
+The logic comes to about 34,000 cells.
+The kit's fanout limit of 8 adds buffer trees on every net that reaches the flops, so about 43,000 cells are expected as placed, against a target of 32,000.
+Tie cells are shared by up to eight pins, and the flops without a functional reset share tied reset pins in the same way.
