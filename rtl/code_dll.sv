@@ -1,0 +1,333 @@
+module code_dll (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic signed [11:0] base_i,
+  input  logic signed [11:0] base_q,
+  input  logic               cfg_enable,
+  input  logic        [23:0] cfg_code_poly,
+  input  logic        [23:0] cfg_code_length,
+  input  logic        [31:0] cfg_code_rate,
+  // register words come whole, and only their fields are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        [31:0] cfg_code_gain,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               cfg_tx_range_en,
+  output logic               tx_range_chip,
+  output logic               tx_range_en,
+  output logic               code_locked
+);
+
+  logic [4:0] proportional_shift;
+  logic [4:0] integral_shift;
+  logic [3:0] integration;
+
+  assign proportional_shift = cfg_code_gain[4:0];
+  assign integral_shift = cfg_code_gain[12:8];
+  assign integration = cfg_code_gain[19:16];
+
+  // code nco, one tick every half chip, registered to keep the 32-bit carry off the arm logic
+  // a slip swallows one tick and so retards the local code by half a chip
+  logic [31:0] code_phase;
+  logic [31:0] code_step;
+  logic [31:0] phase_next;
+  logic tick;
+  logic slip_pending;
+  logic taken;
+  logic chip_end;
+  logic full_chip;
+  logic early_chip;
+  logic prompt_chip;
+  logic late_chip;
+  logic far_chip;
+  logic [7:0] history;
+
+  assign phase_next = code_phase + code_step;
+  assign taken = tick && !slip_pending;
+  assign chip_end = taken && !full_chip;
+
+  // the far arm runs eight chips behind the early arm and measures the noise floor
+  assign far_chip = history[7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_phase <= '0;
+      tick <= 1'b0;
+      full_chip <= 1'b0;
+      prompt_chip <= 1'b1;
+      late_chip <= 1'b1;
+      history <= '1;
+    end else if (!cfg_enable) begin
+      code_phase <= '0;
+      tick <= 1'b0;
+      full_chip <= 1'b0;
+      prompt_chip <= 1'b1;
+      late_chip <= 1'b1;
+      history <= '1;
+    end else begin
+      code_phase <= phase_next;
+      tick <= phase_next[31] != code_phase[31];
+      if (taken) begin
+        full_chip <= !full_chip;
+        prompt_chip <= early_chip;
+        late_chip <= prompt_chip;
+      end
+      if (chip_end)
+        history <= {history[6:0], early_chip};
+    end
+  end
+
+  pn_generator u_code (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .restart(!cfg_enable),
+    .advance(chip_end),
+    .poly   (cfg_code_poly),
+    .length (cfg_code_length),
+    .chip   (early_chip)
+  );
+
+  // half-chip sums
+  // the chips hold still between ticks, so each arm needs one addition a half chip, and all
+  // eight share one adder as the bank rotates. the sequence below needs 44 samples a chip or more
+  logic signed [8:0] coarse_i;
+  logic signed [8:0] coarse_q;
+  logic signed [17:0] running_i;
+  logic signed [17:0] running_q;
+  logic signed [17:0] running_next_i;
+  logic signed [17:0] running_next_q;
+  logic signed [17:0] held_i;
+  logic signed [17:0] held_q;
+  logic [3:0] held_chips;
+
+  assign coarse_i = 9'(base_i >>> 3);
+  assign coarse_q = 9'(base_q >>> 3);
+  assign running_next_i = running_i + 18'(coarse_i);
+  assign running_next_q = running_q + 18'(coarse_q);
+
+  always_ff @(posedge clk) begin
+    if (!cfg_enable || taken) begin
+      running_i <= '0;
+      running_q <= '0;
+    end else begin
+      running_i <= running_next_i;
+      running_q <= running_next_q;
+    end
+    if (taken) begin
+      held_i <= running_next_i;
+      held_q <= running_next_q;
+      held_chips <= {early_chip, prompt_chip, late_chip, far_chip};
+    end
+  end
+
+  // sequence after each tick: steps 1 to 8 add the half-chip sums into the bank,
+  // and at the end of an integration steps 9 to 16 empty it through the squarer,
+  // powers land in steps 11 to 18, step 19 takes the discriminator, and step 20 updates the loop.
+  // the bank enables are decoded one step ahead and registered, because they drive 192 flops,
+  // and the bank clears itself by rotating zeros in while the unit is disabled
+  logic [15:0] chip_count;
+  logic [4:0] step;
+  logic [4:0] step_next;
+  logic dump_pending;
+  logic integration_end;
+  logic adding;
+  logic rotating;
+
+  assign integration_end = chip_end && chip_count == 16'((32'd1 << integration) - 1);
+
+  always_comb begin
+    if (taken)
+      step_next = 5'd1;
+    else if (step == 5'd8 && !dump_pending || step == 5'd20)
+      step_next = '0;
+    else if (step != 5'd0)
+      step_next = step + 5'd1;
+    else
+      step_next = '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_count <= '0;
+      step <= '0;
+      dump_pending <= 1'b0;
+      adding <= 1'b0;
+      rotating <= 1'b1;
+    end else if (!cfg_enable) begin
+      chip_count <= '0;
+      step <= '0;
+      dump_pending <= 1'b0;
+      adding <= 1'b0;
+      rotating <= 1'b1;
+    end else begin
+      if (chip_end)
+        chip_count <= integration_end ? '0 : chip_count + 16'd1;
+      if (taken)
+        dump_pending <= integration_end;
+      step <= step_next;
+      adding <= step_next >= 5'd1 && step_next <= 5'd8;
+      rotating <= step_next >= 5'd1 && step_next <= 5'd16;
+    end
+  end
+
+  // arm sums, early, prompt, late and far, i then q
+  logic signed [23:0] bank [8];
+  logic signed [17:0] addend;
+  logic arm_chip;
+
+  assign addend = step[0] ? held_i : held_q;
+  assign arm_chip = held_chips[3 - 2'((step - 5'd1) >> 1)];
+
+  always_ff @(posedge clk) begin
+    if (rotating) begin
+      for (int k = 0; k < 7; k++)
+        bank[k] <= bank[k + 1];
+      if (adding)
+        bank[7] <= arm_chip ? bank[0] - 24'(addend) : bank[0] + 24'(addend);
+      else
+        bank[7] <= '0;
+    end
+  end
+
+  // powers
+  // the sums are scaled by 2^-(n+1), which keeps the prompt near 200 for 64 samples a chip
+  logic signed [23:0] shifted;
+  logic signed [9:0] scaled;
+  logic [17:0] square;
+  logic [18:0] power_early;
+  logic [18:0] power_prompt;
+  logic [18:0] power_late;
+  logic [18:0] power_far;
+
+  assign shifted = bank[0] >>> ({1'b0, integration} + 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (shifted > 24'sd511)
+      scaled <= 10'sd511;
+    else if (shifted < -24'sd511)
+      scaled <= -10'sd511;
+    else
+      scaled <= 10'(shifted);
+    square <= 18'(scaled * scaled);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_early <= '0;
+      power_prompt <= '0;
+      power_late <= '0;
+      power_far <= '0;
+    end else begin
+      case (step)
+        5'd11: power_early <= 19'(square);
+        5'd12: power_early <= power_early + 19'(square);
+        5'd13: power_prompt <= 19'(square);
+        5'd14: power_prompt <= power_prompt + 19'(square);
+        5'd15: power_late <= 19'(square);
+        5'd16: power_late <= power_late + 19'(square);
+        5'd17: power_far <= 19'(square);
+        5'd18: power_far <= power_far + 19'(square);
+        default: ;
+      endcase
+    end
+  end
+
+  // loop filter and lock
+  logic signed [19:0] discriminator;
+  logic [31:0] discriminator_word;
+  logic [31:0] proportional;
+  logic [31:0] integrator;
+  logic [31:0] correction;
+  logic [18:0] previous_prompt;
+  logic [19:0] prompt_pair;
+  logic [21:0] noise_floor;
+  logic [21:0] noise_next;
+  logic signed [22:0] floor_error;
+  logic floor_valid;
+  logic dump_pass;
+  logic [2:0] lock_count;
+  logic [2:0] search_count;
+
+  always_ff @(posedge clk) begin
+    discriminator <= 20'(power_early) - 20'(power_late);
+  end
+
+  assign discriminator_word = 32'(discriminator);
+
+  // the lock test compares the prompt power of the last two dumps with 2.5 times the noise floor,
+  // the far power averaged over about eight dumps with three fraction bits. a shorter average
+  // flaps, because the data channel is the main noise here.
+  // lock comes with the second pass and goes when failures bring the count back to zero, and
+  // eight failures in a row while unlocked slip the code
+  assign prompt_pair = 20'(power_prompt) + 20'(previous_prompt);
+  assign floor_error = $signed({1'b0, power_far, 3'd0}) - $signed({1'b0, noise_floor});
+  assign noise_next = floor_valid ? 22'($signed({1'b0, noise_floor}) + (floor_error >>> 3)) : {power_far, 3'd0};
+  assign dump_pass = {2'd0, prompt_pair, 3'd0} > ({1'b0, noise_floor, 2'd0} + 25'(noise_floor));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      proportional <= '0;
+      integrator <= '0;
+      correction <= '0;
+      code_step <= '0;
+      lock_count <= '0;
+      search_count <= '0;
+      code_locked <= 1'b0;
+      slip_pending <= 1'b0;
+      previous_prompt <= '0;
+      noise_floor <= '0;
+      floor_valid <= 1'b0;
+    end else if (!cfg_enable) begin
+      proportional <= '0;
+      integrator <= '0;
+      correction <= '0;
+      code_step <= cfg_code_rate;
+      lock_count <= '0;
+      search_count <= '0;
+      code_locked <= 1'b0;
+      slip_pending <= 1'b0;
+      previous_prompt <= '0;
+      noise_floor <= '0;
+      floor_valid <= 1'b0;
+    end else begin
+      if (step == 5'd20) begin
+        proportional <= discriminator_word << proportional_shift;
+        integrator <= integrator + (discriminator_word << integral_shift);
+        previous_prompt <= power_prompt;
+        noise_floor <= noise_next;
+        floor_valid <= 1'b1;
+        if (dump_pass && floor_valid) begin
+          search_count <= '0;
+          if (lock_count != 3'd7)
+            lock_count <= lock_count + 3'd1;
+          if (lock_count == 3'd1)
+            code_locked <= 1'b1;
+        end else begin
+          if (lock_count != 3'd0)
+            lock_count <= lock_count - 3'd1;
+          if (lock_count == 3'd1)
+            code_locked <= 1'b0;
+          if (lock_count == 3'd0)
+            search_count <= search_count + 3'd1;
+          if (lock_count == 3'd0 && search_count == 3'd7)
+            slip_pending <= 1'b1;
+        end
+      end else if (tick) begin
+        slip_pending <= 1'b0;
+      end
+      correction <= integrator + proportional;
+      code_step <= cfg_code_rate + correction;
+    end
+  end
+
+  // regenerated code, four cycles after the converter sample is captured
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_range_chip <= 1'b0;
+      tx_range_en <= 1'b0;
+    end else begin
+      tx_range_chip <= prompt_chip;
+      tx_range_en <= cfg_tx_range_en & code_locked;
+    end
+  end
+
+endmodule
