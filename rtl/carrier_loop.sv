@@ -70,6 +70,33 @@ module carrier_loop (
     end
   end
 
+  // detector prefilter
+  // the detector sees the mean of four mixer outputs, because single samples at this noise
+  // bandwidth make its hard decisions close to random at low input levels
+  logic signed [11:0] history_i [3];
+  logic signed [11:0] history_q [3];
+  logic signed [11:0] filtered_i;
+  logic signed [11:0] filtered_q;
+
+  always_ff @(posedge clk) begin
+    history_i[0] <= base_i;
+    history_i[1] <= history_i[0];
+    history_i[2] <= history_i[1];
+    history_q[0] <= base_q;
+    history_q[1] <= history_q[0];
+    history_q[2] <= history_q[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filtered_i <= '0;
+      filtered_q <= '0;
+    end else begin
+      filtered_i <= 12'((14'(base_i) + 14'(history_i[0]) + 14'(history_i[1]) + 14'(history_i[2]) + 14'sd2) >>> 2);
+      filtered_q <= 12'((14'(base_q) + 14'(history_q[0]) + 14'(history_q[1]) + 14'(history_q[2]) + 14'sd2) >>> 2);
+    end
+  end
+
   // qpsk costas detector
   function automatic logic signed [12:0] costas(input logic signed [11:0] in_phase,
                                                 input logic signed [11:0] quadrature);
@@ -84,11 +111,11 @@ module carrier_loop (
     if (!rst_n)
       costas_error <= '0;
     else
-      costas_error <= costas(base_i, base_q);
+      costas_error <= costas(filtered_i, filtered_q);
   end
 
   // loop filter and nco
-  // the mixer output reaches the phase in four edges (detector, filter, step, phase),
+  // the mixer output reaches the phase in five edges (prefilter, detector, filter, step, phase),
   // and more than six would cost the loop its phase margin
   logic [31:0] error_word;
 
@@ -116,51 +143,65 @@ module carrier_loop (
   assign carrier_freq_now = integrator;
 
   // lock detector
-  // lock needs two windows with the summed costas error under 5/16 of the summed amplitude,
-  // and unlock two windows over 3/8, so that noise near the threshold does not toggle the lock
+  // in lock the prefiltered points sit on the diagonals and (1 + sqrt 2) min(|i|, |q|) - max(|i|, |q|)
+  // is positive, while noise alone or a turning carrier gives it a zero mean at any input level.
+  // 1 + sqrt 2 is taken as 2.40625, which leans slightly towards unlock.
+  // lock needs two windows with the sum above 1/8 of the summed amplitude and unlock two windows
+  // below 1/32, so that noise near a threshold does not toggle the lock
   logic [11:0] magnitude_i;
   logic [11:0] magnitude_q;
+  logic [11:0] smaller;
+  logic [11:0] larger;
+  logic signed [14:0] diagonal;
   logic [12:0] amplitude;
-  logic [12:0] error_magnitude;
   logic [14:0] window_count;
   logic [27:0] amplitude_sum;
-  logic [27:0] error_sum;
+  logic signed [28:0] diagonal_sum;
   logic window_end;
   logic window_pass;
   logic window_fail;
   logic previous_pass;
   logic previous_fail;
 
-  assign magnitude_i = base_i[11] ? 12'(-base_i) : 12'(base_i);
-  assign magnitude_q = base_q[11] ? 12'(-base_q) : 12'(base_q);
-  assign error_magnitude = costas_error[12] ? 13'(-costas_error) : 13'(costas_error);
+  assign magnitude_i = filtered_i[11] ? 12'(-filtered_i) : 12'(filtered_i);
+  assign magnitude_q = filtered_q[11] ? 12'(-filtered_q) : 12'(filtered_q);
+  assign diagonal = $signed({2'd0, smaller, 1'b0}) + $signed({5'd0, smaller[11:2]}) + $signed({6'd0, smaller[11:3]})
+                    + $signed({8'd0, smaller[11:5]}) - $signed({3'd0, larger});
+  assign amplitude = 13'(smaller) + 13'(larger);
   assign window_end = window_count == 15'((32'd1 << lock_window) - 1);
-  assign window_pass = {error_sum, 4'd0} < ({2'd0, amplitude_sum, 2'd0} + 32'(amplitude_sum));
-  assign window_fail = {error_sum, 3'd0} > ({1'b0, amplitude_sum, 1'b0} + 31'(amplitude_sum));
+  assign window_pass = diagonal_sum > $signed({4'd0, amplitude_sum[27:3]});
+  assign window_fail = diagonal_sum < $signed({6'd0, amplitude_sum[27:5]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      amplitude <= '0;
+      smaller <= '0;
+      larger <= '0;
+    end else begin
+      smaller <= (magnitude_i < magnitude_q) ? magnitude_i : magnitude_q;
+      larger <= (magnitude_i < magnitude_q) ? magnitude_q : magnitude_i;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_count <= '0;
       amplitude_sum <= '0;
-      error_sum <= '0;
+      diagonal_sum <= '0;
       previous_pass <= 1'b0;
       previous_fail <= 1'b0;
       carrier_locked <= 1'b0;
     end else if (!cfg_enable) begin
-      amplitude <= '0;
       window_count <= '0;
       amplitude_sum <= '0;
-      error_sum <= '0;
+      diagonal_sum <= '0;
       previous_pass <= 1'b0;
       previous_fail <= 1'b0;
       carrier_locked <= 1'b0;
     end else begin
-      amplitude <= magnitude_i + magnitude_q;
       if (window_end) begin
         window_count <= '0;
         amplitude_sum <= '0;
-        error_sum <= '0;
+        diagonal_sum <= '0;
         previous_pass <= window_pass;
         previous_fail <= window_fail;
         if (window_pass && previous_pass)
@@ -170,7 +211,7 @@ module carrier_loop (
       end else begin
         window_count <= window_count + 15'd1;
         amplitude_sum <= amplitude_sum + 28'(amplitude);
-        error_sum <= error_sum + 28'(error_magnitude);
+        diagonal_sum <= diagonal_sum + 29'(diagonal);
       end
     end
   end
@@ -214,12 +255,12 @@ module carrier_loop (
     end
   end
 
-  // the mixer output reaches the nco phase four edges later
+  // the prefilter output reaches the nco phase four edges later
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)
     !($past(cfg_enable, 1) && $past(cfg_enable, 2) && $past(cfg_enable, 3))
     || nco_phase == $past(nco_phase) + $past(integrator, 2)
-                    + (32'(costas($past(base_i, 4), $past(base_q, 4))) << proportional_shift));
+                    + (32'(costas($past(filtered_i, 4), $past(filtered_q, 4))) << proportional_shift));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
