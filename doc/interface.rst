@@ -134,9 +134,9 @@ offset      name                access  reset        content
 0x030       CODE_POLY           RW      0x00000204   LFSR feedback taps
 0x034       CODE_LENGTH         RW      0x000003FF   code period in chips
 0x038       CODE_RATE           RW      0x04000000   chip NCO step
-0x03C       CODE_GAIN           RW      0x00040104   DLL gains and correlation length
+0x03C       CODE_GAIN           RW      0x00040003   DLL gains and correlation length
 0x040       SYMBOL_RATE         RW      0x01F77777   interpolant spacing
-0x044       SYMBOL_GAIN         RW      0x00080810   timing loop gains and lock test
+0x044       SYMBOL_GAIN         RW      0x00060005   timing loop gains and lock test
 0x050       MARKER              RW      0x1ACFFC1D   frame marker
 0x054       SYNC_CTRL           RW      0x00000112   marker tolerance and lock counts
 0x060       FRAMES_OK           RO      0x00000000   frames sent with ``parity_ok``
@@ -225,13 +225,13 @@ CARRIER_NOW       freq_now            [31:0]     0           carrier loop's freq
 CODE_POLY         taps                [23:0]     0x000204    bit k - 1 set for the coefficient of x^k
 CODE_LENGTH       length              [23:0]     0x0003FF    code period in chips (1,023)
 CODE_RATE         step                [31:0]     0x04000000  chip rate = step x 118 MHz / 2^32
-CODE_GAIN         proportional_shift  [4:0]      4           DLL proportional gain
-CODE_GAIN         integral_shift      [12:8]     1           DLL integral gain
+CODE_GAIN         proportional_shift  [4:0]      3           DLL proportional gain
+CODE_GAIN         integral_shift      [12:8]     0           DLL integral gain
 CODE_GAIN         integration         [19:16]    4           correlators dump every 2^n chips
 SYMBOL_RATE       spacing             [31:0]     0x01F77777  half-symbol interpolant spacing, unsigned 8.24
-SYMBOL_GAIN       proportional_shift  [4:0]      16          timing loop proportional gain
-SYMBOL_GAIN       integral_shift      [12:8]     8           timing loop integral gain
-SYMBOL_GAIN       lock_window         [19:16]    8           lock test every 2^n symbols
+SYMBOL_GAIN       proportional_shift  [4:0]      5           timing loop proportional gain
+SYMBOL_GAIN       integral_shift      [12:8]     0           timing loop integral gain
+SYMBOL_GAIN       lock_window         [19:16]    6           lock test every 2^n symbols
 ================  ==================  =========  ==========  ==================================================
 
 The reset of CODE_POLY gives 1 + x^3 + x^10, and that of CODE_RATE gives 1.84375 Mchip/s, which is 64 samples a chip.

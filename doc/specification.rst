@@ -71,8 +71,11 @@ Carrier loop
 ~~~~~~~~~~~~
 
 The receive NCO starts from CARRIER_FREQ, which is loaded while CTRL.demod_en is 0.
-The mixer output (``base_i``, ``base_q``, 12 bits signed) feeds the Costas detector, whose error steers the NCO through the loop filter.
-From the mixer output to the NCO update the loop takes at most 6 cycles, to keep its phase margin.
+The mixer output (``base_i``, ``base_q``, 12 bits signed) is averaged over four samples and feeds the Costas detector, whose error steers the NCO through the loop filter.
+From the mixer output to the NCO update the loop takes 5 cycles, within the 6 that keep its phase margin.
+Carrier lock is judged on the averaged samples over windows of 2^lock_window cycles.
+Each cycle adds 2.40625 x min(\|i\|, \|q\|) - max(\|i\|, \|q\|), which averages to zero on noise or a turning carrier.
+The loop is declared locked after two windows in which this sum exceeds 1/8 of the sum of \|i\| + \|q\|, and unlocked after two windows below 1/32.
 The transmit NCO advances in every cycle by a step derived from the receive NCO's frequency word (the loop integrator) and TURNAROUND, an unsigned 2.30 ratio.
 The step is bits [61:30] of the signed product of the two, formed by a serial multiplier that takes 33 cycles, so the step follows the receive frequency 33 to 66 cycles late.
 A ratio of 0x40000000 (1.0) repeats the receive frequency word exactly.
