@@ -95,7 +95,7 @@ While ``m_axis_tready`` is low the beat is held, the skid buffer fills, and the 
 The next frame's APP load waits until the output has read the last word of the frame, so the committed frames stay in the channel buffer.
 A frame is dropped when its first word arrives while two committed frames are waiting in the channel buffer, where a frame waits until its APP load is complete.
 At the nominal air rate this happens after a stall of about 10,800 cycles (estimate), and shorter stalls lose nothing.
-A drop raises STATUS.overflow and IRQ_STATUS.overflow, adds one to FRAMES_DROPPED, and sets ``m_axis_tuser[3]`` on the next frame sent.
+A drop raises STATUS.overflow and IRQ_STATUS.overflow, adds one to FRAMES_DROPPED, and sets ``m_axis_tuser[3]`` on the next frame whose first beat is offered after the drop. That frame can be one that was already in the decoder when the later frame was dropped, so the flag tells the sink that a gap follows the previous frame it received, not where the gap lies.
 
 Register access
 ---------------

@@ -6,7 +6,7 @@
 set -euo pipefail
 build=$(realpath "${1:?build folder}")
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist="$build/walrus_mdm/final.v"
+netlist="$build/walrus_mdm/routed.v"
 cases="$build/cases/scan_cut"
 test -s "$netlist"
 mkdir -p "$cases"

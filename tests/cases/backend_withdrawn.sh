@@ -7,9 +7,9 @@ build=$(realpath "${1:?build folder}")
 root=$(cd "$(dirname "$0")/../.." && pwd)
 withdrawn=RM_IHPSG13_2P_1024x32_c2_bm_bist
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
-netlist="$build/walrus_mdm/final.v"
-odb="$build/walrus_mdm/final.odb"
-gds="$build/walrus_mdm/final.gds"
+netlist="$build/walrus_mdm/routed.v"
+odb="$build/walrus_mdm/routed.odb"
+gds="$build/walrus_mdm/routed.gds"
 platform="$build/platform/ihp-sg13g2"
 cases="$build/cases/withdrawn"
 for file in "$netlist" "$odb" "$gds" "$platform/lef/sg13g2_tech.lef"; do
