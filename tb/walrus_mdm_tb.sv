@@ -1,0 +1,1558 @@
+module walrus_mdm_tb;
+
+  // register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] ITER_CAP = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] IRQ_STATUS = 12'h010;
+  localparam logic [11:0] IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] CARRIER_FREQ = 12'h020;
+  localparam logic [11:0] CARRIER_GAIN = 12'h024;
+  localparam logic [11:0] TURNAROUND = 12'h028;
+  localparam logic [11:0] CARRIER_NOW = 12'h02C;
+  localparam logic [11:0] CODE_POLY = 12'h030;
+  localparam logic [11:0] CODE_LENGTH = 12'h034;
+  localparam logic [11:0] CODE_RATE = 12'h038;
+  localparam logic [11:0] CODE_GAIN = 12'h03C;
+  localparam logic [11:0] SYMBOL_RATE = 12'h040;
+  localparam logic [11:0] SYMBOL_GAIN = 12'h044;
+  localparam logic [11:0] MARKER = 12'h050;
+  localparam logic [11:0] SYNC_CTRL = 12'h054;
+  localparam logic [11:0] FRAMES_OK = 12'h060;
+  localparam logic [11:0] FRAMES_FAIL = 12'h064;
+  localparam logic [11:0] FRAMES_DROPPED = 12'h068;
+  localparam logic [11:0] LAST_DECODE = 12'h06C;
+  localparam logic [11:0] TEST_LLR_LO = 12'h070;
+  localparam logic [11:0] TEST_LLR_HI = 12'h074;
+  localparam logic [11:0] TEST_ABORT = 12'h078;
+
+  localparam logic [31:0] ID_VALUE = 32'h574D_0100;
+  localparam logic [31:0] MARKER_DEFAULT = 32'h1ACF_FC1D;
+
+  // CTRL fields
+  localparam logic [31:0] DEMOD_EN = 32'h01;
+  localparam logic [31:0] DECODER_EN = 32'h02;
+  localparam logic [31:0] RATE_2_3 = 32'h04;
+  localparam logic [31:0] EARLY_STOP = 32'h08;
+  localparam logic [31:0] TEST_INPUT = 32'h10;
+  localparam logic [31:0] TX_CARRIER_EN = 32'h20;
+  localparam logic [31:0] TX_RANGE_EN = 32'h40;
+
+  localparam int CHANNEL_WORDS = 231;
+  localparam int AIR_FRAMES_MAX = 16;
+
+  // clocks and resets
+  real clk_period = 8.474;
+  real pclk_period = 20.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  longint clk_cycles = 0;
+  realtime last_clk_edge = 0.0;
+  int errors = 0;
+  string test_name;
+
+  // ports
+  logic [19:0] scan_out;
+  logic [9:0] adc_i;
+  logic [9:0] adc_q;
+  logic [31:0] tx_nco_word;
+  logic tx_range_chip;
+  logic tx_carrier_en;
+  logic tx_range_en;
+  logic [31:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic [7:0] m_axis_tuser;
+  logic m_axis_tready;
+  logic [11:0] s_apb_paddr;
+  logic s_apb_psel;
+  logic s_apb_penable;
+  logic s_apb_pwrite;
+  logic [31:0] s_apb_pwdata;
+  logic [31:0] s_apb_prdata;
+  logic s_apb_pready;
+  logic s_apb_pslverr;
+  logic irq;
+
+  walrus_mdm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(20'h0),
+    .scan_out(scan_out),
+    .adc_i(adc_i),
+    .adc_q(adc_q),
+    .tx_nco_word(tx_nco_word),
+    .tx_range_chip(tx_range_chip),
+    .tx_carrier_en(tx_carrier_en),
+    .tx_range_en(tx_range_en),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tready(m_axis_tready),
+    .s_apb_paddr(s_apb_paddr),
+    .s_apb_psel(s_apb_psel),
+    .s_apb_penable(s_apb_penable),
+    .s_apb_pwrite(s_apb_pwrite),
+    .s_apb_pwdata(s_apb_pwdata),
+    .s_apb_prdata(s_apb_prdata),
+    .s_apb_pready(s_apb_pready),
+    .s_apb_pslverr(s_apb_pslverr),
+    .irq(irq)
+  );
+
+  apb_master u_apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(s_apb_paddr),
+    .psel(s_apb_psel),
+    .penable(s_apb_penable),
+    .pwrite(s_apb_pwrite),
+    .pwdata(s_apb_pwdata),
+    .prdata(s_apb_prdata),
+    .pready(s_apb_pready),
+    .pslverr(s_apb_pslverr)
+  );
+
+  axis_sink u_sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tdata(m_axis_tdata),
+    .tvalid(m_axis_tvalid),
+    .tlast(m_axis_tlast),
+    .tuser(m_axis_tuser),
+    .tready(m_axis_tready)
+  );
+
+  adc_source u_adc (
+    .clk(clk),
+    .adc_i(adc_i),
+    .adc_q(adc_q)
+  );
+
+  // clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk starts out of phase so that its edges never meet those of clk early on;
+  // a run may choose another start to move every meeting of the two clocks
+  initial begin
+    real pclk_start;
+
+    pclk_start = 3.3;
+    void'($value$plusargs("pclk_start_ns=%f", pclk_start));
+    #(pclk_start);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // clk edge times, kept to count cycles between events of either clock
+  realtime clk_edge_times[$];
+
+  always @(posedge clk) begin
+    clk_cycles <= clk_cycles + 1;
+    last_clk_edge = $realtime;
+    clk_edge_times.push_back($realtime);
+    if (clk_edge_times.size() > 4096)
+      void'(clk_edge_times.pop_front());
+  end
+
+  // value of clk_cycles seen by a process woken at the given time
+  function automatic longint cycle_at(input realtime moment);
+    longint count;
+
+    count = clk_cycles;
+    for (int i = clk_edge_times.size() - 1; i >= 0 && clk_edge_times[i] > moment; i--)
+      count--;
+    return count;
+  endfunction
+
+  // outputs in reset
+  always @(posedge clk) begin
+    if (clk_cycles > 1 && !rst_n && (tx_nco_word != 32'h0 || tx_range_chip || tx_carrier_en || tx_range_en))
+      error("transmit outputs not 0 while the core is in reset");
+  end
+
+  int pclk_since_core_reset = 100;
+  logic rst_n_at_pclk = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!rst_n && rst_n_at_pclk)
+      pclk_since_core_reset = 0;
+    else if (pclk_since_core_reset < 100)
+      pclk_since_core_reset++;
+    rst_n_at_pclk = rst_n;
+    if (!presetn && irq && clk_cycles > 1)
+      error("irq high while presetn is low");
+    if (presetn && pclk_since_core_reset == 3 && irq)
+      error("irq still high three pclk cycles after rst_n fell");
+  end
+
+  // common helpers
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 100)
+      $display("ERROR %s (cycle %0d, %0.3f ns)", text, clk_cycles, $realtime);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_apb.errors + u_sink.errors;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+
+    total = total_errors();
+    $display("run %s: %0d clk cycles, %0d APB transfers, %0d frames, %0d beats, %0d frames cut, %0d errors",
+             test_name, clk_cycles, u_apb.transfers, u_sink.frames_received, u_sink.beats_taken,
+             u_sink.frames_cut, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] value);
+    u_apb.write(address, value);
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] value);
+    u_apb.read(address, value);
+  endtask
+
+  task automatic check(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                       input string what);
+    u_apb.check(address, mask, expected, what);
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(input int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  task automatic wait_frames(input int count, input int timeout_cycles, input string what);
+    longint start;
+
+    start = clk_cycles;
+    while (u_sink.frames_received < count) begin
+      @(posedge clk);
+      if (clk_cycles - start > timeout_cycles) begin
+        error($sformatf("%s: %0d of %0d frames after %0d cycles", what, u_sink.frames_received, count,
+                        timeout_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // reset at power-up, both domains; rst_n is released away from a clk edge
+  task automatic power_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_pclk(4);
+    #(5.0);
+    presetn = 1'b1;
+    wait_clk(12);
+    #(clk_period / 3.0);
+    rst_n = 1'b1;
+    wait_pclk(14);
+  endtask
+
+  task automatic core_reset(input int cycles);
+    #(clk_period / 3.0);
+    rst_n = 1'b0;
+    #(cycles * clk_period);
+    rst_n = 1'b1;
+    wait_pclk(14);
+  endtask
+
+  // decoder cases: 231 channel words; a settings line, a status line and the beats
+  logic [59:0] case_llr [0:CHANNEL_WORDS-1];
+  logic [31:0] case_out [0:49];
+  bit case_rate;
+  bit case_early;
+  int case_cap;
+  bit case_parity;
+  int case_iterations;
+  int case_beats;
+  logic [31:0] case_words [];
+
+  task automatic load_case(input string name, output bit ok);
+    for (int i = 0; i < CHANNEL_WORDS; i++)
+      case_llr[i] = {60{1'b1}};
+    for (int i = 0; i < 50; i++)
+      case_out[i] = 32'hFFFF_FFFF;
+    $readmemh($sformatf("tests/cases/%s.llr", name), case_llr);
+    $readmemh($sformatf("tests/cases/%s.out", name), case_out);
+    ok = case_llr[CHANNEL_WORDS-1] != {60{1'b1}} && case_out[0] != 32'hFFFF_FFFF;
+    if (!ok) begin
+      error($sformatf("test case %s is missing or short", name));
+      return;
+    end
+    case_rate = case_out[0][0];
+    case_early = case_out[0][4];
+    case_cap = int'(case_out[0][11:8]);
+    case_iterations = int'(case_out[1][3:0]);
+    case_parity = case_out[1][4];
+    case_beats = case_rate ? 48 : 36;
+    case_words = new[48];
+    for (int i = 0; i < 48; i++)
+      case_words[i] = (i < case_beats) ? case_out[2 + i] : 32'h0;
+  endtask
+
+  function automatic logic [31:0] case_ctrl(input logic [31:0] base);
+    return base | DECODER_EN | TEST_INPUT | (case_rate ? RATE_2_3 : 32'h0) | (case_early ? EARLY_STOP : 32'h0);
+  endfunction
+
+  function automatic logic [7:0] case_user();
+    return {4'(case_iterations), 1'b0, case_parity, case_rate, 1'b1};
+  endfunction
+
+  task automatic send_words(input int first, input int last);
+    for (int w = first; w <= last; w++) begin
+      write(TEST_LLR_LO, {2'b00, case_llr[w][29:0]});
+      write(TEST_LLR_HI, {2'b00, case_llr[w][59:30]});
+    end
+  endtask
+
+  // the commit write starts on a pclk edge whose phase against clk lies in a
+  // narrow window, so that the count of clk edges from it to the frame's tlast
+  // does not depend on where the two clocks happen to meet.
+  real commit_phase = 0.0;
+
+  function automatic real next_phase(input real phase);
+    real value;
+
+    value = phase + pclk_period;
+    while (value >= clk_period)
+      value -= clk_period;
+    return value;
+  endfunction
+
+  task automatic choose_commit_phase();
+    real best_margin;
+    real phase;
+    real margin;
+    real edge_phase;
+
+    best_margin = -1.0;
+    for (int step = 0; step < 200; step++) begin
+      phase = clk_period * step / 200.0;
+      margin = clk_period;
+      edge_phase = phase;
+      for (int n = 0; n < 24; n++) begin
+        if (edge_phase < margin)
+          margin = edge_phase;
+        if (clk_period - edge_phase < margin)
+          margin = clk_period - edge_phase;
+        edge_phase = next_phase(edge_phase);
+      end
+      if (margin > best_margin) begin
+        best_margin = margin;
+        commit_phase = phase;
+      end
+    end
+  endtask
+
+  task automatic commit_aligned(output longint setup_cycle);
+    real phase;
+    logic [31:0] unused;
+    bit error_flag;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+
+    forever begin
+      @(posedge pclk);
+      phase = next_phase($realtime - last_clk_edge);
+      if (phase >= commit_phase && phase < commit_phase + 0.1)
+        break;
+    end
+    u_apb.transfer(1'b1, TEST_LLR_HI, {2'b00, case_llr[CHANNEL_WORDS-1][59:30]}, unused, error_flag, aborted,
+                   setup_time, done_time);
+    setup_cycle = cycle_at(setup_time);
+    if (error_flag || aborted)
+      error("commit write failed");
+  endtask
+
+  task automatic wait_decoder_idle();
+    logic [31:0] status;
+
+    for (int i = 0; i < 1000; i++) begin
+      read(STATUS, status);
+      if (!status[4])
+        return;
+    end
+    error("decoder stays busy");
+  endtask
+
+  // one case through the test input with its beats checked by the sink;
+  // the returned cycles run from the commit write's setup edge to tlast
+  task automatic decode_case(input string name, input logic [31:0] ctrl_base, input logic [7:0] user_mask,
+                             output logic [31:0] last_decode, output longint port_cycles);
+    bit ok;
+    int frames_before;
+    longint setup_cycle;
+    logic [31:0] ctrl_value;
+
+    last_decode = '0;
+    port_cycles = 0;
+    load_case(name, ok);
+    if (!ok)
+      return;
+
+    // the test registers reach the channel buffer only while CTRL.test_input is set
+    read(CTRL, ctrl_value);
+    if (!ctrl_value[4])
+      write(CTRL, ctrl_value | TEST_INPUT);
+
+    frames_before = u_sink.frames_received;
+    send_words(0, CHANNEL_WORDS - 2);
+    write(TEST_LLR_LO, {2'b00, case_llr[CHANNEL_WORDS-1][29:0]});
+    wait_decoder_idle();
+    write(CTRL, case_ctrl(ctrl_base));
+    write(ITER_CAP, 32'(case_cap));
+
+    u_sink.check_data = 1'b1;
+    u_sink.expect_frame(case_words, case_beats, case_user(), user_mask);
+    commit_aligned(setup_cycle);
+    wait_frames(frames_before + 1, 40000, name);
+    if (u_sink.received_last_cycle.size() > 0)
+      port_cycles = u_sink.received_last_cycle[$] - setup_cycle;
+    read(LAST_DECODE, last_decode);
+    check_decode(name, last_decode, case_iterations, case_parity, case_rate);
+  endtask
+
+  // sends a whole case without waiting, for frames that queue behind each other;
+  // the settings must equal those of every frame still queued
+  task automatic queue_case(input string name, input logic [31:0] ctrl_base, input logic [7:0] user_mask);
+    bit ok;
+
+    load_case(name, ok);
+    if (!ok)
+      return;
+    write(CTRL, case_ctrl(ctrl_base));
+    write(ITER_CAP, 32'(case_cap));
+    u_sink.check_data = 1'b1;
+    u_sink.expect_frame(case_words, case_beats, case_user(), user_mask);
+    send_words(0, CHANNEL_WORDS - 1);
+  endtask
+
+  task automatic check_decode(input string name, input logic [31:0] last_decode, input int iterations,
+                              input bit parity, input bit rate);
+    if (last_decode[3:0] != 4'(iterations) || last_decode[4] != parity || last_decode[5] != rate)
+      error($sformatf("%s: LAST_DECODE 0x%08h, expected iterations %0d, parity_ok %0d, rate %0d",
+                      name, last_decode, iterations, parity, rate));
+  endtask
+
+  // converter streams: samples, register settings, and the bits of every frame on the air
+  logic [31:0] air_cfg [0:13];
+  logic [31:0] air_bits [0:AIR_FRAMES_MAX*48-1];
+  logic [31:0] air_must [0:AIR_FRAMES_MAX-1];
+  int air_frames = 0;
+  bit air_rate = 1'b0;
+  int air_beats = 36;
+  int air_next = 0;
+  int air_decoded = 0;
+
+  task automatic air_load(input string name, output bit ok);
+    for (int i = 0; i < 14; i++)
+      air_cfg[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < AIR_FRAMES_MAX; i++)
+      air_must[i] = 32'hFFFF_FFFF;
+    $readmemh($sformatf("tests/cases/%s.cfg", name), air_cfg);
+    ok = air_cfg[13] != 32'hFFFF_FFFF && air_cfg[12] <= AIR_FRAMES_MAX;
+    if (!ok) begin
+      error($sformatf("stream %s is missing or short", name));
+      return;
+    end
+    air_rate = air_cfg[11][0];
+    air_beats = air_rate ? 48 : 36;
+    air_frames = int'(air_cfg[12]);
+    $readmemh($sformatf("tests/cases/%s.frames", name), air_must);
+    $readmemh($sformatf("tests/cases/%s.bits", name), air_bits, 0, air_frames * air_beats - 1);
+    u_adc.load($sformatf("tests/cases/%s.adc", name));
+    if (u_adc.length < 1000 || air_must[air_frames-1] == 32'hFFFF_FFFF) begin
+      error($sformatf("stream %s has %0d samples", name, u_adc.length));
+      ok = 1'b0;
+    end
+    air_next = 0;
+    air_decoded = 0;
+    air_previous_first = -1;
+  endtask
+
+  task automatic air_configure(input int cap);
+    write(CTRL, 32'h0);
+    write(CARRIER_FREQ, air_cfg[0]);
+    write(CARRIER_GAIN, air_cfg[1]);
+    write(TURNAROUND, air_cfg[2]);
+    write(CODE_POLY, air_cfg[3]);
+    write(CODE_LENGTH, air_cfg[4]);
+    write(CODE_RATE, air_cfg[5]);
+    write(CODE_GAIN, air_cfg[6]);
+    write(SYMBOL_RATE, air_cfg[7]);
+    write(SYMBOL_GAIN, air_cfg[8]);
+    write(MARKER, air_cfg[9]);
+    write(SYNC_CTRL, air_cfg[10]);
+    write(ITER_CAP, 32'(cap));
+  endtask
+
+  // the stream starts as the write that sets demod_en completes
+  task automatic air_start(input logic [31:0] ctrl_value);
+    read(FRAMES_DROPPED, drops_seen);
+    drop_from.delete();
+    drop_to.delete();
+    write(CTRL, ctrl_value);
+    drops_polled = clk_cycles;
+    u_sink.check_data = 1'b0;
+    u_adc.start();
+  endtask
+
+  function automatic int air_must_count();
+    int count;
+
+    count = 0;
+    for (int f = 0; f < air_frames; f++)
+      count += int'(air_must[f][0]);
+    return count;
+  endfunction
+
+  // drops are seen by polling FRAMES_DROPPED, each as the interval of cycles
+  // between two reads. The frame sync loses lock at the end of every stream, which
+  // counts as a drop, so the drop count and status are also kept from 1,500 cycles
+  // before the end.
+  longint drop_from[$];
+  longint drop_to[$];
+  logic [31:0] drops_seen;
+  longint drops_polled;
+  logic [31:0] air_dropped_before_end;
+  logic [31:0] air_status_before_end;
+  logic [31:0] air_irq_before_end;
+
+  task automatic poll_drops();
+    logic [31:0] value;
+    longint start;
+
+    start = clk_cycles;
+    read(FRAMES_DROPPED, value);
+    while (drops_seen < value) begin
+      drop_from.push_back(drops_polled);
+      drop_to.push_back(clk_cycles);
+      drops_seen++;
+    end
+    drops_polled = start;
+  endtask
+
+  task automatic air_wait();
+    logic [31:0] status;
+    longint start;
+
+    while (u_adc.running && u_adc.index < u_adc.length - 1500)
+      poll_drops();
+    air_dropped_before_end = drops_seen;
+    read(STATUS, air_status_before_end);
+    read(IRQ_STATUS, air_irq_before_end);
+    while (u_adc.running)
+      poll_drops();
+
+    // the last frame commits shortly after the samples end
+    start = clk_cycles;
+    while (clk_cycles - start < 1000)
+      poll_drops();
+    for (int i = 0; i < 800; i++) begin
+      read(STATUS, status);
+      poll_drops();
+      if (!status[4])
+        break;
+    end
+    if (status[4])
+      error("decoder still busy long after the stream ended");
+  endtask
+
+  // tuser[3] must be set when a drop fell wholly between the first beats of the
+  // previous frame and this one, and clear when none came near; the first frame
+  // of a stream is not judged, since a drop before the stream may be pending
+  localparam longint DROP_MARGIN = 300;
+  longint air_previous_first = -1;
+
+  task automatic check_drop_flag(input string what, input int frame, input logic [7:0] user,
+                                 input longint first_cycle);
+    bit between;
+    bit near;
+
+    between = 1'b0;
+    near = 1'b0;
+    foreach (drop_from[i]) begin
+      if (drop_from[i] > air_previous_first + DROP_MARGIN && drop_to[i] < first_cycle - DROP_MARGIN)
+        between = 1'b1;
+      else if (drop_to[i] >= air_previous_first - DROP_MARGIN && drop_from[i] <= first_cycle + DROP_MARGIN)
+        near = 1'b1;
+    end
+    if (air_previous_first >= 0) begin
+      if (between && !user[3])
+        error($sformatf("%s: air frame %0d has no tuser[3] after a drop", what, frame));
+      if (!between && !near && user[3])
+        error($sformatf("%s: air frame %0d has tuser[3] without a drop", what, frame));
+    end
+    air_previous_first = first_cycle;
+  endtask
+
+  // frames that come out keep air order; a frame with parity_ok must equal the
+  // next air frame that it agree, with only frames that may be lost skipped
+  // on the way. A failed frame stands for one frame that may be lost.
+  task automatic air_check(input string what, input bit final_check);
+    logic [31:0] words[48];
+    int beats;
+    logic [7:0] user;
+    longint first_cycle;
+    longint last_cycle;
+    int found;
+    int wrong;
+    int best;
+
+    while (u_sink.frames_waiting() > 0) begin
+      u_sink.pop_frame(words, beats, user, first_cycle, last_cycle);
+      if (beats != air_beats || user[1] != air_rate) begin
+        error($sformatf("%s: frame with %0d beats and tuser 0x%02h", what, beats, user));
+        continue;
+      end
+      found = -1;
+      best = 1 << 30;
+      if (user[2]) begin
+        for (int f = air_next; f < air_frames && found < 0; f++) begin
+          wrong = 0;
+          for (int i = 0; i < air_beats; i++)
+            wrong += $countones(words[i] ^ air_bits[f * air_beats + i]);
+          if (wrong < best)
+            best = wrong;
+          if (wrong == 0)
+            found = f;
+        end
+        if (found < 0) begin
+          error($sformatf("%s: a frame with parity_ok, ending at cycle %0d, agree no air frame from %0d on (%0d bits differ at best)",
+                          what, last_cycle, air_next, best));
+          continue;
+        end
+        air_decoded++;
+      end else begin
+        for (int f = air_next; f < air_frames && found < 0; f++)
+          if (!air_must[f][0])
+            found = f;
+        if (found < 0) begin
+          error($sformatf("%s: a failed frame, ending at cycle %0d, where every remaining frame must decode",
+                          what, last_cycle));
+          continue;
+        end
+      end
+      $display("%s: air frame %0d out at cycle %0d, tuser 0x%02h", what, found, last_cycle, user);
+      for (int f = air_next; f < found; f++)
+        if (air_must[f][0])
+          error($sformatf("%s: air frame %0d is missing", what, f));
+      check_drop_flag(what, found, user, first_cycle);
+      air_next = found + 1;
+    end
+    if (final_check)
+      for (int f = air_next; f < air_frames; f++)
+        if (air_must[f][0])
+          error($sformatf("%s: air frame %0d is missing at the end", what, f));
+  endtask
+
+  // nothing is dropped before the stream ends, and at most the loss of lock at its end after it
+  task automatic check_clean_stream(input string what, input logic [31:0] dropped_at_start);
+    logic [31:0] value;
+
+    if (air_dropped_before_end != dropped_at_start || air_status_before_end[10:8] != 3'b000)
+      error($sformatf("%s: FRAMES_DROPPED %0d and STATUS 0x%08h before the end of the stream",
+                      what, air_dropped_before_end, air_status_before_end));
+    read(FRAMES_DROPPED, value);
+    if (value > air_dropped_before_end + 1)
+      error($sformatf("%s: FRAMES_DROPPED %0d after the end of the stream", what, value));
+    read(STATUS, value);
+    if (value[8])
+      error($sformatf("%s: STATUS.overflow set", what));
+  endtask
+
+  // transmit side: with a silent input the loop integrator holds CARRIER_FREQ, so
+  // the transmit step must be bits [61:30] of CARRIER_FREQ x TURNAROUND exactly
+  task automatic check_transmit_step(input logic [31:0] frequency, input logic [31:0] ratio);
+    logic signed [63:0] product;
+    logic [31:0] expected;
+    logic [31:0] previous;
+    logic [31:0] step;
+    int wrong;
+
+    write(CTRL, 32'h0);
+    write(CARRIER_FREQ, frequency);
+    write(TURNAROUND, ratio);
+    write(CTRL, DEMOD_EN | TX_CARRIER_EN | TX_RANGE_EN);
+    product = $signed(frequency) * $signed({32'h0, ratio});
+    expected = product[61:30];
+    wait_clk(1200);
+    if (tx_carrier_en || tx_range_en)
+      error("transmit enables high without lock");
+    wrong = 0;
+    previous = tx_nco_word;
+    for (int i = 0; i < 100; i++) begin
+      @(posedge clk);
+      step = tx_nco_word - previous;
+      previous = tx_nco_word;
+      if (step != expected)
+        wrong++;
+    end
+    if (wrong > 0)
+      error($sformatf("transmit NCO step 0x%08h in %0d of 100 cycles, expected 0x%08h for frequency 0x%08h and ratio 0x%08h",
+                      step, wrong, expected, frequency, ratio));
+    write(CTRL, 32'h0);
+  endtask
+
+  // the ranging code of the spec: 24-bit Fibonacci register reloaded with ones at chip 0
+  bit range_code [0:4095];
+
+  function automatic void make_range_code(input logic [23:0] taps, input int length);
+    logic [23:0] state;
+
+    state = '1;
+    for (int i = 0; i < length; i++) begin
+      range_code[i] = state[0];
+      state = {state[22:0], ^(state & taps)};
+    end
+  endfunction
+
+  // samples tx_range_chip in the middle of 96 chips and finds them in the code;
+  // returns the code index of the first chip and the cycle of its middle
+  task automatic find_range_chips(input int length, input int chip_cycles, output int index,
+                                  output longint middle);
+    bit chips [0:95];
+    bit previous;
+    int agree;
+
+    index = -1;
+    previous = tx_range_chip;
+    for (int i = 0; i < 20 * chip_cycles && tx_range_chip == previous; i++)
+      @(posedge clk);
+    wait_clk(chip_cycles / 2);
+    middle = clk_cycles;
+    for (int k = 0; k < 96; k++) begin
+      chips[k] = tx_range_chip;
+      wait_clk(chip_cycles);
+    end
+    for (int offset = 0; offset < length; offset++) begin
+      agree = 0;
+      for (int k = 0; k < 96; k++)
+        agree += int'(chips[k] == range_code[(offset + k) % length]);
+      if (agree == 96)
+        index = offset;
+    end
+  endtask
+
+  bit range_checked = 1'b0;
+
+  // the regenerated code follows the received one at a fixed latency, so two
+  // windows apart by many chips are apart by as many code positions
+  task automatic check_range_code();
+    int length;
+    int chip_cycles;
+    int first;
+    int second;
+    longint first_middle;
+    longint second_middle;
+    int advance;
+
+    length = int'(air_cfg[4][23:0]);
+    chip_cycles = int'(64'h1_0000_0000 / air_cfg[5]);
+    if (length < 100 || length > 4096) begin
+      error($sformatf("code length %0d outside the bench's range", length));
+      return;
+    end
+    make_range_code(air_cfg[3][23:0], length);
+    find_range_chips(length, chip_cycles, first, first_middle);
+    wait_clk(20000);
+    find_range_chips(length, chip_cycles, second, second_middle);
+    if (first < 0 || second < 0) begin
+      error($sformatf("tx_range_chip does not follow the ranging code (code positions %0d and %0d)", first, second));
+      return;
+    end
+    advance = int'((second_middle - first_middle + chip_cycles / 2) / chip_cycles);
+    if ((first + advance) % length != second)
+      error($sformatf("tx_range_chip moved from code position %0d to %0d in %0d chips", first, second, advance));
+    if (!tx_range_en || !tx_carrier_en)
+      error($sformatf("transmit enables %0d and %0d with the loops locked", tx_carrier_en, tx_range_en));
+    $display("tx_range_chip at code positions %0d and %0d, %0d chips apart", first, second, advance);
+    range_checked = 1'b1;
+  endtask
+
+  // workload: the decoder is measured through the test input while the
+  // demodulator runs, and then the whole chain decodes the air stream
+  task automatic run_workload();
+    bit ok;
+    logic [31:0] decode_10;
+    logic [31:0] decode_9;
+    longint port_10;
+    longint port_9;
+    longint iteration;
+    longint offset_10;
+    longint offset_9;
+    longint frame_cycles;
+    logic [31:0] dropped;
+    string rates[2];
+
+    rates[0] = "rate1_2";
+    rates[1] = "rate2_3";
+    frame_cycles = 0;
+
+    check_transmit_step(32'h0016_3788, 32'h4000_0000);
+    check_transmit_step(32'hFFE9_C878, 32'h457F_AF2A);
+    check_transmit_step(32'h0123_4567, 32'h7FFF_FFFF);
+
+    air_load("stream_workload", ok);
+    if (ok) begin
+      air_configure(10);
+      air_start(DEMOD_EN | DECODER_EN | TEST_INPUT);
+    end
+
+    // tuser[3] is not judged here, because the frame sync loses lock at the end of
+    // its stream while the test input runs, and that counts as a drop
+    for (int r = 0; r < 2; r++) begin
+      decode_case($sformatf("decoder_%s_cap10", rates[r]), DEMOD_EN, 8'hF7, decode_10, port_10);
+      decode_case($sformatf("decoder_%s_cap9", rates[r]), DEMOD_EN, 8'hF7, decode_9, port_9);
+      iteration = port_10 - port_9;
+      offset_10 = port_10 - longint'(decode_10[31:16]);
+      offset_9 = port_9 - longint'(decode_9[31:16]);
+      if (longint'(decode_10[31:16]) - longint'(decode_9[31:16]) != iteration)
+        error($sformatf("%s: one iteration is %0d cycles at the ports and %0d by LAST_DECODE",
+                        rates[r], iteration, longint'(decode_10[31:16]) - longint'(decode_9[31:16])));
+      if (offset_10 != offset_9 || offset_10 < 1 || offset_10 > 200)
+        error($sformatf("%s: commit to tlast takes %0d and %0d cycles against decode_cycles %0d and %0d",
+                        rates[r], port_10, port_9, decode_10[31:16], decode_9[31:16]));
+      $display("FIGURE iteration_cycles_%s %0d", rates[r], iteration);
+      $display("%s: decode_cycles %0d at cap 10 and %0d at cap 9, commit write to tlast %0d and %0d",
+               rates[r], decode_10[31:16], decode_9[31:16], port_10, port_9);
+      if (longint'(decode_10[31:16]) > frame_cycles)
+        frame_cycles = longint'(decode_10[31:16]);
+    end
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+
+    if (!ok)
+      return;
+
+    // the sustained stream, ten iterations a frame
+    write(CTRL, 32'h0);
+    write(STATUS, 32'h700);
+    write(IRQ_STATUS, 32'hF);
+    write(ITER_CAP, 32'd10);
+    read(FRAMES_DROPPED, dropped);
+    u_sink.clear_received();
+    $display("FIGURE air_start_ns %0.0f", $realtime);
+    air_start(DEMOD_EN | DECODER_EN | TX_CARRIER_EN | TX_RANGE_EN | (air_rate ? RATE_2_3 : 32'h0));
+    fork
+      begin
+        wait_clk(25000);
+        check_range_code();
+      end
+    join_none
+    air_wait();
+    $display("FIGURE air_end_ns %0.0f", $realtime);
+    if (!range_checked)
+      error("the ranging code check did not finish within the stream");
+    air_check("workload", 1'b1);
+    check_clean_stream("workload", dropped);
+    $display("workload: %0d air frames decoded and equal to the air frames", air_decoded);
+  endtask
+
+  // rates: every decoder case of both rates, rates alternating
+  task automatic run_rates();
+    string kinds[5];
+    logic [31:0] last_decode;
+    longint port_cycles;
+    logic [31:0] status;
+    string name;
+    int passed;
+    int failed;
+
+    kinds = '{"early", "short_cap", "fail", "clipped", "coarse"};
+    passed = 0;
+    failed = 0;
+    write(IRQ_ENABLE, 32'h3);
+    foreach (kinds[k]) begin
+      for (int r = 0; r < 2; r++) begin
+        name = $sformatf("decoder_rate%s_%s", r ? "2_3" : "1_2", kinds[k]);
+        decode_case(name, 32'h0, 8'hFF, last_decode, port_cycles);
+        if (case_parity)
+          passed++;
+        else
+          failed++;
+        read(IRQ_STATUS, status);
+        if (status[1:0] != {!case_parity, 1'b1})
+          error($sformatf("%s: IRQ_STATUS 0x%08h after the frame", name, status));
+        if (!irq)
+          error($sformatf("%s: irq low with frame_done pending", name));
+        write(IRQ_STATUS, 32'h3);
+        #(1.0);
+        if (irq)
+          error($sformatf("%s: irq still high as the clearing write completes", name));
+      end
+    end
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'(passed), "FRAMES_OK");
+    check(FRAMES_FAIL, 32'hFFFF_FFFF, 32'(failed), "FRAMES_FAIL");
+    check(FRAMES_DROPPED, 32'hFFFF_FFFF, 32'h0, "FRAMES_DROPPED");
+    check(IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after clearing");
+    check(STATUS, 32'h710, 32'h0, "STATUS after the cases");
+  endtask
+
+  // ready: random tready on single frames and on two frames back to back
+  task automatic run_ready();
+    logic [31:0] last_decode;
+    longint port_cycles;
+    int frames_before;
+
+    u_sink.ready_mode = u_sink.READY_RANDOM;
+    decode_case("decoder_rate1_2_cap9", 32'h0, 8'hFF, last_decode, port_cycles);
+    decode_case("decoder_rate2_3_cap1", 32'h0, 8'hFF, last_decode, port_cycles);
+
+    u_sink.ready_mode = u_sink.READY_LOW;
+    frames_before = u_sink.frames_received;
+    queue_case("decoder_rate2_3_cap1", 32'h0, 8'hFF);
+    queue_case("decoder_rate2_3_cap1", 32'h0, 8'hFF);
+    wait_clk(2000);
+    u_sink.ready_mode = u_sink.READY_RANDOM;
+    wait_frames(frames_before + 2, 40000, "two queued frames");
+    u_sink.ready_mode = u_sink.READY_HIGH;
+    check(FRAMES_DROPPED, 32'hFFFF_FFFF, 32'h0, "FRAMES_DROPPED");
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'd1, "FRAMES_OK");
+    check(FRAMES_FAIL, 32'hFFFF_FFFF, 32'd3, "FRAMES_FAIL");
+  endtask
+
+  // stream: output stalls of 1,700 to 2,400 cycles in a continuous stream, and
+  // one of 9,000, still short of the stall that fills both channel buffer slots
+  task automatic run_stream();
+    bit ok;
+    int stalls[4];
+
+    stalls = '{1700, 2050, 2400, 9000};
+    air_load("stream_workload", ok);
+    if (!ok)
+      return;
+    air_configure(10);
+    air_start(DEMOD_EN | DECODER_EN | (air_rate ? RATE_2_3 : 32'h0));
+
+    foreach (stalls[i]) begin
+      wait_frames(u_sink.frames_received + 1, 30000, "frame before a stall");
+      wait_clk(300 + 1500 * i);
+      u_sink.ready_mode = u_sink.READY_LOW;
+      wait_clk(stalls[i]);
+      u_sink.ready_mode = u_sink.READY_HIGH;
+    end
+
+    air_wait();
+    air_check("stream", 1'b1);
+    check_clean_stream("stream", 32'h0);
+    check(IRQ_STATUS, 32'h4, 32'h0, "stream overflow interrupt");
+    $display("stream: %0d air frames decoded and equal to the air frames", air_decoded);
+  endtask
+
+  // clipped: high-level streams locking at each of the four phase ambiguities
+  task automatic run_clipped();
+    bit ok;
+    string name;
+    logic [31:0] dropped;
+
+    for (int k = 0; k < 4; k++) begin
+      name = $sformatf("stream_clipped_k%0d", k);
+      write(CTRL, 32'h0);
+      write(STATUS, 32'h700);
+      write(IRQ_STATUS, 32'hF);
+      read(FRAMES_DROPPED, dropped);
+      u_sink.clear_received();
+        air_load(name, ok);
+      if (!ok)
+        continue;
+      air_configure(10);
+      air_start(DEMOD_EN | DECODER_EN | EARLY_STOP | (air_rate ? RATE_2_3 : 32'h0));
+      air_wait();
+      air_check(name, 1'b1);
+      check_clean_stream(name, dropped);
+      $display("%s: %0d air frames decoded and equal to the air frames", name, air_decoded);
+    end
+  endtask
+
+  // register file: reset values, field widths, read-only, write-only and unused addresses
+  task automatic check_registers();
+    logic [11:0] addresses[16];
+    logic [31:0] resets[16];
+    logic [31:0] fields[16];
+    logic [11:0] unused[12];
+
+    unused = '{12'h018, 12'h01C, 12'h048, 12'h04C, 12'h058, 12'h05C, 12'h07C, 12'h080, 12'h100, 12'h454,
+               12'h800, 12'hFFC};
+    addresses = '{ID, CTRL, ITER_CAP, STATUS, IRQ_STATUS, IRQ_ENABLE, CARRIER_FREQ, CARRIER_GAIN,
+                  TURNAROUND, CODE_POLY, CODE_LENGTH, CODE_RATE, CODE_GAIN, SYMBOL_RATE, SYMBOL_GAIN, SYNC_CTRL};
+    resets = '{ID_VALUE, 32'h0, 32'hA, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0009_060E,
+               32'h4000_0000, 32'h0000_0204, 32'h0000_03FF, 32'h0400_0000, 32'h0004_0003, 32'h01F7_7777,
+               32'h0006_0005, 32'h0000_0112};
+    fields = '{32'h0, 32'h7F, 32'h0, 32'h0, 32'h0, 32'hF, 32'hFFFF_FFFF, 32'h000F_1F1F,
+               32'hFFFF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h000F_1F1F, 32'hFFFF_FFFF,
+               32'h000F_1F1F, 32'h0000_0337};
+
+    foreach (addresses[i])
+      check(addresses[i], 32'hFFFF_FFFF, resets[i], $sformatf("reset value of 0x%03h", addresses[i]));
+    check(MARKER, 32'hFFFF_FFFF, MARKER_DEFAULT, "reset value of MARKER");
+
+    // writable fields take all ones and read back masked; the others ignore the write
+    foreach (addresses[i]) begin
+      if (fields[i] == 32'h0 || addresses[i] == CTRL)
+        continue;
+      write(addresses[i], 32'hFFFF_FFFF);
+      check(addresses[i], 32'hFFFF_FFFF, fields[i], $sformatf("0x%03h after writing all ones", addresses[i]));
+      write(addresses[i], resets[i]);
+    end
+    write(CTRL, 32'hFFFF_FFA0);
+    check(CTRL, 32'hFFFF_FFFF, 32'h20, "CTRL after writing 0xFFFFFFA0");
+    write(CTRL, 32'h0);
+    write(MARKER, 32'hFFFF_FFFF);
+    check(MARKER, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "MARKER after writing all ones");
+
+    // paddr[1:0] is ignored
+    write(MARKER | 12'h3, 32'h8765_4321);
+    check(MARKER | 12'h2, 32'hFFFF_FFFF, 32'h8765_4321, "MARKER through paddr[1:0] = 3 and 2");
+    write(MARKER, MARKER_DEFAULT);
+
+    // read-only, write-only and unused addresses
+    write(ID, 32'h0);
+    check(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    write(CARRIER_NOW, 32'h5555_5555);
+    check(CARRIER_NOW, 32'hFFFF_FFFF, 32'h0, "CARRIER_NOW after a write");
+    write(FRAMES_OK, 32'h5555_5555);
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'h0, "FRAMES_OK after a write");
+    write(LAST_DECODE, 32'h5555_5555);
+    check(LAST_DECODE, 32'hFFFF_FFFF, 32'h0, "LAST_DECODE after a write");
+    write(TEST_LLR_LO, 32'h3FFF_FFFF);
+    check(TEST_LLR_LO, 32'hFFFF_FFFF, 32'h0, "TEST_LLR_LO read");
+    check(TEST_LLR_HI, 32'hFFFF_FFFF, 32'h0, "TEST_LLR_HI read");
+    check(TEST_ABORT, 32'hFFFF_FFFF, 32'h0, "TEST_ABORT read");
+    foreach (unused[i]) begin
+      write(unused[i], 32'hFFFF_FFFF);
+      check(unused[i], 32'hFFFF_FFFF, 32'h0, $sformatf("unused address 0x%03h", unused[i]));
+    end
+    check(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after writes to unused addresses");
+    check(ITER_CAP, 32'hFFFF_FFFF, 32'hA, "ITER_CAP after writes to unused addresses");
+    check(MARKER, 32'hFFFF_FFFF, MARKER_DEFAULT, "MARKER after writes to unused addresses");
+    check(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the register checks");
+  endtask
+
+  // a partial test frame is discarded by TEST_ABORT and by a change of CTRL.test_input,
+  // and a frame waits while CTRL.decoder_en is clear
+  task automatic check_partial_frames();
+    logic [31:0] value;
+    bit ok;
+    int frames_before;
+
+    load_case("decoder_rate2_3_cap1", ok);
+    if (!ok)
+      return;
+    frames_before = u_sink.frames_received;
+    write(ITER_CAP, 32'(case_cap));
+    write(CTRL, TEST_INPUT | RATE_2_3);
+    send_words(0, 99);
+    write(TEST_ABORT, 32'h1);
+    send_words(0, 49);
+    write(CTRL, RATE_2_3);
+    send_words(50, 59);
+    write(CTRL, TEST_INPUT | RATE_2_3);
+    send_words(0, 139);
+    write(CTRL, RATE_2_3);
+    write(CTRL, TEST_INPUT | RATE_2_3);
+    u_sink.check_data = 1'b1;
+    u_sink.expect_frame(case_words, case_beats, case_user(), 8'hFF);
+    send_words(0, CHANNEL_WORDS - 1);
+    wait_clk(3000);
+    if (u_sink.frames_received != frames_before)
+      error("a frame came out while CTRL.decoder_en was clear");
+    read(STATUS, value);
+    if (value[4])
+      error("decoder_busy while CTRL.decoder_en was clear");
+    write(CTRL, TEST_INPUT | RATE_2_3 | DECODER_EN);
+    wait_frames(frames_before + 1, 20000, "frame after partial frames");
+    wait_clk(200);
+    if (u_sink.frames_received != frames_before + 1)
+      error($sformatf("%0d frames after partial frames, expected one", u_sink.frames_received - frames_before));
+    check(FRAMES_DROPPED, 32'hFFFF_FFFF, 32'h0, "FRAMES_DROPPED after partial frames");
+    check(STATUS, 32'h700, 32'h0, "STATUS after partial frames");
+  endtask
+
+  // errors: iteration cap, a rate change, overflow, and faults on the air
+  task automatic run_errors();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] words[48];
+    int beats;
+    logic [7:0] user;
+    longint first_cycle;
+    longint last_cycle;
+    int frames_before;
+    int dropped_at;
+    bit ok;
+    bit locked_before;
+    logic [3:0] bad_caps[4];
+
+    check_registers();
+    check_partial_frames();
+
+    // cap outside 1 to 10
+    write(ITER_CAP, 32'd7);
+    bad_caps = '{4'd0, 4'd11, 4'd15, 4'd12};
+    foreach (bad_caps[i]) begin
+      write(ITER_CAP, 32'(bad_caps[i]));
+      check(ITER_CAP, 32'hF, 32'd7, $sformatf("ITER_CAP after writing %0d", bad_caps[i]));
+      check(STATUS, 32'h200, 32'h200, $sformatf("cap_error after writing %0d", bad_caps[i]));
+      write(STATUS, 32'h200);
+      check(STATUS, 32'h200, 32'h0, "cap_error after clearing");
+    end
+    write(ITER_CAP, 32'h17);
+    check(ITER_CAP, 32'hFFFF_FFFF, 32'd7, "ITER_CAP after writing 0x17");
+    write(ITER_CAP, 32'd1);
+    check(ITER_CAP, 32'hF, 32'd1, "ITER_CAP 1");
+    write(ITER_CAP, 32'd10);
+    check(ITER_CAP, 32'hF, 32'd10, "ITER_CAP 10");
+    check(STATUS, 32'h200, 32'h0, "cap_error after legal caps");
+    write(STATUS, 32'h200);
+
+    // a rate and cap written while a frame decodes apply from the next frame
+    frames_before = u_sink.frames_received;
+    queue_case("decoder_rate1_2_cap10", 32'h0, 8'hFF);
+    wait_clk(300);
+    write(CTRL, DECODER_EN | TEST_INPUT | RATE_2_3 | EARLY_STOP);
+    write(ITER_CAP, 32'd1);
+    wait_frames(frames_before + 1, 40000, "frame across a rate change");
+    frames_before = u_sink.frames_received;
+    queue_case("decoder_rate2_3_cap1", 32'h0, 8'hFF);
+    wait_frames(frames_before + 1, 40000, "frame after a rate change");
+    read(LAST_DECODE, value);
+    check_decode("rate 2/3 after 1/2", value, 1, 1'b0, 1'b1);
+
+    // overflow: the output is stalled, so frames queue until one finds both slots taken
+    u_sink.ready_mode = u_sink.READY_LOW;
+    u_sink.clear_received();
+    dropped_at = -1;
+    for (int n = 0; n < 5 && dropped_at < 0; n++) begin
+      queue_case("decoder_rate1_2_cap1", 32'h0, 8'hF7);
+      wait_clk(400);
+      read(STATUS, status);
+      if (status[8])
+        dropped_at = n;
+    end
+    if (dropped_at != 3)
+      error($sformatf("overflow: frame %0d was dropped, expected frame 3 behind one sent and two waiting", dropped_at));
+    if (dropped_at > 0) begin
+      for (int i = 0; i < 36; i++)
+        void'(u_sink.expect_words.pop_back());
+      void'(u_sink.expect_beats.pop_back());
+      void'(u_sink.expect_user.pop_back());
+      void'(u_sink.expect_mask.pop_back());
+    end
+    check(FRAMES_DROPPED, 32'hFFFF_FFFF, 32'd1, "FRAMES_DROPPED after the overflow");
+    check(IRQ_STATUS, 32'h4, 32'h4, "overflow interrupt");
+    frames_before = u_sink.frames_received;
+    u_sink.ready_mode = u_sink.READY_HIGH;
+    wait_frames(frames_before + dropped_at, 40000, "frames queued before the overflow");
+    for (int f = 0; f < dropped_at && u_sink.frames_waiting() > 0; f++) begin
+      u_sink.pop_frame(words, beats, user, first_cycle, last_cycle);
+      if (user[3] != (f == 1))
+        error($sformatf("overflow: tuser[3] %0d on frame %0d sent after the drop", user[3], f));
+    end
+    check(STATUS, 32'h100, 32'h100, "STATUS.overflow");
+    write(STATUS, 32'h100);
+    check(STATUS, 32'h100, 32'h0, "STATUS.overflow after clearing");
+    write(IRQ_STATUS, 32'h4);
+
+    // a marker with four bit errors ends lock, and the next marker brings it back
+    air_fault("stream_marker_error", 1'b1, locked_before);
+
+    // a false marker found while searching, and a true marker missed inside the false frame
+    air_fault("stream_false_marker", 1'b1, locked_before);
+
+    // the signal drops out inside a frame
+    air_fault("stream_dropout", 1'b0, locked_before);
+    if (!locked_before)
+      error("dropout: the frame sync was not in lock before the dropout, so loss of lock was not tested");
+  endtask
+
+  // a stream with a fault; a lock seen before sample 13,189 is reported
+  task automatic air_fault(input string name, input bit loss_expected, output bit locked_before);
+    bit ok;
+    int dropped_before;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    locked_before = 1'b0;
+    write(CTRL, 32'h0);
+    write(STATUS, 32'h700);
+    write(IRQ_STATUS, 32'hF);
+    u_sink.clear_received();
+    read(FRAMES_DROPPED, value);
+    dropped_before = int'(value);
+    air_load(name, ok);
+    if (!ok)
+      return;
+    air_configure(10);
+    air_start(DEMOD_EN | DECODER_EN | EARLY_STOP | (air_rate ? RATE_2_3 : 32'h0));
+    while (u_adc.index < 13189 && u_adc.running) begin
+      read(STATUS, status);
+      if (status[3])
+        locked_before = 1'b1;
+      poll_drops();
+    end
+    air_wait();
+    air_check(name, 1'b1);
+
+    // judged on the state before the loss of lock at the end of the stream
+    status = air_status_before_end;
+    value = air_dropped_before_end;
+    if (loss_expected || locked_before) begin
+      if (!status[10])
+        error($sformatf("%s: STATUS.frame_lost not set", name));
+      if (int'(value) <= dropped_before)
+        error($sformatf("%s: FRAMES_DROPPED stays at %0d", name, value));
+      if (!air_irq_before_end[3])
+        error($sformatf("%s: IRQ_STATUS.frame_lost not set", name));
+    end
+    if (status[10] != (int'(value) > dropped_before))
+      error($sformatf("%s: STATUS.frame_lost %0d but FRAMES_DROPPED went from %0d to %0d",
+                      name, status[10], dropped_before, value));
+    $display("%s: %0d air frames decoded, FRAMES_DROPPED %0d, STATUS 0x%08h", name, air_decoded, value, status);
+  endtask
+
+  // resets: each reset alone in mid-traffic, rst_n pulses across APB transfers
+  // and stalled beats, and an access in the first cycle after each reset
+  localparam logic [31:0] MARKER_BEFORE = 32'h5A5A_0F0F;
+  localparam logic [31:0] MARKER_WRITTEN = 32'h0123_4567;
+
+  realtime core_reset_fall = -1.0e9;
+  realtime core_reset_rise = -1.0e9;
+
+  always @(negedge rst_n)
+    core_reset_fall = $realtime;
+
+  always @(posedge rst_n)
+    core_reset_rise = $realtime;
+
+  task automatic pulse_core_reset(input real delay_ns, input int cycles);
+    #(delay_ns);
+    rst_n = 1'b0;
+    #(cycles * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  // outcome of one transfer that a core reset may have met
+  task automatic judge_transfer(input string what, input bit is_write, input realtime setup_time,
+                                input realtime done_time, input bit error_flag, output bit must_fail,
+                                output bit may_fail);
+    realtime response_edge;
+
+    response_edge = done_time - pclk_period;
+    must_fail = core_reset_fall < response_edge && core_reset_rise > setup_time - pclk_period;
+    may_fail = must_fail || core_reset_rise > setup_time - 13 * pclk_period || core_reset_fall >= response_edge;
+    if (must_fail && !error_flag)
+      error($sformatf("%s: no pslverr although rst_n was low from %0.3f to %0.3f ns, transfer %0.3f to %0.3f ns",
+                      what, core_reset_fall, core_reset_rise, setup_time, done_time));
+    if (!may_fail && error_flag)
+      error($sformatf("%s: pslverr although rst_n rose at %0.3f ns, transfer %0.3f to %0.3f ns",
+                      what, core_reset_rise, setup_time, done_time));
+  endtask
+
+  // one transfer of MARKER met by an rst_n pulse that starts delay_ns after the
+  // pclk edge before its setup edge, then the transfer that follows at once
+  task automatic reset_trial(input bit is_write, input int length, input real delay_ns, input string what);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit error_flag;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+    bit must_fail;
+    bit may_fail;
+    bit follow_error;
+    bit follow_aborted;
+    logic [31:0] follow_data;
+    realtime follow_setup;
+    realtime follow_done;
+
+    write(MARKER, MARKER_BEFORE);
+    @(posedge pclk);
+    fork
+      u_apb.transfer(is_write, MARKER, MARKER_WRITTEN, rdata, error_flag, aborted, setup_time, done_time);
+      pulse_core_reset(delay_ns, length);
+    join
+    if (is_write)
+      u_apb.transfer(1'b1, ITER_CAP, 32'd5, follow_data, follow_error, follow_aborted, follow_setup, follow_done);
+    else
+      u_apb.transfer(1'b0, ID, 32'h0, follow_data, follow_error, follow_aborted, follow_setup, follow_done);
+    wait_pclk(14);
+
+    if (aborted || follow_aborted) begin
+      error($sformatf("%s: a transfer got no response", what));
+      return;
+    end
+
+    judge_transfer(what, is_write, setup_time, done_time, error_flag, must_fail, may_fail);
+    read(MARKER, value);
+    if (is_write) begin
+      if (error_flag || core_reset_fall >= done_time - pclk_period)
+        expected = MARKER_DEFAULT;
+      else
+        expected = MARKER_WRITTEN;
+      if (value != expected)
+        error($sformatf("%s: pslverr %0d and MARKER 0x%08h after it, expected 0x%08h",
+                        what, error_flag, value, expected));
+    end else begin
+      if (!error_flag && core_reset_fall >= done_time - pclk_period && rdata != MARKER_BEFORE)
+        error($sformatf("%s: read 0x%08h without pslverr before the reset, expected 0x%08h",
+                        what, rdata, MARKER_BEFORE));
+      if (!error_flag && core_reset_fall < done_time - pclk_period && rdata != MARKER_DEFAULT &&
+          rdata != MARKER_BEFORE)
+        error($sformatf("%s: read 0x%08h without pslverr, neither the old value nor the reset value",
+                        what, rdata));
+    end
+
+    judge_transfer({what, ", next transfer"}, is_write, follow_setup, follow_done, follow_error, must_fail,
+                   may_fail);
+    if (is_write) begin
+      read(ITER_CAP, value);
+      expected = follow_error ? 32'd10 : 32'd5;
+      if (value != expected)
+        error($sformatf("%s: next write pslverr %0d and ITER_CAP %0d after it", what, follow_error, value));
+    end else if (follow_error ? follow_data != 32'h0 : follow_data != ID_VALUE) begin
+      error($sformatf("%s: next read gave 0x%08h with pslverr %0d", what, follow_data, follow_error));
+    end
+  endtask
+
+  // rst_n falls from 18 ns before the setup edge to 200 ns after it; each
+  // length shifts the phases, so that together they probe every 1.1 ns
+  task automatic reset_sweep(input bit is_write);
+    for (int length = 1; length <= 12; length++)
+      for (int phase = 0; phase < 16; phase++)
+        reset_trial(is_write, length, 2.0 + phase * 13.7 + length * 1.13,
+                    $sformatf("%s with a %0d-cycle rst_n at phase %0d", is_write ? "write" : "read", length, phase));
+  endtask
+
+  // rst_n falls in the last 80 ns before an undisturbed transfer would end
+  task automatic reset_late_sweep(input bit is_write);
+    logic [31:0] rdata;
+    bit error_flag;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+    real duration;
+
+    for (int step = 0; step < 48; step++) begin
+      @(posedge pclk);
+      u_apb.transfer(is_write, MARKER, MARKER_BEFORE, rdata, error_flag, aborted, setup_time, done_time);
+      duration = done_time - setup_time;
+      reset_trial(is_write, 1 + step % 3, pclk_period + duration - 75.0 + step * 1.7,
+                  $sformatf("%s with rst_n %0.1f ns before its expected end", is_write ? "write" : "read",
+                            75.0 - step * 1.7));
+    end
+  endtask
+
+  // a frame stalled at a given beat is cut by a core reset
+  task automatic reset_stalled_beat(input int beat, input int length, input real delay_ns);
+    int cut_before;
+    int taken_before;
+
+    cut_before = u_sink.frames_cut;
+    taken_before = u_sink.beats_taken;
+    u_sink.ready_credit = beat;
+    u_sink.ready_mode = u_sink.READY_COUNT;
+    queue_case("decoder_rate1_2_cap1", 32'h0, 8'hFF);
+    while (!(m_axis_tvalid && u_sink.beats_taken - taken_before == beat))
+      @(posedge clk);
+    wait_clk(5);
+    pulse_core_reset(delay_ns, length);
+    wait_pclk(14);
+    if (beat > 0 && u_sink.frames_cut != cut_before + 1)
+      error($sformatf("stalled beat %0d: the frame was not cut", beat));
+    u_sink.clear_expected();
+    u_sink.ready_mode = u_sink.READY_HIGH;
+  endtask
+
+  task automatic frame_after_reset(input string what);
+    int frames_before;
+
+    frames_before = u_sink.frames_received;
+    queue_case("decoder_rate1_2_cap1", 32'h0, 8'hFF);
+    wait_frames(frames_before + 1, 40000, what);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error_flag;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+    int frames_before;
+    bit reading;
+    int read_errors;
+    bit must_fail;
+    bit may_fail;
+
+    // core reset alone, in the middle of a frame, with APB reads running
+    write(MARKER, MARKER_BEFORE);
+    write(IRQ_ENABLE, 32'h1);
+    frame_after_reset("frame for the interrupt");
+    wait_pclk(6);
+    if (!irq)
+      error("irq low with frame_done pending");
+    u_sink.ready_mode = u_sink.READY_RANDOM;
+    queue_case("decoder_rate2_3_early", 32'h0, 8'hFF);
+    while (u_sink.beats_taken < 36 + 10)
+      @(posedge clk);
+    u_apb.check_waits = 1'b0;
+    reading = 1'b1;
+    read_errors = 0;
+    fork
+      while (reading) begin
+        u_apb.transfer(1'b0, ID, 32'h0, rdata, error_flag, aborted, setup_time, done_time);
+        if (aborted || (error_flag ? rdata != 32'h0 : rdata != ID_VALUE))
+          error($sformatf("ID read around a core reset gave 0x%08h with pslverr %0d", rdata, error_flag));
+        judge_transfer("ID read around a core reset", 1'b0, setup_time, done_time, error_flag, must_fail, may_fail);
+        if (error_flag)
+          read_errors++;
+      end
+      begin
+        wait_pclk(3);
+        pulse_core_reset(7.0, 6);
+        wait_pclk(30);
+        reading = 1'b0;
+      end
+    join
+    u_apb.check_waits = 1'b1;
+    if (read_errors == 0)
+      error("no ID read met the core reset");
+    if (u_sink.frames_cut != 1)
+      error($sformatf("core reset in mid-frame: %0d frames cut", u_sink.frames_cut));
+    u_sink.clear_expected();
+    u_sink.ready_mode = u_sink.READY_HIGH;
+    check(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after core reset");
+    check(ITER_CAP, 32'hFFFF_FFFF, 32'd10, "ITER_CAP after core reset");
+    check(MARKER, 32'hFFFF_FFFF, MARKER_DEFAULT, "MARKER after core reset");
+    check(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after core reset");
+    check(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after core reset");
+    check(LAST_DECODE, 32'hFFFF_FFFF, 32'h0, "LAST_DECODE after core reset");
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'h0, "FRAMES_OK after core reset");
+    check(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after core reset");
+    frame_after_reset("frame after the core reset");
+
+    // APB reset alone: the east port, the core registers and the interrupt carry on
+    write(TURNAROUND, 32'h1234_5678);
+    write(IRQ_ENABLE, 32'h1);
+    u_sink.ready_mode = u_sink.READY_RANDOM;
+    frames_before = u_sink.frames_received;
+    queue_case("decoder_rate2_3_early", 32'h0, 8'hFF);
+    while (!m_axis_tvalid)
+      @(posedge clk);
+    u_apb.check_waits = 1'b0;
+    fork
+      u_apb.transfer(1'b0, FRAMES_OK, 32'h0, rdata, error_flag, aborted, setup_time, done_time);
+      begin
+        wait_pclk(2);
+        #(5.0);
+        presetn = 1'b0;
+        wait_pclk(3);
+        #(5.0);
+        presetn = 1'b1;
+      end
+    join
+    u_apb.transfer(1'b0, TURNAROUND, 32'h0, rdata, error_flag, aborted, setup_time, done_time);
+    if (error_flag || aborted || rdata != 32'h1234_5678)
+      error($sformatf("read in the first cycle after presetn gave 0x%08h, pslverr %0d, aborted %0d",
+                      rdata, error_flag, aborted));
+    wait_frames(frames_before + 1, 40000, "frame across the APB reset");
+    wait_pclk(6);
+    if (!irq)
+      error("irq low after the APB reset with frame_done pending");
+    #(7.0);
+    presetn = 1'b0;
+    wait_pclk(2);
+    #(5.0);
+    presetn = 1'b1;
+    u_apb.transfer(1'b1, MARKER, MARKER_WRITTEN, rdata, error_flag, aborted, setup_time, done_time);
+    if (error_flag || aborted)
+      error("write in the first cycle after presetn failed");
+    u_apb.check_waits = 1'b1;
+    wait_pclk(6);
+    if (!irq)
+      error("irq does not follow IRQ_STATUS again after the APB reset");
+    check(MARKER, 32'hFFFF_FFFF, MARKER_WRITTEN, "MARKER written just after presetn");
+    check(TURNAROUND, 32'hFFFF_FFFF, 32'h1234_5678, "TURNAROUND across presetn");
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'd1, "FRAMES_OK across presetn");
+    check(FRAMES_FAIL, 32'hFFFF_FFFF, 32'd1, "FRAMES_FAIL across presetn");
+    u_sink.ready_mode = u_sink.READY_HIGH;
+    write(IRQ_ENABLE, 32'h0);
+
+    // rst_n pulses across APB transfers
+    u_apb.check_waits = 1'b0;
+    reset_sweep(1'b0);
+    reset_sweep(1'b1);
+    reset_late_sweep(1'b0);
+    reset_late_sweep(1'b1);
+    u_apb.check_waits = 1'b1;
+
+    // rst_n pulses across stalled beats
+    reset_stalled_beat(0, 1, 0.7);
+    reset_stalled_beat(1, 5, 3.1);
+    reset_stalled_beat(20, 12, 6.3);
+    frame_after_reset("frame after the stalled-beat resets");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    choose_commit_phase();
+    power_up();
+
+    case (test_name)
+      "workload": run_workload();
+      "rates": run_rates();
+      "ready": run_ready();
+      "stream": run_stream();
+      "resets": run_resets();
+      "clipped": run_clipped();
+      "errors": run_errors();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(20);
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    real limit_ns;
+
+    limit_ns = 4.0e6;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    error($sformatf("watchdog expired after %0.0f ns", limit_ns));
+    finish_run();
+  end
+
+endmodule
