@@ -1,0 +1,127 @@
+ECO_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/walrus_mdm/eco
+FLOW_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/walrus_mdm/base
+VIEWS := $(FLOW_BUILD)/views
+CHECKS := $(FLOW_BUILD)/checks
+SIGNOFF_CONFIG ?= $(PROJECT_DIR)/signoff/walrus_mdm.toml
+
+BACKEND_ORFS = $(ORFS) \
+  PRE_CTS_TCL=$(FLOW_DIR)/cts.tcl \
+  POST_CTS_TCL=$(FLOW_DIR)/post_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/route.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/post_global_route.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/pre_detail_route.tcl \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
+
+# timing views by corner
+LIBS_slow = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wildcard $(FLOW_PLATFORM)/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)
+LIBS_typ = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(wildcard $(FLOW_PLATFORM)/lib/RM_IHPSG13_*_typ_1p20V_25C.lib)
+LIBS_fast = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wildcard $(FLOW_PLATFORM)/lib/RM_IHPSG13_*_fast_1p32V_m55C.lib)
+
+# ORFS tracks the results of earlier stages but not the hooks, so a hook that is newer than its
+# stage's result removes that result.
+stale = for hook in $(2); do test $(FLOW_RESULTS)/$(1).odb -nt $(FLOW_DIR)/$$hook || rm -f $(FLOW_RESULTS)/$(1).odb; done
+
+.PHONY: cts grt route final eco views signoff check-clocks scan-shift check-withdrawn backend-cases
+.PHONY: do-cts do-grt do-route do-final
+
+# clock tree
+cts: place
+	$(call stale,4_1_cts,cts.tcl post_cts.tcl)
+	$(BACKEND_ORFS) cts
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_OUT)/cts.odb
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_OUT)/cts.sdc
+
+do-cts:
+	$(BACKEND_ORFS) do-cts
+
+# global route, with the read data capacitance of every SRAM
+grt: cts
+	$(call stale,5_1_grt,route.tcl post_global_route.tcl)
+	$(BACKEND_ORFS) grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_OUT)/grt.odb
+	cp $(FLOW_REPORTS)/sram_dout_capacitance.rpt $(FLOW_OUT)/
+
+do-grt:
+	$(BACKEND_ORFS) do-5_1_grt
+	cp $(FLOW_REPORTS)/sram_dout_capacitance.rpt $(FLOW_OUT)/
+
+# detailed route and fill
+route: grt
+	$(call stale,5_2_route,pre_detail_route.tcl)
+	$(BACKEND_ORFS) route
+
+do-route:
+	$(BACKEND_ORFS) do-route
+
+# extraction, reports and layout
+final: route
+	$(BACKEND_ORFS) finish
+
+do-final:
+	$(BACKEND_ORFS) do-finish do-gds
+
+# Repair on the routed database. Its result is the layout that is signed off and handed over.
+eco: final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.odb $(FLOW_OUT)/routed.odb
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_OUT)/routed.gds
+	cp $(ECO_RESULTS)/6_final.v $(FLOW_OUT)/routed.v
+	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_OUT)/routed.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(FLOW_OUT)/routed.spef
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
+	$(BACKEND_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# hand-off views, one corner a session
+views: eco
+	mkdir -p $(VIEWS)
+	for step in sdc slow typ fast; do \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=$$step $(BACKEND_ORFS) FLOW_VARIANT=eco CORNERS=$${step/sdc/slow} \
+	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$step run || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/walrus_mdm.gds
+
+# project checks
+# The clock check reads the routed database unless given another, such as cts.odb with
+# CLOCKS_SPEF empty.
+CLOCKS_ODB ?= $(FLOW_OUT)/routed.odb
+CLOCKS_SPEF ?= $(FLOW_OUT)/routed.spef
+check_clocks = CHECK_CORNER=$(1) CHECK_ODB=$(CLOCKS_ODB) CHECK_SPEF=$(CLOCKS_SPEF) \
+  CHECK_LIBS="$(LIBS_$(1))" CHECK_SDC=$(FLOW_DIR)/constraints/func.sdc CHECK_RC=$(FLOW_PLATFORM)/setRC.tcl \
+  openroad -exit -no_init -no_splash -threads 4 $(PROJECT_DIR)/tools/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks_$(1).log
+
+check-clocks:
+	mkdir -p $(CHECKS)
+	$(call check_clocks,slow)
+	$(call check_clocks,fast)
+
+scan-shift:
+	$(PROJECT_DIR)/tools/scan_shift.sh $(FLOW_OUT)/routed.v $(CHECKS)/scan_shift
+
+check-withdrawn:
+	$(PROJECT_DIR)/tools/check_withdrawn.sh $(FLOW_OUT)/routed.v $(FLOW_OUT)/routed.odb $(FLOW_OUT)/routed.gds $(FLOW_PLATFORM)
+
+# each check seen to fail on its bad input
+backend-cases:
+	for case in $(PROJECT_DIR)/tests/cases/backend_*.sh; do \
+	  $$case $(FLOW_BUILD) || exit 1; \
+	done
+
+# From a clean checkout to GDS, then the sign-off command and the project's own checks. Every
+# step runs, and the target fails if any of them did.
+signoff: views
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory check-clocks || failed="$$failed check-clocks"; \
+	$(MAKE) --no-print-directory check-withdrawn || failed="$$failed check-withdrawn"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	echo "failed:$${failed:- none}"; \
+	test -z "$$failed"

@@ -1,0 +1,54 @@
+export DESIGN_NAME = walrus_mdm
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# macros
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+         RM_IHPSG13_2P_256x32_c2_bm_bist \
+         RM_IHPSG13_2P_512x32_c2_bm_bist \
+         RM_IHPSG13_2P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/hooks/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,106 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_0_start.spef
+set block [ord::get_db_block]
+
+proc report_state {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  utl::info FLW 2020 [format "%s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+    $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew $capacitance]
+  return [expr {$setup < 0 || $hold < 0 || $slew + $capacitance > 0}]
+}
+
+if {![report_state "routed"]} {
+  utl::info FLW 2021 "nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# cells before the edit
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# repair
+# The layer settings of global routing are not kept in the database, so they are read again.
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+  repair_design_helper
+}
+repair_timing_helper
+
+# Only new and resized cells may move, so every other cell is locked while they are legalized.
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    lappend kept $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+}
+check_placement -verbose
+report_state "repaired, before routing"
+
+# nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 2022 "[dict size $touched] nets rerouted"
+
+# route the touched nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+detailed_route {*}$route_arguments
+
+# Rerouted long nets can break the antenna rule again, so repair and route until clean.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+if {[check_antennas]} {
+  utl::error FLW 2023 "antenna violations remain after the ECO"
+}
+if {![design_is_routed]} {
+  utl::error FLW 2024 "the ECO left nets unrouted"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,199 @@
+# early tap of the SRAM clocks
+# Each macro's clock pins get a buffer of their own, fed from the tree net that brings them about
+# 0.4 ns ahead of the macro's read registers. This cuts the SRAM input hold of 0.85 ns at the slow
+# corner and spends part of the 0.8 ns of read path slack. The buffer stands beside the driver of
+# that net, so the tree sees one short load and the buffer drives the long wire to the macro. It
+# is made in the database because insert_buffer stops with EST-0104 once tree nets are edited.
+set sram_early 0.40
+set sram_clock_buffer sg13g2_buf_8
+set candidate_distance 1000.0
+set ::wire_delay 0.00025
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# tree nets below each SRAM clock net, with their driver
+set tree {}
+foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 2}]] {
+  set pending [list [$block findNet $root]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set tree [$net getName] [list $root [[$driver getInst] getName]/[[$driver getMTerm] getName] [$driver getAvgXY]]
+    } elseif {[$net getBTerms] ne ""} {
+      dict set tree [$net getName] [list $root [[lindex [$net getBTerms] 0] getName] {}]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 2002 "[dict size $tree] clock tree nets feed the SRAM clock nets"
+
+# macros with their pins, read registers and candidate tree nets
+set macros {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin root
+  dict lappend macros $inst_name [list $pin $root]
+}
+set registers [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
+
+set ::taps {}
+set index 0
+dict for {inst_name pins} $macros {
+  set inst [$block findInst $inst_name]
+  set root [lindex $pins 0 1]
+  set wrapper [string range $inst_name 0 [string last . $inst_name]]
+  set neighbours {}
+  foreach name $registers {
+    if {[string first $wrapper $name] == 0 && ![string match $inst_name/* $name]} {
+      lappend neighbours [pin_arrival $name]
+    }
+  }
+  if {![llength $neighbours]} {
+    utl::error FLW 2003 "$inst_name has no register under $wrapper"
+  }
+  set target [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours] - $sram_early}]
+
+  set pin_names {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$inst findITerm [lindex $pin 0]] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pin_names $inst_name/[lindex $pin 0]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+
+  set driver_arrival {}
+  dict for {net_name entry} $tree {
+    lassign $entry net_root driver location
+    if {$net_root ne $root || ![llength $location]} {
+      continue
+    }
+    lassign $location found driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$distance <= $candidate_distance} {
+      dict set driver_arrival $net_name [list [pin_arrival $driver] $driver_x $driver_y $distance]
+    }
+  }
+  if {![dict size $driver_arrival]} {
+    utl::error FLW 2004 "no clock tree net within $candidate_distance um of $inst_name"
+  }
+
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block sram_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm X] connect $branch
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $branch
+  }
+  dict set ::taps $inst_name [dict create target $target driver_arrival $driver_arrival pin_names $pin_names \
+    buffer [$buffer getName] chosen {} buffer_delay 0.15 arrival 0.0 best {}]
+  incr index
+}
+
+# Each pass moves every buffer to the candidate driver whose arrival, plus the buffer and the wire
+# to the macro, comes closest to the target without passing a fanout of 8, then measures the
+# buffer delay again. Every macro keeps the best candidate measured in any pass. One parasitic
+# estimate serves all macros in a pass, because it takes the whole design.
+proc connect_tap {buffer_name candidate} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $buffer_name]
+  lassign $candidate net_name arrival x y
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [$block findNet $net_name]
+  $buffer setLocation $x $y
+}
+
+proc measure_taps {} {
+  estimate_parasitics -placement
+  dict for {inst_name tap} $::taps {
+    dict with tap {
+      set arrival [tcl::mathfunc::max {*}[lmap name $pin_names {pin_arrival $name}]]
+      lassign [dict get $driver_arrival $chosen] driver_time driver_x driver_y distance
+      set buffer_delay [expr {$arrival - $driver_time - $::wire_delay * $distance}]
+      if {![llength $best] || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $chosen $arrival]
+      }
+    }
+    dict set ::taps $inst_name $tap
+  }
+}
+
+proc hang_taps {} {
+  set block [ord::get_db_block]
+  dict for {inst_name tap} $::taps {
+    dict with tap {
+      [[$block findInst $buffer] findITerm A] disconnect
+      set ranked {}
+      dict for {net_name candidate} $driver_arrival {
+        lassign $candidate driver_time driver_x driver_y distance
+        if {[llength [[$block findNet $net_name] getITerms]] <= 8} {
+          set predicted [expr {$driver_time + $buffer_delay + $::wire_delay * $distance}]
+          lappend ranked [list [expr {abs($predicted - $target)}] $net_name]
+        }
+      }
+      if {![llength $ranked]} {
+        utl::error FLW 2006 "every clock tree net near $inst_name has a fanout of 8"
+      }
+      set chosen [lindex [lsort -real -index 0 $ranked] 0 1]
+      connect_tap $buffer [list $chosen {*}[lrange [dict get $driver_arrival $chosen] 0 2]]
+    }
+    dict set ::taps $inst_name $tap
+  }
+  measure_taps
+}
+
+hang_taps
+hang_taps
+hang_taps
+dict for {inst_name tap} $::taps {
+  dict with tap {
+    set chosen [lindex $best 0]
+    connect_tap $buffer [list $chosen {*}[lrange [dict get $driver_arrival $chosen] 0 2]]
+  }
+  dict set ::taps $inst_name $tap
+}
+measure_taps
+dict for {inst_name tap} $::taps {
+  dict with tap {
+    utl::info FLW 2005 [format "%s clocked %.3f ns before its read registers (target %.2f), from %s" \
+      $inst_name [expr {$target + $sram_early - $arrival}] $sram_early $chosen]
+  }
+}
+
+global_connect
+estimate_parasitics -placement
+
+# constraints again on the built tree
+# Port delays count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

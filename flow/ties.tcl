@@ -1,0 +1,65 @@
+# Constant pins share tie cells by location, eight to a cell, so that no tie net needs a buffer
+# tree and no pin gets a cell of its own. This runs after each global placement, on all tie cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set share 8
+set band [expr {round(20.0 * $dbu)}]
+
+foreach {cell pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set master [$db findMaster $cell]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend loads [list iterm $iterm [$iterm getInst]] }
+      }
+      foreach bterm [$net getBTerms] { lappend loads [list bterm $bterm {}] }
+      foreach load [$net getITerms] { $load disconnect }
+      foreach bterm [$net getBTerms] { $bterm disconnect }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  # order along a snake of 20 um bands
+  set keyed {}
+  foreach load $loads {
+    lassign $load kind object inst
+    if {$kind eq "iterm"} {
+      set box [$inst getBBox]
+    } else {
+      set box [$block getCoreArea]
+      foreach bpin [$object getBPins] {
+        foreach pin_box [$bpin getBoxes] { set box $pin_box }
+      }
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $x $y $kind $object]
+  }
+  set keyed [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+
+  set count 0
+  for {set start 0} {$start < [llength $keyed]} {incr start $share} {
+    set group [lrange $keyed $start [expr {$start + $share - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set name "${cell}_shared_$count"
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$tie findITerm $pin] connect $net
+    foreach entry $group { [lindex $entry 5] connect $net }
+    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    incr count
+  }
+  utl::info FLW 970 "[llength $keyed] pins on $count $cell cells"
+}
