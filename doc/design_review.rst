@@ -58,7 +58,7 @@ Testbench runs are named as the testbench names them (for example ``ready``), an
    * - R9
      - 15 ``clk`` chains of at most 1,000 flops hold 15,000 flops, but the domain needs 15,400 to 16,600, of which 8,448 are in the Q store and 2,880 in the state banks.
      - medium
-     - 20 chains, 19 on ``clk`` and 1 on ``pclk``, confirmed from the first synthesis with a 10% margin.
+     - Chains counted from the first synthesis with a 10% margin. It found 17,537 ``clk`` flops, so the block has 21 chains, 20 on ``clk`` and 1 on ``pclk``.
      - Floorplan check script (chain count, length, one domain each). Scan shift simulation through every chain.
    * - R10
      - The decoder region would run at about 59% at the start and 70% after the tree and repair, while the west region ran at 27%, and all nine decoder macros' buses end in the dense region.

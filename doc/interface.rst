@@ -20,8 +20,8 @@ port                           dir    width  clock       side   budget
 ``rst_n``                      in     1      async       south  synchronized
 ``test_mode``                  in     1      static      south  static
 ``scan_en``                    in     1      static      south  10 ns in shift
-``scan_in``                    in     20     clk, pclk   south  10 ns in shift
-``scan_out``                   out    20     clk, pclk   south  10 ns in shift
+``scan_in``                    in     21     clk, pclk   south  10 ns in shift
+``scan_out``                   out    21     clk, pclk   south  10 ns in shift
 ``adc_i``, ``adc_q``           in     10     clk         west   3.4 ns
 ``tx_nco_word``                out    32     clk         west   3.4 ns
 ``tx_range_chip``              out    1      clk         west   3.4 ns
@@ -45,7 +45,7 @@ port                           dir    width  clock       side   budget
 ``irq``                        out    1      pclk        north  9.0 ns
 =============================  =====  =====  ==========  =====  ===========
 
-Scan chains 0 to 18 are on ``clk`` and chain 19 on ``pclk``.
+Scan chains 0 to 19 are on ``clk`` and chain 20 on ``pclk``.
 In the functional mode ``scan_en`` and ``test_mode`` are 0, and the scan ports carry a budget of 25% of the period.
 
 Samples and transmit controls

@@ -381,13 +381,14 @@ Chains hold one clock domain each, at most 1,000 flops, and never end on a synch
 ======================================  ================================================
 quantity                                value
 ======================================  ================================================
-``clk`` flops (estimate)                about 15,500, within 15,400 to 16,600
-chains for ``clk`` with a 10% margin    ceil(1.1 x 16,600 / 1,000) = 19, chains 0 to 18
-chains for ``pclk``                     1, chain 19
-ports                                   ``scan_in[19:0]``, ``scan_out[19:0]``
+``clk`` flops (first synthesis)         17,537
+``pclk`` flops (first synthesis)        99
+chains for ``clk`` with a 10% margin    ceil(1.1 x 17,537 / 1,000) = 20, chains 0 to 19
+chains for ``pclk``                     1, chain 20
+ports                                   ``scan_in[20:0]``, ``scan_out[20:0]``
 ======================================  ================================================
 
-The chain count is confirmed from the first synthesis with the 10% margin.
+The plan's estimate of about 15,500 ``clk`` flops gave 19 chains for that domain. The first synthesis counted 17,537, which would leave only 8% of margin on 19 chains, so the block has 20 ``clk`` chains of about 877 flops.
 The scan ports stand in the RTL with ``scan_out`` tied low and are stitched in the flow.
 The clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``, with the test enable on ``scan_en``, so that every gated flop shifts.
 

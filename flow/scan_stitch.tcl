@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# chains 0 to 18 on clk, chain 19 on pclk
+# chains 0 to 19 on clk, chain 20 on pclk
 set chain_limit 1000
 set band [expr {round(20.0 * $dbu)}]
-set domains {clk {0 19} pclk {19 1}}
+set domains {clk {0 20} pclk {20 1}}
 
 proc clock_root {iterm} {
   set net [$iterm getNet]

@@ -7,9 +7,9 @@ module walrus_mdm (
   input  logic        scan_en,
   // scan chains are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [19:0] scan_in,
+  input  logic [20:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [19:0] scan_out,
+  output logic [20:0] scan_out,
 
   input  logic [9:0]  adc_i,
   input  logic [9:0]  adc_q,
@@ -104,7 +104,7 @@ module walrus_mdm (
   logic [59:0] test_data;
   logic        test_abort;
 
-  assign scan_out = 20'd0;
+  assign scan_out = 21'd0;
 
   // resets
   sync_reset u_rst_core (

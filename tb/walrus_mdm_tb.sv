@@ -56,7 +56,7 @@ module walrus_mdm_tb;
   string test_name;
 
   // ports
-  logic [19:0] scan_out;
+  logic [20:0] scan_out;
   logic [9:0] adc_i;
   logic [9:0] adc_q;
   logic [31:0] tx_nco_word;
@@ -85,7 +85,7 @@ module walrus_mdm_tb;
     .presetn(presetn),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(20'h0),
+    .scan_in(21'h0),
     .scan_out(scan_out),
     .adc_i(adc_i),
     .adc_q(adc_q),

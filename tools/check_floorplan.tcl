@@ -36,7 +36,7 @@ set channel 80.0
 set west_region 550.0
 set region_density_limit 0.70
 set region_slack 10.0
-set chain_count 20
+set chain_count 21
 set chain_limit 1000
 set withdrawn RM_IHPSG13_2P_1024x32_c2_bm_bist
 

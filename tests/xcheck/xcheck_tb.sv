@@ -14,9 +14,9 @@ module xcheck_tb;
   logic s_apb_penable = 1'b0;
   logic s_apb_pwrite = 1'b0;
   logic [31:0] s_apb_pwdata = '0;
-  logic [19:0] scan_in = '0;
+  logic [20:0] scan_in = '0;
 
-  wire [19:0] scan_out;
+  wire [20:0] scan_out;
   wire [31:0] tx_nco_word;
   wire tx_range_chip;
   wire tx_carrier_en;
