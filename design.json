@@ -72,13 +72,14 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=rates",
       "+test=ready +seed=1",
       "+test=stream",
       "+test=resets",
+      "+test=resets +pclk_start_ns=12.6",
       "+test=clipped",
       "+test=errors"
     ],

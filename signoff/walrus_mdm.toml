@@ -2,9 +2,13 @@ include = "signoff/walrus_mdm.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database judged: routed for sign-off, placed while the back end is open
+[vars]
+stage = "routed"
+
 [files]
 synth = "build/walrus_mdm/synth.v"
-odb = "build/walrus_mdm/routed.odb"
+odb = "build/walrus_mdm/$stage.odb"
 gds = "build/walrus_mdm/routed.gds"
 
 # kit macros of the new release
@@ -38,3 +42,10 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+from_ns = "air_start_ns"
+to_ns = "air_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["s_apb_paddr[0]", "s_apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"

@@ -34,7 +34,6 @@ module axis_sink (
   longint received_first_cycle[$];
   longint received_last_cycle[$];
   int frames_received = 0;
-  int frames_parity_ok = 0;
   int frames_cut = 0;
   int beats_taken = 0;
 
@@ -274,8 +273,6 @@ module axis_sink (
       if (check_data && current_beats != 0 && current_beats != beat)
         report($sformatf("frame %0d has %0d beats, expected %0d", frames_received, beat, current_beats));
       frames_received++;
-      if (frame_user[2])
-        frames_parity_ok++;
       beat = 0;
     end
   endtask

@@ -218,8 +218,8 @@ module walrus_mdm_tb;
     int total;
 
     total = total_errors();
-    $display("run %s: %0d clk cycles, %0d APB transfers, %0d frames, %0d beats, %0d frames cut, %0d errors",
-             test_name, clk_cycles, u_apb.transfers, u_sink.frames_received, u_sink.beats_taken,
+    $display("run %s: %0d clk cycles, %0d APB transfers with up to %0d wait states, %0d frames, %0d beats, %0d frames cut, %0d errors",
+             test_name, clk_cycles, u_apb.transfers, u_apb.max_waits, u_sink.frames_received, u_sink.beats_taken,
              u_sink.frames_cut, total);
     if (total == 0)
       $display("BENCH PASS");
@@ -272,14 +272,6 @@ module walrus_mdm_tb;
     presetn = 1'b1;
     wait_clk(12);
     #(clk_period / 3.0);
-    rst_n = 1'b1;
-    wait_pclk(14);
-  endtask
-
-  task automatic core_reset(input int cycles);
-    #(clk_period / 3.0);
-    rst_n = 1'b0;
-    #(cycles * clk_period);
     rst_n = 1'b1;
     wait_pclk(14);
   endtask
@@ -525,15 +517,6 @@ module walrus_mdm_tb;
     u_sink.check_data = 1'b0;
     u_adc.start();
   endtask
-
-  function automatic int air_must_count();
-    int count;
-
-    count = 0;
-    for (int f = 0; f < air_frames; f++)
-      count += int'(air_must[f][0]);
-    return count;
-  endfunction
 
   // drops are seen by polling FRAMES_DROPPED, each as the interval of cycles
   // between two reads. The frame sync loses lock at the end of every stream, which
@@ -1160,6 +1143,7 @@ module walrus_mdm_tb;
     end
     if (dropped_at != 3)
       error($sformatf("overflow: frame %0d was dropped, expected frame 3 behind one sent and two waiting", dropped_at));
+    // the dropped frame is the last one queued
     if (dropped_at > 0) begin
       for (int i = 0; i < 36; i++)
         void'(u_sink.expect_words.pop_back());

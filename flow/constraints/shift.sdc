@@ -27,8 +27,8 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # core ports, a quarter of the period
-set core_inputs [get_ports {rst_n scan_en test_mode adc_i[*] adc_q[*] m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[20]}]
-set core_outputs [get_ports {tx_nco_word[*] tx_range_chip tx_carrier_en tx_range_en m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[20]}]
+set core_inputs [get_ports {rst_n scan_en test_mode adc_i[*] adc_q[*] m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set core_outputs [get_ports {tx_nco_word[*] tx_range_chip tx_carrier_en tx_range_en m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 set_input_delay {*}$core -max 10.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 10.0 $core_outputs
