@@ -242,9 +242,13 @@ module frame_sync (
   assign llr_even = pattern[1] ? negate(corrected[11:6]) : corrected[11:6];
   assign llr_odd = pattern[0] ? negate(corrected[5:0]) : corrected[5:0];
 
+  // constant slices, because yosys writes a variable-offset slice write as a
+  // negative part-select offset, which verilator evaluates as a right shift
   always_comb begin
     word_next = word;
-    word_next[12 * slot +: 12] = {llr_odd, llr_even};
+    for (int k = 0; k < 5; k++)
+      if (slot == 3'(k))
+        word_next[12 * k +: 12] = {llr_odd, llr_even};
   end
 
   assign word_full = slot == 3'd4 || symbol_index == DATA_SYMBOLS - 11'd1;
