@@ -28,8 +28,8 @@ Testbench runs are named as the testbench names them (for example ``ready``), an
    * - R3
      - The LLR writer completes a word every 39.3 cycles but could hold two, while the APP load owns the single port for about 240 cycles. Six words arrive in that time, so 34 to 42 LLRs a frame are lost in a continuous stream, and more after a long output stall, with no error flagged.
      - high
-     - The writer has priority and holds one word. The load is refused in the cycles of a write and is stretched by at most 7 cycles.
-     - Run ``stream``: continuous stream with a 1,700 to 2,400 cycle ready stall, an assertion that no LLR is dropped at any of the writer's 39 phases, every frame bit-exact. Run ``workload``: ``frame_cycles`` at most 9,062.
+     - The writer has priority and holds one word. The load is refused in the cycles of a write. The load as built takes 402 cycles, so it is stretched by at most 11 cycles, not the 7 of the plan.
+     - Run ``stream``: continuous stream with a ready stall of 1,700 to 2,400 cycles, every frame bit-exact and FRAMES_DROPPED 0. Run ``workload``: ``frame_cycles`` at most 9,062. The writer's phases against the load are not swept one by one.
    * - R4
      - A core reset alone broke transfers in flight. A short ``rst_n`` between the acknowledge and its ``pclk`` synchronizer returned cleared read data without an error, a write closed with an error by the bridge was still executed by the core, and a stalled frame on the east port was joined to the next one.
      - high
@@ -49,12 +49,12 @@ Testbench runs are named as the testbench names them (for example ``ready``), an
      - The write-before-read rule was stated per block column. At rate 1/2, layers 0 and 1 share column 1 with shifts 94 and 27. Written in layer 0's word order from word 6, words 3 to 5 are read 4 cycles before they are written, so 36 variables are stale, which is 5 words an iteration at rate 1/2 and 19 at rate 2/3.
      - medium
      - Each shared column's words are written in the next layer's word order, and the schedule ROM gives the Q slot, row group and return rotation of each written word.
-     - The schedule generator's proof, word by word at both rates and across the iteration wrap, seen to fail once on a bad order. Testbench assertion on the write and read cycle of every APP address, in runs ``rates`` and ``workload``.
+     - The schedule generator's proof, word by word at both rates and across the iteration wrap, seen to fail once on a bad order. Assertions in the decoder's RTL on the write and read cycle of every APP address, active in every testbench run.
    * - R8
      - A 6-bit LLR of -32 negated by the phase correction or the derandomizer wraps to -32, so strong bits reach the decoder with the wrong sign and the link fails at high signal level.
      - medium
      - All ranges are symmetric (soft symbols, LLRs and messages in -31 to +31, APP values in -127 to +127) and every negation and subtraction saturates.
-     - Run ``clipped``: high signal level clipped at the rails, at each of the four phase ambiguities, with no bit errors. Assertions that no LLR reads -32 and no APP value -128.
+     - Run ``clipped``: high signal level clipped at the rails, at each of the four phase ambiguities, with no bit errors. Assertions in the decoder's RTL that no LLR or message reads -32 and no APP value -128.
    * - R9
      - 15 ``clk`` chains of at most 1,000 flops hold 15,000 flops, but the domain needs 15,400 to 16,600, of which 8,448 are in the Q store and 2,880 in the state banks.
      - medium
@@ -67,3 +67,7 @@ Testbench runs are named as the testbench names them (for example ``ready``), an
      - Per-region utilization in the floorplan check script. Zero overflow at global route in the placement run record.
 
 The following were checked and found sound: the 704-cycle iteration at both rates (a cycle model on the IEEE 802.16e base matrices gave exactly 704, no write-port collision and at most 80 live Q words), the memory word counts and widths, the stride mapping and its rotation, the pipelined bank select, the 6-cycle carrier loop and the 8-cycle round trip against slow-corner gate delays, the port budgets, and the static IR drop at about 0.12 W in all.
+
+Not every covering check has run yet.
+The back end has not reached global route, so the DOUT capacitance (R5) and the overflow at global route (R10) are not measured, and the electrical check of ``signoff`` has not run on a routed database.
+The run records in ``runs/`` say which checks ran on which commit.

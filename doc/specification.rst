@@ -278,20 +278,21 @@ iteration         8 x (circulants+layers)  704          704
 ================  =======================  ===========  ===========
 
 A frame's decoding time at ten iterations with early stop off adds up as follows.
-The figures other than the iterations are estimates.
+The figures are measured by the testbench (``rates`` and ``workload`` runs, no refused reads, ``m_axis_tready`` high).
 
 =================================================  ===========  ===========
 step                                               rate 1/2     rate 2/3
 =================================================  ===========  ===========
-APP load, 231 reads, refused reads and latency     about 240    about 240
+APP load, first read to last APP write             402          402
 ten iterations                                     7,040        7,040
-last write phase, 8 x the last layer's degree      48           80
-output, 8 reads a column of information bits       about 110    about 140
-total (estimate)                                   about 7,450  about 7,500
+last write phase and output start                  51           83
+output, one block column of information at a time  159          211
+total (``frame_cycles``)                           7,652        7,736
 budget                                             9,062        9,062
 =================================================  ===========  ===========
 
-The margin of about 1,500 cycles absorbs short output stalls.
+The APP load gathers a block column's 96 LLRs from 9.6 channel words and pauses 7 cycles a column while the column buffer is turned into 8 APP words, so it takes 402 cycles rather than the 240 of a plain copy.
+The margin of about 1,300 cycles absorbs short output stalls.
 The iteration cap of 10 belongs to 12 lanes.
 The decoder is parameterized for 8 to 16 lanes, with caps of 7 and 13 at the ends of that range, but the memory words above are those of 12 lanes and the release has no other shapes for them, so the block is built at 12.
 
@@ -313,7 +314,7 @@ LLR writer and APP load
 
 The frame sync completes an LLR word every 10 / 30 Mbit/s, which is 39.3 cycles.
 The APP load reads a frame's 231 words in one-word steps and is refused one cycle for every word written meanwhile.
-At the nominal symbol rate words are at least 38 cycles apart, so at most 7 writes fall into the load's 238 cycles and the load is stretched by at most 7 cycles.
+At the nominal symbol rate words are at least 38 cycles apart, so at most 11 writes fall into the load's 402 cycles and the load is stretched by at most 11 cycles.
 The writer never waits, so it holds only the word that it is writing.
 Through the test input a word can follow every APB write, and the stretch is then the number of words written during the load.
 No LLR is lost in either case.
@@ -401,9 +402,9 @@ The core is a rectangle of 1.5 : 1 with the long side east-west, sized so that t
 item                      derivation                                                          result
 ========================  ==================================================================  ===============
 macro area                150,103 + 3 x 96,267 + 4 x 150,650 + 2 x 88,482 um2                 1.218 mm2
-cell area (estimate)      15,500 scan flops at 63.5 um2 and 27,500 other cells at 12 um2      1.31 mm2
-core area                 (1.31 + 1.22) / 0.56                                                4.51 mm2
-outline                   1.5 h x h = 4.51 mm2                                                2.60 x 1.73 mm
+cell area (synthesis)     synthesized cells without buffers, run place-d                      1.306 mm2
+core area                 (1.306 + 1.218) / 0.56                                              4.50 mm2
+outline                   1.5 h x h = 4.50 mm2                                                2.600 x 1.731 mm
 ========================  ==================================================================  ===============
 
 The outline is set again from the area of the first synthesis.
@@ -512,19 +513,21 @@ The drop in the chip's own grid adds to this and is budgeted at the chip level.
 Size
 ----
 
-The cell count is an estimate until it is measured at the first synthesis and again after placement, when the planned size is corrected to the measured one.
+The plan estimated about 34,000 cells of logic and 43,000 as placed, against a target of 32,000.
+The first synthesis and the placement (run place-d in the run records) measured the following.
 
-==============================================================================  ================
-part                                                                            cells (estimate)
-==============================================================================  ================
-Q store and its read selection                                                  11,000
-state banks, 12 lanes, rotators, memory interfaces, schedule ROM, control       9,000
-demodulator                                                                     11,000
-frame sync, registers, APB bridge, output                                       3,000
-fanout trees for clock, scan enable and reset, shared tie cells, hold cells     9,000
-total as placed                                                                 about 43,000
-==============================================================================  ================
+==============================================  ==============  ==============
+count                                           planned         measured
+==============================================  ==============  ==============
+cells without buffers and ties                  34,000          66,808
+buffers and tie cells as placed                 9,000           14,395
+all cells as placed                             43,000          81,203
+flops                                           15,500          17,636
+==============================================  ==============  ==============
 
-The logic comes to about 34,000 cells.
-The kit's fanout limit of 8 adds buffer trees on every net that reaches the flops, so about 43,000 cells are expected as placed, against a target of 32,000.
+The flat netlist does not keep the units' names on its gates, so the share of each unit is known only from synthesis of the units alone, with other settings.
+There the decoder came to about 30,700 cells against the planned 20,000, for the 88-word Q store with its read selection, the state banks of 16 bits a lane, and a 624-flop column buffer of the APP load.
+The demodulator and frame sync came to about 19,100 against 14,000, for the mixer multipliers, the Farrow interpolator and the programmable 32-bit loops.
+Tie cells serve up to eight pins each, so the 16,000 tied reset pins of the flops without a functional reset take 2,249 tie cells.
+The placed count is more than twice the target of 32,000 cells.
 Tie cells are shared by up to eight pins, and the flops without a functional reset share tied reset pins in the same way.

@@ -44,7 +44,7 @@ top.insert(klayout.db.CellInstArray(spare.cell_index(), klayout.db.Trans()))
 layout.write(sys.argv[2])
 PY
 
-cp -r "$platform" "$cases/platform"
+cp -rL "$platform" "$cases/platform"
 cp "$sram/lef/$withdrawn.lef" "$cases/platform/lef/"
 
 # each bad input alone

@@ -1,0 +1,93 @@
+Runs
+====
+
+Every run that reached a stage of the flow, newest last.
+Timing is at the slow corner (1.08 V, 125 C) in functional mode, with 5% OCV and 250 ps of uncertainty, clocks ideal before the tree.
+A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - place-a
+     - 45e7cca (20 chains)
+     - detailed placement
+     - -1.020
+     - -107.3
+     - -
+     - -
+     - -
+     - 1.69
+     - placement-setup-repair
+   * - place-b
+     - 45e7cca (20 chains)
+     - detailed placement, setup repair
+     - -0.098
+     - -0.309
+     - -
+     - -
+     - -
+     - 1.69
+     - placement-setup-repair
+   * - place-c
+     - 01d7721
+     - stopped in global placement (FLW-0990, ``scan_out[19]`` unconstrained)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
+   * - place-d
+     - bdba11a
+     - detailed placement, setup repair
+     - -0.060
+     - -0.340
+     - -
+     - -
+     - -
+     - 1.68
+     - this table
+
+Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
+The check did what it is for, and commit bdba11a corrected the lists.
+
+Run place-d is the reference for the README.
+Its figures, from ``make place``, ``make place-timing`` and ``make check-floorplan``:
+
+::
+
+  ok   core 2599.7 x 1731.2 um, 1.502:1
+  ok   starting utilization 56.1% (1305865 um2 synthesized cells, 1218466 um2 macros)
+  ok   10 macros by side, orientation and channel, none withdrawn, none overlapping
+  ok   Q store and state regions at most 70% dense
+  ok   21 chains, 17636 registers, at most 1000 a chain, one clock each
+  FLOORPLAN PASS
+  worst slack max -0.060
+  tns max -0.340
+  u_decoder.u_msg0_0.rdata[21]$_DFF_P_/D (sg13g2_sdfrbpq_1)    7.771    7.831   -0.060 (VIOLATED)
+  u_dll.u_code.index[9]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    7.840    7.867   -0.028 (VIOLATED)
+
+The worst endpoints are the read registers of a message macro, which gain about 0.4 ns when the tree taps the macros' clock pins early, and the code DLL's chip index.
+
+=======================================  ============  ============
+count                                    synthesis     placement
+=======================================  ============  ============
+all cells (macros aside)                 127,067       81,203
+buffers and tie cells                    60,253        14,395
+cells without buffers and ties           66,814        66,808
+flops (17,537 clk, 99 pclk)              17,636        17,636
+clock gates                              120           120
+=======================================  ============  ============
+
+The synthesized count holds the buffers that ABC leaves, which the flow removes before placement.
