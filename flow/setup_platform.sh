@@ -33,8 +33,10 @@ for lib in "$target"/lib/RM_IHPSG13_*_fast_1p32V_m55C.lib; do
   grep -q 'nom_temperature *: *-55' "$lib" || { echo "unexpected fast temperature in $lib" >&2; exit 1; }
 done
 
-# the withdrawn shape must not come back through another route
+# the withdrawn shape must not come back through another route, and the platform's download
+# script still lists it
 rm -f "$target"/lef/$withdrawn.lef "$target"/gds/$withdrawn.gds "$target"/lib/${withdrawn}_*.lib
+rm -f "$target"/sg13g2_update.py
 if find "$target" -name "*$withdrawn*" | grep -q .; then
   echo "$withdrawn is still in $target" >&2
   exit 1

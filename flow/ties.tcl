@@ -54,7 +54,7 @@ foreach {cell pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     }
     set name "${cell}_shared_$count"
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$tie findITerm $pin] connect $net
     foreach entry $group { [lindex $entry 5] connect $net }
     $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
