@@ -58,6 +58,16 @@ A dash marks a figure that the stage does not give.
      - -
      - 1.68
      - this table
+   * - cts-a
+     - place-b database
+     - clock tree, repair; global route stopped
+     - -0.01
+     - -
+     - +0.05
+     - not reached
+     - -
+     - -
+     - clock-tree-first
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
