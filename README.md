@@ -50,8 +50,9 @@ Open:
 
 - mutants: 21 of 30 caught, against 26 (listed in `signoff/pending`)
 - clock tree, routing, GDS, hand-off views and the full `signoff` run in both modes
-- the scan shift simulation through every chain on the stitched netlist
-- clock skew and insertion delay against the plan (the first tree on an earlier placement gave 3.75 ns insertion and 0.97 ns skew on clk, against 2.0 and 0.3 planned)
+- the scan shift simulation through every chain of the 21-chain netlist (it passed on the 20-chain netlist of run cts-a)
+- clock skew and insertion delay against the plan: the first tree (run cts-a) gave 3.75 ns insertion and 0.965 ns skew on clk, against 2.0 and 0.3 planned, because the gated Q store branches arrive late
+- global route on the real design, which did not finish in run cts-a
 - the cell count against the plan (listed in `signoff/pending`)
 
 The RTL is not frozen.
