@@ -72,7 +72,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=rates",

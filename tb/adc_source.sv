@@ -12,6 +12,12 @@ module adc_source (
   int index = 0;
   bit running = 1'b0;
 
+  // unmodulated carrier with an exact 32-bit phase step
+  bit tone_on = 1'b0;
+  logic [31:0] tone_phase = '0;
+  logic [31:0] tone_step = '0;
+  real tone_amplitude = 0.0;
+
   initial begin
     adc_i = '0;
     adc_q = '0;
@@ -33,6 +39,22 @@ module adc_source (
     running = 1'b1;
   endtask
 
+  task automatic tone(input logic [31:0] step, input logic [31:0] phase, input real amplitude);
+    tone_step = step;
+    tone_phase = phase;
+    tone_amplitude = amplitude;
+    tone_on = 1'b1;
+  endtask
+
+  task automatic stop();
+    running = 1'b0;
+    tone_on = 1'b0;
+  endtask
+
+  function automatic logic [9:0] rounded(input real value);
+    return 10'($rtoi(value >= 0.0 ? value + 0.5 : value - 0.5));
+  endfunction
+
   always @(posedge clk) begin
     if (running && index < length) begin
       adc_i <= samples[index][19:10];
@@ -40,6 +62,10 @@ module adc_source (
       index++;
       if (index == length)
         running = 1'b0;
+    end else if (tone_on) begin
+      adc_i <= rounded(tone_amplitude * $cos(6.283185307179586 * real'(tone_phase) / 4294967296.0));
+      adc_q <= rounded(tone_amplitude * $sin(6.283185307179586 * real'(tone_phase) / 4294967296.0));
+      tone_phase <= tone_phase + tone_step;
     end else begin
       adc_i <= '0;
       adc_q <= '0;

@@ -706,6 +706,80 @@ module walrus_mdm_tb;
     write(CTRL, 32'h0);
   endtask
 
+  // carrier loop on a clean tone at its start frequency. With a proportional shift of 10 and an
+  // integral shift of 0 the loop settles in about 10,000 cycles, and the integrator then carries only
+  // the ripple of the sine table's phase steps, which averages out. The mean of 160 reads of
+  // CARRIER_NOW must therefore equal the tone's frequency word within 40.
+  localparam logic [31:0] TONE_GAIN = 32'h0009_000A;
+  localparam int TONE_TOLERANCE = 40;
+
+  task automatic check_carrier_tone(input logic [31:0] frequency);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint start;
+    longint locked_at;
+    longint sum;
+    longint deviation;
+    int lowest;
+    int highest;
+    int reads;
+
+    write(CTRL, 32'h0);
+    write(CARRIER_FREQ, frequency);
+    write(CARRIER_GAIN, TONE_GAIN);
+    write(TURNAROUND, 32'h4000_0000);
+    // the tone starts turned back by about the 40 cycles of the enable write, so that it meets the
+    // receive NCO near 45 degrees and the loop needs no long pull-in
+    u_adc.tone(frequency, 32'h2000_0000 - frequency * 40, 200.0);
+    write(CTRL, DEMOD_EN | TX_CARRIER_EN);
+    start = clk_cycles;
+
+    // two passing windows of 512 cycles
+    locked_at = -1;
+    while (locked_at < 0 && clk_cycles - start < 4000) begin
+      read(STATUS, status);
+      if (status[0])
+        locked_at = clk_cycles - start;
+    end
+    if (locked_at < 0)
+      error("tone: STATUS.carrier_locked not set within 4,000 cycles");
+    wait_clk(2);
+    if (!tx_carrier_en)
+      error("tone: tx_carrier_en low with the carrier locked");
+
+    while (clk_cycles - start < 24000) begin
+      read(STATUS, status);
+      if (!status[0] || !tx_carrier_en)
+        error("tone: carrier lock lost on a clean tone");
+    end
+
+    sum = 0;
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    reads = 0;
+    for (int i = 0; i < 160; i++) begin
+      read(CARRIER_NOW, value);
+      deviation = longint'($signed(value - frequency));
+      sum += deviation;
+      if (deviation < lowest)
+        lowest = int'(deviation);
+      if (deviation > highest)
+        highest = int'(deviation);
+      reads++;
+      if (!tx_carrier_en)
+        error("tone: tx_carrier_en fell with the carrier locked");
+    end
+    $display("tone 0x%08h: carrier_locked after %0d cycles, CARRIER_NOW - frequency mean %0.1f, range %0d to %0d",
+             frequency, locked_at, real'(sum) / reads, lowest, highest);
+    if (sum > TONE_TOLERANCE * reads || sum < -TONE_TOLERANCE * reads)
+      error($sformatf("tone: CARRIER_NOW averages %0.1f away from the tone's frequency word 0x%08h",
+                      real'(sum) / reads, frequency));
+    u_adc.stop();
+    write(CTRL, 32'h0);
+    write(CARRIER_GAIN, 32'h0009_060E);
+    write(CARRIER_FREQ, 32'h0);
+  endtask
+
   // the ranging code of the spec: 24-bit Fibonacci register reloaded with ones at chip 0
   bit range_code [0:4095];
 
@@ -804,6 +878,7 @@ module walrus_mdm_tb;
     check_transmit_step(32'h0016_3788, 32'h4000_0000);
     check_transmit_step(32'hFFE9_C878, 32'h457F_AF2A);
     check_transmit_step(32'h0123_4567, 32'h7FFF_FFFF);
+    check_carrier_tone(32'h0016_3740);
 
     air_load("stream_workload", ok);
     if (ok) begin

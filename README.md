@@ -33,7 +33,7 @@ Clock tree, routing, GDS and the full `signoff` run are open.
 | frame cycles | at most 9,062 | 7,736 | bench |
 | cells as placed | 32,000 planned (limit file bar 64,000) | 81,203 (66,808 without buffers and ties) | place-d |
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.8% branches) | bench |
-| mutants | 26 of 30, 14 of 20 in control | 21 of 30, control draw passed | mutants |
+| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 | mutants |
 
 Runs: `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage` on commit 557742c; `mutants` is `--only mutants` on the same commit; place-d is `make place` on commit bdba11a, recorded in [runs/runs.rst](runs/runs.rst).
 The figures of this table are those of commit 557742c and its placement run.
@@ -48,7 +48,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- mutants: 21 of 30 caught, against 26 (listed in `signoff/pending`)
+- mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes)
 - clock tree, routing, GDS, hand-off views and the full `signoff` run in both modes
 - the scan shift simulation through every chain of the 21-chain netlist (it passed on the 20-chain netlist of run cts-a)
 - clock skew and insertion delay against the plan: the first tree (run cts-a) gave 3.75 ns insertion and 0.965 ns skew on clk, against 2.0 and 0.3 planned, because the gated Q store branches arrive late
