@@ -68,6 +68,16 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - clock-tree-first
+   * - grt-a
+     - place-d database, scripts of 523677c
+     - global route, three iterations, not converged
+     - -
+     - -
+     - -
+     - 315,891 before the fix, 62,669 after (adjustment 0.3)
+     - -
+     - -
+     - global-route-congestion
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

@@ -35,8 +35,7 @@ Clock tree, routing, GDS and the full `signoff` run are open.
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.8% branches) | bench |
 | mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 | mutants |
 
-Runs: `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage` on commit 557742c; `mutants` is `--only mutants` on the same commit; place-d is `make place` on commit bdba11a, recorded in [runs/runs.rst](runs/runs.rst).
-The figures of this table are those of commit 557742c and its placement run.
+Runs: `bench` and `mutants` are the `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit fc59cf9; place-d is `make place` on commit bdba11a, after which only the frame sync's LLR packing (one statement), the bench and the names of the tie nets changed, recorded in [runs/runs.rst](runs/runs.rst), and cts-a is recorded there too.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -52,7 +51,7 @@ Open:
 - clock tree, routing, GDS, hand-off views and the full `signoff` run in both modes
 - the scan shift simulation through every chain of the 21-chain netlist (it passed on the 20-chain netlist of run cts-a)
 - clock skew and insertion delay against the plan: the first tree (run cts-a) gave 3.75 ns insertion and 0.965 ns skew on clk, against 2.0 and 0.3 planned, because the gated Q store branches arrive late
-- global route on the real design, which did not finish in run cts-a
+- global route on the real design: after the scan and tie ordering fix of commit 523677c it still leaves 62,669 overflow after three iterations (run grt-a), from the Q store's read logic placed outside its region and from logic on both sides of the APP column
 - the cell count against the plan (listed in `signoff/pending`)
 
 The RTL is not frozen.
