@@ -56,6 +56,16 @@ Open:
 
 The RTL is not frozen.
 
+Known weaknesses, none of them a failing check:
+
+- the carrier loop does not acquire at the reset gains below an Es/N0 of about 8 dB (noise sigma 250 at amplitude 200), far above where the code works
+- the code DLL's serial search is slow, so the testbench starts the received code within half a chip of the local reference; its arm sums wrap if 2^integration x samples a chip exceeds 32,768
+- the ranging code adds self-interference to the in-phase soft symbols
+- early stop and `parity_ok` judge the signs of the APP values as read during the iteration, so a frame counted as passing is not checked again after the last layer's writes
+- the APP load takes 402 cycles, not the planned 240, so a frame writer stretches it by up to 11 cycles instead of 7
+- the flow constrains `scan_en` at the functional period, so repair spends buffers on the scan-enable tree that shift mode at 40 ns does not need
+- in a four-state simulation the demodulator's datapath flops without reset hold unknowns until CTRL.demod_en has been low for about 40 cycles after reset
+
 ## Running it
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses.
