@@ -29,7 +29,7 @@ foreach {cell pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   foreach load $loads {
     lassign $load kind object inst
     if {$kind eq "iterm"} {
-      set box [$object getBBox]
+      set box [$inst getBBox]
     } else {
       set box [$block getCoreArea]
       foreach bpin [$object getBPins] {
@@ -41,23 +41,11 @@ foreach {cell pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set row [expr {$y / $band}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $x $y $kind $object]
   }
-  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-
-  # A group also ends where the next pin is more than a band away, so that a sparse band does not
-  # string one tie net across the core.
-  set groups {}
-  set group {}
-  foreach entry $keyed {
-    if {[llength $group] && ([llength $group] == $share || abs([lindex $entry 2] - [lindex $group 0 2]) + abs([lindex $entry 3] - [lindex $group 0 3]) > 3 * $band)} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $entry
-  }
-  if {[llength $group]} { lappend groups $group }
+  set keyed [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
 
   set count 0
-  foreach group $groups {
+  for {set start 0} {$start < [llength $keyed]} {incr start $share} {
+    set group [lrange $keyed $start [expr {$start + $share - 1}]]
     set sum_x 0
     set sum_y 0
     foreach entry $group {
