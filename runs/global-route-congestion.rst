@@ -21,7 +21,8 @@ Cause
 The scan stitching and the tie sharing sorted their cells by row and then by x, and Tcl's stable sort made x the main key.
 Every chain therefore ran along x over the whole core height: the 17,520 shift links came to 3.54 m, mostly vertical (90th percentile 923 um), where 0.28 m (25 um) is possible.
 Tie nets had the same fault, and a macro's tie pins were keyed by the macro's centre, so about 32 tie cells stood at one spot per macro with nets spanning 700 um.
-Commit 523677c sorts both by x first and row second, keys macro pins by the pin, and ends a tie group at a gap of more than three bands.
+Commit 523677c sorted both by x first and row second, keyed macro pins by the pin, and ended a tie group at a gap of more than three bands.
+In the whole flow of a clean clone, though, the main global placement after stitching then did not converge (2,260 iterations at an overflow of 0.24, with about twice the wirelength of the run before), so the change was reverted before landing and stays as next work.
 
 What is left
 ------------

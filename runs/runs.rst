@@ -69,7 +69,7 @@ A dash marks a figure that the stage does not give.
      - -
      - clock-tree-first
    * - grt-a
-     - place-d database, scripts of 523677c
+     - place-d database, scripts of 523677c (reverted)
      - global route, three iterations, not converged
      - -
      - -

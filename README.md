@@ -51,7 +51,7 @@ Open:
 - clock tree, routing, GDS, hand-off views and the full `signoff` run in both modes
 - the scan shift simulation through every chain of the 21-chain netlist (it passed on the 20-chain netlist of run cts-a)
 - clock skew and insertion delay against the plan: the first tree (run cts-a) gave 3.75 ns insertion and 0.965 ns skew on clk, against 2.0 and 0.3 planned, because the gated Q store branches arrive late
-- global route on the real design: after the scan and tie ordering fix of commit 523677c it still leaves 62,669 overflow after three iterations (run grt-a), from the Q store's read logic placed outside its region and from logic on both sides of the APP column
+- global route on the real design: the scan chains and tie groups are ordered along x over the whole core height, which run grt-a found and which leaves 315,891 overflow; with the order fixed 62,669 remained, from the Q store's read logic placed outside its region and from logic on both sides of the APP column, but the fix made the full flow's global placement diverge and was reverted
 - the cell count against the plan (listed in `signoff/pending`)
 
 The RTL is not frozen.
