@@ -71,7 +71,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set new_nets 0
 dict for {domain range} $domains {
   lassign $range first count
-  set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $registers $domain]]] {lindex $entry 2}]
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $registers $domain]]] {lindex $entry 2}]
   set total [llength $ordered]
   if {$total > $count * $chain_limit} {
     utl::error FLW 1163 "$total $domain registers need more than $count chains of $chain_limit"
