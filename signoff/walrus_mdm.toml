@@ -49,3 +49,38 @@ to_ns = "air_end_ns"
 what = "unread_input"
 names = ["s_apb_paddr[0]", "s_apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.stage"]
+reason = "the APB reset is asserted asynchronously and released through a two-stage synchroniser on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage[1]"]
+to = ["u_bridge.u_core_reset_sync.stage"]
+reason = "the bridge sees the core in reset through a reset synchroniser on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.core_reset_flag", "u_regs.acknowledge", "u_regs.irq_core"]
+reason = "request and acknowledge of the register handshake, the core reset flag and the interrupt are single level signals with two-stage synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_addr", "u_bridge.request_wdata", "u_bridge.request_write"]
+reason = "the bridge holds the access from the request until the synchronised acknowledge, and the core takes it only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_bridge.s_apb_prdata"]
+reason = "the core holds the read data from the acknowledge until the next request, and the bridge takes it only on the synchronised acknowledge"
