@@ -45,6 +45,7 @@ module axis_sink (
   logic [31:0] frame_words[$];
   bit armed = 1'b0;
   bit reset_seen = 1'b0;
+  bit reset_applied = 1'b0;
   int reset_tail = 0;
   logic held_valid = 1'b0;
   logic [31:0] held_data = '0;
@@ -187,8 +188,10 @@ module axis_sink (
         frame_words.delete();
         beat = 0;
       end
-      if (tvalid)
+      // judged from the second edge in reset, since the first only applies it to a random start
+      if (tvalid && reset_applied)
         report("tvalid high while the core is in reset");
+      reset_applied = 1'b1;
       reset_seen = 1'b1;
       held_valid = 1'b0;
     end else if (armed) begin

@@ -190,6 +190,7 @@ module walrus_mdm_tb;
 
   int pclk_since_core_reset = 100;
   logic rst_n_at_pclk = 1'b0;
+  bit presetn_applied = 1'b0;
 
   always @(posedge pclk) begin
     if (!rst_n && rst_n_at_pclk)
@@ -197,8 +198,12 @@ module walrus_mdm_tb;
     else if (pclk_since_core_reset < 100)
       pclk_since_core_reset++;
     rst_n_at_pclk = rst_n;
-    if (!presetn && irq && clk_cycles > 1)
+
+    // judged from the second edge in reset, since the first only applies it to a random start
+    if (!presetn && irq && presetn_applied)
       error("irq high while presetn is low");
+    if (!presetn)
+      presetn_applied = 1'b1;
     if (presetn && pclk_since_core_reset == 3 && irq)
       error("irq still high three pclk cycles after rst_n fell");
   end
