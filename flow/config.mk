@@ -45,7 +45,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Repeaters stand 300 um apart. At 100 um the register tree was 16 to 17 buffers deep, and each
+# repeater cost about 0.13 ns where 300 um of clock wire costs about 0.02 ns.
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 
