@@ -42,6 +42,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
+# Routability-driven placement took 1,710 iterations against 375 for the same global route overflow
+# and worse setup (runs place-i and place-j), so the placement is timing-driven only.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

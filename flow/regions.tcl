@@ -1,10 +1,10 @@
 # Q store and state banks
-# Each gets a region west of the APP column, as tall as the space between the message bank channels
-# and sized for 60% local density with its scan flops, so that the decoder datapath around them
-# stays near the same density. The placement hooks deal the members into it.
+# Each gets a region west of the APP column, as tall as the space between the message bank channels.
+# Its scan flops fill half of it, and their read and select gates bring it near the placement
+# density. The placement hooks deal the members into it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set region_density 0.60
+set region_density 0.50
 set core_box [$block getCoreArea]
 
 set app_west [$core_box xMax]

@@ -1,5 +1,9 @@
 # Constant pins share tie cells by location, eight to a cell, so that no tie net needs a buffer
 # tree and no pin gets a cell of its own. This runs after each global placement, on all tie cells.
+# The first pass, ahead of the main placement, keeps the older grouping (pins in columns, a macro's
+# pins at its centre), because with row-ordered groups there the routability-driven main placement
+# diverged (run place-h).
+set first_pass [expr {[info exists ::tie_first_pass] && $::tie_first_pass}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -28,8 +32,10 @@ foreach {cell pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set keyed {}
   foreach load $loads {
     lassign $load kind object inst
-    if {$kind eq "iterm"} {
+    if {$kind eq "iterm" && $first_pass} {
       set box [$inst getBBox]
+    } elseif {$kind eq "iterm"} {
+      set box [$object getBBox]
     } else {
       set box [$block getCoreArea]
       foreach bpin [$object getBPins] {
@@ -41,11 +47,27 @@ foreach {cell pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set row [expr {$y / $band}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $x $y $kind $object]
   }
-  set keyed [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  if {$first_pass} {
+    set keyed [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  } else {
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  }
+
+  # A group also ends where the next pin is more than a band away, so that a sparse band does not
+  # string one tie net across the core.
+  set groups {}
+  set group {}
+  foreach entry $keyed {
+    if {[llength $group] && ([llength $group] == $share || !$first_pass && abs([lindex $entry 2] - [lindex $group 0 2]) + abs([lindex $entry 3] - [lindex $group 0 3]) > 3 * $band)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+  }
+  if {[llength $group]} { lappend groups $group }
 
   set count 0
-  for {set start 0} {$start < [llength $keyed]} {incr start $share} {
-    set group [lrange $keyed $start [expr {$start + $share - 1}]]
+  foreach group $groups {
     set sum_x 0
     set sum_y 0
     foreach entry $group {

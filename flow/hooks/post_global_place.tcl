@@ -1,18 +1,11 @@
 source $::env(FLOW_DIR)/region_members.tcl
 
 # regions for legalization
-# The blockage goes and the members spread over the whole region at its 60% density. The legalizer
-# gets no group either: it keeps every other cell out of a grouped region and then fails on the tie
-# cells and buffers that later steps put there, so the members hold the region by their spacing.
+# The members are released where they stand. The legalizer gets no group: it keeps every other
+# cell out of a grouped region and then fails on the tie cells and buffers that later steps put
+# there, so the members hold the region by their spacing.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    if {![$blockage isSoft] && [$area xMin] >= [$box xMin] && [$area xMax] <= [$box xMax] && [$area yMin] >= [$box yMin] && [$area yMax] <= [$box yMax]} {
-      odb::dbBlockage_destroy $blockage
-    }
-  }
   deal_region_members $region 1.0 PLACED
 }
 
