@@ -78,6 +78,76 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - global-route-congestion
+   * - place-e
+     - 60f05c5
+     - detailed placement, setup repair
+     - -0.02
+     - -0.04
+     - -
+     - 49,789 (three iterations, Metal2 at 0.4)
+     - -
+     - -
+     - placement-variants
+   * - place-f
+     - 60f05c5 with register arrays
+     - detailed placement, setup repair
+     - -0.30
+     - -0.62
+     - -
+     - 227,612 (three iterations, Metal2 at 0.65)
+     - -
+     - -
+     - placement-variants
+   * - place-g
+     - place-f, timing-driven only
+     - detailed placement, setup repair
+     - -0.07
+     - -0.10
+     - -
+     - 110,538 (three iterations, Metal2 at 0.4)
+     - -
+     - -
+     - placement-variants
+   * - place-h
+     - 60f05c5 with tie groups in row order
+     - stopped in global placement (diverging)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - placement-variants
+   * - place-i
+     - e4e7a04, routability-driven
+     - detailed placement, setup repair
+     - -0.07
+     - -0.56
+     - -
+     - 2,242 (three iterations, Metal2 at 0.4)
+     - -
+     - -
+     - placement-variants
+   * - place-j
+     - e4e7a04
+     - detailed placement, setup repair
+     - -0.00
+     - -0.00
+     - -
+     - 2,350 (three iterations, Metal2 at 0.4)
+     - -
+     - -
+     - placement-variants
+   * - cts-b to cts-e
+     - place-d database, four tree settings
+     - clock tree, repair
+     - 0.00 at best
+     - -
+     - +0.05
+     - -
+     - -
+     - -
+     - clock-tree-attempts
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
