@@ -57,3 +57,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Global routing hands a few overflowing edges over the APP column to the detailed router rather
+# than stopping the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Each round of antenna repair reruns the detailed router on the whole block, so two rounds at most,
+# and the router stops after 30 passes.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export DETAILED_ROUTE_END_ITERATION = 30
