@@ -10,15 +10,15 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
-# gated clock roots
-# The tree builder gives the root net of each gated branch a double-spacing rule. Where those nets
-# pass the APP column, global routing drops the rule one net at a time and repeats all of its
-# iterations each time, so the rule is taken off every gated branch before routing.
+# clock routing rules
+# The tree builder gives its branch nets a double-spacing rule. Where those nets pass the APP
+# column, global routing drops the rule one net at a time and repeats all of its iterations each
+# time, so the rule is taken off every net before routing.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [string match *gated_clk* [$net getName]]} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr cleared
   }
 }
-utl::info FLW 2030 "double-spacing rule taken off $cleared gated clock nets"
+utl::info FLW 2030 "double-spacing rule taken off $cleared clock nets"
