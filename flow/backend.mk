@@ -46,12 +46,15 @@ do-grt:
 	cp $(FLOW_REPORTS)/sram_dout_capacitance.rpt $(FLOW_OUT)/
 
 # detailed route and fill
+# The router runs on twelve threads, the flow's other stages on FLOW_THREADS.
+ROUTE_THREADS ?= 12
+
 route: grt
 	$(call stale,5_2_route,pre_detail_route.tcl)
-	$(BACKEND_ORFS) route
+	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 do-route:
-	$(BACKEND_ORFS) do-route
+	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) do-route
 
 # extraction, reports and layout
 final: route
