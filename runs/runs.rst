@@ -148,11 +148,33 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - clock-tree-attempts
+   * - cts-j
+     - place-j database, 4593ee7
+     - clock tree, repair
+     - +0.01
+     - -
+     - +0.05
+     - -
+     - -
+     - -
+     - first-route
+   * - grt-j
+     - cts-j database, 9ab1f49
+     - global route, repair
+     - -
+     - -
+     - -
+     - 761 after 15 iterations
+     - -
+     - -
+     - first-route
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
 
-Run place-d is the reference for the README.
+Run place-j is the reference for the README.
+Its placement figures, from ``make place`` and ``make check-floorplan``, are those of place-d below except for the region density (75.2% and 76.8%, reported as open), 79,960 cells and a WNS of -0.00 ns.
+The figures of run place-d follow.
 Its figures, from ``make place``, ``make place-timing`` and ``make check-floorplan``:
 
 ::

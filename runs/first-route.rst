@@ -1,0 +1,61 @@
+Clock tree and global route of place-j
+======================================
+
+The placed database of run place-j went through the clock tree stage (run cts-j) and the global route stage (run grt-j) of the flow, eight threads each.
+
+Clock tree
+----------
+
+With repeaters 300 um apart the tree and its repair took 11 minutes and added 1,180 hold buffers, for 86,512 cells.
+The stage's own report after repair, slow and fast corners loaded, placement parasitics:
+
+::
+
+  worst slack max 0.01
+  worst slack min 0.05
+
+``tools/check_clocks.tcl`` on the post-tree database at the slow corner:
+
+::
+
+  CLOCKS FAIL: clk insertion delay 2.790491231139875 ns is over the planned 2.0 ns
+  CLOCKS FAIL: clk skew 0.5272825000000001 ns is over the planned 0.30 ns
+  CLOCKS FAIL: u_decoder.u_msg0_2.u_macro/A_CLK is clocked 0.134 ns before its registers
+
+The other nine macros are tapped 0.37 to 0.45 ns ahead of their read registers.
+On the same database, ``signoff run --early`` passes sdc, constrained and exceptions; ``--only size,structure,crossings`` passes all three; ``--only gatesim`` passes 16 of 16 items on the synthesized and the post-tree netlist, in 482 s; and the scan shift simulation passes every chain (20 clk chains of 876 and 877 flops, the pclk chain of 99).
+
+Global route
+------------
+
+Four starts reached the router.
+
+=====  =============================================================  ==========================================
+start  settings                                                       outcome
+=====  =============================================================  ==========================================
+1      30 iterations, Metal4 and Metal5 at 0.15                       6,635 overflow (summed over reported edges)
+                                                                      after 20 iterations, stopped
+2      15 iterations with ``-allow_congestion``, Metal4 and Metal5    after 15 iterations the router dropped the
+       at 0.05                                                        double-spacing rule of one Q store gated
+                                                                      clock net and repeated all 15, five times
+                                                                      in 50 minutes, stopped
+3      same, rule taken off the 582 gated clock nets                  the same with the load shift clock, stopped
+4      same, rule taken off all 620 clock nets                        761 overflow after 15 iterations
+=====  =============================================================  ==========================================
+
+The overflow that is left lies over the APP column, where the macros leave only half of Metal4 to the APP and message read data and the read addresses that cross it.
+Lowering the reserve on Metal4 and Metal5 from 15% to 5% cut the overflow at the fifth iteration from 28,730 to 1,969.
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          508420        262505           51.63%             0 /  2 / 203
+  Metal3          716739        399141           55.69%             2 /  1 / 26
+  Metal4          795168        270915           34.07%             1 /  3 / 452
+  Metal5         1056130        278447           26.36%             4 /  0 / 80
+  Total          3076457       1211008           39.36%             7 /  6 / 761
+  [INFO GRT-0018] Total wirelength: 11112559 um
+
+Pin access took 12 to 15 minutes at each start.
+
+Not checked: timing on global route parasitics beyond the stage's own repair, and the read data capacitance of the SRAMs, which the stage's hook reports after the repair.

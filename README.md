@@ -5,37 +5,41 @@ It tracks the uplink carrier with a Costas loop and a 32-bit NCO, steers the tra
 Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
 It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macros of the kit's new release.
 
-![placed layout, run place-d](runs/placed.png)
+![placed layout, run place-j](runs/placed.png)
 
-The picture is the placed database of run place-d: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area.
+The picture is the placed database of run place-j: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them.
 
 **The design is not signed off.**
-It has been carried through placement.
-Clock tree, routing, GDS and the full `signoff` run are open.
+It has been carried through placement, clock tree and global routing (runs place-j, cts-j and grt-j).
+Detailed routing, GDS, the hand-off views and the full `signoff` run in both modes are open.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.060 ns, TNS -0.340 ns at placement, clocks ideal | place-d |
-| placement target | within 5% of the period (-0.42 ns) | met | place-d |
-| hold at fast corner | 50 ps uncertainty | not run (no clock tree yet) | - |
-| APB clock | 20 ns, 600 ps uncertainty | met at placement | place-d |
-| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | constraints pass `signoff --early` (sdc, constrained, exceptions) | place-d |
-| outline | 1.5:1, long side east-west | 2599.7 x 1731.2 um, 1.502:1 | place-d |
-| starting utilization | 56% | 56.1% (64% after placement) | place-d |
-| macros | ten of the new release, none withdrawn | ten placed, no RM_IHPSG13_2P_1024x32 | place-d |
-| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 877 on clk, 1 x 99 on pclk | place-d |
-| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | settings and grid checked; not routed | place-d |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.00 ns at placement, +0.01 ns after the tree (placement parasitics) | place-j, cts-j |
+| placement target | within 5% of the period (-0.42 ns) | met | place-j |
+| hold at fast corner | 50 ps uncertainty | +0.05 ns after the tree with 1,180 hold buffers (placement parasitics) | cts-j |
+| APB clock | 20 ns, 600 ps uncertainty | met at placement | place-j |
+| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | constraints pass `signoff --early` (sdc, constrained, exceptions) on the post-tree database | cts-j |
+| outline | 1.5:1, long side east-west | 2599.7 x 1731.2 um, 1.502:1 | place-j |
+| starting utilization | 56% | 56.1% (64% after placement) | place-j |
+| macros | ten of the new release, none withdrawn | ten placed, no RM_IHPSG13_2P_1024x32 | place-j |
+| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 876 to 877 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the post-tree netlist | cts-j |
+| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner (clock check) | skew 0.527 ns, insertion 2.79 ns at the slow corner on placement parasitics (listed miss) | cts-j |
+| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 75.2% and 76.8% (listed miss) | place-j |
+| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | global route on Metal2 to Metal5 leaves 761 overflow after 15 iterations, mostly on Metal4 over the APP column; grid checked | grt-j |
 | static IR drop | 3% per rail | not run | - |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
 | frame cycles | at most 9,062 | 7,736 | bench |
-| cells as placed | 32,000 planned (limit file bar 64,000) | 81,203 (66,808 without buffers and ties) | place-d |
+| cells as placed | 32,000 planned (limit file bar 64,000) | 79,960 (66,808 without buffers and ties), 86,512 after the tree | place-j, cts-j |
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.8% branches) | bench |
 | mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 | mutants |
+| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the placed database | place-e |
+| gate-level simulation | the bench on the synthesized and a later netlist, from random starts and all ones | 16 of 16 items pass on the synthesized and the post-tree netlist | cts-j |
 
-Runs: `bench` and `mutants` are the `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit fc59cf9; place-d is `make place` on commit bdba11a, after which only the frame sync's LLR packing (one statement), the bench and the names of the tie nets changed, recorded in [runs/runs.rst](runs/runs.rst), and cts-a is recorded there too.
+Runs: `bench` and `mutants` are the `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit fc59cf9, repeated with the same result after the bench change of commit 79c4a0c; the layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -43,18 +47,19 @@ The specification's size table carries the measured counts.
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes, and the flow through placement with the floorplan, power grid, scan and placement scripts.
+The RTL is frozen at commit 557742c, the last change to `rtl/`.
+The runs of the first full pass called for no change to it: setup and hold are met after the tree, the crossings pass, and the bench passes on the gate-level netlists.
+
+Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow through clock tree and global routing with the floorplan, power grid, scan, placement and tree scripts, and the scan shift simulation of every chain.
 
 Open:
 
-- mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes)
-- clock tree, routing, GDS, hand-off views and the full `signoff` run in both modes
-- the scan shift simulation through every chain of the 21-chain netlist (it passed on the 20-chain netlist of run cts-a)
-- clock skew and insertion delay against the plan: the first tree (run cts-a) gave 3.75 ns insertion and 0.965 ns skew on clk, against 2.0 and 0.3 planned, because the gated Q store branches arrive late
-- global route on the real design: the scan chains and tie groups are ordered along x over the whole core height, which run grt-a found and which leaves 315,891 overflow; with the order fixed 62,669 remained, from the Q store's read logic placed outside its region and from logic on both sides of the APP column, but the fix made the full flow's global placement diverge and was reverted
+- detailed routing, antenna repair, fill, GDS, the ECO stage, the hand-off views and the full `signoff` run in both modes at every corner
+- mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
+- clock skew and insertion delay against the plan (listed in `signoff/pending`): three attempts on place-d reached 0.517 ns at best, and place-j's tree gives 0.527 ns and 2.79 ns
+- the early SRAM clock tap of message macro u_msg0_2, 0.134 ns against 0.25 to 0.55 ns (listed in `signoff/pending`)
+- the density of the Q store and state regions, 75.2% and 76.8% against the floorplan check's 70% (listed in `signoff/pending`; the check reports it as open)
 - the cell count against the plan (listed in `signoff/pending`)
-
-The RTL is not frozen.
 
 Known weaknesses, none of them a failing check:
 
@@ -65,6 +70,11 @@ Known weaknesses, none of them a failing check:
 - the APP load takes 402 cycles, not the planned 240, so a frame writer stretches it by up to 11 cycles instead of 7
 - the flow constrains `scan_en` at the functional period, so repair spends buffers on the scan-enable tree that shift mode at 40 ns does not need
 - in a four-state simulation the demodulator's datapath flops without reset hold unknowns until CTRL.demod_en has been low for about 40 cycles after reset
+- the decoder's RTL assertions are guarded by the reset alone, so an RTL simulation from an all-ones start fires them before the reset has acted (the gate-level runs carry no assertions)
+- the bench reads STATUS.symbol_locked nowhere, and STATUS.code_locked only through `tx_range_en`
+- the first tie pass, ahead of the main placement, keeps the older column grouping, because row-ordered groups made the routability-driven placement diverge (run place-h); only the later pass groups by rows
+- the clock tree's typical-corner slew estimate exceeds 150 ps on some register and SRAM clock pins, behind leaf buffers that drive 450 to 830 um of wire (runs cts-b to cts-e)
+- the early tap of message macro u_msg0_2 came out 0.118 ns ahead of its read registers against the 0.4 ns aimed for (run cts-j)
 
 ## Running it
 
@@ -81,7 +91,7 @@ Every check that the project writes is also run once on its bad input there.
 | `make synth`, `floorplan`, `place` | the flow, each stage saving a database in `build/walrus_mdm/` |
 | `make flow-ci` | the flow through global placement, with the floorplan check |
 | `make check-floorplan`, `place-timing` | floorplan targets and slow-corner timing of the placed database |
-| `make cts`, `grt`, `route`, `final`, `eco`, `views` | the back end and the hand-off views (not yet run end to end) |
+| `make cts`, `grt`, `route`, `final`, `eco`, `views` | the back end and the hand-off views |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff` and the project's own checks |
 
 All results go to `build/`, which may be a link to a folder elsewhere.
