@@ -25,6 +25,18 @@ The stage's own report after repair, slow and fast corners loaded, placement par
 The other nine macros are tapped 0.37 to 0.45 ns ahead of their read registers.
 On the same database, ``signoff run --early`` passes sdc, constrained and exceptions; ``--only size,structure,crossings`` passes all three; ``--only gatesim`` passes 16 of 16 items on the synthesized and the post-tree netlist, in 482 s; and the scan shift simulation passes every chain (20 clk chains of 876 and 877 flops, the pclk chain of 99).
 
+``--only equiv,rtl`` on the same database passes equiv (6 of 6 items, 61 s) and fails rtl (4 of 6 items, 1,008 s):
+
+::
+
+  fail registers: 11475 of 17435 registers' next states differ from the RTL: u_decoder.u_output.arrive_word[0], u_decoder.u_state.update_select, ...
+  fail macros: 42 of 2824 macro inputs differ from the RTL: u_decoder.u_msg1_2.u_macro/A_ADDR[0], ...
+  note: 516 registers of the RTL have no partner: u_sync.state[1], u_sync.found_count[1], u_sync.state[0], u_carrier.history_q[2][10], ...
+  note: 331 registers of the final netlist have no partner: u_decoder.read_slot_d[0][28], u_decoder.u_state.update_select[0], ...
+
+The check's list of points gives 2 registers that differ, 4 undecided, and 11,473 left unmatched because their cones read registers without a partner.
+The unpaired registers are arrays in the RTL (the matched filter's delay line, products and pairs, the code DLL's correlator bank, the carrier loop's history, the delayed read slots) and a few vectors (the state banks' update select, the frame sync's state and counters), which the synthesized netlist names differently, so the failure is taken to be one of pairing until the next run shows otherwise.
+
 Global route
 ------------
 

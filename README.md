@@ -47,13 +47,15 @@ The specification's size table carries the measured counts.
 
 ## Status
 
-The RTL is frozen at commit 557742c, the last change to `rtl/`.
-The runs of the first full pass called for no change to it: setup and hold are met after the tree, the crossings pass, and the bench passes on the gate-level netlists.
+The RTL has not changed since commit 557742c, and it is not yet frozen.
+Setup and hold are met after the tree, the crossings pass, the bench passes on the gate-level netlists, and the post-tree netlist is proved equal to the synthesized one, so none of these calls for a change.
+The `rtl` check, which compares the netlist with the RTL register by register, does not yet pair 847 registers (see below), and its cause must be known before the freeze.
 
 Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow through clock tree and global routing with the floorplan, power grid, scan, placement and tree scripts, and the scan shift simulation of every chain.
 
 Open:
 
+- the `rtl` check fails on the post-tree netlist of run cts-j (`signoff run --only equiv,rtl -D stage=cts`): 516 registers of the RTL and 331 of the netlist find no partner by name (memories that the RTL declares as arrays, such as the matched filter's delay line and the code DLL's correlator bank, the state banks' replicated update select, and the frame sync's state), so the next states of 11,473 registers that read them are left unmatched; `equiv` passes 6 of 6 items on the same netlist
 - detailed routing, antenna repair, fill, GDS, the ECO stage, the hand-off views and the full `signoff` run in both modes at every corner
 - mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
 - clock skew and insertion delay against the plan (listed in `signoff/pending`): three attempts on place-d reached 0.517 ns at best, and place-j's tree gives 0.527 ns and 2.79 ns
