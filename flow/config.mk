@@ -60,6 +60,10 @@ export MAX_ROUTING_LAYER = Metal5
 # Global routing hands a few overflowing edges over the APP column to the detailed router rather
 # than stopping the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The stage's repair ends in an incremental route that takes neither the iteration limit nor
+# -allow_congestion, and ran over 20 minutes on the APP column's last overflow. Timing is repaired on
+# the routed database instead, with extracted parasitics, in the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Each round of antenna repair reruns the detailed router on the whole block, so two rounds at most,
 # and the router stops after 30 passes.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
