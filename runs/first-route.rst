@@ -69,7 +69,7 @@ Lowering the reserve on Metal4 and Metal5 from 15% to 5% cut the overflow at the
   [INFO GRT-0018] Total wirelength: 11112559 um
 
 Pin access took 12 to 15 minutes at each start.
-The stage's repair then ran its incremental route, which takes neither the iteration limit nor ``-allow_congestion``, for over 20 minutes without an end, so it was stopped and the stage was run again without the repair (commit e0e0e0e).
+The stage's repair then ran its incremental route, which takes neither the iteration limit nor ``-allow_congestion``, for over 20 minutes without an end, so it was stopped and the stage was run again without the repair (commit 3d0a735).
 Timing is to be repaired on the routed database, with extracted parasitics, by the ECO stage.
 
 Not checked: timing on global route parasitics beyond the stage's own repair, and the read data capacitance of the SRAMs, which the stage's hook reports after the repair.
