@@ -57,9 +57,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Global routing hands a few overflowing edges over the APP column to the detailed router rather
-# than stopping the flow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The last overflow over the APP column takes many iterations. The stage's later incremental routes
+# take no -allow_congestion and stop on any overflow that is left, so the main route must end clean.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The stage's repair ends in an incremental route that takes neither the iteration limit nor
 # -allow_congestion, and ran over 20 minutes on the APP column's last overflow. Timing is repaired on
 # the routed database instead, with extracted parasitics, in the ECO stage.

@@ -4,11 +4,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # The message banks north and south of the datapath face it with their pins, so the vertical
 # layers are the scarce ones. Metal2 gives global routing 60% of its tracks and keeps the rest for
 # pin access. Over the APP column only half of Metal4 is free, and the APP and message read data
-# cross it there, so Metal4 and Metal5, which carry no pin access, keep little in reserve.
+# cross it there, so Metal4 and Metal5, which carry no pin access, keep no reserve.
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 # clock routing rules
 # The tree builder gives its branch nets a double-spacing rule. Where those nets pass the APP
