@@ -40,7 +40,7 @@ The unpaired registers are arrays in the RTL (the matched filter's delay line, p
 Global route
 ------------
 
-Four starts reached the router.
+Six starts reached the router.
 
 =====  =============================================================  ==========================================
 start  settings                                                       outcome
@@ -52,11 +52,18 @@ start  settings                                                       outcome
                                                                       clock net and repeated all 15, five times
                                                                       in 50 minutes, stopped
 3      same, rule taken off the 582 gated clock nets                  the same with the load shift clock, stopped
-4      same, rule taken off all 620 clock nets                        761 overflow after 15 iterations
+4      same, rule taken off all 620 clock nets                        761 overflow after 15 iterations; the
+                                                                      stage's repair then ran its incremental
+                                                                      route for over 20 minutes, stopped
+5      same, no repair inside the stage                               761 overflow; the incremental route after
+                                                                      power recovery stopped the stage (GRT-0116)
+6      no reserve on Metal4 and Metal5, up to 40 iterations           no overflow after the main route (10 min),
+                                                                      10.94 m of wire, 564 antenna diodes
 =====  =============================================================  ==========================================
 
-The overflow that is left lies over the APP column, where the macros leave only half of Metal4 to the APP and message read data and the read addresses that cross it.
+After start 4 the overflow lay over the APP column, where the macros leave only half of Metal4 to the APP and message read data and the read addresses that cross it.
 Lowering the reserve on Metal4 and Metal5 from 15% to 5% cut the overflow at the fifth iteration from 28,730 to 1,969.
+The final report of start 4:
 
 ::
 
@@ -69,7 +76,9 @@ Lowering the reserve on Metal4 and Metal5 from 15% to 5% cut the overflow at the
   [INFO GRT-0018] Total wirelength: 11112559 um
 
 Pin access took 12 to 15 minutes at each start.
-The stage's repair then ran its incremental route, which takes neither the iteration limit nor ``-allow_congestion``, for over 20 minutes without an end, so it was stopped and the stage was run again without the repair (commit 3d0a735).
+The stage's incremental routes take neither the iteration limit nor ``-allow_congestion``, so the main route must end without overflow.
+Outside the stage, global routing of the post-tree database with no reserve on Metal4 and Metal5 left 1,570, 562, 92, 16 and 1 overflow after 5 to 25 iterations and none after 28 (316 s, four threads, 10.91 m of wire).
+The repair inside the stage was dropped (commit 3d0a735).
 Timing is to be repaired on the routed database, with extracted parasitics, by the ECO stage.
 
-Not checked: timing on global route parasitics beyond the stage's own repair, and the read data capacitance of the SRAMs, which the stage's hook reports after the repair.
+Not checked: timing on global route parasitics, which the stage no longer repairs.

@@ -159,12 +159,12 @@ A dash marks a figure that the stage does not give.
      - -
      - first-route
    * - grt-j
-     - cts-j database, 9ab1f49
-     - global route, repair
+     - cts-j database, 67f0e3c
+     - global route, antenna repair
      - -
      - -
      - -
-     - 761 after 15 iterations
+     - 0 (761 after 15 iterations with a reserve on Metal4 and Metal5)
      - -
      - -
      - first-route

@@ -28,7 +28,7 @@ Detailed routing, GDS, the hand-off views and the full `signoff` run in both mod
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 876 to 877 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the post-tree netlist | cts-j |
 | clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner (clock check) | skew 0.527 ns, insertion 2.79 ns at the slow corner on placement parasitics (listed miss) | cts-j |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 75.2% and 76.8% (listed miss) | place-j |
-| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | global route on Metal2 to Metal5 leaves 761 overflow after 15 iterations, mostly on Metal4 over the APP column; grid checked | grt-j |
+| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | global route on Metal2 to Metal5 with no overflow, 10.94 m of wire; grid checked; not detail-routed | grt-j |
 | static IR drop | 3% per rail | not run | - |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
