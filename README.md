@@ -36,7 +36,7 @@ Detailed routing, GDS, the hand-off views and the full `signoff` run in both mod
 | cells as placed | 32,000 planned (limit file bar 64,000) | 79,960 (66,808 without buffers and ties), 86,512 after the tree | place-j, cts-j |
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.8% branches) | bench |
 | mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 | mutants |
-| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the placed database | place-e |
+| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the placed and the post-tree database | place-e, cts-j |
 | gate-level simulation | the bench on the synthesized and a later netlist, from random starts and all ones | 16 of 16 items pass on the synthesized and the post-tree netlist | cts-j |
 
 Runs: `bench` and `mutants` are the `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit fc59cf9, repeated with the same result after the bench change of commit 79c4a0c; the layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
@@ -48,7 +48,7 @@ The specification's size table carries the measured counts.
 ## Status
 
 The RTL has not changed since commit 557742c, and it is not yet frozen.
-Setup and hold are met after the tree, the crossings pass, the bench passes on the gate-level netlists, and the post-tree netlist is proved equal to the synthesized one, so none of these calls for a change.
+Setup and hold are met after the tree on placement parasitics, the crossings pass, the bench passes on the gate-level netlists, and the post-tree netlist is proved equal to the synthesized one, so none of these calls for a change.
 The `rtl` check, which compares the netlist with the RTL register by register, does not yet pair 847 registers (see below), and its cause must be known before the freeze.
 
 Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow through clock tree and global routing with the floorplan, power grid, scan, placement and tree scripts, and the scan shift simulation of every chain.
@@ -57,6 +57,7 @@ Open:
 
 - the `rtl` check fails on the post-tree netlist of run cts-j (`signoff run --only equiv,rtl -D stage=cts`): 516 registers of the RTL and 331 of the netlist find no partner by name (memories that the RTL declares as arrays, such as the matched filter's delay line and the code DLL's correlator bank, the state banks' replicated update select, and the frame sync's state), so the next states of 11,473 registers that read them are left unmatched; `equiv` passes 6 of 6 items on the same netlist
 - detailed routing, antenna repair, fill, GDS, the ECO stage, the hand-off views and the full `signoff` run in both modes at every corner
+- timing on global-route or extracted parasitics has not been seen: the global route stage no longer repairs timing, and the ECO stage that is meant to do it on the routed database has not yet run
 - mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
 - clock skew and insertion delay against the plan (listed in `signoff/pending`): three attempts on place-d reached 0.517 ns at best, and place-j's tree gives 0.527 ns and 2.79 ns
 - the early SRAM clock tap of message macro u_msg0_2, 0.134 ns against 0.25 to 0.55 ns (listed in `signoff/pending`)
