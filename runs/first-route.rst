@@ -58,7 +58,10 @@ start  settings                                                       outcome
 5      same, no repair inside the stage                               761 overflow; the incremental route after
                                                                       power recovery stopped the stage (GRT-0116)
 6      no reserve on Metal4 and Metal5, up to 40 iterations           no overflow after the main route (10 min),
-                                                                      10.94 m of wire, 564 antenna diodes
+                                                                      10.94 m of wire; the antenna repair put in
+                                                                      564 diodes, and its incremental route had
+                                                                      not ended after 30 minutes, when the stage
+                                                                      was stopped unwritten
 =====  =============================================================  ==========================================
 
 After start 4 the overflow lay over the APP column, where the macros leave only half of Metal4 to the APP and message read data and the read addresses that cross it.
@@ -81,4 +84,5 @@ Outside the stage, global routing of the post-tree database with no reserve on M
 The repair inside the stage was dropped (commit 3d0a735).
 Timing is to be repaired on the routed database, with extracted parasitics, by the ECO stage.
 
+The antenna repair's incremental route takes no iteration limit or ``-allow_congestion`` either, so the next start should leave antenna repair to the detailed route stage or find what the diodes crowd.
 Not checked: timing on global route parasitics, which the stage no longer repairs.

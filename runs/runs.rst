@@ -160,11 +160,11 @@ A dash marks a figure that the stage does not give.
      - first-route
    * - grt-j
      - cts-j database, 67f0e3c
-     - global route, antenna repair
+     - global route; stopped in the antenna repair's incremental route, database not written
      - -
      - -
      - -
-     - 0 (761 after 15 iterations with a reserve on Metal4 and Metal5)
+     - 0 after the main route (761 after 15 iterations with a reserve on Metal4 and Metal5)
      - -
      - -
      - first-route

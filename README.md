@@ -10,7 +10,7 @@ It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macro
 The picture is the placed database of run place-j: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them.
 
 **The design is not signed off.**
-It has been carried through placement, clock tree and global routing (runs place-j, cts-j and grt-j).
+It has been carried through placement and clock tree (runs place-j and cts-j), and its global route ends with no overflow (run grt-j), but the stage's antenna repair had not finished its incremental route after 30 minutes, so no routed database was written.
 Detailed routing, GDS, the hand-off views and the full `signoff` run in both modes are open.
 
 ## Targets and results
@@ -28,7 +28,7 @@ Detailed routing, GDS, the hand-off views and the full `signoff` run in both mod
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 876 to 877 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the post-tree netlist | cts-j |
 | clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner (clock check) | skew 0.527 ns, insertion 2.79 ns at the slow corner on placement parasitics (listed miss) | cts-j |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 75.2% and 76.8% (listed miss) | place-j |
-| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | global route on Metal2 to Metal5 with no overflow, 10.94 m of wire; grid checked; not detail-routed | grt-j |
+| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | global route on Metal2 to Metal5 with no overflow, 10.94 m of wire (the stage's antenna repair unfinished); grid checked; not detail-routed | grt-j |
 | static IR drop | 3% per rail | not run | - |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
@@ -56,7 +56,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 Open:
 
 - the `rtl` check fails on the post-tree netlist of run cts-j (`signoff run --only equiv,rtl -D stage=cts`): 516 registers of the RTL and 331 of the netlist find no partner by name (memories that the RTL declares as arrays, such as the matched filter's delay line and the code DLL's correlator bank, the state banks' replicated update select, and the frame sync's state), so the next states of 11,473 registers that read them are left unmatched; `equiv` passes 6 of 6 items on the same netlist
-- detailed routing, antenna repair, fill, GDS, the ECO stage, the hand-off views and the full `signoff` run in both modes at every corner
+- the global route stage's antenna repair, whose incremental route takes no iteration limit (run grt-j), then detailed routing, fill, GDS, the ECO stage, the hand-off views and the full `signoff` run in both modes at every corner
 - timing on global-route or extracted parasitics has not been seen: the global route stage no longer repairs timing, and the ECO stage that is meant to do it on the routed database has not yet run
 - mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
 - clock skew and insertion delay against the plan (listed in `signoff/pending`): three attempts on place-d reached 0.517 ns at best, and place-j's tree gives 0.527 ns and 2.79 ns
