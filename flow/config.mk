@@ -23,6 +23,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_MEMORY_MAX_BITS = 16384
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/hooks/synth_canonicalize.tcl
 
 # floorplan
 export CORE_UTILIZATION = 56
@@ -64,6 +65,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_ste
 # -allow_congestion, and ran over 20 minutes on the APP column's last overflow. Timing is repaired on
 # the routed database instead, with extracted parasitics, in the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The global route stage's antenna repair put in 564 diodes and then rerouted them with an
+# incremental route that had not ended after 30 minutes (run grt-j). Antennas are repaired after
+# detailed routing instead, where the check reads the real wires.
+export SKIP_ANTENNA_REPAIR = 1
 # Each round of antenna repair reruns the detailed router on the whole block, so two rounds at most,
 # and the router stops after 30 passes.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
