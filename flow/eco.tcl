@@ -31,11 +31,28 @@ foreach inst [$block getInsts] {
 # The layer settings of global routing are not kept in the database, so they are read again.
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations 10
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
   repair_design_helper
 }
 repair_timing_helper
+
+# hold endpoints that repair leaves
+# repair_timing gives up on some scan inputs of the Q store words, whose gated clocks arrive late
+# (RSZ-0064), so each scan input still short of hold gets a delay cell of its own. Scan data has
+# the whole shift period for setup, and in functional mode it is not selected.
+set delay_cells 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[get_property $pin lib_pin_name] ne "SCD"} {
+    continue
+  }
+  set slack [sta::time_sta_ui [$path_end slack]]
+  set cell [expr {$slack < -0.08 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name eco_hold -net_name eco_hold
+  incr delay_cells
+}
+utl::info FLW 2025 "$delay_cells delay cells on scan inputs"
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
 set kept {}
@@ -79,7 +96,7 @@ dict for {name net} $touched {
 utl::info FLW 2022 "[dict size $touched] nets rerouted"
 
 # route the touched nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 detailed_route {*}$route_arguments
 

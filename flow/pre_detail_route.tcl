@@ -1,3 +1,83 @@
+# timing repair on global route parasitics
+# The global route stage does not repair, because its own incremental routes reset
+# -allow_congestion and ran without end (run grt-j), so here the incremental route is given the
+# flag and an iteration limit. Detours around the APP column and the Q store leave about 270
+# endpoints up to 3.9 ns short on global route parasitics, on long nets that the placement
+# estimates did not see. A second round, or locking the other cells during legalization, moved
+# new buffers up to 300 um and made the worst slack worse.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_propagated_clock [all_clocks]
+
+# SRAM clock branches
+# The early tap buffer stands beside its tree net's driver, up to 800 um from the macro, and
+# global routing detoured one such branch to 3.1 mm, with 1.6 ns of slew at the macro and a hold
+# time there of 1.4 ns. Every branch longer than 200 um gets a second buffer beside the pins. It
+# is made in the database and routed at once, because the parasitics then no longer match the
+# routes (EST-0104), and insert_buffer stops in the placer before detailed placement has run.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+set index 0
+global_route -start_incremental -allow_congestion -congestion_iterations 10
+foreach branch [$block getNets] {
+  if {![string match sram_clock_* [$branch getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [$branch getITerms] [$branch getFirstOutput]]
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set x [expr {round($x / double([llength $loads]))}]
+  set y [expr {round($y / double([llength $loads]))}]
+  lassign [[$branch getFirstOutput] getAvgXY] found driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance < 200.0} {
+    continue
+  }
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set offset [expr {round(20.0 * $dbu)}]
+  set y [expr {2 * $y > [$box yMin] + [$box yMax] ? $y + $offset : $y - $offset}]
+
+  set repeater [odb::dbInst_create $block $repeater_master sram_clock_repeater_$index]
+  set near [odb::dbNet_create $block sram_clock_near_$index]
+  $near setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $near
+  }
+  [$repeater findITerm A] connect $branch
+  [$repeater findITerm X] connect $near
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  utl::info FLW 2040 [format "%s: %.0f um from its driver, repeater at (%.0f, %.0f)" \
+    [$branch getName] $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr index
+}
+global_connect
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+global_route -start_incremental -allow_congestion -congestion_iterations 10
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_detail_route.rpt
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
 # Fill cells go in before detailed routing, which then routes around them cleanly. The platform's
 # list holds decap cells, which break Metal1 spacing here, so FILL_CELLS names plain fill only.
 filler_placement $::env(FILL_CELLS)
