@@ -40,7 +40,8 @@ repair_timing_helper
 # hold endpoints that repair leaves
 # repair_timing gives up on some scan inputs of the Q store words, whose gated clocks arrive late
 # (RSZ-0064), so each scan input still short of hold gets a delay cell of its own. Scan data has
-# the whole shift period for setup, and in functional mode it is not selected.
+# the whole shift period for setup, and in functional mode it is not selected. The cells are made
+# in the database, because insert_buffer stops in the placer here.
 set delay_cells 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
   set pin [$path_end pin]
@@ -48,10 +49,21 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
     continue
   }
   set slack [sta::time_sta_ui [$path_end slack]]
-  set cell [expr {$slack < -0.08 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-  insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name eco_hold -net_name eco_hold
+  set master [[ord::get_db] findMaster [expr {$slack < -0.08 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set delay [odb::dbInst_create $block $master eco_hold_$delay_cells]
+  set delayed [odb::dbNet_create $block eco_hold_net_$delay_cells]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed
+  lassign [$iterm getAvgXY] found x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
   incr delay_cells
 }
+global_connect
 utl::info FLW 2025 "$delay_cells delay cells on scan inputs"
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
