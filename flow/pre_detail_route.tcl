@@ -8,6 +8,12 @@
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
+# The routes are read from the database on their first use, and the incremental router and the
+# parasitic estimate see none until then.
+if {![grt::have_routes]} {
+  utl::error FLW 2041 "the database holds no global routes"
+}
+
 # SRAM clock branches
 # The early tap buffer stands beside its tree net's driver, up to 800 um from the macro, and
 # global routing detoured one such branch to 3.1 mm, with 1.6 ns of slew at the macro and a hold
