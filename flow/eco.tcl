@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
 # The layer settings of global routing are not kept in the database, so they are read again.
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+if {![grt::have_routes]} {
+  utl::error FLW 2026 "the routed database holds no global routes"
+}
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
   repair_design_helper
