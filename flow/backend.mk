@@ -59,6 +59,8 @@ do-route:
 # extraction, reports and layout
 final: route
 	$(BACKEND_ORFS) finish
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_OUT)/final.odb
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/final.gds
 
 do-final:
 	$(BACKEND_ORFS) do-finish do-gds

@@ -2,14 +2,15 @@ include = "signoff/walrus_mdm.limits.toml"
 design = "design.json"
 patience = 4
 
-# the database judged: routed for sign-off, placed while the back end is open
+# the database judged: routed for sign-off (after the ECO), final before it, or an earlier stage
+# while the back end is open
 [vars]
 stage = "routed"
 
 [files]
 synth = "build/walrus_mdm/synth.v"
 odb = "build/walrus_mdm/$stage.odb"
-gds = "build/walrus_mdm/routed.gds"
+gds = "build/walrus_mdm/$stage.gds"
 
 # kit macros of the new release
 [[macro]]
