@@ -47,15 +47,14 @@ The specification's size table carries the measured counts.
 
 ## Status
 
-The RTL has not changed since commit 557742c, and it is not yet frozen.
-Setup and hold are met after the tree on placement parasitics, the crossings pass, the bench passes on the gate-level netlists, and the post-tree netlist is proved equal to the synthesized one, so none of these calls for a change.
-The `rtl` check, which compares the netlist with the RTL register by register, does not yet pair 847 registers (see below), and its cause must be known before the freeze.
+The RTL is frozen at commit 557742c, its last change.
+No run since then has called for an RTL change: setup and hold misses come from routing detours, the crossings pass, the bench passes on the gate-level netlists, and the `rtl` check passes on the post-tree netlist of run m once synthesis keeps the RTL's array indices (`flow/hooks/synth_canonicalize.tcl`).
+A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
 Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow through clock tree and global routing with the floorplan, power grid, scan, placement and tree scripts, and the scan shift simulation of every chain.
 
 Open:
 
-- the `rtl` check fails on the post-tree netlist of run cts-j (`signoff run --only equiv,rtl -D stage=cts`): 516 registers of the RTL and 331 of the netlist find no partner by name (memories that the RTL declares as arrays, such as the matched filter's delay line and the code DLL's correlator bank, the state banks' replicated update select, and the frame sync's state), so the next states of 11,473 registers that read them are left unmatched; `equiv` passes 6 of 6 items on the same netlist
 - the global route stage's antenna repair, whose incremental route takes no iteration limit (run grt-j), then detailed routing, fill, GDS, the ECO stage, the hand-off views and the full `signoff` run in both modes at every corner
 - timing on global-route or extracted parasitics has not been seen: the global route stage no longer repairs timing, and the ECO stage that is meant to do it on the routed database has not yet run
 - mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
