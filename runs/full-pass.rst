@@ -85,3 +85,86 @@ new      SRAM clock repeaters, then repair once      -1.04, -20.3 ns     -0.07 n
 =======  ==========================================  ==================  ========
 
 With the other cells locked during legalization, new buffers were moved up to 300 um, which made the second round worse than the first.
+
+Detailed route
+--------------
+
+The detailed route stage ran on twelve threads.
+Pin access took about 12 minutes, and the pre-route hook 3.5 minutes.
+The first start, with up to 30 iterations, was stopped during the second iteration, because the count of violations fell too slowly to end within the session:
+
+::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 179274.     (44 minutes)
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 60% with 156651 violations.           (18 minutes into it)
+
+The second start, whose database is the one that was signed off, stopped the router after two iterations (``DETAILED_ROUTE_END_ITERATION=1`` and ``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the command line, not in the configuration), so that the rest of the flow and the sign-off command could run on a routed database, however dirty.
+It took 88 minutes and left 136,934 violations, 3.26 m of wire on Metal4 and Metal5 among the rest, and 835,491 vias.
+Of the first 20,080 markers in the report, 10,000 are shorts and 10,000 spacing violations, and 15,095 lie on Metal2, the pin access layer.
+They crowd the decoder between the Q store and the south message bank: counted in a 10 x 10 grid over the die, the worst tile (x 1300 to 1560 um, y 350 to 520 um) holds 3,663 of them, and every tile with more than 500 lies between x 780 and 1820 um and y 350 and 870 um.
+Global routing had left Metal2 at 51% of its capacity there, after a reserve of 40%, so the router cannot reach the pins of cells packed at 70% with the demand that global routing gave it.
+The next start needs more room on Metal2 in the decoder: a larger Metal2 reserve at global route and a lower placement density there.
+A reserve on Metal4 and Metal5 already cost overflow over the APP column (run grt-j), so the core may have to grow.
+
+Final stage and sign-off
+------------------------
+
+The final stage took 9 minutes.
+Its own report on the extracted layout gives setup -3.55 ns and TNS -614 ns, against -1.04 ns and -20.3 ns on global route parasitics before detailed routing: the dirty routes are longer and more loaded than the global routes.
+The ECO stage was not run on this layout.
+
+``signoff run signoff/walrus_mdm.toml -D stage=final -j 13 --record`` judged the layout of run m, with the tool's lines for each failing check:
+
+::
+
+  PASS  design, size, placement, bench, structure, grid, crossings, coverage, equiv, parasitics,
+        corners, exceptions, constrained, sdc, macros, gatesim, power, ir, rtl
+  OPEN  mutants      1 of 2 items passed
+        fail all: 73.333 % (at least 85), 22 of 30 caught
+  FAIL  antenna      0 of 1 items passed
+        fail nets: 487 nets break an antenna rule: ... net28792 on Metal3 at
+        u_decoder.u_app1.u_macro/B_DIN[30] (ratio 698.07, at most 200.00) and 484 more
+  FAIL  electrical   6 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 195 pins over; worst
+        u_decoder.u_qstore.word[6].u_gate.u_cell/GATE 4.273 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 93 pins over; worst
+        u_decoder.u_qstore.load_select[37]$_DFF_P_/Q 534.6 fF (at most 300)
+  FAIL  slack        35 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -4.7244 ns (at least 0), u_decoder.u_load.extract_word[0]
+        to u_decoder.u_load.extract_column[4]; 638 of 35877 endpoints miss, by 647.3 ns in all
+        fail hold/func/fast_1p32V_m40C: -0.042813 ns (at least 0), u_decoder.u_load.llrs[58][5] to
+        u_decoder.u_qstore.word[17].value[39]/SCD; 35 of 35554 endpoints miss, by 0.4816 ns in all
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/typ_1p20V_25C: 213.02 ps (at most 150),
+        u_decoder.u_qstore.word[37].value[75]$_DFF_P_/CLK; 12 of 17636 pins over
+  FAIL  routing      4 of 22 items passed
+        fail rules/Metal_Spacing/Metal2: 15078 ...
+  FAIL  lvs          12 of 13 items passed
+        fail shorts: 2231 shorts: VDD [FILLER_147_3904/VDD (1884.24, 568.89)] with VSS ...
+
+The lock check was not applicable in this run, because the run was made in a second work tree of the repository beside which there is no copy of the locked files; the CI step of the same commits checks the lock.
+The static drop is 0.07% on VDD and VSS, fed over their TopMetal1 pins.
+Every failing check follows from the unfinished detailed route.
+The routing and LVS misses are the router's own shorts and spacing violations, among them shorts of VDD to VSS in filler cells.
+The setup misses and the slew and capacitance limits come from detoured wires in the decoder, with which the ECO stage's repair was not tried.
+The antenna misses are there because antenna repair was switched off with the router's iterations.
+The clocks check fails on the slew behind the longest leaf wires in the Q store. The plan's skew and early SRAM taps, which the project's clock check measures, are missed as well (below), the taps because the repeaters and the routed branches made the macro clocks later.
+
+The project's own checks on the same layout:
+
+::
+
+  SCAN PASS                       (21 chains, tools/scan_shift.sh on the routed netlist)
+  WITHDRAWN PASS: no RM_IHPSG13_2P_1024x32_c2_bm_bist in the netlist, database or GDS
+  clk  17537 registers  insertion 2.489 ns (plan 2.00)  skew 0.712 ns (plan 0.30)    slow corner
+  clk  17537 registers  insertion 1.163 ns (plan 1.20)  skew 0.341 ns (plan 0.20)    fast corner
+  CLOCKS FAIL: u_decoder.u_msg0_2.u_macro/A_CLK is clocked -0.047 ns before its registers
+
+Next fix
+--------
+
+The detailed router must finish before anything else in the list can be judged.
+The violations sit on Metal2 inside the Q store and state regions and south of them, where placement packs cells at 74 to 77%.
+The next run lowers the density there and keeps more of Metal2 for pin access at global route, and gives the detailed route its full 30 iterations and its antenna repair; the ECO stage then repairs timing on the extracted layout.

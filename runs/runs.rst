@@ -168,11 +168,61 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - first-route
+   * - place-m
+     - 8e501b9, arrays mapped in synthesis
+     - detailed placement, setup repair
+     - +0.09
+     - -
+     - -
+     - -
+     - -
+     - -
+     - full-pass
+   * - cts-m
+     - place-m database, 8e501b9
+     - clock tree, repair
+     - 0.00
+     - -
+     - +0.05
+     - -
+     - -
+     - -
+     - full-pass
+   * - grt-m
+     - cts-m database, 8e501b9
+     - global route, no repair
+     - -2.26
+     - -93.2
+     - -1.49
+     - 0
+     - -
+     - -
+     - full-pass
+   * - route-m
+     - grt-m database, 7ee4659, two iterations
+     - SRAM clock repeaters and repair on global route parasitics, detailed route
+     - -1.04 (before routing)
+     - -20.3 (before routing)
+     - -0.07 (before routing)
+     - -
+     - 136,934
+     - -
+     - full-pass
+   * - final-m
+     - route-m database, 366d151
+     - final report, GDS, full signoff run
+     - -4.72
+     - -647.3
+     - -0.043
+     - -
+     - 34,143 (signoff routing check)
+     - -
+     - full-pass
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
 
-Run place-j is the reference for the README.
+Run m is the reference for the README; before it, run place-j was.
 Its placement figures, from ``make place`` and ``make check-floorplan``, are those of place-d below except for the region density (75.2% and 76.8%, reported as open), 79,960 cells and a WNS of -0.00 ns.
 The figures of run place-d follow.
 Its figures, from ``make place``, ``make place-timing`` and ``make check-floorplan``:

@@ -5,41 +5,47 @@ It tracks the uplink carrier with a Costas loop and a 32-bit NCO, steers the tra
 Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
 It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macros of the kit's new release.
 
-![placed layout, run place-j](runs/placed.png)
+![routed layout, run m](runs/routed.png)
 
-The picture is the placed database of run place-j: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them.
+The picture is the routed database of run m: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
 
 **The design is not signed off.**
-It has been carried through placement and clock tree (runs place-j and cts-j), and its global route ends with no overflow (run grt-j), but the stage's antenna repair had not finished its incremental route after 30 minutes, so no routed database was written.
-Detailed routing, GDS, the hand-off views and the full `signoff` run in both modes are open.
+Run m carried it from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after two iterations with 136,934 router violations, to GDS, and `signoff run` judged that layout in full, in both modes at every corner ([runs/full-pass.rst](runs/full-pass.rst)).
+The router's violations crowd the Q store and state regions, and with them come the setup, slew, capacitance and antenna misses that signoff reports.
+Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.00 ns at placement, +0.01 ns after the tree (placement parasitics) | place-j, cts-j |
-| placement target | within 5% of the period (-0.42 ns) | met | place-j |
-| hold at fast corner | 50 ps uncertainty | +0.05 ns after the tree with 1,180 hold buffers (placement parasitics) | cts-j |
-| APB clock | 20 ns, 600 ps uncertainty | met at placement | place-j |
-| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | constraints pass `signoff --early` (sdc, constrained, exceptions) on the post-tree database | cts-j |
-| outline | 1.5:1, long side east-west | 2599.7 x 1731.2 um, 1.502:1 | place-j |
-| starting utilization | 56% | 56.1% (64% after placement) | place-j |
-| macros | ten of the new release, none withdrawn | ten placed, no RM_IHPSG13_2P_1024x32 | place-j |
-| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 876 to 877 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the post-tree netlist | cts-j |
-| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner (clock check) | skew 0.527 ns, insertion 2.79 ns at the slow corner on placement parasitics (listed miss) | cts-j |
-| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 75.2% and 76.8% (listed miss) | place-j |
-| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | global route on Metal2 to Metal5 with no overflow, 10.94 m of wire (the stage's antenna repair unfinished); grid checked; not detail-routed | grt-j |
-| static IR drop | 3% per rail | not run | - |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -4.72 ns, 638 of 35,877 endpoints, on the layout routed for two iterations (listed miss); 0.00 ns after the tree on placement parasitics | m |
+| placement target | within 5% of the period (-0.42 ns) | met (+0.09 ns) | m |
+| hold at fast corner | 50 ps uncertainty | -0.043 ns, 35 Q store scan inputs (-0.056 ns and 2 at the slow corner; listed miss) | m |
+| APB clock | 20 ns, 600 ps uncertainty | no pclk path among the worst setup and hold paths; figure of its own not taken | m |
+| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | m |
+| outline | 1.5:1, long side east-west | 2600.2 x 1731.2 um, 1.502:1 | m |
+| starting utilization | 56% | 56.1% (64% after placement, 70% after routing) | m |
+| macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | m |
+| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 876 to 877 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | m |
+| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.712 and 2.49 ns slow, 0.341 and 1.16 ns fast (listed miss) | m |
+| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | -0.047 to 0.250 ns at the slow corner (listed miss) | m |
+| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 73.9% and 76.6% (listed miss) | m |
+| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route; the detailed route, stopped after two iterations, leaves 136,934 router violations, and signoff's routing check finds 34,143 markers, 16,761 of them shorts (listed miss) | m |
+| antenna | no violation | 487 nets, with repair after routing switched off (listed miss) | m |
+| slew and capacitance | Liberty limits | 195 slew and 93 capacitance pins over at the slow corner (listed miss) | m |
+| static IR drop | 3% per rail | 0.07% on VDD and VSS, fed over their TopMetal1 pins | m |
+| SRAM DOUT load after global route | at most 64 fF | 13.6 fF at most on 576 nets | m |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
 | frame cycles | at most 9,062 | 7,736 | bench |
-| cells as placed | 32,000 planned (limit file bar 64,000) | 79,960 (66,808 without buffers and ties), 86,512 after the tree | place-j, cts-j |
+| cells as placed | 32,000 planned (limit file bar 64,000) | 80,247 (67,002 synthesized without buffers and ties), 85,497 after the tree (listed miss) | m |
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.8% branches) | bench |
-| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 | mutants |
-| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the placed and the post-tree database | place-e, cts-j |
-| gate-level simulation | the bench on the synthesized and a later netlist, from random starts and all ones | 16 of 16 items pass on the synthesized and the post-tree netlist | cts-j |
+| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 (listed miss) | m |
+| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the routed layout | m |
+| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 16 of 16 items pass | m |
+| equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 56,447 points on 20,000 random cycles | m |
 
-Runs: `bench` and `mutants` are the `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit fc59cf9, repeated with the same result after the bench change of commit 79c4a0c; the layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `m` is the full `signoff run signoff/walrus_mdm.toml -D stage=final` on the layout of run m (commits 8e501b9 to 366d151, [runs/full-pass.rst](runs/full-pass.rst)); `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit fc59cf9, repeated with the same result after the bench change of commit 79c4a0c; the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -51,16 +57,16 @@ The RTL is frozen at commit 557742c, its last change.
 No run since then has called for an RTL change: setup and hold misses come from routing detours, the crossings pass, the bench passes on the gate-level netlists, and the `rtl` check passes on the post-tree netlist of run m once synthesis keeps the RTL's array indices (`flow/hooks/synth_canonicalize.tcl`).
 A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
-Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow through clock tree and global routing with the floorplan, power grid, scan, placement and tree scripts, and the scan shift simulation of every chain.
+Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree and pre-route scripts, the scan shift simulation of every chain, and one full `signoff` run in both modes on a routed layout (run m).
 
 Open:
 
-- the global route stage's antenna repair, whose incremental route takes no iteration limit (run grt-j), then detailed routing, fill, GDS, the ECO stage, the hand-off views and the full `signoff` run in both modes at every corner
-- timing on global-route or extracted parasitics has not been seen: the global route stage no longer repairs timing, and the ECO stage that is meant to do it on the routed database has not yet run
+- the detailed route: run m stopped it after two iterations with 136,934 violations, most of them on Metal2 in and south of the Q store and state regions; with 30 iterations the count fell only from 179,274 to about 156,000 in the second iteration (runs/full-pass.rst), and the routing, LVS, antenna, slack, electrical and clock slew misses of the signoff run follow from it (each listed in `signoff/pending`)
+- the ECO stage (`flow/eco.tcl`) and the hand-off views (`make views`) have not run
 - mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
-- clock skew and insertion delay against the plan (listed in `signoff/pending`): three attempts on place-d reached 0.517 ns at best, and place-j's tree gives 0.527 ns and 2.79 ns
-- the early SRAM clock tap of message macro u_msg0_2, 0.134 ns against 0.25 to 0.55 ns (listed in `signoff/pending`)
-- the density of the Q store and state regions, 75.2% and 76.8% against the floorplan check's 70% (listed in `signoff/pending`; the check reports it as open)
+- clock skew and insertion delay against the plan (listed in `signoff/pending`): three attempts on place-d reached 0.517 ns at best after the tree, and the routed layout of run m gives 0.712 ns and 2.49 ns at the slow corner
+- the early SRAM clock taps, -0.047 to 0.250 ns on the routed layout against 0.25 to 0.55 ns (listed in `signoff/pending`)
+- the density of the Q store and state regions, 73.9% and 76.6% against the floorplan check's 70% (listed in `signoff/pending`; the check reports it as open)
 - the cell count against the plan (listed in `signoff/pending`)
 
 Known weaknesses, none of them a failing check:
@@ -76,7 +82,7 @@ Known weaknesses, none of them a failing check:
 - the bench reads STATUS.symbol_locked nowhere, and STATUS.code_locked only through `tx_range_en`
 - the first tie pass, ahead of the main placement, keeps the older column grouping, because row-ordered groups made the routability-driven placement diverge (run place-h); only the later pass groups by rows
 - the clock tree's typical-corner slew estimate exceeds 150 ps on some register and SRAM clock pins, behind leaf buffers that drive 450 to 830 um of wire (runs cts-b to cts-e)
-- the early tap of message macro u_msg0_2 came out 0.118 ns ahead of its read registers against the 0.4 ns aimed for (run cts-j)
+- the early tap of message macro u_msg0_2 came out 0.103 ns ahead of its read registers after the tree against the 0.4 ns aimed for (run m)
 
 ## Running it
 
