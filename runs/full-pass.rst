@@ -115,7 +115,7 @@ The final stage took 9 minutes.
 Its own report on the extracted layout gives setup -3.55 ns and TNS -614 ns, against -1.04 ns and -20.3 ns on global route parasitics before detailed routing: the dirty routes are longer and more loaded than the global routes.
 The ECO stage was not run on this layout.
 
-``signoff run signoff/walrus_mdm.toml -D stage=final -j 13 --record`` judged the layout of run m, with the tool's lines for each failing check:
+``signoff run signoff/walrus_mdm.toml -D stage=final -j 13 --record`` judged the layout of run m. Its lines, for each failing check:
 
 ::
 
@@ -144,6 +144,8 @@ The ECO stage was not run on this layout.
   FAIL  lvs          12 of 13 items passed
         fail shorts: 2231 shorts: VDD [FILLER_147_3904/VDD (1884.24, 568.89)] with VSS ...
 
+The drc check had not ended 55 minutes into the run, when the session had to close, and the project group (goals, faults, levels, record) had not printed, so the run gave no verdict, no ``report.json`` and no ``runs/signoff.csv``; the figures above are the lines that it had printed.
+Of the kit's DRC decks, four of the extra rule sets and the well tables had ended, each with ``Number of DRC errors for maximum rule set: 0`` where it printed a count, after 9 to 29 minutes; the front-end and back-end decks were still running.
 The lock check was not applicable in this run, because the run was made in a second work tree of the repository beside which there is no copy of the locked files; the CI step of the same commits checks the lock.
 The static drop is 0.07% on VDD and VSS, fed over their TopMetal1 pins.
 Every failing check follows from the unfinished detailed route.

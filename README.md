@@ -10,7 +10,7 @@ It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macro
 The picture is the routed database of run m: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
 
 **The design is not signed off.**
-Run m carried it from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after two iterations with 136,934 router violations, to GDS, and `signoff run` judged that layout in full, in both modes at every corner ([runs/full-pass.rst](runs/full-pass.rst)).
+Run m carried it from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after two iterations with 136,934 router violations, to GDS, and `signoff run` judged that layout in both modes at every corner ([runs/full-pass.rst](runs/full-pass.rst)); 29 of its 34 checks ended, and the run was stopped with the kit's main DRC decks still running, before drc and the project group (goals, faults, levels, record) had printed, so it gave no verdict.
 The router's violations crowd the Q store and state regions, and with them come the setup, slew, capacitance and antenna misses that signoff reports.
 Every miss is listed in `signoff/pending` with its figure.
 
@@ -34,6 +34,7 @@ Every miss is listed in `signoff/pending` with its figure.
 | antenna | no violation | 487 nets, with repair after routing switched off (listed miss) | m |
 | slew and capacitance | Liberty limits | 195 slew and 93 capacitance pins over at the slow corner (listed miss) | m |
 | static IR drop | 3% per rail | 0.07% on VDD and VSS, fed over their TopMetal1 pins | m |
+| DRC | the kit's deck finds nothing | not ended within the session; four extra rule sets and the well tables ended with no error, the front-end and back-end decks had not | m |
 | SRAM DOUT load after global route | at most 64 fF | 13.6 fF at most on 576 nets | m |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
@@ -57,12 +58,12 @@ The RTL is frozen at commit 557742c, its last change.
 No run since then has called for an RTL change: setup and hold misses come from routing detours, the crossings pass, the bench passes on the gate-level netlists, and the `rtl` check passes on the post-tree netlist of run m once synthesis keeps the RTL's array indices (`flow/hooks/synth_canonicalize.tcl`).
 A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
-Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree and pre-route scripts, the scan shift simulation of every chain, and one full `signoff` run in both modes on a routed layout (run m).
+Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree and pre-route scripts, the scan shift simulation of every chain, and a `signoff` run on a routed layout in both modes (run m), of which 29 of 34 checks ended.
 
 Open:
 
 - the detailed route: run m stopped it after two iterations with 136,934 violations, most of them on Metal2 in and south of the Q store and state regions; with 30 iterations the count fell only from 179,274 to about 156,000 in the second iteration (runs/full-pass.rst), and the routing, LVS, antenna, slack, electrical and clock slew misses of the signoff run follow from it (each listed in `signoff/pending`)
-- the ECO stage (`flow/eco.tcl`) and the hand-off views (`make views`) have not run
+- the ECO stage (`flow/eco.tcl`) and the hand-off views (`make views`) have not run, and the drc check of run m did not end within the session
 - mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
 - clock skew and insertion delay against the plan (listed in `signoff/pending`): three attempts on place-d reached 0.517 ns at best after the tree, and the routed layout of run m gives 0.712 ns and 2.49 ns at the slow corner
 - the early SRAM clock taps, -0.047 to 0.250 ns on the routed layout against 0.25 to 0.55 ns (listed in `signoff/pending`)
