@@ -144,8 +144,8 @@ The ECO stage was not run on this layout.
   FAIL  lvs          12 of 13 items passed
         fail shorts: 2231 shorts: VDD [FILLER_147_3904/VDD (1884.24, 568.89)] with VSS ...
 
-The drc check had not ended 55 minutes into the run, when the session had to close, and the project group (goals, faults, levels, record) had not printed, so the run gave no verdict, no ``report.json`` and no ``runs/signoff.csv``; the figures above are the lines that it had printed.
-Of the kit's DRC decks, four of the extra rule sets and the well tables had ended, each with ``Number of DRC errors for maximum rule set: 0`` where it printed a count, after 9 to 29 minutes; the front-end and back-end decks were still running.
+The drc check had not ended 65 minutes into the run, when the session had to close, and the project group (goals, faults, levels, record) had not printed, so the run gave no verdict, no ``report.json`` and no ``runs/signoff.csv``; the figures above are the lines that it had printed.
+Of the kit's DRC decks, five of the six extra rule sets had ended, each with ``Number of DRC errors for maximum rule set: 0``, after 9 to 29 minutes, and the well tables had ended too; the front-end and back-end decks were still running, and the run was stopped there.
 The lock check was not applicable in this run, because the run was made in a second work tree of the repository beside which there is no copy of the locked files; the CI step of the same commits checks the lock.
 The static drop is 0.07% on VDD and VSS, fed over their TopMetal1 pins.
 Every failing check follows from the unfinished detailed route.

@@ -34,7 +34,7 @@ Every miss is listed in `signoff/pending` with its figure.
 | antenna | no violation | 487 nets, with repair after routing switched off (listed miss) | m |
 | slew and capacitance | Liberty limits | 195 slew and 93 capacitance pins over at the slow corner (listed miss) | m |
 | static IR drop | 3% per rail | 0.07% on VDD and VSS, fed over their TopMetal1 pins | m |
-| DRC | the kit's deck finds nothing | not ended within the session; four extra rule sets and the well tables ended with no error, the front-end and back-end decks had not | m |
+| DRC | the kit's deck finds nothing | not ended within the session; five of six extra rule sets ended with no error, the front-end and back-end decks had not | m |
 | SRAM DOUT load after global route | at most 64 fF | 13.6 fF at most on 576 nets | m |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
