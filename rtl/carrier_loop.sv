@@ -216,8 +216,9 @@ module carrier_loop (
     end
   end
 
-  // transmit frequency, serial signed by unsigned product
-  // the ratio is 2.30, so the step is bits 61:30 of the product, and one product takes 33 cycles.
+  // transmit nco, serial signed by unsigned product
+  // the phase is 62 bits wide, 30 of them below the binary point of the step, because a dropped
+  // fraction makes the downlink phase drift from the uplink. one product takes 33 cycles.
   // the product follows the integrator and not the proportional path, which keeps the downlink
   // on the uplink frequency without the loop's phase jitter
   logic [5:0] multiply_count;
@@ -226,6 +227,9 @@ module carrier_loop (
   logic signed [33:0] accumulator;
   logic signed [33:0] partial;
   logic [31:0] tx_step;
+  logic [29:0] tx_step_fraction;
+  logic [29:0] tx_phase_fraction;
+  logic        tx_phase_carry;
 
   assign partial = multiplier[0] ? accumulator + 34'(multiplicand) : accumulator;
 
@@ -236,6 +240,9 @@ module carrier_loop (
       multiplier <= '0;
       accumulator <= '0;
       tx_step <= '0;
+      tx_step_fraction <= '0;
+      tx_phase_fraction <= '0;
+      tx_phase_carry <= 1'b0;
       tx_nco_word <= '0;
       tx_carrier_en <= 1'b0;
     end else begin
@@ -250,7 +257,14 @@ module carrier_loop (
         accumulator <= partial >>> 1;
         multiplier <= {partial[0], multiplier[31:1]};
       end
-      tx_nco_word <= tx_nco_word + tx_step;
+
+      // a 62-bit add does not fit the period, so the upper 32 bits take the carry of the lower 30
+      // one cycle later. the lower step bits are final one cycle before the upper ones and are
+      // loaded then, so tx_nco_word is exactly the upper part of the phase of the cycle before.
+      if (multiply_count == 6'd31)
+        tx_step_fraction <= multiplier[30:1];
+      {tx_phase_carry, tx_phase_fraction} <= 31'(tx_phase_fraction) + 31'(tx_step_fraction);
+      tx_nco_word <= tx_nco_word + tx_step + 32'(tx_phase_carry);
       tx_carrier_en <= cfg_tx_carrier_en & carrier_locked;
     end
   end
