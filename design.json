@@ -25,6 +25,7 @@
     "rtl/mdm_regs.sv",
     "rtl/nco_sincos.sv",
     "rtl/pn_generator.sv",
+    "rtl/reset_sequence.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_2p_512x16.sv",

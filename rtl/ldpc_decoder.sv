@@ -23,6 +23,7 @@ module ldpc_decoder #(
   output logic        m_axis_tlast,
   output logic [7:0]  m_axis_tuser,
   input  logic        m_axis_tready,
+  input  logic        port_clear,
 
   output logic        decoder_busy,
   output logic        frame_done,
@@ -472,6 +473,7 @@ module ldpc_decoder #(
     .m_axis_tlast (m_axis_tlast),
     .m_axis_tuser (m_axis_tuser),
     .m_axis_tready(m_axis_tready),
+    .port_clear   (port_clear),
     .frame_done   (output_done)
   );
 

@@ -19,6 +19,7 @@ module ldpc_output #(
   output logic               m_axis_tlast,
   output logic [7:0]         m_axis_tuser,
   input  logic               m_axis_tready,
+  input  logic               port_clear,
 
   output logic               frame_done
 );
@@ -151,6 +152,7 @@ module ldpc_output #(
   end
 
   // output register, loaded straight from m_axis_tready
+  // a core reset clears it through the d inputs one edge before the reset itself asserts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
@@ -159,15 +161,23 @@ module ldpc_output #(
       frame_done    <= 1'b0;
     end else begin
       frame_done <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
-      if (load)
-        m_axis_tvalid <= (count != 2'd0);
-      if (pop)
-        {m_axis_tuser, m_axis_tlast} <= entries[0][ENTRY-1:32];
+      if (port_clear) begin
+        m_axis_tvalid <= 1'b0;
+        m_axis_tlast  <= 1'b0;
+        m_axis_tuser  <= 8'd0;
+      end else begin
+        if (load)
+          m_axis_tvalid <= (count != 2'd0);
+        if (pop)
+          {m_axis_tuser, m_axis_tlast} <= entries[0][ENTRY-1:32];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop)
+    if (port_clear)
+      m_axis_tdata <= 32'd0;
+    else if (pop)
       m_axis_tdata <= entries[0][31:0];
   end
 

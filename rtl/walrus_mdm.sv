@@ -35,7 +35,9 @@ module walrus_mdm (
   output logic        irq
 );
 
+  logic        core_rst_caught_n;
   logic        core_rst_n;
+  logic        east_port_clear;
   logic        apb_rst_n;
 
   logic signed [9:0]  sample_i;
@@ -107,11 +109,22 @@ module walrus_mdm (
   assign scan_out = 21'd0;
 
   // resets
+  // a fall of rst_n reaches the core only at clk edges, with the east port cleared one edge
+  // before the core reset asserts, so the sink never sees the port change between edges
   sync_reset u_rst_core (
     .clk      (clk),
     .rst_in_n (rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_rst_n)
+    .rst_out_n(core_rst_caught_n)
+  );
+
+  reset_sequence u_rst_sequence (
+    .clk         (clk),
+    .rst_caught_n(core_rst_caught_n),
+    .rst_pin_n   (rst_n),
+    .test_mode   (test_mode),
+    .port_clear  (east_port_clear),
+    .rst_out_n   (core_rst_n)
   );
 
   sync_reset u_rst_apb (
@@ -239,6 +252,7 @@ module walrus_mdm (
     .frame_release  (frame_release),
     .frame_dropped  (frame_dropped),
     .m_axis_tready  (m_axis_tready),
+    .port_clear     (east_port_clear),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tlast   (m_axis_tlast),

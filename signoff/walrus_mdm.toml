@@ -56,7 +56,7 @@ reason = "every register is a 32-bit word, so the byte offset within the word is
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.stage"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchroniser on clk"
+reason = "a fall of rst_n is caught asynchronously by a two-stage reset synchroniser on clk, whose output is synchronised again in u_rst_sequence before the core reset register acts on it"
 
 [[crossing]]
 scheme = "reset"
@@ -66,9 +66,9 @@ reason = "the APB reset is asserted asynchronously and released through a two-st
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_core.stage[1]"]
+from = ["u_rst_sequence.reset_n"]
 to = ["u_bridge.u_core_reset_sync.stage"]
-reason = "the bridge sees the core in reset through a reset synchroniser on pclk"
+reason = "the core reset register sets the bridge's core reset flag through a reset synchroniser on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
