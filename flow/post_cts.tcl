@@ -1,3 +1,27 @@
+# leaf clock buffers
+# The tree builder drives every leaf with sg13g2_buf_16: about 2,800 of them and 127,000 um2 after
+# the tree of run m, a tenth of the Q store region, where detailed routing then failed. A leaf
+# drives at most eight clock pins nearby, which sg13g2_buf_4 serves at a third of the area.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16" || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $loads] > 8 || [llength [lsearch -all -glob $loads sg13g2_buf_*]]} {
+    continue
+  }
+  $inst swapMaster $leaf_master
+  incr leaves
+}
+utl::info FLW 2007 "$leaves leaf clock buffers resized to [$leaf_master getName]"
+
 # early tap of the SRAM clocks
 # Each macro's clock pins get a buffer of their own, fed from the tree net that brings them about
 # 0.4 ns ahead of the macro's read registers. This cuts the SRAM input hold of 0.85 ns at the slow
