@@ -163,9 +163,9 @@ module apb_bridge (
           end
         end
 
-        // the response takes the flag itself rather than its synchronized copy, so a core reset up to
-        // the response edge still ends the transfer with an error. a reset within the setup time of
-        // that edge can leave pslverr and prdata disagreeing for this one transfer.
+        // only the synchronized flag is read here. the core executed the request before it raised
+        // the acknowledge, and the read data was captured before a core reset that the
+        // synchronizer has not yet passed, so such a transfer completes normally.
         WAIT_RELEASE: begin
           if (core_reset_sync) begin
             state         <= RESPOND;
@@ -173,11 +173,8 @@ module apb_bridge (
             s_apb_pslverr <= 1'b1;
             s_apb_prdata  <= 32'd0;
           end else if (!acknowledge_sync) begin
-            state         <= RESPOND;
-            s_apb_pready  <= 1'b1;
-            s_apb_pslverr <= core_reset_flag;
-            if (core_reset_flag)
-              s_apb_prdata <= 32'd0;
+            state        <= RESPOND;
+            s_apb_pready <= 1'b1;
           end
         end
 
