@@ -57,13 +57,14 @@ The air format and the received signal are given in the specification (Walrus-MD
 =====================  ===============================================================================
 port                   content
 =====================  ===============================================================================
-``tx_nco_word``        phase accumulator of the transmit NCO, whose step follows the receive frequency times TURNAROUND (Walrus-MDM specification, section Carrier loop)
+``tx_nco_word``        bits [61:30] of the transmit NCO's 62-bit phase accumulator, a phase word and not a frequency word, whose step is the receive frequency times TURNAROUND with all fraction bits kept (Walrus-MDM specification, section Carrier loop)
 ``tx_range_chip``      regenerated ranging chip, aligned with the received code at a fixed latency
 ``tx_carrier_en``      CTRL.tx_carrier_en while the carrier loop is locked
 ``tx_range_en``        CTRL.tx_range_en while the code DLL is locked
 =====================  ===============================================================================
 
-All four outputs are 0 during a core reset, and the two enables are also 0 while the demodulator is disabled.
+All four outputs are 0 while the core is in reset, and the two enables are also 0 while the demodulator is disabled.
+With CTRL.demod_en at 0, ``tx_nco_word`` advances over N cycles by N x CARRIER_FREQ x TURNAROUND / 2^30 (mod 2^32) to within one LSB, once the step has settled, 67 cycles after a change of either register.
 
 Decoded frames
 --------------
@@ -86,7 +87,7 @@ Bits [7:1] are the same on every beat of a frame.
 
 A beat is transferred on a ``clk`` edge at which ``m_axis_tvalid`` and ``m_axis_tready`` are both high.
 Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` unchanged, until the beat is taken.
-A core reset is the only exception.
+A core reset is the only exception, and it too changes the port only at a ``clk`` edge (see Resets).
 The output register loads a new beat when ``m_axis_tready`` is high or the register is empty (``m_axis_tvalid`` low), so that a beat is offered without waiting for ready.
 ``m_axis_tready`` drives this load enable directly, and a two-entry skid buffer behind the register gives the decoder a registered ready.
 Any pattern of ``m_axis_tready`` is accepted, including single-cycle pulses and long lows.
@@ -295,22 +296,33 @@ Core reset
 
 ``rst_n`` resets every ``clk`` register, including the configuration, so software must configure the block again afterwards.
 Frames in the channel buffer are lost without being counted, and no sample is taken until the reset has been released.
+The core enters and leaves reset at ``clk`` edges, a fixed number of edges after ``rst_n`` falls and rises (Walrus-MDM specification, section Clocks, resets and modes).
+A pulse of ``rst_n`` shorter than a ``clk`` cycle is caught and gives the same sequence.
+``clk`` must run during a core reset.
+
+The east port's registers (``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and ``m_axis_tdata``) are cleared through their D inputs one edge before the core enters reset.
+The port therefore changes only at ``clk`` edges, and the sink sees no change within its setup time.
+A beat taken at the edge that clears the port (``m_axis_tvalid`` and ``m_axis_tready`` high) is a whole beat, with the data, ``m_axis_tlast`` and ``m_axis_tuser`` of that beat.
+``m_axis_tvalid`` stays low from that edge until the core has left reset.
 
 ===============================================  ====================================================================================
 case                                             outcome
 ===============================================  ====================================================================================
-APB read open when ``rst_n`` falls               ends with ``s_apb_pslverr`` high and ``s_apb_prdata`` 0
-APB write open when ``rst_n`` falls              ends with ``s_apb_pslverr`` high, and the core holds its reset values
-APB transfer started while ``rst_n`` is low      ends with ``s_apb_pslverr`` high and has no effect
+APB read open when the core enters reset         ends with ``s_apb_pslverr`` high and ``s_apb_prdata`` 0
+APB read answered before the core enters reset   ends without ``s_apb_pslverr`` and returns the register's value
+APB write open when the core enters reset        ends with ``s_apb_pslverr`` high, and the core holds its reset values
+APB write answered before the core enters reset  ends without ``s_apb_pslverr``, and the reset then returns the register to its reset value
+APB transfer started while the core is in reset  ends with ``s_apb_pslverr`` high and has no effect
 APB transfer in the first cycle after reset      ends with ``s_apb_pslverr`` high and has no effect, because the core reset flag is still set
-APB transfers that start later                   end the same way until the bridge has cleared the flag, at most 12 ``pclk`` cycles after ``rst_n`` rises, and complete normally after that
-frame on the east port when ``rst_n`` falls      ``m_axis_tvalid`` falls at once and the rest of the frame is dropped
+APB transfers that start later                   end the same way until the bridge has cleared the flag, at most 15 ``pclk`` cycles after ``rst_n`` rises, and complete normally after that
+frame on the east port when ``rst_n`` falls      the port is cleared one edge before the core enters reset and the rest of the frame is dropped
 first frame after the reset                      starts with ``m_axis_tuser[0]`` high and ``m_axis_tuser[3]`` low
 ``m_axis_tready`` during and just after reset    ignored, no beat is offered
 ===============================================  ====================================================================================
 
 A sink that receives a beat with ``m_axis_tuser[0]`` high while a frame is still open discards the open frame.
-The core reset flag is set asynchronously, so even a one-cycle ``rst_n`` pulse is seen on the APB side.
+The core reset flag is set asynchronously when the core enters reset, so every ``rst_n`` pulse, however short, is seen on the APB side.
+A transfer is open from its setup edge to the ``pclk`` edge at which the bridge registers ``s_apb_pready``.
 
 APB reset
 ~~~~~~~~~

@@ -60,6 +60,7 @@ unit                     function
 ``clock_gate``           Wrapper of sg13g2_slgcp_1. The test enable is ``scan_en``.
 ``sync_bit``             Synchronizer of one bit, two stages, with a reset value.
 ``sync_reset``           Reset synchronizer: asynchronous assertion, release after two edges, bypassed when ``test_mode`` is 1.
+``reset_sequence``       Core reset sequence: the caught reset synchronized again, the east port clear and the core reset register, bypassed when ``test_mode`` is 1.
 =======================  ==========================================================================================
 
 The SRAM wrappers register the macro's read data at once, with no enable and no reset.
@@ -76,10 +77,14 @@ From the mixer output to the NCO update the loop takes 5 cycles, within the 6 th
 Carrier lock is judged on the averaged samples over windows of 2^lock_window cycles.
 Each cycle adds 2.40625 x min(\|i\|, \|q\|) - max(\|i\|, \|q\|), which averages to zero on noise or a turning carrier.
 The loop is declared locked after two windows in which this sum exceeds 1/8 of the sum of \|i\| + \|q\|, and unlocked after two windows below 1/32.
-The transmit NCO advances in every cycle by a step derived from the receive NCO's frequency word (the loop integrator) and TURNAROUND, an unsigned 2.30 ratio.
-The step is bits [61:30] of the signed product of the two, formed by a serial multiplier that takes 33 cycles, so the step follows the receive frequency 33 to 66 cycles late.
-A ratio of 0x40000000 (1.0) repeats the receive frequency word exactly.
-``tx_nco_word`` is the transmit NCO's phase accumulator.
+The transmit NCO has a 62-bit phase accumulator with 32 integer and 30 fraction bits.
+In every cycle it adds bits [61:0] of the signed product of the receive frequency word (the loop integrator, read as CARRIER_NOW) and TURNAROUND, an unsigned 2.30 ratio, so no fraction of the step is ever dropped.
+A serial multiplier forms the product once in 33 cycles, so the step follows the receive frequency 33 to 66 cycles late.
+``tx_nco_word`` is bits [61:30] of the accumulator, a phase word and not a frequency word.
+The accumulator is split for timing into bits [29:0] and bits [61:30], and the upper part takes the carry of the lower part one cycle later, so ``tx_nco_word`` shows the phase of the previous cycle.
+While CTRL.demod_en is 0 the integrator holds CARRIER_FREQ.
+Over N cycles after the step has settled, ``tx_nco_word`` then advances by N x CARRIER_FREQ x TURNAROUND / 2^30 (mod 2^32) to within one LSB, and the error does not grow with N.
+A ratio of 0x40000000 (1.0) advances ``tx_nco_word`` by exactly the receive frequency word in every cycle.
 ``tx_carrier_en`` is CTRL.tx_carrier_en while the carrier is locked.
 
 Code DLL
@@ -181,10 +186,21 @@ With sat127(x) clamping x to -127 to +127, each layer does the following for eve
 5. APP[v] = sat127(Q[v] + Rnew[m][v]).
 
 During a layer the row parity P[m] is the XOR over the row of (APP[v] < 0), taken on the APP values as read, before R is subtracted.
-An iteration passes when every row of every layer had P[m] = 0.
+An iteration passes when both of the following held for every row of every layer:
+
+* P[m] = 0.
+* Every Q[v] formed in the iteration had the sign of the APP[v] that it was formed from, that is, sgn[v] equals (APP[v] < 0), with zero counting as positive.
+
+Early stop and ``parity_ok`` use this one definition.
 With early stop on, decoding ends after the first passing iteration, otherwise exactly the capped number of iterations is run.
 ``parity_ok`` states that the last iteration passed.
-Note that the check is taken while the layers update, so an output frame with ``parity_ok`` set has not been checked again after the last layer's writes.
+
+The second condition keeps every hard decision fixed during a passing iteration.
+In a row whose Q signs equal its APP signs and have even parity, S = 0, so every Rnew has the sign of its own Q, and APP[v] = sat127(Q[v] + Rnew) keeps that sign.
+A frame released by early stop therefore satisfies every parity check.
+Note that the rule is stricter than a parity check of the final hard decisions.
+A variable whose APP value has the sign of one of its check messages but a smaller magnitude gives a Q of the other sign in that row, although its hard decision does not change.
+A frame can therefore decode to a codeword and still run to the cap and end without ``parity_ok``.
 
 The hard decision is 1 where APP < 0, and the frame's output is information bits 0 to K - 1.
 The iteration cap is 1 to 10 (10 after reset), and the number of iterations run is reported with the frame.
@@ -343,25 +359,54 @@ shift   1             1            both driven by the tester at 25 MHz
 ======  ============  ===========  =========================================================
 
 Each clock has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``.
-Both are asserted asynchronously and released through a two-stage ``sync_reset`` in their own domain (``u_rst_core``, ``u_rst_apb``).
-When ``test_mode`` is 1 the synchronizers pass the reset pin straight through.
+``presetn`` is asserted asynchronously and released through a two-stage ``sync_reset`` on ``pclk`` (``u_rst_apb``).
 No port accepts a transfer while the logic behind it is in reset.
+
+The core reset acts only at ``clk`` edges, so that no output of the core changes between two edges.
+A fall of ``rst_n`` is caught asynchronously by the two-stage ``sync_reset`` on ``clk`` (``u_rst_core``), whose output stays low until the second edge after ``rst_n`` rises, so a pulse of any length is kept.
+``reset_sequence`` (``u_rst_sequence``) synchronizes that output into ``clk`` again through two flops.
+At the first edge after this synchronized request the east port's output registers (``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tdata``) are cleared through their D inputs, and at the next edge the internal core reset asserts from a register.
+The release passes through the same chain.
+
+===================================================  ==============================
+event                                                ``clk`` edge
+===================================================  ==============================
+east port cleared                                    3rd after ``rst_n`` falls
+internal core reset asserted                         4th after ``rst_n`` falls
+east port clear released, core still in reset        4th after ``rst_n`` rises
+internal core reset released                         6th after ``rst_n`` rises
+===================================================  ==============================
+
+Each event comes one edge later when ``rst_n`` changes within the setup or hold window of the first edge.
+The flops of ``u_rst_sequence`` have no reset of their own, so ``clk`` must run during a core reset, and at power-up the core's registers are unknown until the internal core reset asserts.
+When ``test_mode`` is 1, ``u_rst_core`` and ``u_rst_sequence`` pass ``rst_n`` straight to the flops and ``u_rst_apb`` passes ``presetn``.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low every ``clk`` register with a reset takes its reset value and ``pclk`` keeps running.
+While the internal core reset is asserted every ``clk`` register with a reset takes its reset value and ``pclk`` keeps running.
 The demodulator, decoder and transmit enables are off (CTRL is 0), the configuration registers hold their reset values, and the counters, sticky status and interrupt status are cleared.
 The channel buffer is empty, so frames waiting in it are lost without being counted.
-``m_axis_tvalid`` falls at once and the frame in flight on the east port is dropped.
 Samples on ``adc_i`` and ``adc_q`` are not taken, and the transmit outputs are 0.
 The Q store, state banks and pipeline data have no reset and are not read before they are written again.
 
-On the ``pclk`` side the reset asynchronously sets the core reset flag.
+``m_axis_tvalid`` falls at the edge at which the east port is cleared, and the frame in flight is dropped.
+A beat taken at that edge (``m_axis_tvalid`` and ``m_axis_tready`` high) is a whole beat, because the port registers change only after the edge.
+``m_axis_tvalid`` then stays low until the core has left reset.
+The rest of the core runs normally until the internal core reset asserts, and a register written in that time takes its reset value when it does.
+
+On the ``pclk`` side the internal core reset asynchronously sets the core reset flag through the bridge's ``sync_reset`` (``u_bridge.u_core_reset_sync``).
 An APB transfer that is open when the flag is set, or that starts while it is set, ends with ``s_apb_pslverr`` high and no effect.
-The flag is cleared by the bridge once no request is outstanding, the acknowledge has been low for four ``pclk`` cycles and the synchronized reset has been released.
+A read answered without ``s_apb_pslverr`` returns the register's true value.
+The bridge answers with ``s_apb_pslverr`` as soon as its synchronized copy of the flag is set, and it takes the flag itself at the response edge, so a reset up to that edge still ends the transfer with an error.
+The one exception is a flag set within the setup window of the response edge, which reaches ``s_apb_pslverr`` and the clearing of ``s_apb_prdata`` unsynchronized, so that for that one transfer the two can disagree.
+The core executes a request only while its own two-flop copy of the flag, synchronized into ``clk``, is clear.
+The flag is cleared by the bridge once no request is outstanding, the acknowledge has been low for four ``pclk`` cycles and the synchronized reset has been released, and the bridge raises no request while its synchronized copy is set.
+A transfer answered with ``s_apb_pslverr`` therefore has no effect, for any length and timing of the ``rst_n`` pulse.
+It is either never executed or executed before the internal core reset asserts, which then returns every register to its reset value and empties the channel buffer.
+The only trace such a write can leave is its data in the holders of TEST_LLR_LO and TEST_LLR_HI, which have no reset value.
 The core's request detector leaves reset in the state "request seen", so a request held across a core reset is never executed.
-``irq`` falls within three ``pclk`` cycles, because the interrupt status is cleared.
+``irq`` has fallen by the seventh ``pclk`` edge after ``rst_n`` falls, because the interrupt status is cleared.
 After the reset the configuration must be written again.
 
 APB reset alone
