@@ -73,8 +73,8 @@ Testbench runs are named as the testbench names them (for example ``ready``), an
    * - R12
      - Early stop judged row parity as each layer was read. A later layer can flip a bit that an earlier, passing check used (APP +3, old R +8, Q -5, new R +2, APP -3), and the frame then leaves with good status while that check fails.
      - high
-     - An iteration passes only if every row had even parity and every Q had the sign of the APP value it was formed from, so a passing iteration changes no hard decision. Early stop and ``parity_ok`` share this rule, and the reference model follows it. The rule also fails some iterations whose decisions are stable, so a decoded frame can run to the cap without ``parity_ok``.
-     - Runs ``rates``, ``workload``, ``ready`` and ``errors``: every frame's bits, iterations and ``parity_ok`` against the reference model, with early stop on and off.
+     - Open. The suggested rule, every Q of the sign of the APP value it was formed from as well as even parity, keeps every hard decision fixed in a passing iteration, but stable decisions often fail it: a bench run of the RTL with that rule found 6 of the 16 decoder case frames with correct bits and no passing iteration, so they ran to the cap without ``parity_ok``. A rule that keeps such frames passing needs the sign of each APP value as read carried to its write (one bit for each of the 1,056 Q store entries) or a check pass over the final decisions. Neither is built in this revision, and the specification states the fault.
+     - Not covered yet. The runs ``rates``, ``workload``, ``ready`` and ``errors`` compare every frame with the reference model, which follows the same rule and so does not show the fault.
    * - R13
      - The transmit step kept only bits [61:30] of the product of the receive frequency word and the ratio. With a ratio of 1.5 and an odd receive word, half an LSB is lost in every cycle, which is 0.0137 Hz or one carrier cycle in 73 s. Whether ``tx_nco_word`` is a phase or a frequency was left open.
      - medium
@@ -88,10 +88,10 @@ Testbench runs are named as the testbench names them (for example ``ready``), an
    * - R15
      - A status read whose acknowledge reaches the bridge just before a short ``rst_n`` was said to return cleared read data without ``pslverr``, because the flag reaches the bridge's synchronizer only after the data is captured.
      - none
-     - No change was needed. After capturing the data the bridge waits for the acknowledge to fall, which takes at least three more ``pclk`` cycles, and it answers ``pslverr`` once its synchronized flag is set or if the flag itself is set at the response edge. The core's read data has no reset, so the value captured is the value read.
+     - No change was needed. After capturing the data the bridge waits for the acknowledge to fall, which takes at least three more ``pclk`` cycles, and it answers ``pslverr`` once its synchronized flag is set. The core's read data has no reset, so the value captured is the value read. The bridge used to sample the flag itself at the response edge as well, which could leave ``pslverr`` and ``prdata`` disagreeing when the flag was set within that edge's setup window; it now reads only the synchronized flag, because a transfer answered before the synchronizer passes the flag was executed and its data captured before the reset.
      - Run ``resets``: reads met by ``rst_n`` pulses of 1 to 12 cycles at 16 phases and in the last 80 ns of a transfer.
 
-R11 to R15 came from a second reading of the plan after the RTL was frozen.
+R11 to R15 came from a second reading of the plan after the RTL was frozen. R12 is still open.
 
 The following were checked and found sound: the 704-cycle iteration at both rates (a cycle model on the IEEE 802.16e base matrices gave exactly 704, no write-port collision and at most 80 live Q words), the memory word counts and widths, the stride mapping and its rotation, the pipelined bank select, the 6-cycle carrier loop and the 8-cycle round trip against slow-corner gate delays, the port budgets, and the static IR drop at about 0.12 W in all.
 

@@ -308,9 +308,9 @@ A beat taken at the edge that clears the port (``m_axis_tvalid`` and ``m_axis_tr
 ===============================================  ====================================================================================
 case                                             outcome
 ===============================================  ====================================================================================
-APB read open when the core enters reset         ends with ``s_apb_pslverr`` high and ``s_apb_prdata`` 0
+APB read open when the core enters reset         ends with ``s_apb_pslverr`` high and ``s_apb_prdata`` 0, or, when answered within two ``pclk`` cycles, normally with the value read before the reset
 APB read answered before the core enters reset   ends without ``s_apb_pslverr`` and returns the register's value
-APB write open when the core enters reset        ends with ``s_apb_pslverr`` high, and the core holds its reset values
+APB write open when the core enters reset        ends with ``s_apb_pslverr`` high, or, when answered within two ``pclk`` cycles, normally, and the core holds its reset values
 APB write answered before the core enters reset  ends without ``s_apb_pslverr``, and the reset then returns the register to its reset value
 APB transfer started while the core is in reset  ends with ``s_apb_pslverr`` high and has no effect
 APB transfer in the first cycle after reset      ends with ``s_apb_pslverr`` high and has no effect, because the core reset flag is still set

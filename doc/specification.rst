@@ -186,21 +186,15 @@ With sat127(x) clamping x to -127 to +127, each layer does the following for eve
 5. APP[v] = sat127(Q[v] + Rnew[m][v]).
 
 During a layer the row parity P[m] is the XOR over the row of (APP[v] < 0), taken on the APP values as read, before R is subtracted.
-An iteration passes when both of the following held for every row of every layer:
-
-* P[m] = 0.
-* Every Q[v] formed in the iteration had the sign of the APP[v] that it was formed from, that is, sgn[v] equals (APP[v] < 0), with zero counting as positive.
-
-Early stop and ``parity_ok`` use this one definition.
+An iteration passes when every row of every layer had P[m] = 0.
 With early stop on, decoding ends after the first passing iteration, otherwise exactly the capped number of iterations is run.
 ``parity_ok`` states that the last iteration passed.
 
-The second condition keeps every hard decision fixed during a passing iteration.
-In a row whose Q signs equal its APP signs and have even parity, S = 0, so every Rnew has the sign of its own Q, and APP[v] = sat127(Q[v] + Rnew) keeps that sign.
-A frame released by early stop therefore satisfies every parity check.
-Note that the rule is stricter than a parity check of the final hard decisions.
-A variable whose APP value has the sign of one of its check messages but a smaller magnitude gives a Q of the other sign in that row, although its hard decision does not change.
-A frame can therefore decode to a codeword and still run to the cap and end without ``parity_ok``.
+Note that the check is taken while the layers update, and a hard decision can still change at a write after the rows that hold it were checked.
+A frame released by early stop, or reported with ``parity_ok``, is therefore not certain to be a codeword.
+This is an open fault of this revision.
+Requiring every Q to have the sign of the APP value that it was formed from, as well as even parity, would close it, but stable decisions often fail that test, so frames that decode correctly would run to the cap and end without ``parity_ok``.
+A rule that keeps them passing needs the sign of each APP value as read carried to its write, one bit for each of the 1,056 Q store entries, or a check pass over the final decisions.
 
 The hard decision is 1 where APP < 0, and the frame's output is information bits 0 to K - 1.
 The iteration cap is 1 to 10 (10 after reset), and the number of iterations run is reported with the frame.
@@ -398,8 +392,8 @@ The rest of the core runs normally until the internal core reset asserts, and a 
 On the ``pclk`` side the internal core reset asynchronously sets the core reset flag through the bridge's ``sync_reset`` (``u_bridge.u_core_reset_sync``).
 An APB transfer that is open when the flag is set, or that starts while it is set, ends with ``s_apb_pslverr`` high and no effect.
 A read answered without ``s_apb_pslverr`` returns the register's true value.
-The bridge answers with ``s_apb_pslverr`` as soon as its synchronized copy of the flag is set, and it takes the flag itself at the response edge, so a reset up to that edge still ends the transfer with an error.
-The one exception is a flag set within the setup window of the response edge, which reaches ``s_apb_pslverr`` and the clearing of ``s_apb_prdata`` unsynchronized, so that for that one transfer the two can disagree.
+The bridge answers with ``s_apb_pslverr`` as soon as its synchronized copy of the flag is set.
+A transfer whose response comes before the synchronizer has passed the flag was executed by the core before it acknowledged, and its read data was captured before the reset, so it completes normally and a read returns the register's value.
 The core executes a request only while its own two-flop copy of the flag, synchronized into ``clk``, is clear.
 The flag is cleared by the bridge once no request is outstanding, the acknowledge has been low for four ``pclk`` cycles and the synchronized reset has been released, and the bridge raises no request while its synchronized copy is set.
 A transfer answered with ``s_apb_pslverr`` therefore has no effect, for any length and timing of the ``rst_n`` pulse.
