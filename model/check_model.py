@@ -74,6 +74,7 @@ def reference_decode(rate, llr, cap, early_stop):
     passed = []
     for _ in range(cap):
         clean = True
+        steady = True
         for m, row in enumerate(rows):
             if sum(app[v] < 0 for v in row) % 2:
                 clean = False
@@ -88,11 +89,14 @@ def reference_decode(rate, llr, cap, early_stop):
                 size = (3 * (min2 if t == index else min1)) // 4
                 value = -size if total ^ sign[t] else size
                 messages[m][t] = value
-                app[v] = max(-127, min(127, q[t] + value))
+                written = max(-127, min(127, q[t] + value))
+                if (written < 0) != (app[v] < 0):
+                    steady = False
+                app[v] = written
         passed.append(clean)
         if early_stop and clean:
             break
-    return np.array(app), len(passed), passed[-1]
+    return np.array(app), len(passed), passed[-1] and steady
 
 
 def check_decoder(rng):

@@ -73,6 +73,7 @@ class DecodeResult:
     iterations: int
     parity_ok: bool
     passed: list
+    changed: list
 
 
 def decode(rate, llr, iteration_cap=10, early_stop=False, trace=None):
@@ -93,10 +94,12 @@ def decode(rate, llr, iteration_cap=10, early_stop=False, trace=None):
     app = llr.copy()
     messages = [np.zeros(variables.shape, dtype=np.int32) for variables in layer_variables]
     passed = []
+    changed = []
     iterations = 0
 
     for iteration in range(iteration_cap):
         iteration_passes = True
+        decision_changed = False
         for layer, variables in enumerate(layer_variables):
             read = app[variables]
             if np.any(np.bitwise_xor.reduce(read < 0, axis=0)):
@@ -122,16 +125,21 @@ def decode(rate, llr, iteration_cap=10, early_stop=False, trace=None):
             scaled = (3 * chosen) >> 2
             new = np.where(sign ^ parity[None, :], -scaled, scaled)
             messages[layer] = new
-            app[variables] = np.clip(q + new, -APP_MAX, APP_MAX)
+            written = np.clip(q + new, -APP_MAX, APP_MAX)
+            if np.any((written < 0) != (read < 0)):
+                decision_changed = True
+            app[variables] = written
 
             if trace is not None:
                 trace(iteration, layer, app, messages)
 
         iterations = iteration + 1
         passed.append(iteration_passes)
+        changed.append(decision_changed)
         if early_stop and iteration_passes:
             break
 
     hard = (app < 0).astype(np.uint8)
     return DecodeResult(app=app, hard=hard, info=hard[:ldpc_codes.k(rate)].copy(),
-                        iterations=iterations, parity_ok=passed[-1], passed=passed)
+                        iterations=iterations, parity_ok=passed[-1] and not changed[-1],
+                        passed=passed, changed=changed)

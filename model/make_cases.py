@@ -119,6 +119,13 @@ def decoder_cases(directory, summary):
         llr[rng.choice(ldpc_codes.N, 24, replace=False)] *= -1
         decoder_case(directory, f"decoder_{label}_clipped", rate, llr, 10, True, summary)
 
+        # every row passes as read, but a later write in the same iteration changes a hard
+        # decision, so the frame stops early without parity_ok
+        info, llr = find_frame(
+            rate, seed + 6, 1.6 if rate == "1/2" else 2.3, 8.0,
+            lambda result, sent: result.passed[-1] and result.changed[-1])
+        decoder_case(directory, f"decoder_{label}_changed", rate, llr, 10, True, summary)
+
         # coarse LLRs, many zeros and equal magnitudes, to exercise ties and the sign of zero
         rng = np.random.default_rng(seed + 3)
         codeword = ldpc_model.encode(rate, random_info(rate, rng))
