@@ -82,7 +82,11 @@
       "+test=resets",
       "+test=resets +pclk_start_ns=12.6",
       "+test=clipped",
-      "+test=errors"
+      "+test=errors",
+      "+test=short_reset",
+      "+test=turnaround",
+      "+test=reset_beat",
+      "+test=early_stop"
     ],
     "timescale": "1ns/1ps"
   },

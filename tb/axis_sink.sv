@@ -45,8 +45,6 @@ module axis_sink (
   logic [31:0] frame_words[$];
   bit armed = 1'b0;
   bit reset_seen = 1'b0;
-  bit reset_applied = 1'b0;
-  int reset_tail = 0;
   logic held_valid = 1'b0;
   logic [31:0] held_data = '0;
   logic held_last = 1'b0;
@@ -178,29 +176,40 @@ module axis_sink (
     tready <= next_ready;
   end
 
+  // the core clears the port through its D inputs at the third clk edge after rst_n falls, and the
+  // internal core reset ends at the fifth edge after rst_n rises. Beats offered before the clear are
+  // ordinary beats. The count starts four edges late at power-up, because rst_n is low from time 0
+  // without a falling edge.
+  int edges_after_fall = -4;
+  int edges_after_rise = 1000;
+  bit port_cleared = 1'b0;
+
+  always @(negedge rst_n)
+    edges_after_fall = 0;
+
+  always @(posedge rst_n)
+    edges_after_rise = 0;
+
   // protocol checks and scoreboard
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (edges_after_fall < 1000)
+      edges_after_fall++;
+    if (edges_after_rise < 1000)
+      edges_after_rise++;
+    port_cleared = edges_after_fall >= 4 && (!rst_n || edges_after_rise <= 6);
+
+    if (port_cleared) begin
       armed = 1'b1;
-      reset_tail = 3;
       if (beat != 0) begin
         frames_cut++;
         frame_words.delete();
         beat = 0;
       end
-      // judged from the second edge in reset, since the first only applies it to a random start
-      if (tvalid && reset_applied)
-        report("tvalid high while the core is in reset");
-      reset_applied = 1'b1;
+      if (tvalid)
+        report("tvalid high between the port clear and the end of the core reset");
       reset_seen = 1'b1;
       held_valid = 1'b0;
     end else if (armed) begin
-      if (reset_tail > 0) begin
-        reset_tail--;
-        if (tvalid)
-          report("tvalid high in the first cycles after the core reset");
-      end
-
       if (held_valid && !reset_seen) begin
         if (!tvalid)
           report("tvalid fell before the beat was taken");

@@ -182,30 +182,87 @@ module walrus_mdm_tb;
     return count;
   endfunction
 
+  // core reset sequence: rst_n is caught at once, passes two more flops, the east port clears at the
+  // third clk edge after the fall and the internal core reset asserts at the fourth. It is released
+  // at the fifth edge after the rise. The count starts four edges late at power-up, because rst_n is
+  // low from time 0 without a falling edge.
+  int edges_after_fall = -4;
+  int edges_after_rise = 1000;
+  realtime core_reset_assert = -1.0e9;
+
+  always @(negedge rst_n)
+    edges_after_fall = 0;
+
+  always @(posedge rst_n)
+    edges_after_rise = 0;
+
   // outputs in reset
   always @(posedge clk) begin
-    if (clk_cycles > 1 && !rst_n && (tx_nco_word != 32'h0 || tx_range_chip || tx_carrier_en || tx_range_en))
+    if (edges_after_fall < 1000)
+      edges_after_fall++;
+    if (edges_after_rise < 1000)
+      edges_after_rise++;
+    if (edges_after_fall == 4)
+      core_reset_assert = $realtime;
+    if (edges_after_fall >= 5 && !rst_n && (tx_nco_word != 32'h0 || tx_range_chip || tx_carrier_en || tx_range_en))
       error("transmit outputs not 0 while the core is in reset");
   end
 
+  // every clk output changes at a rising edge of clk and never between edges
+  bit outputs_watched = 1'b0;
+
+  function automatic bit at_clk_rise(input realtime moment);
+    real half;
+    longint count;
+
+    half = clk_period / 2.0;
+    count = longint'(moment / half);
+    return clk === 1'b1 && count % 2 == 1 && moment - count * half < 0.001 && count * half - moment < 0.001;
+  endfunction
+
+  // only the first few of these are printed, so that the other errors of a reset sweep stay readable
+  int changes_between_edges = 0;
+
+  function automatic void edge_fault(input string text);
+    changes_between_edges++;
+    if (changes_between_edges <= 10)
+      error(text);
+    else
+      errors++;
+  endfunction
+
+  always @(m_axis_tvalid or m_axis_tlast or m_axis_tuser or m_axis_tdata) begin
+    if (outputs_watched && !at_clk_rise($realtime))
+      edge_fault($sformatf("m_axis outputs changed between clk edges, to tvalid %0d tlast %0d tuser 0x%02h tdata 0x%08h, rst_n %0d",
+                           m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata, rst_n));
+  end
+
+  always @(tx_nco_word or tx_range_chip or tx_carrier_en or tx_range_en) begin
+    if (outputs_watched && !at_clk_rise($realtime))
+      edge_fault($sformatf("transmit outputs changed between clk edges, rst_n %0d", rst_n));
+  end
+
+  // the interrupt status is cleared by the internal core reset, and irq follows through two
+  // synchronizer stages and its own flop
   int pclk_since_core_reset = 100;
-  logic rst_n_at_pclk = 1'b0;
+  realtime core_reset_counted = -1.0e9;
   bit presetn_applied = 1'b0;
 
   always @(posedge pclk) begin
-    if (!rst_n && rst_n_at_pclk)
-      pclk_since_core_reset = 0;
-    else if (pclk_since_core_reset < 100)
+    if (core_reset_assert > core_reset_counted) begin
+      core_reset_counted = core_reset_assert;
+      pclk_since_core_reset = 1;
+    end else if (pclk_since_core_reset < 100) begin
       pclk_since_core_reset++;
-    rst_n_at_pclk = rst_n;
+    end
 
     // judged from the second edge in reset, since the first only applies it to a random start
     if (!presetn && irq && presetn_applied)
       error("irq high while presetn is low");
     if (!presetn)
       presetn_applied = 1'b1;
-    if (presetn && pclk_since_core_reset == 3 && irq)
-      error("irq still high three pclk cycles after rst_n fell");
+    if (presetn && pclk_since_core_reset == 4 && irq)
+      error("irq still high three pclk cycles after the internal core reset");
   end
 
   // common helpers
@@ -223,6 +280,8 @@ module walrus_mdm_tb;
     int total;
 
     total = total_errors();
+    if (changes_between_edges > 0)
+      $display("ERROR %0d changes of clk outputs between clk edges in all", changes_between_edges);
     $display("run %s: %0d clk cycles, %0d APB transfers with up to %0d wait states, %0d frames, %0d beats, %0d frames cut, %0d errors",
              test_name, clk_cycles, u_apb.transfers, u_apb.max_waits, u_sink.frames_received, u_sink.beats_taken,
              u_sink.frames_cut, total);
@@ -279,6 +338,7 @@ module walrus_mdm_tb;
     #(clk_period / 3.0);
     rst_n = 1'b1;
     wait_pclk(14);
+    outputs_watched = 1'b1;
   endtask
 
   // decoder cases: 231 channel words; a settings line, a status line and the beats
@@ -678,36 +738,58 @@ module walrus_mdm_tb;
       error($sformatf("%s: STATUS.overflow set", what));
   endtask
 
-  // transmit side: with a silent input the loop integrator holds CARRIER_FREQ, so
-  // the transmit step must be bits [61:30] of CARRIER_FREQ x TURNAROUND exactly
-  task automatic check_transmit_step(input logic [31:0] frequency, input logic [31:0] ratio);
-    logic signed [63:0] product;
-    logic [31:0] expected;
-    logic [31:0] previous;
-    logic [31:0] step;
+  // transmit phase: with the loop integrator holding CARRIER_FREQ, tx_nco_word must advance in n
+  // cycles by n x frequency x ratio / 2^30 modulo 2^32, to within one LSB at every n. The deviation
+  // is kept in units of 2^-30 LSB, modulo the 62-bit accumulator.
+  task automatic check_transmit_phase(input logic [31:0] frequency, input logic [31:0] ratio,
+                                      input logic [31:0] ctrl_value, input int cycles);
+    logic signed [95:0] step;
+    logic signed [95:0] deviation;
+    logic signed [61:0] wrapped;
+    logic [31:0] start;
+    logic [31:0] advance;
+    real worst;
+    real lsb;
+    int first_wrong;
     int wrong;
 
     write(CTRL, 32'h0);
     write(CARRIER_FREQ, frequency);
     write(TURNAROUND, ratio);
-    write(CTRL, DEMOD_EN | TX_CARRIER_EN | TX_RANGE_EN);
-    product = $signed(frequency) * $signed({32'h0, ratio});
-    expected = product[61:30];
+    write(CTRL, ctrl_value);
+    step = 96'(signed'(frequency)) * 96'({1'b0, ratio});
+
+    // the step follows the frequency word 33 to 66 cycles late, and two lock windows must pass
     wait_clk(1200);
     if (tx_carrier_en || tx_range_en)
       error("transmit enables high without lock");
+
+    @(posedge clk);
+    start = tx_nco_word;
+    worst = 0.0;
+    first_wrong = -1;
     wrong = 0;
-    previous = tx_nco_word;
-    for (int i = 0; i < 100; i++) begin
+    for (int n = 1; n <= cycles; n++) begin
       @(posedge clk);
-      step = tx_nco_word - previous;
-      previous = tx_nco_word;
-      if (step != expected)
+      advance = tx_nco_word - start;
+      deviation = (96'(advance) <<< 30) - 96'(n) * step;
+      wrapped = deviation[61:0];
+      lsb = real'(wrapped) / 1073741824.0;
+      if (lsb < 0.0)
+        lsb = -lsb;
+      if (lsb > worst)
+        worst = lsb;
+      if (wrapped <= -62'sd1073741824 || wrapped >= 62'sd1073741824) begin
         wrong++;
+        if (first_wrong < 0)
+          first_wrong = n;
+      end
     end
+    $display("transmit phase for frequency 0x%08h and ratio 0x%08h: largest deviation %0.3f LSB in %0d cycles",
+             frequency, ratio, worst, cycles);
     if (wrong > 0)
-      error($sformatf("transmit NCO step 0x%08h in %0d of 100 cycles, expected 0x%08h for frequency 0x%08h and ratio 0x%08h",
-                      step, wrong, expected, frequency, ratio));
+      error($sformatf("tx_nco_word off by more than one LSB in %0d of %0d cycles, first after %0d, up to %0.3f LSB, for frequency 0x%08h and ratio 0x%08h",
+                      wrong, cycles, first_wrong, worst, frequency, ratio));
     write(CTRL, 32'h0);
   endtask
 
@@ -880,9 +962,9 @@ module walrus_mdm_tb;
     rates[1] = "rate2_3";
     frame_cycles = 0;
 
-    check_transmit_step(32'h0016_3788, 32'h4000_0000);
-    check_transmit_step(32'hFFE9_C878, 32'h457F_AF2A);
-    check_transmit_step(32'h0123_4567, 32'h7FFF_FFFF);
+    check_transmit_phase(32'h0016_3788, 32'h4000_0000, DEMOD_EN | TX_CARRIER_EN | TX_RANGE_EN, 500);
+    check_transmit_phase(32'hFFE9_C878, 32'h457F_AF2A, DEMOD_EN | TX_CARRIER_EN | TX_RANGE_EN, 500);
+    check_transmit_phase(32'h0123_4567, 32'h7FFF_FFFF, DEMOD_EN | TX_CARRIER_EN | TX_RANGE_EN, 500);
     check_carrier_tone(32'h0016_3740);
 
     air_load("stream_workload", ok);
@@ -938,6 +1020,27 @@ module walrus_mdm_tb;
     air_check("workload", 1'b1);
     check_clean_stream("workload", dropped);
     $display("workload: %0d air frames decoded and equal to the air frames", air_decoded);
+  endtask
+
+  // turnaround: odd frequency words at a ratio of 1.5 lose half an LSB a cycle unless the whole
+  // product is kept, and the others check the sign and an uneven ratio
+  task automatic run_turnaround();
+    check_transmit_phase(32'h0016_3789, 32'h6000_0000, 32'h0, 4096);
+    check_transmit_phase(32'hFFE9_C877, 32'h6000_0000, 32'h0, 4096);
+    check_transmit_phase(32'h7FFF_FFFF, 32'h6000_0000, 32'h0, 4096);
+    check_transmit_phase(32'hFFE9_C879, 32'h457F_AF2A, 32'h0, 4096);
+  endtask
+
+  // early_stop: at iteration 8 of this frame every row reads with even parity, but a Q sign differs
+  // from its APP sign and three checks are broken at the end of the iteration. The frame must run to
+  // the cap and leave without parity_ok.
+  task automatic run_early_stop();
+    logic [31:0] last_decode;
+    longint port_cycles;
+
+    decode_case("decoder_rate1_2_sign_flip", 32'h0, 8'hFF, last_decode, port_cycles);
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'd0, "FRAMES_OK after the sign-flip frame");
+    check(FRAMES_FAIL, 32'hFFFF_FFFF, 32'd1, "FRAMES_FAIL after the sign-flip frame");
   endtask
 
   // rates: every decoder case of both rates, rates alternating
@@ -1324,15 +1427,16 @@ module walrus_mdm_tb;
     rst_n = 1'b1;
   endtask
 
-  // outcome of one transfer that a core reset may have met
+  // outcome of one transfer that a core reset may have met. It must fail when the internal core reset
+  // asserted before its response edge, and may fail from the fall of rst_n on.
   task automatic judge_transfer(input string what, input bit is_write, input realtime setup_time,
                                 input realtime done_time, input bit error_flag, output bit must_fail,
                                 output bit may_fail);
     realtime response_edge;
 
     response_edge = done_time - pclk_period;
-    must_fail = core_reset_fall < response_edge && core_reset_rise > setup_time - pclk_period;
-    may_fail = must_fail || core_reset_rise > setup_time - 13 * pclk_period || core_reset_fall >= response_edge;
+    must_fail = core_reset_assert < response_edge && core_reset_rise > setup_time - pclk_period;
+    may_fail = must_fail || core_reset_rise > setup_time - 16 * pclk_period || core_reset_fall >= response_edge;
     if (must_fail && !error_flag)
       error($sformatf("%s: no pslverr although rst_n was low from %0.3f to %0.3f ns, transfer %0.3f to %0.3f ns",
                       what, core_reset_fall, core_reset_rise, setup_time, done_time));
@@ -1341,9 +1445,31 @@ module walrus_mdm_tb;
                       what, core_reset_rise, setup_time, done_time));
   endtask
 
-  // one transfer of MARKER met by an rst_n pulse that starts delay_ns after the
-  // pclk edge before its setup edge, then the transfer that follows at once
+  // waits for a pclk edge that is followed, edges_ahead pclk edges later, by one that comes phase_ns
+  // after a clk edge
+  task automatic wait_pclk_phase(input int edges_ahead, input real phase_ns);
+    real phase;
+
+    for (int i = 0; i < 4000; i++) begin
+      @(posedge pclk);
+      phase = $realtime - last_clk_edge;
+      repeat (edges_ahead)
+        phase = next_phase(phase);
+      if (phase > phase_ns - 0.05 && phase < phase_ns + 0.05)
+        return;
+    end
+    error($sformatf("no pclk edge %0.2f ns after a clk edge within 4,000 pclk cycles", phase_ns));
+  endtask
+
   task automatic reset_trial(input bit is_write, input int length, input real delay_ns, input string what);
+    reset_trial_timed(is_write, length * clk_period, delay_ns, -1, 0.0, what);
+  endtask
+
+  // one transfer of MARKER met by an rst_n pulse of low_ns that starts delay_ns after the pclk edge
+  // before its setup edge, then the transfer that follows at once. With anchor_edges of 0 or more, the
+  // pclk edge anchor_edges after the setup edge comes clk_phase_ns after a clk edge.
+  task automatic reset_trial_timed(input bit is_write, input real low_ns, input real delay_ns,
+                                   input int anchor_edges, input real clk_phase_ns, input string what);
     logic [31:0] rdata;
     logic [31:0] value;
     logic [31:0] expected;
@@ -1358,18 +1484,30 @@ module walrus_mdm_tb;
     logic [31:0] follow_data;
     realtime follow_setup;
     realtime follow_done;
+    realtime anchor;
+    realtime clk_before;
 
     write(MARKER, MARKER_BEFORE);
-    @(posedge pclk);
+    if (anchor_edges < 0) begin
+      @(posedge pclk);
+    end else begin
+      wait_pclk(6);
+      wait_pclk_phase(anchor_edges + 1, clk_phase_ns);
+    end
     fork
       u_apb.transfer(is_write, MARKER, MARKER_WRITTEN, rdata, error_flag, aborted, setup_time, done_time);
-      pulse_core_reset(delay_ns, length);
+      begin
+        #(delay_ns);
+        rst_n = 1'b0;
+        #(low_ns);
+        rst_n = 1'b1;
+      end
     join
     if (is_write)
       u_apb.transfer(1'b1, ITER_CAP, 32'd5, follow_data, follow_error, follow_aborted, follow_setup, follow_done);
     else
       u_apb.transfer(1'b0, ID, 32'h0, follow_data, follow_error, follow_aborted, follow_setup, follow_done);
-    wait_pclk(14);
+    wait_pclk(20);
 
     if (aborted || follow_aborted) begin
       error($sformatf("%s: a transfer got no response", what));
@@ -1377,23 +1515,30 @@ module walrus_mdm_tb;
     end
 
     judge_transfer(what, is_write, setup_time, done_time, error_flag, must_fail, may_fail);
+    if (anchor_edges >= 0) begin
+      anchor = setup_time + anchor_edges * pclk_period;
+      clk_before = -1.0;
+      foreach (clk_edge_times[i])
+        if (clk_edge_times[i] < anchor)
+          clk_before = clk_edge_times[i];
+      $display("%s: setup edge %0.3f ns, pclk edge %0.3f ns with clk %0.3f ns earlier, rst_n low %0.3f to %0.3f ns, pready sampled %0.3f ns, pslverr %0d",
+               what, setup_time, anchor, anchor - clk_before, core_reset_fall, core_reset_rise, done_time, error_flag);
+    end
+
+    // a transfer with pslverr has no effect, and one without it acts on the register as it stands
     read(MARKER, value);
     if (is_write) begin
-      if (error_flag || core_reset_fall >= done_time - pclk_period)
+      if (error_flag || core_reset_assert >= done_time - pclk_period)
         expected = MARKER_DEFAULT;
       else
         expected = MARKER_WRITTEN;
       if (value != expected)
         error($sformatf("%s: pslverr %0d and MARKER 0x%08h after it, expected 0x%08h",
                         what, error_flag, value, expected));
-    end else begin
-      if (!error_flag && core_reset_fall >= done_time - pclk_period && rdata != MARKER_BEFORE)
-        error($sformatf("%s: read 0x%08h without pslverr before the reset, expected 0x%08h",
-                        what, rdata, MARKER_BEFORE));
-      if (!error_flag && core_reset_fall < done_time - pclk_period && rdata != MARKER_DEFAULT &&
-          rdata != MARKER_BEFORE)
-        error($sformatf("%s: read 0x%08h without pslverr, neither the old value nor the reset value",
-                        what, rdata));
+    end else if (!error_flag) begin
+      expected = core_reset_assert >= done_time - pclk_period ? MARKER_BEFORE : MARKER_DEFAULT;
+      if (rdata != expected)
+        error($sformatf("%s: read 0x%08h without pslverr, expected 0x%08h", what, rdata, expected));
     end
 
     judge_transfer({what, ", next transfer"}, is_write, follow_setup, follow_done, follow_error, must_fail,
@@ -1450,11 +1595,92 @@ module walrus_mdm_tb;
       @(posedge clk);
     wait_clk(5);
     pulse_core_reset(delay_ns, length);
-    wait_pclk(14);
+    wait_pclk(20);
     if (beat > 0 && u_sink.frames_cut != cut_before + 1)
       error($sformatf("stalled beat %0d: the frame was not cut", beat));
     u_sink.clear_expected();
     u_sink.ready_mode = u_sink.READY_HIGH;
+  endtask
+
+  // the last beat of a frame is taken at the clk edge 3 ns after rst_n falls, so it arrives whole
+  // and completes the frame
+  task automatic reset_last_beat();
+    int frames_before;
+    int cut_before;
+
+    frames_before = u_sink.frames_received;
+    cut_before = u_sink.frames_cut;
+    u_sink.ready_credit = 35;
+    u_sink.ready_mode = u_sink.READY_COUNT;
+    queue_case("decoder_rate1_2_cap1", 32'h0, 8'hFF);
+    while (!(m_axis_tvalid && m_axis_tlast))
+      @(posedge clk);
+    wait_clk(5);
+
+    // ready rises at the next edge and the beat is taken at the one after
+    #(1.0);
+    u_sink.ready_credit = 1;
+    #(2.0 * clk_period - 4.0);
+    rst_n = 1'b0;
+    #(6 * clk_period);
+    rst_n = 1'b1;
+    wait_pclk(20);
+    if (u_sink.frames_received != frames_before + 1 || u_sink.frames_cut != cut_before)
+      error($sformatf("last beat taken 3 ns after rst_n fell: %0d frames received and %0d cut, expected 1 and 0",
+                      u_sink.frames_received - frames_before, u_sink.frames_cut - cut_before));
+    u_sink.clear_expected();
+    u_sink.ready_mode = u_sink.READY_HIGH;
+  endtask
+
+  // rst_n falls 3 ns before a clk edge while beats flow with ready high; the beats taken before the
+  // port clears are checked against the frame, and the frame is cut
+  task automatic reset_running_frame(input int beat, input real low_ns);
+    int cut_before;
+    int taken_before;
+
+    cut_before = u_sink.frames_cut;
+    taken_before = u_sink.beats_taken;
+    u_sink.ready_mode = u_sink.READY_HIGH;
+    queue_case("decoder_rate1_2_cap1", 32'h0, 8'hFF);
+    while (u_sink.beats_taken - taken_before < beat)
+      @(posedge clk);
+    #(clk_period - 3.0);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    wait_pclk(20);
+    if (u_sink.frames_cut != cut_before + 1)
+      error($sformatf("running frame reset after beat %0d: the frame was not cut", beat));
+    $display("running frame reset after beat %0d, rst_n low %0.1f ns: %0d beats taken", beat, low_ns,
+             u_sink.beats_taken - taken_before);
+    u_sink.clear_expected();
+  endtask
+
+  task automatic run_reset_beat();
+    reset_last_beat();
+    frame_after_reset("frame after the last-beat reset");
+    reset_running_frame(10, 6 * clk_period);
+    reset_running_frame(20, 2.0);
+    frame_after_reset("frame after the running-frame resets");
+  endtask
+
+  // short core resets on two timelines, each also run at other phases of clk against pclk. The write
+  // has rst_n low from 0 to 8.5 ns, a clk edge at 9 ns and pclk edges at 10, 30 and 50 ns; its access
+  // phase is sampled at 10 ns and its request rises at 30 ns, while the core reset flag is still in
+  // its synchronizer. The read's request rises one ns before a clk edge, so its acknowledge passes
+  // the pclk edges at -10 and 10 ns, and rst_n falls at 12 ns.
+  task automatic run_short_reset();
+    real phase;
+
+    u_apb.check_waits = 1'b0;
+    reset_trial_timed(1'b1, 8.5, 50.0, 2, 1.0, "write on the short-reset timeline");
+    reset_trial_timed(1'b0, 8.5, 122.0, 3, clk_period - 1.0, "read on the short-reset timeline");
+    for (int k = 0; k < 16; k++) begin
+      phase = 0.2 + k * clk_period / 16.0;
+      reset_trial_timed(1'b1, 8.5, 50.0, 2, phase, $sformatf("write with a clk edge %0.2f ns before pclk", phase));
+      reset_trial_timed(1'b0, 8.5, 122.0, 3, phase, $sformatf("read with a clk edge %0.2f ns before pclk", phase));
+    end
+    u_apb.check_waits = 1'b1;
   endtask
 
   task automatic frame_after_reset(input string what);
@@ -1601,6 +1827,10 @@ module walrus_mdm_tb;
       "resets": run_resets();
       "clipped": run_clipped();
       "errors": run_errors();
+      "short_reset": run_short_reset();
+      "turnaround": run_turnaround();
+      "reset_beat": run_reset_beat();
+      "early_stop": run_early_stop();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
