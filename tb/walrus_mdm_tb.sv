@@ -1427,6 +1427,15 @@ module walrus_mdm_tb;
     rst_n = 1'b1;
   endtask
 
+  // times of the last core reset, taken as still to come while it is in progress
+  function automatic realtime internal_reset_time();
+    return core_reset_assert < core_reset_fall ? 1.0e18 : core_reset_assert;
+  endfunction
+
+  function automatic realtime reset_rise_time();
+    return core_reset_rise < core_reset_fall ? 1.0e18 : core_reset_rise;
+  endfunction
+
   // outcome of one transfer that a core reset may have met. It must fail when the internal core reset
   // asserted before its response edge, and may fail from the fall of rst_n on.
   task automatic judge_transfer(input string what, input bit is_write, input realtime setup_time,
@@ -1435,8 +1444,8 @@ module walrus_mdm_tb;
     realtime response_edge;
 
     response_edge = done_time - pclk_period;
-    must_fail = core_reset_assert < response_edge && core_reset_rise > setup_time - pclk_period;
-    may_fail = must_fail || core_reset_rise > setup_time - 16 * pclk_period || core_reset_fall >= response_edge;
+    must_fail = internal_reset_time() < response_edge && reset_rise_time() > setup_time - pclk_period;
+    may_fail = must_fail || reset_rise_time() > setup_time - 16 * pclk_period || core_reset_fall >= response_edge;
     if (must_fail && !error_flag)
       error($sformatf("%s: no pslverr although rst_n was low from %0.3f to %0.3f ns, transfer %0.3f to %0.3f ns",
                       what, core_reset_fall, core_reset_rise, setup_time, done_time));
@@ -1528,7 +1537,7 @@ module walrus_mdm_tb;
     // a transfer with pslverr has no effect, and one without it acts on the register as it stands
     read(MARKER, value);
     if (is_write) begin
-      if (error_flag || core_reset_assert >= done_time - pclk_period)
+      if (error_flag || internal_reset_time() >= done_time - pclk_period)
         expected = MARKER_DEFAULT;
       else
         expected = MARKER_WRITTEN;
@@ -1536,7 +1545,7 @@ module walrus_mdm_tb;
         error($sformatf("%s: pslverr %0d and MARKER 0x%08h after it, expected 0x%08h",
                         what, error_flag, value, expected));
     end else if (!error_flag) begin
-      expected = core_reset_assert >= done_time - pclk_period ? MARKER_BEFORE : MARKER_DEFAULT;
+      expected = internal_reset_time() >= done_time - pclk_period ? MARKER_BEFORE : MARKER_DEFAULT;
       if (rdata != expected)
         error($sformatf("%s: read 0x%08h without pslverr, expected 0x%08h", what, rdata, expected));
     end
