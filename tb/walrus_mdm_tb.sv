@@ -182,9 +182,9 @@ module walrus_mdm_tb;
     return count;
   endfunction
 
-  // core reset sequence: rst_n is caught at once, passes two more flops, the east port clears at the
-  // third clk edge after the fall and the internal core reset asserts at the fourth. It is released
-  // at the fifth edge after the rise. The count starts four edges late at power-up, because rst_n is
+  // core reset sequence. The fall of rst_n is caught at once and passes two more flops, the east port
+  // clears at the third clk edge after the fall, and the internal core reset asserts at the fourth.
+  // It is released at the fifth edge after the rise. The count starts four edges late at power-up, because rst_n is
   // low from time 0 without a falling edge.
   int edges_after_fall = -4;
   int edges_after_rise = 1000;
@@ -738,9 +738,9 @@ module walrus_mdm_tb;
       error($sformatf("%s: STATUS.overflow set", what));
   endtask
 
-  // transmit phase: with the loop integrator holding CARRIER_FREQ, tx_nco_word must advance in n
-  // cycles by n x frequency x ratio / 2^30 modulo 2^32, to within one LSB at every n. The deviation
-  // is kept in units of 2^-30 LSB, modulo the 62-bit accumulator.
+  // with the loop integrator holding CARRIER_FREQ, tx_nco_word must advance in n cycles by
+  // n x frequency x ratio / 2^30 modulo 2^32, to within one LSB at every n. The deviation is kept
+  // in units of 2^-30 LSB, modulo the 62-bit accumulator.
   task automatic check_transmit_phase(input logic [31:0] frequency, input logic [31:0] ratio,
                                       input logic [31:0] ctrl_value, input int cycles);
     logic signed [95:0] step;
@@ -1031,16 +1031,16 @@ module walrus_mdm_tb;
     check_transmit_phase(32'hFFE9_C879, 32'h457F_AF2A, 32'h0, 4096);
   endtask
 
-  // early_stop: at iteration 8 of this frame every row reads with even parity, but a Q sign differs
-  // from its APP sign and three checks are broken at the end of the iteration. The frame must run to
-  // the cap and leave without parity_ok.
+  // early_stop: in the last iteration of these frames every row reads with even parity, but a later
+  // write of the same iteration changes a hard decision, so they stop early without parity_ok
   task automatic run_early_stop();
     logic [31:0] last_decode;
     longint port_cycles;
 
-    decode_case("decoder_rate1_2_sign_flip", 32'h0, 8'hFF, last_decode, port_cycles);
-    check(FRAMES_OK, 32'hFFFF_FFFF, 32'd0, "FRAMES_OK after the sign-flip frame");
-    check(FRAMES_FAIL, 32'hFFFF_FFFF, 32'd1, "FRAMES_FAIL after the sign-flip frame");
+    decode_case("decoder_rate1_2_changed", 32'h0, 8'hFF, last_decode, port_cycles);
+    decode_case("decoder_rate2_3_changed", 32'h0, 8'hFF, last_decode, port_cycles);
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'd0, "FRAMES_OK after the changed-decision frames");
+    check(FRAMES_FAIL, 32'hFFFF_FFFF, 32'd2, "FRAMES_FAIL after the changed-decision frames");
   endtask
 
   // rates: every decoder case of both rates, rates alternating
@@ -1674,7 +1674,7 @@ module walrus_mdm_tb;
   endtask
 
   // short core resets on two timelines, each also run at other phases of clk against pclk. The write
-  // has rst_n low from 0 to 8.5 ns, a clk edge at 9 ns and pclk edges at 10, 30 and 50 ns; its access
+  // has rst_n low from 0 to 8.5 ns, a clk edge at 9 ns and pclk edges at 10, 30 and 50 ns. Its access
   // phase is sampled at 10 ns and its request rises at 30 ns, while the core reset flag is still in
   // its synchronizer. The read's request rises one ns before a clk edge, so its acknowledge passes
   // the pclk edges at -10 and 10 ns, and rst_n falls at 12 ns.
