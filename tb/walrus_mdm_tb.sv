@@ -1443,9 +1443,12 @@ module walrus_mdm_tb;
                                 output bit may_fail);
     realtime response_edge;
 
+    // the bridge answers from its two-flop copy of the core reset flag, so a core reset in the last
+    // two pclk cycles before the response may meet a transfer that completes normally
     response_edge = done_time - pclk_period;
-    must_fail = internal_reset_time() < response_edge && reset_rise_time() > setup_time - pclk_period;
-    may_fail = must_fail || reset_rise_time() > setup_time - 16 * pclk_period || core_reset_fall >= response_edge;
+    must_fail = internal_reset_time() < response_edge - 2 * pclk_period && reset_rise_time() > setup_time - pclk_period;
+    may_fail = (internal_reset_time() < response_edge && reset_rise_time() > setup_time - pclk_period)
+               || reset_rise_time() > setup_time - 16 * pclk_period || core_reset_fall >= response_edge;
     if (must_fail && !error_flag)
       error($sformatf("%s: no pslverr although rst_n was low from %0.3f to %0.3f ns, transfer %0.3f to %0.3f ns",
                       what, core_reset_fall, core_reset_rise, setup_time, done_time));
@@ -1534,10 +1537,12 @@ module walrus_mdm_tb;
                what, setup_time, anchor, anchor - clk_before, core_reset_fall, core_reset_rise, done_time, error_flag);
     end
 
-    // a transfer with pslverr has no effect, and one without it acts on the register as it stands
+    // a transfer with pslverr has no effect. one without it that was set up before the internal core
+    // reset was executed before that reset, because the core executes nothing from its reset until
+    // the bridge has cleared the flag, which waits for the transfer to end.
     read(MARKER, value);
     if (is_write) begin
-      if (error_flag || internal_reset_time() >= done_time - pclk_period)
+      if (error_flag || internal_reset_time() > setup_time)
         expected = MARKER_DEFAULT;
       else
         expected = MARKER_WRITTEN;
@@ -1545,7 +1550,7 @@ module walrus_mdm_tb;
         error($sformatf("%s: pslverr %0d and MARKER 0x%08h after it, expected 0x%08h",
                         what, error_flag, value, expected));
     end else if (!error_flag) begin
-      expected = internal_reset_time() >= done_time - pclk_period ? MARKER_BEFORE : MARKER_DEFAULT;
+      expected = internal_reset_time() > setup_time ? MARKER_BEFORE : MARKER_DEFAULT;
       if (rdata != expected)
         error($sformatf("%s: read 0x%08h without pslverr, expected 0x%08h", what, rdata, expected));
     end
