@@ -4,6 +4,7 @@ module ldpc_cnu (
   input  logic signed [7:0] app_in,
   input  logic signed [5:0] message_in,
   output logic signed [7:0] q_out,
+  output logic              hard_out,
 
   input  logic              first_column,
   input  logic [3:0]        position,
@@ -13,6 +14,8 @@ module ldpc_cnu (
   input  logic [3:0]        write_position,
   input  logic [14:0]       write_state,
   input  logic signed [7:0] q_in,
+  input  logic              hard_in,
+  output logic              hard_changed,
   output logic signed [7:0] app_out,
   output logic signed [5:0] message_out
 );
@@ -54,7 +57,8 @@ module ldpc_cnu (
     hard_q      <= app_in[7];
   end
 
-  assign q_out = q_q;
+  assign q_out    = q_q;
+  assign hard_out = hard_q;
 
   // two-minimum update, the first position wins a tie
   assign min1       = state_in[4:0];
@@ -88,6 +92,9 @@ module ldpc_cnu (
   assign negative    = write_sign_q ^ q_in[7];
   assign message_new = negative ? -6'(scaled_q) : 6'(scaled_q);
   assign sum         = 9'(q_in) + 9'(message_new);
+
+  // new hard decision from the sum, whose sign the saturation keeps
+  assign hard_changed = sum[8] ^ hard_in;
 
   always_ff @(posedge clk) begin
     message_out <= message_new;

@@ -17,6 +17,8 @@ module ldpc_ctrl (
   input  logic        iteration_end,
   input  logic        parity_fail,
   output logic        proceed,
+  input  logic        write_first,
+  input  logic        write_changed,
   input  logic        schedule_busy,
 
   output logic        output_start,
@@ -48,6 +50,7 @@ module ldpc_ctrl (
   logic       failing;
   logic       passed;
   logic [2:0] drain_count;
+  logic       decisions_changed;
   logic [15:0] cycle_count;
 
   assign passed  = !(failing || parity_fail);
@@ -108,6 +111,8 @@ module ldpc_ctrl (
             if (drain_count == 3'd1) begin
               state        <= SEND;
               output_start <= 1'b1;
+              // the read verdict is completed here, two cycles after the last write was checked
+              parity_ok    <= parity_ok && !decisions_changed;
             end
           end
         end
@@ -117,6 +122,16 @@ module ldpc_ctrl (
         end
       endcase
     end
+  end
+
+  // any hard decision changed by a write of the current iteration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      decisions_changed <= 1'b0;
+    else if (write_first)
+      decisions_changed <= write_changed;
+    else if (write_changed)
+      decisions_changed <= 1'b1;
   end
 
   // frame results and cycle count

@@ -40,6 +40,7 @@ module ldpc_decoder #(
   localparam int APP_WIDTH = LANES * 8;
   localparam int MESSAGE_WIDTH = LANES * 6;
   localparam int QSTORE_WORDS = SCHEDULE_QSTORE_WORDS;
+  localparam int QSTORE_WIDTH = APP_WIDTH + LANES;
 
   // frame control
   logic       load_start;
@@ -50,6 +51,8 @@ module ldpc_decoder #(
   logic       iteration_end;
   logic       parity_fail;
   logic       proceed;
+  logic       write_first;
+  logic       write_changed;
   logic       schedule_busy;
   logic       output_start;
   logic [3:0] iterations;
@@ -72,6 +75,8 @@ module ldpc_decoder #(
     .iteration_end  (iteration_end),
     .parity_fail    (parity_fail),
     .proceed        (proceed),
+    .write_first    (write_first),
+    .write_changed  (write_changed),
     .schedule_busy  (schedule_busy),
     .output_start   (output_start),
     .iterations     (iterations),
@@ -128,6 +133,7 @@ module ldpc_decoder #(
   logic [6:0] write_slot_early;
   logic [2:0] write_group_early;
   logic       write_bank_early;
+  logic       write_iteration_first;
 
   ldpc_schedule u_schedule (
     .clk                  (clk),
@@ -156,7 +162,8 @@ module ldpc_decoder #(
     .write_position       (write_position),
     .write_slot_early     (write_slot_early),
     .write_group_early    (write_group_early),
-    .write_bank_early     (write_bank_early)
+    .write_bank_early     (write_bank_early),
+    .write_iteration_first(write_iteration_first)
   );
 
   // APP memory
@@ -356,10 +363,13 @@ module ldpc_decoder #(
 
   // lanes
   logic [APP_WIDTH-1:0]     q_row;
+  logic [LANES-1:0]         hard_row;
   logic [LANES*16-1:0]      state_current;
   logic [LANES*16-1:0]      state_new;
   logic [LANES*16-1:0]      state_serve;
   logic [APP_WIDTH-1:0]     q_loaded;
+  logic [LANES-1:0]         hard_loaded;
+  logic [LANES-1:0]         hard_changed;
   logic [APP_WIDTH-1:0]     app_new;
   logic [MESSAGE_WIDTH-1:0] message_new;
   logic [LANES-1:0]         row_parity;
@@ -370,6 +380,7 @@ module ldpc_decoder #(
       .app_in        (app_row[8*lane +: 8]),
       .message_in    (message_old[6*lane +: 6]),
       .q_out         (q_row[8*lane +: 8]),
+      .hard_out      (hard_row[lane]),
       .first_column  (read_first_d[4]),
       .position      (read_position_d[4]),
       .state_in      (state_current[16*lane +: 16]),
@@ -377,6 +388,8 @@ module ldpc_decoder #(
       .write_position(write_position),
       .write_state   (state_serve[16*lane +: 15]),
       .q_in          (q_loaded[8*lane +: 8]),
+      .hard_in       (hard_loaded[lane]),
+      .hard_changed  (hard_changed[lane]),
       .app_out       (app_new[8*lane +: 8]),
       .message_out   (message_new[6*lane +: 6])
     );
@@ -399,15 +412,21 @@ module ldpc_decoder #(
     .serve_state       (state_serve)
   );
 
-  ldpc_qstore #(.WORDS(QSTORE_WORDS), .WIDTH(APP_WIDTH)) u_qstore (
+  // each entry keeps the sign of the APP value that its Q came from, for the check at the write
+  logic [QSTORE_WIDTH-1:0] qstore_loaded;
+
+  ldpc_qstore #(.WORDS(QSTORE_WORDS), .WIDTH(QSTORE_WIDTH)) u_qstore (
     .clk            (clk),
     .test_en        (test_en),
     .store_valid    (read_valid_d[4]),
     .store_slot     (read_slot_d[4]),
-    .store_data     (q_row),
+    .store_data     ({hard_row, q_row}),
     .load_slot_early(write_slot_early),
-    .load_data      (q_loaded)
+    .load_data      (qstore_loaded)
   );
+
+  assign q_loaded    = qstore_loaded[APP_WIDTH-1:0];
+  assign hard_loaded = qstore_loaded[QSTORE_WIDTH-1:APP_WIDTH];
 
   // write pipeline controls
   logic       write_valid_d [1:3];
@@ -420,8 +439,10 @@ module ldpc_decoder #(
       for (int stage = 1; stage <= 3; stage++) begin
         write_valid_d[stage] <= 1'b0;
       end
+      write_first <= 1'b0;
     end else begin
       write_valid_d[1] <= write_valid;
+      write_first      <= write_iteration_first;
       for (int stage = 2; stage <= 3; stage++) begin
         write_valid_d[stage] <= write_valid_d[stage-1];
       end
@@ -438,6 +459,9 @@ module ldpc_decoder #(
       write_message_address_d[stage] <= write_message_address_d[stage-1];
     end
   end
+
+  // hard decision check
+  assign write_changed = write_valid_d[1] && (|hard_changed);
 
   // return alignment
   ldpc_rotate #(.LANES(LANES), .WIDTH(8), .RETURN(1'b1)) u_rotate_return (

@@ -28,7 +28,8 @@ module ldpc_schedule (
   output logic [3:0] write_position,
   output logic [6:0] write_slot_early,
   output logic [2:0] write_group_early,
-  output logic       write_bank_early
+  output logic       write_bank_early,
+  output logic       write_iteration_first
 );
 
   /* verilator lint_off UNUSEDPARAM */
@@ -229,16 +230,21 @@ module ldpc_schedule (
 
   // write table lookup
   logic        write_valid_1;
+  logic        write_iteration_first_1;
   logic [22:0] write_entry_1;
   logic [2:0]  write_word_1;
   logic [6:0]  write_base_1;
   logic        write_bank_1;
 
+  // layer 0 is the only layer whose write phase starts at circulant 0
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      write_valid_1 <= 1'b0;
-    else
-      write_valid_1 <= writing;
+    if (!rst_n) begin
+      write_valid_1           <= 1'b0;
+      write_iteration_first_1 <= 1'b0;
+    end else begin
+      write_valid_1           <= writing;
+      write_iteration_first_1 <= writing && (write_circulant == 7'd0) && (write_word == 3'd0);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -271,10 +277,13 @@ module ldpc_schedule (
   assign write_bank_early  = write_bank_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      write_valid <= 1'b0;
-    else
-      write_valid <= write_valid_1;
+    if (!rst_n) begin
+      write_valid           <= 1'b0;
+      write_iteration_first <= 1'b0;
+    end else begin
+      write_valid           <= write_valid_1;
+      write_iteration_first <= write_iteration_first_1;
+    end
   end
 
   always_ff @(posedge clk) begin
