@@ -69,33 +69,30 @@ Testbench runs are named as the testbench names them (for example ``ready``), an
      - With ``rst_n`` low from 0 to 8.5 ns, the bridge's synchronized flag is still clear at the 30 ns ``pclk`` edge and a write request is raised. The core has left reset and would execute it at 51.4 ns, while the bridge answers ``pslverr`` at 50 ns.
      - none
      - No change was needed. The core executes a request only while its own two-flop copy of the flag in ``clk`` is clear. That copy is set from the end of the core reset until the bridge clears the flag with no request outstanding, so the write of the case is never executed.
-     - Run ``resets``: writes met by ``rst_n`` pulses of 1 to 12 cycles at 16 phases, with the register read back after each.
+     - Run ``short_reset``: the case's timeline (``rst_n`` low for 8.5 ns, the bridge raising the write as its flag copy is still clear), then 16 ``clk`` phases, with MARKER read back after the write answered with ``pslverr``. Run ``resets``: writes met by ``rst_n`` pulses of 1 to 12 cycles at 16 phases.
    * - R12
      - Early stop judged row parity as each layer was read. A later layer can flip a bit that an earlier, passing check used (APP +3, old R +8, Q -5, new R +2, APP -3), and the frame then leaves with good status while that check fails.
      - high
-     - Open. The suggested rule, every Q of the sign of the APP value it was formed from as well as even parity, keeps every hard decision fixed in a passing iteration, but stable decisions often fail it: a bench run of the RTL with that rule found 6 of the 16 decoder case frames with correct bits and no passing iteration, so they ran to the cap without ``parity_ok``. A rule that keeps such frames passing needs the sign of each APP value as read carried to its write (one bit for each of the 1,056 Q store entries) or a check pass over the final decisions. Neither is built in this revision, and the specification states the fault.
-     - Not covered yet. The runs ``rates``, ``workload``, ``ready`` and ``errors`` compare every frame with the reference model, which follows the same rule and so does not show the fault.
+     - Early stop is unchanged, but ``parity_ok`` also needs every write of the last iteration to leave its hard decision as read. Each Q store entry carries the sign of its APP value as read (88 words grow from 96 to 108 bits, 1,072 flops in all), and a flag collects changed decisions from the first write of layer 0. A frame reported good is then a codeword. The suggested rule, every Q of the sign of its APP value, was not taken, because a bench run of the RTL with it found 6 of the 16 decoder case frames with correct bits and no passing iteration.
+     - Run ``early_stop``: two frames (``decoder_rate1_2_changed``, ``decoder_rate2_3_changed``) in which every row passes as read at iterations 8 and 9 but a later write changes a decision. They must end without ``parity_ok`` and count as failed. Every other decoder case against the reference model, which follows the same rule.
    * - R13
      - The transmit step kept only bits [61:30] of the product of the receive frequency word and the ratio. With a ratio of 1.5 and an odd receive word, half an LSB is lost in every cycle, which is 0.0137 Hz or one carrier cycle in 73 s. Whether ``tx_nco_word`` is a phase or a frequency was left open.
      - medium
      - The transmit NCO accumulates bits [61:0] of the product in a 62-bit phase, added in two parts of 30 and 32 bits to meet the period. ``tx_nco_word`` is bits [61:30] of that phase.
-     - Run ``workload``: the advance of ``tx_nco_word`` over many cycles with the demodulator off, against CARRIER_FREQ x TURNAROUND / 2^30.
+     - Run ``turnaround``: with the demodulator off, odd and negative frequency words at a ratio of 1.5 and an uneven ratio, ``tx_nco_word`` against exact integer arithmetic in every one of 4,096 cycles, to within one LSB. Run ``workload`` checks the same rule while the loop runs.
    * - R14
      - The ``m_axis_*`` outputs came from flops cleared straight from ``rst_n``. With ``rst_n`` falling 3 ns before the edge at which the last beat is taken, the outputs change while a sink with 4.6 ns of input delay is settling, so it can take part of a beat, or a frame that looks complete with cleared data.
      - high
      - ``u_rst_core`` catches the fall of ``rst_n`` and ``reset_sequence`` synchronizes it into ``clk`` again. The east port is cleared through its D inputs at the next edge, and the core reset asserts from a register one edge later, so every output changes only at ``clk`` edges. ``clk`` must run during a core reset.
-     - Run ``resets``: ``rst_n`` pulses at 16 phases across a stalled beat. The crossings check of ``signoff``, in which ``rst_n`` may reach only ``u_rst_core``. The four-state check (``tools/xcheck.sh``).
+     - Run ``reset_beat``: the last beat taken with ``rst_n`` falling 3 ns before the edge must arrive whole, and no ``m_axis_*`` or transmit output may change between ``clk`` edges. Run ``resets``: ``rst_n`` pulses at 16 phases across a stalled beat. The crossings check of ``signoff``, in which ``rst_n`` may reach only ``u_rst_core``. The four-state check (``tools/xcheck.sh``).
    * - R15
      - A status read whose acknowledge reaches the bridge just before a short ``rst_n`` was said to return cleared read data without ``pslverr``, because the flag reaches the bridge's synchronizer only after the data is captured.
      - none
      - No change was needed. After capturing the data the bridge waits for the acknowledge to fall, which takes at least three more ``pclk`` cycles, and it answers ``pslverr`` once its synchronized flag is set. The core's read data has no reset, so the value captured is the value read. The bridge used to sample the flag itself at the response edge as well, which could leave ``pslverr`` and ``prdata`` disagreeing when the flag was set within that edge's setup window; it now reads only the synchronized flag, because a transfer answered before the synchronizer passes the flag was executed and its data captured before the reset.
-     - Run ``resets``: reads met by ``rst_n`` pulses of 1 to 12 cycles at 16 phases and in the last 80 ns of a transfer.
+     - Run ``short_reset``: the case's timeline and 16 ``clk`` phases, each read answered without ``pslverr`` checked against the register's true value. Run ``resets``: reads met by ``rst_n`` pulses of 1 to 12 cycles at 16 phases and in the last 80 ns of a transfer.
 
-R11 to R15 came from a second reading of the plan after the RTL was frozen. R12 is still open.
+R11 to R15 came from a second reading of the plan after the RTL was frozen.
 
 The following were checked and found sound: the 704-cycle iteration at both rates (a cycle model on the IEEE 802.16e base matrices gave exactly 704, no write-port collision and at most 80 live Q words), the memory word counts and widths, the stride mapping and its rotation, the pipelined bank select, the 6-cycle carrier loop and the 8-cycle round trip against slow-corner gate delays, the port budgets, and the static IR drop at about 0.12 W in all.
 
-Not every covering check has run yet.
-The back end has not reached global route, so the DOUT capacitance (R5) and the overflow at global route (R10) are not measured, and the electrical check of ``signoff`` has not run on a routed database.
-The run records in ``runs/`` say which checks ran on which commit.
-The runs named for R12 to R14 check the rules of this revision only when the testbench and the reference model follow them.
+The run records in ``runs/`` say which checks ran on which commit and layout.

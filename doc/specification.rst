@@ -47,7 +47,7 @@ unit                     function
 ``ldpc_schedule``        One ROM per rate holding the layer order, read order, write order, block column, shift, Q slot, row group, return rotation and message address.
 ``ldpc_rotate``          Circulant alignment of the 12 lanes on the way to the lanes and back.
 ``ldpc_cnu``             One lane: Q, two-minimum update, scaling, new message and new APP value.
-``ldpc_qstore``          The Q values of the layers in flight, 88 words of 96 bits in flops.
+``ldpc_qstore``          The Q values of the layers in flight with the sign of each APP value as read, 88 words of 108 bits in flops.
 ``ldpc_state``           Minimum, second minimum, index and sign of the 96 rows of a layer, in two banks.
 ``ldpc_output``          Hard decisions in bit order, 32-bit AXI4-Stream beats with frame status, two-entry skid buffer.
 ``apb_bridge``           ``pclk`` side of register access: four-phase request and acknowledge, ``pready``, ``pslverr``, core reset flag, interrupt.
@@ -188,13 +188,13 @@ With sat127(x) clamping x to -127 to +127, each layer does the following for eve
 During a layer the row parity P[m] is the XOR over the row of (APP[v] < 0), taken on the APP values as read, before R is subtracted.
 An iteration passes when every row of every layer had P[m] = 0.
 With early stop on, decoding ends after the first passing iteration, otherwise exactly the capped number of iterations is run.
-``parity_ok`` states that the last iteration passed.
 
-Note that the check is taken while the layers update, and a hard decision can still change at a write after the rows that hold it were checked.
-A frame released by early stop, or reported with ``parity_ok``, is therefore not certain to be a codeword.
-This is an open fault of this revision.
-Requiring every Q to have the sign of the APP value that it was formed from, as well as even parity, would close it, but stable decisions often fail that test, so frames that decode correctly would run to the cap and end without ``parity_ok``.
-A rule that keeps them passing needs the sign of each APP value as read carried to its write, one bit for each of the 1,056 Q store entries, or a check pass over the final decisions.
+A layer's write can still change a hard decision (the sign of an APP value) after the rows that hold it were checked in the same iteration.
+``parity_ok`` is therefore set only when the last iteration run passed and none of its writes, from the first write of layer 0 to the last write of layer L - 1, changed a hard decision against the APP value as read for the same Q.
+Every hard decision was then fixed through that iteration and checked in every row, so a frame with ``parity_ok`` set is a codeword.
+A frame that stops early while one of its last writes changes a decision ends without ``parity_ok``.
+Each Q store entry carries the sign of its APP value as read to the write for this check, and the verdict is completed when the decoder has drained.
+The stricter rule of every Q having the sign of the APP value that it was formed from is not used, because stable decisions often fail it and correctly decoded frames would then run to the cap without ``parity_ok``.
 
 The hard decision is 1 where APP < 0, and the frame's output is information bits 0 to K - 1.
 The iteration cap is 1 to 10 (10 after reset), and the number of iterations run is reported with the frame.
@@ -263,7 +263,7 @@ channel LLRs        ceil(2,304 / 10) = 231 words a frame, two frames    462 of 5
 APP                 24 block columns x 8 words, 12 lanes x 8 bits       192 of 256 words, 96 bits over 3 macros
 check messages      8 words a circulant, 80 circulants at rate 2/3      640 words (608 at rate 1/2) of 72 bits
 message banks       640 = 512 + 128                                     bank 0 full, bank 1 uses 128 of 512 words
-Q store             8 words x the largest row degree of 11              88 words of 96 bits, 8,448 flops
+Q store             8 words x the largest row degree of 11              88 words of 108 bits, 9,504 flops
 state banks         96 rows x (5 + 5 + 4 + 1) bits x 2 banks            2,880 flops
 ==================  ==================================================  =============================================
 
@@ -390,7 +390,7 @@ A beat taken at that edge (``m_axis_tvalid`` and ``m_axis_tready`` high) is a wh
 The rest of the core runs normally until the internal core reset asserts, and a register written in that time takes its reset value when it does.
 
 On the ``pclk`` side the internal core reset asynchronously sets the core reset flag through the bridge's ``sync_reset`` (``u_bridge.u_core_reset_sync``).
-An APB transfer that is open when the flag is set, or that starts while it is set, ends with ``s_apb_pslverr`` high and no effect.
+An APB transfer that starts while the flag is set, or that is still open two ``pclk`` cycles after it is set, ends with ``s_apb_pslverr`` high and no effect.
 A read answered without ``s_apb_pslverr`` returns the register's true value.
 The bridge answers with ``s_apb_pslverr`` as soon as its synchronized copy of the flag is set.
 A transfer whose response comes before the synchronizer has passed the flag was executed by the core before it acknowledged, and its read data was captured before the reset, so it completes normally and a read returns the register's value.
