@@ -50,7 +50,7 @@ do-grt:
 ROUTE_THREADS ?= 12
 
 route: grt
-	$(call stale,5_2_route,pre_detail_route.tcl)
+	$(call stale,5_2_route,pre_detail_route.tcl rebuffer_chains.tcl)
 	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 do-route:
@@ -74,7 +74,7 @@ eco: final
 	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_OUT)/routed.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(FLOW_OUT)/routed.spef
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rebuffer_chains.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc

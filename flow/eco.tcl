@@ -40,6 +40,15 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
 }
 repair_timing_helper
 
+# The repair can string rebuffer cells one behind another, as after the tree, so those are taken
+# out again.
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+set chained [chained_rebuffers]
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+utl::info FLW 2027 "[llength $chained] chained rebuffer cells removed"
+
 # hold endpoints that repair leaves
 # repair_timing gives up on some scan inputs of the Q store words, whose gated clocks arrive late
 # (RSZ-0064), so each scan input still short of hold gets a delay cell of its own. Scan data has
