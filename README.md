@@ -13,6 +13,7 @@ The picture is the routed database of run m: the channel buffer on the west edge
 Run m carried it from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after two iterations with 136,934 router violations, to GDS, and `signoff run` judged that layout in both modes at every corner ([runs/full-pass.rst](runs/full-pass.rst)); 29 of its 34 checks ended, and the run was stopped with the kit's main DRC decks still running, before drc and the project group (goals, faults, levels, record) had printed, so it gave no verdict.
 The router's violations crowd the Q store and state regions, and with them come the setup, slew, capacitance and antenna misses that signoff reports.
 Every miss is listed in `signoff/pending` with its figure.
+Run m predates the RTL changes for R11 to R15 (see Status), so its layout figures stand for the RTL of commit 557742c.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ Every miss is listed in `signoff/pending` with its figure.
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
 | frame cycles | at most 9,062 | 7,736 | bench |
 | cells as placed | 32,000 planned (limit file bar 64,000) | 80,247 (67,002 synthesized without buffers and ties), 85,497 after the tree (listed miss) | m |
-| RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.8% branches) | bench |
+| RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.7% branches) | bench |
 | mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 (listed miss) | m |
 | clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the routed layout | m |
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 16 of 16 items pass | m |
@@ -54,11 +55,10 @@ The specification's size table carries the measured counts.
 
 ## Status
 
-The RTL is frozen at commit 557742c, its last change.
-No run since then has called for an RTL change: setup and hold misses come from routing detours, the crossings pass, the bench passes on the gate-level netlists, and the `rtl` check passes on the post-tree netlist of run m once synthesis keeps the RTL's array indices (`flow/hooks/synth_canonicalize.tcl`).
+The RTL was frozen at commit 557742c and changed after that only for the five findings of a second reading of the plan (R11 to R15 in the review table of `doc/design_review.rst`), each shown by a test that failed on the frozen RTL: the transmit NCO keeps every fraction bit of its step (run `turnaround`), the core reset reaches the core and the east port only at `clk` edges (run `reset_beat`), the APB bridge answers from its synchronized copy of the core reset flag only, and `parity_ok` needs the last iteration to leave every hard decision as read (run `early_stop`). The RTL is frozen again at commit ea77af4.
 A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
-Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (eight runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree and pre-route scripts, the scan shift simulation of every chain, and a `signoff` run on a routed layout in both modes (run m), of which 29 of 34 checks ended.
+Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree and pre-route scripts, the scan shift simulation of every chain, and a `signoff` run on a routed layout in both modes (run m), of which 29 of 34 checks ended.
 
 Open:
 
@@ -75,7 +75,6 @@ Known weaknesses, none of them a failing check:
 - the carrier loop does not acquire at the reset gains below an Es/N0 of about 8 dB (noise sigma 250 at amplitude 200), far above where the code works
 - the code DLL's serial search is slow, so the testbench starts the received code within half a chip of the local reference; its arm sums wrap if 2^integration x samples a chip exceeds 32,768
 - the ranging code adds self-interference to the in-phase soft symbols
-- early stop and `parity_ok` judge the signs of the APP values as read during the iteration, so a frame counted as passing is not checked again after the last layer's writes
 - the APP load takes 402 cycles, not the planned 240, so a frame writer stretches it by up to 11 cycles instead of 7
 - the flow constrains `scan_en` at the functional period, so repair spends buffers on the scan-enable tree that shift mode at 40 ns does not need
 - in a four-state simulation the demodulator's datapath flops without reset hold unknowns until CTRL.demod_en has been low for about 40 cycles after reset
