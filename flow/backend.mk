@@ -50,7 +50,7 @@ do-grt:
 ROUTE_THREADS ?= 12
 
 route: grt
-	$(call stale,5_2_route,pre_detail_route.tcl rebuffer_chains.tcl)
+	$(call stale,5_2_route,pre_detail_route.tcl)
 	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 do-route:

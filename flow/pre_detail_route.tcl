@@ -25,19 +25,6 @@ set dbu [$block getDbUnitsPerMicron]
 set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
 set index 0
 global_route -start_incremental -allow_congestion -congestion_iterations 10
-
-# rebuffer chains
-# The repair after the tree strings rebuffer cells one behind another on some paths. In run g it
-# put 45 of them within 30 um on a carry of the demodulator's loop integrator, 6 ns of delay that
-# made it the worst path at -1.9 ns, with 2.7 ns of hold slack to spare. Every rebuffer cell that
-# drives only another one is taken out before the repair here.
-source [file join [file dirname [info script]] rebuffer_chains.tcl]
-
-set chained [chained_rebuffers]
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
-utl::info FLW 2042 "[llength $chained] chained rebuffer cells removed"
 foreach branch [$block getNets] {
   if {![string match sram_clock_* [$branch getName]]} {
     continue
@@ -87,7 +74,6 @@ report_worst_slack -min
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 repair_design_helper
 repair_timing_helper
-utl::info FLW 2043 "[llength [chained_rebuffers]] chained rebuffer cells after the repair"
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose \
