@@ -71,18 +71,24 @@ report_tns
 report_wns
 report_worst_slack -min
 
-global_route -start_incremental -allow_congestion -congestion_iterations 10
-repair_design_helper
-repair_timing_helper
-detailed_placement
-check_placement
-global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_detail_route.rpt
+# The repair's incremental route stopped run g twice with GRT-0229 (an edge usage of 65535, after
+# about 700 repair passes), so a run can leave the repair to the ECO stage with PRE_ROUTE_REPAIR=0.
+if {![info exists ::env(PRE_ROUTE_REPAIR)] || $::env(PRE_ROUTE_REPAIR)} {
+  global_route -start_incremental -allow_congestion -congestion_iterations 10
+  repair_design_helper
+  repair_timing_helper
+  detailed_placement
+  check_placement
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_detail_route.rpt
 
-estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -min
+  estimate_parasitics -global_routing
+  report_tns
+  report_wns
+  report_worst_slack -min
+} else {
+  utl::info FLW 2044 "timing repair before detailed routing left out (PRE_ROUTE_REPAIR=0)"
+}
 
 # Fill cells go in before detailed routing, which then routes around them cleanly. The platform's
 # list holds decap cells, which break Metal1 spacing here, so FILL_CELLS names plain fill only.
