@@ -88,6 +88,10 @@ if {![info exists ::env(PRE_ROUTE_REPAIR)] || $::env(PRE_ROUTE_REPAIR)} {
   report_worst_slack -min
 } else {
   utl::info FLW 2044 "timing repair before detailed routing left out (PRE_ROUTE_REPAIR=0)"
+  global_route -start_incremental -allow_congestion -congestion_iterations 10
+  detailed_placement
+  check_placement
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
 }
 
 # Fill cells go in before detailed routing, which then routes around them cleanly. The platform's
