@@ -218,11 +218,91 @@ A dash marks a figure that the stage does not give.
      - 34,143 (signoff routing check)
      - -
      - full-pass
+   * - cts-d, cts-e, cts-f
+     - place-m database, CTS_ARGS variants
+     - clock tree
+     - -0.04, -0.02, -0.02
+     - -
+     - 0.05
+     - -
+     - -
+     - -
+     - full-pass-g
+   * - cts-h
+     - place-m database, leaf resize of 3960a6c
+     - clock tree
+     - -0.00
+     - -
+     - 0.05
+     - -
+     - -
+     - -
+     - full-pass-g
+   * - route-h
+     - cts-h, global route 10.14 m, no repair change
+     - detailed route, stopped in its first iteration
+     - -3.87 (before routing)
+     - -
+     - -0.16 (before routing)
+     - 0
+     - 76,830 at 90% of the first iteration
+     - -
+     - full-pass-g
+   * - place-g
+     - ea77af4 (RTL of R11 to R15)
+     - detailed placement, setup repair
+     - +0.07
+     - 0.00
+     - -
+     - -
+     - -
+     - 2.98 (design area)
+     - full-pass-g
+   * - cts-g
+     - place-g, 3960a6c
+     - clock tree, leaf resize, SRAM taps, repair
+     - -0.20
+     - -
+     - 0.05
+     - -
+     - -
+     - 3.20 (design area)
+     - full-pass-g
+   * - grt-g
+     - cts-g
+     - global route
+     - -2.62 (on its parasitics)
+     - -90.8
+     - -0.27
+     - 0
+     - -
+     - -
+     - full-pass-g
+   * - route-g
+     - grt-g, 8822d14, one iteration, repair left out
+     - SRAM clock repeaters, detailed route
+     - -
+     - -
+     - -
+     - -
+     - 93,222
+     - -
+     - full-pass-g
+   * - final-g
+     - route-g
+     - final report, GDS
+     - -2.81
+     - -200.0
+     - -
+     - -
+     - -
+     - 3.15 (design area)
+     - full-pass-g
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
 
-Run m is the reference for the README; before it, run place-j was.
+Run g is the reference for the README; before it, run m was, and before that run place-j.
 Its placement figures, from ``make place`` and ``make check-floorplan``, are those of place-d below except for the region density (75.2% and 76.8%, reported as open), 79,960 cells and a WNS of -0.00 ns.
 The figures of run place-d follow.
 Its figures, from ``make place``, ``make place-timing`` and ``make check-floorplan``:

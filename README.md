@@ -5,49 +5,51 @@ It tracks the uplink carrier with a Costas loop and a 32-bit NCO, steers the tra
 Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
 It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macros of the kit's new release.
 
-![routed layout, run m](runs/routed.png)
+![routed layout, run g](runs/routed.png)
 
-The picture is the routed database of run m: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
+The picture is the routed database of run g: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
 
 **The design is not signed off.**
-Run m carried it from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after two iterations with 136,934 router violations, to GDS, and `signoff run` judged that layout in both modes at every corner ([runs/full-pass.rst](runs/full-pass.rst)); 29 of its 34 checks ended, and the run was stopped with the kit's main DRC decks still running, before drc and the project group (goals, faults, levels, record) had printed, so it gave no verdict.
-The router's violations crowd the Q store and state regions, and with them come the setup, slew, capacitance and antenna misses that signoff reports.
+Run g carried the RTL of commit ea77af4 from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after its first iteration with 93,222 router violations, to GDS, and `signoff run` judged that layout in both modes at every corner ([runs/full-pass-g.rst](runs/full-pass-g.rst)); DRC_SENTENCE
+The router's violations fill the decoder and demodulator, where cells take 75% to 86% of the rows after the tree, and with them come the setup, slew, capacitance, antenna and LVS misses that signoff reports.
 Every miss is listed in `signoff/pending` with its figure.
-Run m predates the RTL changes for R11 to R15 (see Status), so its layout figures stand for the RTL of commit 557742c.
+The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/full-pass.rst](runs/full-pass.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -4.72 ns, 638 of 35,877 endpoints, on the layout routed for two iterations (listed miss); 0.00 ns after the tree on placement parasitics | m |
-| placement target | within 5% of the period (-0.42 ns) | met (+0.09 ns) | m |
-| hold at fast corner | 50 ps uncertainty | -0.043 ns, 35 Q store scan inputs (-0.056 ns and 2 at the slow corner; listed miss) | m |
-| APB clock | 20 ns, 600 ps uncertainty | no pclk path among the worst setup and hold paths; figure of its own not taken | m |
-| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | m |
-| outline | 1.5:1, long side east-west | 2600.2 x 1731.2 um, 1.502:1 | m |
-| starting utilization | 56% | 56.1% (64% after placement, 70% after routing) | m |
-| macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | m |
-| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 876 to 877 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | m |
-| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.712 and 2.49 ns slow, 0.341 and 1.16 ns fast (listed miss) | m |
-| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | -0.047 to 0.250 ns at the slow corner (listed miss) | m |
-| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 73.9% and 76.6% (listed miss) | m |
-| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route; the detailed route, stopped after two iterations, leaves 136,934 router violations, and signoff's routing check finds 34,143 markers, 16,761 of them shorts (listed miss) | m |
-| antenna | no violation | 487 nets, with repair after routing switched off (listed miss) | m |
-| slew and capacitance | Liberty limits | 195 slew and 93 capacitance pins over at the slow corner (listed miss) | m |
-| static IR drop | 3% per rail | 0.07% on VDD and VSS, fed over their TopMetal1 pins | m |
-| DRC | the kit's deck finds nothing | not ended within the session; five of six extra rule sets ended with no error, the front-end and back-end decks had not | m |
-| SRAM DOUT load after global route | at most 64 fF | 13.6 fF at most on 576 nets | m |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -3.41 ns, 961 of 38,151 endpoints, on the layout routed for one iteration without the pre-route repair (listed miss); -0.20 ns after the tree on placement parasitics | g |
+| placement target | within 5% of the period (-0.42 ns) | met (+0.07 ns) | g |
+| hold at fast corner | 50 ps uncertainty | -0.109 ns, 170 endpoints, Q store scan inputs (-0.261 ns and 125 at the slow corner; listed miss) | g |
+| APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.87 ns setup at the slow corner, +0.015 ns hold at the fast | g |
+| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | g |
+| outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | g |
+| starting utilization | 56% | 56.1% (64% after placement, 68% after routing) | g |
+| macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | g |
+| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 933 to 934 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | g |
+| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 1.038 and 2.62 ns slow, 0.462 and 1.216 ns fast (listed miss) | g |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 332 ps, 5,813 of 18,773 register clock pins over, behind resized leaf buffers (listed miss) | g |
+| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | 0.188 to 0.284 ns at the slow corner, u_msg0_2 -0.081 ns (listed miss) | g |
+| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 75.9% and 75.4% after global placement, 86.1% and 82.8% after the tree (listed miss) | g |
+| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route; the detailed route, stopped after one iteration, leaves 93,222 router violations, and signoff's routing check finds 35,119 markers, 18,310 of them shorts (listed miss) | g |
+| antenna | no violation | 514 nets, with repair after routing switched off (listed miss) | g |
+| slew and capacitance | Liberty limits | 262 slew and 60 capacitance pins over at the slow corner (listed miss) | g |
+| static IR drop | 3% per rail | 0.05% on VDD and VSS, fed over their TopMetal1 pins | g |
+| DRC | the kit's deck finds nothing | DRC_ROW | g |
+| LVS | clean | 3,378 shorts and 87 wires touching the channel buffer macro's inner Metal2, from the unfinished route (listed miss) | g |
+| SRAM DOUT load after global route | at most 64 fF | 13.8 fF at most on 576 nets | g |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
 | frame cycles | at most 9,062 | 7,736 | bench |
-| cells as placed | 32,000 planned (limit file bar 64,000) | 80,247 (67,002 synthesized without buffers and ties), 85,497 after the tree (listed miss) | m |
+| cells as placed | 32,000 planned (limit file bar 64,000) | 83,788 (69,606 synthesized without buffers and ties), 91,710 after the tree (listed miss) | g |
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.7% branches) | bench |
-| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 (listed miss) | m |
-| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the routed layout | m |
-| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 16 of 16 items pass | m |
-| equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 56,447 points on 20,000 random cycles | m |
+| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 (listed miss) | g |
+| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the routed layout | g |
+| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | g |
+| equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | g |
 
-Runs: `m` is the full `signoff run signoff/walrus_mdm.toml -D stage=final` on the layout of run m (commits 8e501b9 to 366d151, [runs/full-pass.rst](runs/full-pass.rst)); `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit fc59cf9, repeated with the same result after the bench change of commit 79c4a0c; the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `g` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the layout of run g (RTL of commit ea77af4, flow of commit 8822d14, [runs/full-pass-g.rst](runs/full-pass-g.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same layout; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -58,17 +60,17 @@ The specification's size table carries the measured counts.
 The RTL was frozen at commit 557742c and changed after that only for the five findings of a second reading of the plan (R11 to R15 in the review table of `doc/design_review.rst`), each shown by a test that failed on the frozen RTL: the transmit NCO keeps every fraction bit of its step (run `turnaround`), the core reset reaches the core and the east port only at `clk` edges (run `reset_beat`), the APB bridge answers from its synchronized copy of the core reset flag only, and `parity_ok` needs the last iteration to leave every hard decision as read (run `early_stop`). The RTL is frozen again at commit ea77af4.
 A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
-Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree and pre-route scripts, the scan shift simulation of every chain, and a `signoff` run on a routed layout in both modes (run m), of which 29 of 34 checks ended.
+Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree and pre-route scripts, the scan shift simulation of every chain, and `signoff` runs on routed layouts in both modes (runs m and g).
 
 Open:
 
-- the detailed route: run m stopped it after two iterations with 136,934 violations, most of them on Metal2 in and south of the Q store and state regions; with 30 iterations the count fell only from 179,274 to about 156,000 in the second iteration (runs/full-pass.rst), and the routing, LVS, antenna, slack, electrical and clock slew misses of the signoff run follow from it (each listed in `signoff/pending`)
-- the ECO stage (`flow/eco.tcl`) and the hand-off views (`make views`) have not run, and the drc check of run m did not end within the session
+- the detailed route: run g stopped it after its first iteration with 93,222 violations (run m: 136,934 after two), spread over the decoder and demodulator, where the cells fill 75% to 86% of the rows after the tree; the routing, LVS, antenna, slack, electrical and clock misses of the signoff run follow from it or from the repairs that were left out (each listed in `signoff/pending`)
+- the timing repair before detailed routing: its incremental global route stopped run g twice with GRT-0229, so run g left it out (`PRE_ROUTE_REPAIR=0`)
+- chains of up to 45 rebuffer cells that the repair after the tree leaves on the loop integrator's carries, the worst setup paths of run g; taking them out inside the incremental route set off the same GRT-0229
+- the leaf clock buffers resized to sg13g2_buf_4 after the tree freed about 90,000 um2 in the regions but raised the typical-corner clock slew over 150 ps on 5,813 pins and the slow-corner skew to 1.04 ns
+- the ECO stage (`flow/eco.tcl`) and the hand-off views (`make views`) have not run
 - mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
-- clock skew and insertion delay against the plan (listed in `signoff/pending`): three attempts on place-d reached 0.517 ns at best after the tree, and the routed layout of run m gives 0.712 ns and 2.49 ns at the slow corner
-- the early SRAM clock taps, -0.047 to 0.250 ns on the routed layout against 0.25 to 0.55 ns (listed in `signoff/pending`)
-- the density of the Q store and state regions, 73.9% and 76.6% against the floorplan check's 70% (listed in `signoff/pending`; the check reports it as open)
-- the cell count against the plan (listed in `signoff/pending`)
+- clock skew and insertion delay against the plan, the early SRAM clock taps, the region density and the cell count (each listed in `signoff/pending` with its figure)
 
 Known weaknesses, none of them a failing check:
 
@@ -82,7 +84,7 @@ Known weaknesses, none of them a failing check:
 - the bench reads STATUS.symbol_locked nowhere, and STATUS.code_locked only through `tx_range_en`
 - the first tie pass, ahead of the main placement, keeps the older column grouping, because row-ordered groups made the routability-driven placement diverge (run place-h); only the later pass groups by rows
 - the clock tree's typical-corner slew estimate exceeds 150 ps on some register and SRAM clock pins, behind leaf buffers that drive 450 to 830 um of wire (runs cts-b to cts-e)
-- the early tap of message macro u_msg0_2 came out 0.103 ns ahead of its read registers after the tree against the 0.4 ns aimed for (run m)
+- the early tap of message macro u_msg0_2 comes after its read registers, because no tree net near it with a free fanout arrives early enough (runs m and g)
 
 ## Running it
 
