@@ -65,3 +65,44 @@ Its first iteration took 15 minutes (run m: 44 minutes on 12 threads):
 
 The violations lie across the whole decoder and demodulator area, 100 to 300 markers in each 100 um square between x 200 and 1900 um and y 300 and 1400 um, most of them Metal2 spacing and shorts.
 The final stage's own report gives setup -2.81 ns and TNS -200 ns (run m: -3.55 ns and -614 ns).
+
+Sign-off
+--------
+
+``signoff run signoff/walrus_mdm.toml -D stage=final -j 12 --record`` judged the layout of run g in 79 minutes, the kit's deck taking 64 of them.
+Every check ended:
+
+::
+
+  PASS  lock design size structure placement bench grid coverage crossings equiv parasitics
+        corners exceptions constrained sdc gatesim macros power ir rtl goals
+  OPEN  antenna      0 of 1 items passed       514 nets
+  OPEN  electrical   6 of 19 items passed      262 slew, 60 capacitance pins at the slow corner
+  OPEN  slack        35 of 42 items passed     setup -3.4066 ns, 961 of 38151 endpoints; hold -0.26101 ns
+  OPEN  clocks       14 of 16 items passed     331.95 ps at the typical corner, 5813 of 18773 pins over
+  OPEN  mutants      1 of 2 items passed       22 of 30 caught
+  OPEN  routing      4 of 23 items passed      35,119 markers
+  OPEN  lvs          11 of 13 items passed     3378 shorts
+  FAIL  drc          3 of 17 items passed      14,615 markers, M2.b 11219 of them
+  SIGNOFF FAIL walrus_mdm (not signed off): 21 passed; failed: drc; open: mutants, routing,
+        antenna, lvs, slack, clocks, electrical
+
+drc failed because no pending row named it; it now has one.
+Against run m, setup improved from -4.72 to -3.41 ns and the routing markers stayed about the same (35,119 against 34,143), while the clock slew got worse (5,813 pins over 150 ps against 12), behind the resized leaves.
+The worst setup paths are carries of the demodulator's loop integrator behind the rebuffer chains, then Q store reads behind detours.
+Static IR drop was 0.054% and power 107 mW on the bench's workload.
+
+The project's own checks on the same layout: the scan shift simulation passes all 21 chains, no withdrawn macro is found, and the clock check fails with a skew of 1.038 ns and an insertion delay of 2.62 ns at the slow corner (0.462 and 1.216 ns at the fast), and SRAM taps of 0.188 to 0.284 ns, u_msg0_2 at -0.081 ns.
+
+Larger regions
+--------------
+
+Run place-p placed the synthesis of run g with the regions sized for a member density of 0.44 instead of 0.50 and 60 um channels instead of 80 um, an edit of ``flow/regions.tcl`` for that run only.
+The Q store region grew by 14% to 1.41 mm2, but placement filled it to 75.1% (run g: 76.6%), with logic 15.8% of it against 14.1%: the global placer moves more of the decoder's logic into a larger region instead of spreading it, as run place-k had found.
+So the regions' size alone does not bring the decoder's density down.
+
+Next
+----
+
+The router's first iteration takes 15 minutes on 14 threads, so the next run can afford all of its iterations, once the decoder has room.
+A lower placement density inside the regions, rather than larger regions, and a tree that builds its leaves small (or resizes only short leaf nets) come first, then the pre-route repair without GRT-0229 and the ECO stage on the routed database.

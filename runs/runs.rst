@@ -290,13 +290,23 @@ A dash marks a figure that the stage does not give.
      - full-pass-g
    * - final-g
      - route-g
-     - final report, GDS
-     - -2.81
-     - -200.0
+     - final report, GDS, full signoff run (SIGNOFF FAIL, every check ended)
+     - -3.41
+     - -424.7
+     - -0.109 (fast), -0.261 (slow)
+     - -
+     - 35,119 (signoff routing check), 14,615 (kit deck)
+     - 1.93 (cell area)
+     - full-pass-g
+   * - place-p
+     - synthesis of run g; regions.tcl edited for the run only (region_density 0.44, 60 um channels)
+     - detailed placement, setup repair
+     - +0.01
+     - 0.00
      - -
      - -
      - -
-     - 3.15 (design area)
+     - -
      - full-pass-g
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.

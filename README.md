@@ -10,7 +10,7 @@ It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macro
 The picture is the routed database of run g: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
 
 **The design is not signed off.**
-Run g carried the RTL of commit ea77af4 from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after its first iteration with 93,222 router violations, to GDS, and `signoff run` judged that layout in both modes at every corner ([runs/full-pass-g.rst](runs/full-pass-g.rst)); DRC_SENTENCE
+Run g carried the RTL of commit ea77af4 from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after its first iteration with 93,222 router violations, to GDS, and `signoff run` judged that layout in both modes at every corner ([runs/full-pass-g.rst](runs/full-pass-g.rst)); all 34 checks ended, in 79 minutes, and the verdict is SIGNOFF FAIL, with drc failing and routing, lvs, antenna, slack, electrical, clocks and mutants open.
 The router's violations fill the decoder and demodulator, where cells take 75% to 86% of the rows after the tree, and with them come the setup, slew, capacitance, antenna and LVS misses that signoff reports.
 Every miss is listed in `signoff/pending` with its figure.
 The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/full-pass.rst](runs/full-pass.rst).
@@ -36,7 +36,7 @@ The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/
 | antenna | no violation | 514 nets, with repair after routing switched off (listed miss) | g |
 | slew and capacitance | Liberty limits | 262 slew and 60 capacitance pins over at the slow corner (listed miss) | g |
 | static IR drop | 3% per rail | 0.05% on VDD and VSS, fed over their TopMetal1 pins | g |
-| DRC | the kit's deck finds nothing | DRC_ROW | g |
+| DRC | the kit's deck finds nothing | 14,615 markers, all on the routing layers and vias, from the unfinished route; front-end, well and extra rule sets clean (listed miss) | g |
 | LVS | clean | 3,378 shorts and 87 wires touching the channel buffer macro's inner Metal2, from the unfinished route (listed miss) | g |
 | SRAM DOUT load after global route | at most 64 fF | 13.8 fF at most on 576 nets | g |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
