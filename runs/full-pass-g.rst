@@ -91,6 +91,7 @@ drc failed because no pending row named it; it now has one.
 Against run m, setup improved from -4.72 to -3.41 ns and the routing markers stayed about the same (35,119 against 34,143), while the clock slew got worse (5,813 pins over 150 ps against 12), behind the resized leaves.
 The worst setup paths are carries of the demodulator's loop integrator behind the rebuffer chains, then Q store reads behind detours.
 Static IR drop was 0.054% and power 107 mW on the bench's workload.
+The run's figures are in ``runs/signoff.csv``, which ``--record`` wrote.
 
 The project's own checks on the same layout: the scan shift simulation passes all 21 chains, no withdrawn macro is found, and the clock check fails with a skew of 1.038 ns and an insertion delay of 2.62 ns at the slow corner (0.462 and 1.216 ns at the fast), and SRAM taps of 0.188 to 0.284 ns, u_msg0_2 at -0.081 ns.
 
