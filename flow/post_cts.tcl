@@ -22,6 +22,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 2007 "$leaves leaf clock buffers resized to [$leaf_master getName]"
 
+# Leaves whose clock pins lie far apart keep more drive. With every leaf at sg13g2_buf_4, 5,813
+# clock pins saw over 150 ps of slew at the typical corner on the routed layout of run g. Leaves
+# over 150 ps at the slow corner on placement parasitics covered those pins.
+set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set strong 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] ne $leaf_master || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > 0.15} {
+    $inst swapMaster $strong_master
+    incr strong
+  }
+}
+utl::info FLW 2008 "$strong leaf clock buffers set to [$strong_master getName] for slew"
+
 # early tap of the SRAM clocks
 # Each macro's clock pins get a buffer of their own, fed from the tree net that brings them about
 # 0.4 ns ahead of the macro's read registers. This cuts the SRAM input hold of 0.85 ns at the slow
@@ -217,6 +242,18 @@ source $::env(FLOW_SDC)
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# The repair strings rebuffer cells one behind another: a chain of 45 sg13g2_buf_1 on a carry of
+# the loop integrator cost that path 1.9 ns in run g. The chains are taken out before legalizing.
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
+set chained [chained_rebuffers]
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+utl::info FLW 2009 "[llength $chained] chained rebuffer cells removed"
+estimate_parasitics -placement
+report_worst_slack -max
+
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

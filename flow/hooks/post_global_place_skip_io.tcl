@@ -9,5 +9,25 @@ foreach region [$block getRegions] {
   deal_region_members $region 1.0 FIRM
 }
 
+# room in the regions
+# The placer fills the gaps between the held members up to the placement density, which brought
+# the regions to 76% at placement and 86% after the tree (run g), where detailed routing failed.
+# Soft blockages over 60% of each region, in strips, keep other logic out of that share during
+# global placement only. The clock tree and repair buffers take the room later.
+set dbu [$block getDbUnitsPerMicron]
+set strip_pitch [expr {round(40.0 * $dbu)}]
+set strip_share 0.6
+set strips 0
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $strip_pitch} {
+    set strip_end [expr {min([$box xMax], $x + round($strip_pitch * $strip_share))}]
+    set blockage [odb::dbBlockage_create $block $x [$box yMin] $strip_end [$box yMax]]
+    $blockage setSoft
+    incr strips
+  }
+}
+utl::info FLW 924 "$strips soft blockages over the regions"
+
 set ::tie_first_pass 1
 source $::env(FLOW_DIR)/ties.tcl
