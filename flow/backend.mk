@@ -46,8 +46,8 @@ do-grt:
 	cp $(FLOW_REPORTS)/sram_dout_capacitance.rpt $(FLOW_OUT)/
 
 # detailed route and fill
-# The router runs on twelve threads, the flow's other stages on FLOW_THREADS.
-ROUTE_THREADS ?= 12
+# The router runs on fourteen threads, the flow's other stages on FLOW_THREADS.
+ROUTE_THREADS ?= 14
 
 route: grt
 	$(call stale,5_2_route,pre_detail_route.tcl)
