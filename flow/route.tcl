@@ -13,29 +13,6 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 
-# APP column
-# The APP buses leave their channels at the west end, where the reserves above left 238
-# overflowing edges on all four layers after 40 iterations (run s). Metal2 and Metal3 give global
-# routing more of their tracks there.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set app_area {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match u_decoder.u_app*.u_macro [$inst getName]]} {
-    set box [$inst getBBox]
-    if {![llength $app_area]} {
-      set app_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    lassign $app_area lx ly ux uy
-    set app_area [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
-  }
-}
-lassign $app_area lx ly ux uy
-set app_area [list [expr {($lx - round(100.0 * $dbu)) / double($dbu)}] [expr {($ly - round(100.0 * $dbu)) / double($dbu)}] \
-  [expr {$ux / double($dbu)}] [expr {($uy + round(100.0 * $dbu)) / double($dbu)}]]
-set_global_routing_region_adjustment $app_area -layer Metal2 -adjustment 0.3
-set_global_routing_region_adjustment $app_area -layer Metal3 -adjustment 0.15
-utl::info FLW 2031 "Metal2 and Metal3 reserves lowered over the APP column: $app_area um"
-
 # clock routing rules
 # The tree builder gives its branch nets a double-spacing rule. Where those nets pass the APP
 # column, global routing drops the rule one net at a time and repeats all of its iterations each
