@@ -1,29 +1,21 @@
 source $::env(FLOW_DIR)/region_members.tcl
 
-# placement blockages off
-# The strips inside the regions and the blockages over the APP channels, which reach the core's
-# east edge, go. The channel mouths keep theirs.
+# region blockages off
+# Only the strips inside the regions go. The channel mouths keep theirs.
 set block [ord::get_db_block]
-set core_box [$block getCoreArea]
 set removed 0
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    continue
-  }
   set box [$blockage getBBox]
-  set inside [expr {[$box xMax] == [$core_box xMax]}]
   foreach region [$block getRegions] {
     set area [lindex [$region getBoundaries] 0]
     if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
-      set inside 1
+      odb::dbBlockage_destroy $blockage
+      incr removed
+      break
     }
   }
-  if {$inside} {
-    odb::dbBlockage_destroy $blockage
-    incr removed
-  }
 }
-utl::info FLW 925 "$removed soft blockages removed after global placement"
+utl::info FLW 925 "$removed soft blockages removed from the regions"
 
 # regions for legalization
 # The members are released where they stand. The legalizer gets no group: it keeps every other

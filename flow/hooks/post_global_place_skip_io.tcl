@@ -29,22 +29,5 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 924 "$strips soft blockages over the regions"
 
-# The APP channels carry the APP buses and hold the read registers, which are placed after global
-# placement. Logic that the placer put in them in run s left global routing with 238 overflowing
-# edges at their west ends, so they are blocked for global placement east of their mouths.
-set core_box [$block getCoreArea]
-set channels 0
-foreach inst [$block getInsts] {
-  if {![string match u_decoder.u_app*.u_macro [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] + round(40.0 * $dbu)}] [expr {[$box yMin] - round(80.0 * $dbu)}] \
-    [$core_box xMax] [expr {[$box yMin] - round(15.0 * $dbu)}]]
-  $blockage setSoft
-  incr channels
-}
-utl::info FLW 926 "$channels APP channels blocked for global placement"
-
 set ::tie_first_pass 1
 source $::env(FLOW_DIR)/ties.tcl
