@@ -308,6 +308,46 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - full-pass-g
+   * - place-s
+     - ea77af4, 29a1b84 (soft strips over 60% of the regions in global placement)
+     - detailed placement, setup repair
+     - -0.05
+     - -0.05
+     - -
+     - -
+     - -
+     - 2.98 (design area)
+     - full-pass-s
+   * - cts-s
+     - place-s, 29a1b84 (slow leaves sg13g2_buf_8)
+     - clock tree, leaf sizing, SRAM taps, repair
+     - -0.09
+     - -
+     - 0.05
+     - -
+     - -
+     - 3.22 (design area)
+     - full-pass-s
+   * - grt-s
+     - cts-s, 9cfd639 (Metal2 0.5, Metal3 0.35)
+     - global route, 40 iterations, stopped on congestion
+     - -
+     - -
+     - -
+     - 238 (at the west ends of the APP channels)
+     - -
+     - -
+     - full-pass-s
+   * - grt-s2
+     - cts-s, 035edd1 (Metal2 0.3, Metal3 0.15 over the APP column)
+     - global route, stopped after 33 iterations
+     - -
+     - -
+     - -
+     - 412 after 10 iterations, 1,793 after 25
+     - -
+     - -
+     - full-pass-s
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
