@@ -348,6 +348,16 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - full-pass-s
+   * - place-t
+     - place-s, 2f9e919 (APP channels also blocked in global placement)
+     - stopped in placement repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - full-pass-s
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
