@@ -13,14 +13,18 @@ foreach region [$block getRegions] {
 # The placer fills the gaps between the held members up to the placement density, which brought
 # the regions to 76% at placement and 86% after the tree (run g), where detailed routing failed.
 # Soft blockages over 60% of each region, in strips, keep other logic out of that share during
-# global placement only. The clock tree and repair buffers take the room later.
+# global placement only. The clock tree and repair buffers take the room later. The last 240 um
+# before the APP column keep no strips, because logic pushed out there went into the APP channels
+# and around the column, where global routing overflowed (run s).
 set dbu [$block getDbUnitsPerMicron]
 set strip_pitch [expr {round(40.0 * $dbu)}]
 set strip_share 0.6
+set qstore_box [lindex [[$block findRegion qstore] getBoundaries] 0]
+set strip_limit [expr {[$qstore_box xMax] - round(240.0 * $dbu)}]
 set strips 0
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
-  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $strip_pitch} {
+  for {set x [$box xMin]} {$x < min([$box xMax], $strip_limit)} {incr x $strip_pitch} {
     set strip_end [expr {min([$box xMax], $x + round($strip_pitch * $strip_share))}]
     set blockage [odb::dbBlockage_create $block $x [$box yMin] $strip_end [$box yMax]]
     $blockage setSoft
