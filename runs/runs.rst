@@ -348,6 +348,16 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - full-pass-s
+   * - grt-s3
+     - cts-s, ae4a813 (Metal2 0.45, Metal3 0.3)
+     - global route, stopped after 9 iterations; without timing, 0.4 and 0.3 left 100 edges after 40
+     - -
+     - -
+     - -
+     - about 100 (one 200 um spot at the west end of the APP0 channel)
+     - -
+     - -
+     - full-pass-s
    * - place-t
      - place-s, 2f9e919 (APP channels also blocked in global placement)
      - stopped in placement repair
