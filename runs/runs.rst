@@ -368,6 +368,36 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - full-pass-s
+   * - place-u
+     - ea77af4, b61002e (no strips in the last 240 um before the APP column)
+     - detailed placement, setup repair
+     - -0.20
+     - -0.55
+     - -
+     - -
+     - -
+     - 2.99 (design area)
+     - full-pass-s
+   * - cts-u
+     - place-u
+     - clock tree, leaf sizing, SRAM taps, repair
+     - 0.00
+     - -
+     - 0.05
+     - -
+     - -
+     - 3.22 (design area)
+     - full-pass-s
+   * - grt-u
+     - cts-u, ae4a813 (Metal2 0.45, Metal3 0.3)
+     - global route
+     - -0.61 (on its parasitics)
+     - -16.0
+     - -0.24
+     - 0 (23 edges after ten iterations)
+     - -
+     - -
+     - full-pass-s
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
