@@ -89,3 +89,9 @@ The repair before detailed routing, which stopped run g twice with GRT-0229, ran
   tns max -0.59
   wns max -0.14
   worst slack min -0.03
+
+.. image:: placed-u.png
+
+The picture is the detailed placement of run u, written by ``make place`` (``flow/picture.py``): the regions (blue) with the strips' traces, the logic north and south of the APP column, and the last 240 um of the Q store region without strips.
+
+The project's clock check on the tree database of run u, on placement parasitics at the slow corner, gives a clk skew of 0.544 ns and an insertion delay of 2.95 ns against 0.30 and 2.0 planned (run g, routed and extracted: 1.038 and 2.62 ns).

@@ -11,8 +11,11 @@ The picture is the routed database of run g: the channel buffer on the west edge
 
 **The design is not signed off.**
 Run g carried the RTL of commit ea77af4 from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after its first iteration with 93,222 router violations, to GDS, and `signoff run` judged that layout in both modes at every corner ([runs/full-pass-g.rst](runs/full-pass-g.rst)); all 34 checks ended, in 79 minutes, and the verdict is SIGNOFF FAIL, with drc failing and routing, lvs, antenna, slack, electrical, clocks and mutants open.
-The router's violations fill the decoder and demodulator, where cells take 75% to 86% of the rows after the tree, and with them come the setup, slew, capacitance, antenna and LVS misses that signoff reports.
-Every miss is listed in `signoff/pending` with its figure.
+The router's markers there followed the cell density, which reached 80% to 100% of the rows in the Q store and state regions after the tree.
+
+Run u, on the same RTL, keeps other logic out of 60% of each region during global placement, sizes the clock leaves for slew and repairs timing before detailed routing ([runs/full-pass-s.rst](runs/full-pass-s.rst)).
+Its regions run at 64% and 61% after global placement, global routing ends without overflow, setup is -0.14 ns after the pre-route repair, and the detailed router fell from 83,326 violations after its first iteration to 75 after its twelfth, where it was still running when this revision was recorded; no signoff run has judged run u yet.
+Every miss of run g is listed in `signoff/pending` with its figure.
 The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/full-pass.rst](runs/full-pass.rst).
 
 ## Targets and results
@@ -20,7 +23,7 @@ The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -3.41 ns, 961 of 38,151 endpoints, on the layout routed for one iteration without the pre-route repair (listed miss); -0.20 ns after the tree on placement parasitics | g |
-| placement target | within 5% of the period (-0.42 ns) | met (+0.07 ns) | g |
+| placement target | within 5% of the period (-0.42 ns) | met (-0.20 ns, TNS -0.55 ns); 0.00 ns after the tree, -0.61 ns at global route and -0.14 ns after the pre-route repair | u |
 | hold at fast corner | 50 ps uncertainty | -0.109 ns, 170 endpoints, Q store scan inputs (-0.261 ns and 125 at the slow corner; listed miss) | g |
 | APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.87 ns setup at the slow corner, +0.015 ns hold at the fast | g |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | g |
@@ -31,25 +34,26 @@ The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/
 | clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 1.038 and 2.62 ns slow, 0.462 and 1.216 ns fast (listed miss) | g |
 | clock slew | 150 ps at the typical corner (signoff clocks) | 332 ps, 5,813 of 18,773 register clock pins over, behind resized leaf buffers (listed miss) | g |
 | SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | 0.188 to 0.284 ns at the slow corner, u_msg0_2 -0.081 ns (listed miss) | g |
-| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 75.9% and 75.4% after global placement, 86.1% and 82.8% after the tree (listed miss) | g |
+| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.9% and 60.9% after global placement (run g: 75.9% and 75.4%) | u |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route; the detailed route, stopped after one iteration, leaves 93,222 router violations, and signoff's routing check finds 35,119 markers, 18,310 of them shorts (listed miss) | g |
+| global and detailed route of run u | no overflow, the router converges | no overflow at global route, 11.64 m; router violations 83,326, 34,386, 31,513, 4,353, 1,655, 753, 457, 273, 169, 149, 80, 75 after iterations 0 to 11 (still running when recorded) | u |
 | antenna | no violation | 514 nets, with repair after routing switched off (listed miss) | g |
 | slew and capacitance | Liberty limits | 262 slew and 60 capacitance pins over at the slow corner (listed miss) | g |
 | static IR drop | 3% per rail | 0.05% on VDD and VSS, fed over their TopMetal1 pins | g |
 | DRC | the kit's deck finds nothing | 14,615 markers, all on the routing layers and vias, from the unfinished route; front-end, well and extra rule sets clean (listed miss) | g |
 | LVS | clean | 3,378 shorts and 87 wires touching the channel buffer macro's inner Metal2, from the unfinished route (listed miss) | g |
-| SRAM DOUT load after global route | at most 64 fF | 13.8 fF at most on 576 nets | g |
+| SRAM DOUT load after global route | at most 64 fF | 51.9 fF at most on 576 nets (run g: 13.8 fF) | u |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
 | frame cycles | at most 9,062 | 7,736 | bench |
-| cells as placed | 32,000 planned (limit file bar 64,000) | 83,788 (69,606 synthesized without buffers and ties), 91,710 after the tree (listed miss) | g |
+| cells as placed | 32,000 planned (limit file bar 64,000) | 84,807 (69,606 synthesized without buffers and ties), 91,652 after the tree (listed miss) | u |
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.7% branches) | bench |
 | mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 (listed miss) | g |
 | clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the routed layout | g |
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | g |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | g |
 
-Runs: `g` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the layout of run g (RTL of commit ea77af4, flow of commit 8822d14, [runs/full-pass-g.rst](runs/full-pass-g.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same layout; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `u` is the flow of commit b61002e on the RTL of commit ea77af4 ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `g` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the layout of run g (RTL of commit ea77af4, flow of commit 8822d14, [runs/full-pass-g.rst](runs/full-pass-g.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same layout; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -64,13 +68,9 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the detailed route: run g stopped it after its first iteration with 93,222 violations (run m: 136,934 after two), spread over the decoder and demodulator, where the cells fill 75% to 86% of the rows after the tree; the routing, LVS, antenna, slack, electrical and clock misses of the signoff run follow from it or from the repairs that were left out (each listed in `signoff/pending`)
-- the timing repair before detailed routing: its incremental global route stopped run g twice with GRT-0229, so run g left it out (`PRE_ROUTE_REPAIR=0`)
-- chains of up to 45 rebuffer cells that the repair after the tree leaves on the loop integrator's carries, the worst setup paths of run g; taking them out inside the incremental route set off the same GRT-0229
-- the leaf clock buffers resized to sg13g2_buf_4 after the tree freed about 90,000 um2 in the regions but raised the typical-corner clock slew over 150 ps on 5,813 pins and the slow-corner skew to 1.04 ns
-- the ECO stage (`flow/eco.tcl`) and the hand-off views (`make views`) have not run
-- mutants: 22 of 30 caught, against 26 (listed in `signoff/pending` with the survivors' causes); a search of the eight survivors found none that changes a port value that the specification defines
-- clock skew and insertion delay against the plan, the early SRAM clock taps, the region density and the cell count (each listed in `signoff/pending` with its figure)
+- the detailed route, antenna repair, the ECO stage and the hand-off views of run u, and a signoff run on its layout (see below for what ran)
+- mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
+- clock skew and insertion delay against the plan, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
 
 Known weaknesses, none of them a failing check:
 
@@ -83,7 +83,8 @@ Known weaknesses, none of them a failing check:
 - the decoder's RTL assertions are guarded by the reset alone, so an RTL simulation from an all-ones start fires them before the reset has acted (the gate-level runs carry no assertions)
 - the bench reads STATUS.symbol_locked nowhere, and STATUS.code_locked only through `tx_range_en`
 - the first tie pass, ahead of the main placement, keeps the older column grouping, because row-ordered groups made the routability-driven placement diverge (run place-h); only the later pass groups by rows
-- the clock tree's typical-corner slew estimate exceeds 150 ps on some register and SRAM clock pins, behind leaf buffers that drive 450 to 830 um of wire (runs cts-b to cts-e)
+- the clock tree's typical-corner slew estimate exceeds 150 ps on some register and SRAM clock pins, behind leaf buffers that drive 450 to 830 um of wire (runs cts-b to cts-e); run u gives sg13g2_buf_8 to the leaves over 150 ps at the slow corner on placement parasitics, which is an estimate, not the routed slew
+- the global placement with the region strips comes close to diverging: it falls back to an earlier iteration at about 410 (runs s and u), and with the APP channels blocked as well it did diverge (run t)
 - the early tap of message macro u_msg0_2 comes after its read registers, because no tree net near it with a free fanout arrives early enough (runs m and g)
 
 ## Running it
