@@ -95,3 +95,32 @@ The repair before detailed routing, which stopped run g twice with GRT-0229, ran
 The picture is the detailed placement of run u, written by ``make place`` (``flow/picture.py``): the regions (blue) with the strips' traces, the logic north and south of the APP column, and the last 240 um of the Q store region without strips.
 
 The project's clock check on the tree database of run u, on placement parasitics at the slow corner, gives a clk skew of 0.544 ns and an insertion delay of 2.95 ns against 0.30 and 2.0 planned (run g, routed and extracted: 1.038 and 2.62 ns).
+
+Detailed route of run u
+-----------------------
+
+The router runs on 14 threads with up to 30 iterations and antenna repair after it.
+Its first iteration took 13 minutes, against 15 for run g on the same threads, and the count then fell as it had not in runs m and g:
+
+===========  ==========  ==========
+iteration    run u       run g
+===========  ==========  ==========
+0            83,326      93,222
+1            34,386      stopped
+2            31,513
+3            4,353
+4            1,655
+5            753
+6            457
+7            273
+8            169
+9            149
+10           80
+11 and 12    75
+===========  ==========  ==========
+
+At the tenth iteration 61 of the 80 markers lay in one 50 um square at (1700, 650) um, Metal2 shorts and spacing between a handful of nets, and the rest within 100 um of it.
+That square is in the last 240 um of the Q store region, which run u leaves without strips, and cells take 94% of it on the global route database, among them 18 sg13g2_buf_1 of the repairs and two sg13g2_buf_16 of the tree.
+So the next placement needs the strips, at a lower share, in that band too, or a density cap for the repair buffers, rather than a change of routing settings.
+
+The router was still in its later iterations when this record was written, so run u has no routed database yet, and the antenna repair, the final reports, the ECO stage, the views and a signoff run on it are still to come.
