@@ -68,7 +68,8 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the detailed route, antenna repair, the ECO stage and the hand-off views of run u, and a signoff run on its layout (see below for what ran)
+- the detailed route of run u was still running when this revision was recorded (75 violations after 12 of 30 iterations, in one 50 um square at the east end of the Q store region); its antenna repair, final reports, the ECO stage, the hand-off views and a signoff run on it have not run
+- the ECO stage (`flow/eco.tcl`) has not run on any routed database, so `make signoff` and `make views` are not shown to work from a clean checkout; the views script alone wrote the SDC, netlist, LEF abstract and the slow-corner SPEF and Liberty from run g's final database, about two minutes a step, and its typical and fast steps have not run
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
 - clock skew and insertion delay against the plan, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
 
