@@ -117,10 +117,23 @@ iteration    run u       run g
 9            149
 10           80
 11 and 12    75
+13           22
+14 and 15    21
+16 to 18     2
+19           0
 ===========  ==========  ==========
 
 At the tenth iteration 61 of the 80 markers lay in one 50 um square at (1700, 650) um, Metal2 shorts and spacing between a handful of nets, and the rest within 100 um of it.
 That square is in the last 240 um of the Q store region, which run u leaves without strips, and cells take 94% of it on the global route database, among them 18 sg13g2_buf_1 of the repairs and two sg13g2_buf_16 of the tree.
 So the next placement needs the strips, at a lower share, in that band too, or a density cap for the repair buffers, rather than a change of routing settings.
 
-The router was still in its later iterations when this record was written, so run u has no routed database yet, and the antenna repair, the final reports, the ECO stage, the views and a signoff run on it are still to come.
+The router ended without a violation after its twentieth iteration, 1 hour 53 minutes after it started:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0198] Complete detail routing.
+  [INFO GRT-0006] Repairing antennas, iteration 1.
+  [INFO GRT-0012] Found 542 antenna violations.
+
+The stubborn square at (1700, 650) um took iterations 13 to 19, so the placement fix above still stands for the next run, to shorten the route.
