@@ -10,6 +10,7 @@ BACKEND_ORFS = $(ORFS) \
   PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/route.tcl \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/post_global_route.tcl \
   PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/pre_detail_route.tcl \
+  POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/post_detail_route.tcl \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
 # timing views by corner
@@ -50,7 +51,7 @@ do-grt:
 ROUTE_THREADS ?= 14
 
 route: grt
-	$(call stale,5_2_route,pre_detail_route.tcl)
+	$(call stale,5_2_route,pre_detail_route.tcl post_detail_route.tcl)
 	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 do-route:

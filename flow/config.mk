@@ -70,6 +70,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # detailed routing instead, where the check reads the real wires.
 export SKIP_ANTENNA_REPAIR = 1
 # Each round of antenna repair reruns the detailed router on the whole block, so two rounds at most,
-# and the router stops after 30 passes.
+# and the router stops after 30 passes. The rounds run in the project's own hook after detailed
+# routing, which takes the fill out first (flow/post_detail_route.tcl).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 30
