@@ -137,3 +137,16 @@ The router ended without a violation after its twentieth iteration, 1 hour 53 mi
   [INFO GRT-0012] Found 542 antenna violations.
 
 The stubborn square at (1700, 650) um took iterations 13 to 19, so the placement fix above still stands for the next run, to shorten the route.
+
+The stage then stopped in its antenna repair and wrote no database:
+
+::
+
+  [INFO GRT-0012] Found 542 antenna violations.
+  [INFO DPL-0034] Detailed placement failed on the following 944 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+The pre-route hook places the fill before routing, so the repair found no free site for its diodes, and the flow's stage writes its database only after the repair, so the clean route of run u was lost.
+The same order on the routed database of run g (514 antenna nets) failed the same way on 745 diodes, and with the fill taken out first all 745 were placed with no failure.
+Antenna repair now runs in the project's hook after detailed routing (``flow/post_detail_route.tcl``, with ``SKIP_ANTENNA_REPAIR_POST_DRT = 1``), which saves the routed database first, takes the fill out, repairs and reroutes for at most two rounds and puts the fill back.
+That hook has not yet run inside a flow stage.

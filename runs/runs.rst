@@ -398,6 +398,16 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - full-pass-s
+   * - route-u
+     - grt-u, ec68843 (14 threads, 30 iterations, antenna repair)
+     - pre-route repair, detailed route to no violation after 20 iterations, then stopped in antenna repair (DPL-0036), no database written
+     - -0.14 (after the pre-route repair)
+     - -0.59
+     - -0.03
+     - -
+     - 0 (router, iteration 19)
+     - -
+     - full-pass-s
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
