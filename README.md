@@ -14,7 +14,7 @@ Run g carried the RTL of commit ea77af4 from a clean build through synthesis, pl
 The router's markers there followed the cell density, which reached 80% to 100% of the rows in the Q store and state regions after the tree.
 
 Run u, on the same RTL, keeps other logic out of 60% of each region during global placement, sizes the clock leaves for slew and repairs timing before detailed routing ([runs/full-pass-s.rst](runs/full-pass-s.rst)).
-Its regions run at 64% and 61% after global placement, global routing ends without overflow, setup is -0.14 ns after the pre-route repair, and the detailed router, which had stopped runs m and g with tens of thousands of violations, ended with none after 20 iterations (83,326 after its first); its antenna repair was running when this revision was recorded, and no signoff run has judged run u yet.
+Its regions run at 64% and 61% after global placement, global routing ends without overflow, setup is -0.14 ns after the pre-route repair, and the detailed router, which had stopped runs m and g with tens of thousands of violations, ended with none after 20 iterations (83,326 after its first). The stage then stopped in its antenna repair, whose diodes found no free site beside the fill placed before routing, and wrote no database, so run u has no routed layout and no signoff run has judged it. Antenna repair now runs in a hook of the project's own that saves the routed database first and takes the fill out for the diodes.
 Every miss of run g is listed in `signoff/pending` with its figure.
 The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/full-pass.rst](runs/full-pass.rst).
 
@@ -36,7 +36,7 @@ The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/
 | SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | 0.188 to 0.284 ns at the slow corner, u_msg0_2 -0.081 ns (listed miss) | g |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.9% and 60.9% after global placement (run g: 75.9% and 75.4%) | u |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route; the detailed route, stopped after one iteration, leaves 93,222 router violations, and signoff's routing check finds 35,119 markers, 18,310 of them shorts (listed miss) | g |
-| global and detailed route of run u | no overflow, the router converges | no overflow at global route, 11.64 m; router violations 83,326, 34,386, 31,513, 4,353, 1,655, 753, 457, 273, 169, 149, 80, 75, 75, 22, 21, 21, 2, 2, 2, 0 after iterations 0 to 19; 9.55 m of wire, 823,572 vias | u |
+| global and detailed route of run u | no overflow, the router converges | no overflow at global route, 11.64 m; router violations 83,326, 34,386, 31,513, 4,353, 1,655, 753, 457, 273, 169, 149, 80, 75, 75, 22, 21, 21, 2, 2, 2, 0 after iterations 0 to 19; 9.55 m of wire, 823,572 vias; the stage then stopped in antenna repair and wrote no database | u |
 | antenna | no violation | 514 nets, with repair after routing switched off (listed miss) | g |
 | slew and capacitance | Liberty limits | 262 slew and 60 capacitance pins over at the slow corner (listed miss) | g |
 | static IR drop | 3% per rail | 0.05% on VDD and VSS, fed over their TopMetal1 pins | g |
@@ -68,7 +68,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- run u: the detailed route ended with no violation, and its antenna repair (542 nets found in the first round) was running when this revision was recorded; its final reports, the ECO stage, the hand-off views and a signoff run on it have not run, so the signoff figures in `signoff/pending` are still those of run g
+- run u: the detailed route ended with no violation, and the stage then stopped in its antenna repair (DPL-0036 on 944 diodes, 542 antenna nets) without writing a database; the new hook (`flow/post_detail_route.tcl`) placed all 745 diodes of a trial on run g's routed database but has not yet run in a flow stage, so the route, final reports, ECO stage, views and a signoff run must be redone, and the signoff figures in `signoff/pending` are still those of run g
 - the ECO stage (`flow/eco.tcl`) has not run on any routed database, so `make signoff` and `make views` are not shown to work from a clean checkout; the views script alone wrote the SDC, netlist, LEF abstract and the slow-corner SPEF and Liberty from run g's final database, about two minutes a step, and its typical and fast steps have not run
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
 - clock skew and insertion delay against the plan, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
