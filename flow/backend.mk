@@ -75,7 +75,7 @@ eco: final
 	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_OUT)/routed.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(FLOW_OUT)/routed.spef
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/rebuffer_chains.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc

@@ -40,14 +40,9 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
 }
 repair_timing_helper
 
-# The repair can string rebuffer cells one behind another, as after the tree, so those are taken
-# out again.
-source [file join [file dirname [info script]] rebuffer_chains.tcl]
-set chained [chained_rebuffers]
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
-utl::info FLW 2027 "[llength $chained] chained rebuffer cells removed"
+# Rebuffer chains left from before routing are not removed here: remove_buffers inside the
+# incremental global route stopped OpenROAD with a segmentation fault in GlobalRouter::removeNet
+# (run v), after a setup repair that had resized 55 cells and inserted no rebuffer cell.
 
 # hold endpoints that repair leaves
 # repair_timing gives up on some scan inputs of the Q store words, whose gated clocks arrive late
