@@ -1,7 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_0_start.spef
+# parasitics as sign-off reads them
+# The extraction is nominal, and sign-off scales its capacitance by 1.12 at the slow corner and
+# 0.88 at the fast. With the scaled copies, this session's slack, slew and capacitance figures on
+# run v's final database equalled those of sign-off's slack and electrical checks (setup -2.515 ns,
+# hold -0.101 ns, 342 slew and 115 capacitance pins at the slow corner), where the nominal
+# extraction read -1.616 ns.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set scaled $::env(RESULTS_DIR)/6_0_start_$corner.spef
+  exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/6_0_start.spef > $scaled
+  if {[exec grep -c "^\\*C_UNIT $scale PF$" $scaled] != 1} {
+    utl::error FLW 2028 "the capacitance unit of 6_0_start.spef was not scaled for $corner"
+  }
+  read_spef -corner $corner $scaled
+}
 set block [ord::get_db_block]
 
 proc report_state {label} {
@@ -116,7 +129,13 @@ utl::info FLW 2022 "[dict size $touched] nets rerouted"
 
 # route the touched nets
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+# The antenna repair routes its nets again, and without this its guides were marked congested and
+# the detailed router stopped with DRT-0352 (run v).
+grt::set_allow_congestion 1
+# The router's iterations are bounded as in the route stage: in run v it stayed at 21 violations
+# from its 32nd iteration to its last.
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_arguments
 
 # Rerouted long nets can break the antenna rule again, so repair and route until clean.
