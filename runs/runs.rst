@@ -408,6 +408,46 @@ A dash marks a figure that the stage does not give.
      - 0 (router, iteration 19)
      - -
      - full-pass-s
+   * - route-v
+     - grt-u, d115fb6 (antenna repair in the project's hook)
+     - detailed route to no violation after 20 iterations, two rounds of antenna repair and routing (542, 48, then 5 antenna nets), fill
+     - -
+     - -
+     - -
+     - -
+     - 0 (router, each round)
+     - -
+     - full-pass-v
+   * - final-v
+     - route-v
+     - extraction, reports, GDS; signoff run in both modes at every corner
+     - -2.515 (signoff; flow's nominal extraction -1.62)
+     - -370.4 (signoff)
+     - -0.101 (signoff, slow; -0.057 fast)
+     - -
+     - 0 (signoff routing, DRC and LVS)
+     - 3.18 (design area, 69%)
+     - full-pass-v
+   * - eco-v
+     - final-v, 6c5e26e then f576c83
+     - ECO repair and reroute; stopped twice in OpenROAD (segmentation fault in buffer removal; DRT-0352 after antenna repair), no database
+     - +0.003 (flow, nominal, before reroute)
+     - -
+     - +0.050
+     - -
+     - 21 (router, after 64 iterations)
+     - -
+     - full-pass-v
+   * - eco-v2
+     - final-v, dfcc1ea (extraction scaled as signoff scales it)
+     - ECO repair and reroute
+     - +0.004 (flow, scaled, before reroute)
+     - -
+     - +0.050
+     - -
+     - 2,999 (router, third iteration; not ended at this record)
+     - -
+     - full-pass-v
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

@@ -5,55 +5,56 @@ It tracks the uplink carrier with a Costas loop and a 32-bit NCO, steers the tra
 Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
 It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macros of the kit's new release.
 
-![routed layout, run g](runs/routed.png)
+![routed layout, run v](runs/routed-v.png)
 
-The picture is the routed database of run g: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
+The picture is the routed final database of run v: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
 
 **The design is not signed off.**
-Run g carried the RTL of commit ea77af4 from a clean build through synthesis, placement, clock tree, global route with no overflow, and a detailed route that was stopped after its first iteration with 93,222 router violations, to GDS, and `signoff run` judged that layout in both modes at every corner ([runs/full-pass-g.rst](runs/full-pass-g.rst)); all 34 checks ended, in 79 minutes, and the verdict is SIGNOFF FAIL, with drc failing and routing, lvs, antenna, slack, electrical, clocks and mutants open.
-The router's markers there followed the cell density, which reached 80% to 100% of the rows in the Q store and state regions after the tree.
+Run v carried the RTL of commit ea77af4 through placement with the regions kept at 64% and 61%, clock tree, global route with no overflow, a detailed route that ended with no violation, antenna repair and GDS, and `signoff run` judged that final database in both modes at every corner ([runs/full-pass-v.rst](runs/full-pass-v.rst)).
+The run ended after 83 minutes with SIGNOFF FAIL: 21 checks pass, and routing, drc and lvs fail only on their pending rows, which no longer had any marker to cover (signoff's routing check, the kit's DRC deck with all its rule sets, and LVS found nothing), so the rows were removed; mutants, antenna (5 nets), slack (setup -2.515 ns, hold -0.101 ns), clocks (typical slew on 26 pins) and electrical (341 slew and 115 capacitance pins at the slow corner) stay open.
+The ECO stage has not yet written a routed database: its first attempt stopped in OpenROAD (a segmentation fault in buffer removal, then DRT-0352 in its antenna repair), and the attempt with those causes removed is recorded in the same file.
 
-Run u, on the same RTL, keeps other logic out of 60% of each region during global placement, sizes the clock leaves for slew and repairs timing before detailed routing ([runs/full-pass-s.rst](runs/full-pass-s.rst)).
-Its regions run at 64% and 61% after global placement, global routing ends without overflow, setup is -0.14 ns after the pre-route repair, and the detailed router, which had stopped runs m and g with tens of thousands of violations, ended with none after 20 iterations (83,326 after its first). The stage then stopped in its antenna repair, whose diodes found no free site beside the fill placed before routing, and wrote no database, so run u has no routed layout and no signoff run has judged it. Antenna repair now runs in a hook of the project's own that saves the routed database first and takes the fill out for the diodes.
-Every miss of run g is listed in `signoff/pending` with its figure.
-The earlier full pass, run m on the RTL of commit 557742c, is recorded in [runs/full-pass.rst](runs/full-pass.rst).
+Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast, which the flow did not: the flow's final report read setup -1.62 ns where sign-off reads -2.52 ns, and OpenSTA on the flow's extraction scaled the same way gives sign-off's slack, slew and capacitance figures exactly.
+The ECO now reads the scaled extraction; the stages before it still repair on nominal values.
+Every miss of run v is listed in `signoff/pending` with its figure.
+The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -3.41 ns, 961 of 38,151 endpoints, on the layout routed for one iteration without the pre-route repair (listed miss); -0.20 ns after the tree on placement parasitics | g |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -2.515 ns, 918 of 38,152 endpoints, TNS -370.4 ns, on the routed final database before any ECO (listed miss); the ECO's repair on the same parasitics reached +0.004 ns before its reroute | v |
 | placement target | within 5% of the period (-0.42 ns) | met (-0.20 ns, TNS -0.55 ns); 0.00 ns after the tree, -0.61 ns at global route and -0.14 ns after the pre-route repair | u |
-| hold at fast corner | 50 ps uncertainty | -0.109 ns, 170 endpoints, Q store scan inputs (-0.261 ns and 125 at the slow corner; listed miss) | g |
-| APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.87 ns setup at the slow corner, +0.015 ns hold at the fast | g |
-| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | g |
-| outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | g |
-| starting utilization | 56% | 56.1% (64% after placement, 68% after routing) | g |
-| macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | g |
-| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 933 to 934 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | g |
-| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 1.038 and 2.62 ns slow, 0.462 and 1.216 ns fast (listed miss) | g |
-| clock slew | 150 ps at the typical corner (signoff clocks) | 332 ps, 5,813 of 18,773 register clock pins over, behind resized leaf buffers (listed miss) | g |
-| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | 0.188 to 0.284 ns at the slow corner, u_msg0_2 -0.081 ns (listed miss) | g |
+| hold at fast corner | 50 ps uncertainty | -0.057 ns, 21 endpoints, Q store scan inputs (-0.101 ns and 4 at the slow corner, -0.075 ns and 6 typical; listed miss) | v |
+| APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.28 ns setup at the slow corner; no pclk endpoint among the hold misses | v |
+| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | v |
+| outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | v |
+| starting utilization | 56% | 56.1% (64% after placement, 69% in the routed database) | v |
+| macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | v |
+| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 933 to 934 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | v |
+| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.799 and 2.525 ns slow, 0.385 and 1.195 ns fast, on the flow's nominal extraction (listed miss) | v |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 186 ps, 26 of 18,773 register clock pins over (listed miss) | v |
+| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | 0.207 to 0.392 ns at the slow corner, seven macros under 0.25 ns (listed miss) | v |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.9% and 60.9% after global placement (run g: 75.9% and 75.4%) | u |
-| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route; the detailed route, stopped after one iteration, leaves 93,222 router violations, and signoff's routing check finds 35,119 markers, 18,310 of them shorts (listed miss) | g |
-| global and detailed route of run u | no overflow, the router converges | no overflow at global route, 11.64 m; router violations 83,326, 34,386, 31,513, 4,353, 1,655, 753, 457, 273, 169, 149, 80, 75, 75, 22, 21, 21, 2, 2, 2, 0 after iterations 0 to 19; 9.55 m of wire, 823,572 vias; the stage then stopped in antenna repair and wrote no database | u |
-| antenna | no violation | 514 nets, with repair after routing switched off (listed miss) | g |
-| slew and capacitance | Liberty limits | 262 slew and 60 capacitance pins over at the slow corner (listed miss) | g |
-| static IR drop | 3% per rail | 0.05% on VDD and VSS, fed over their TopMetal1 pins | g |
-| DRC | the kit's deck finds nothing | 14,615 markers, all on the routing layers and vias, from the unfinished route; front-end, well and extra rule sets clean (listed miss) | g |
-| LVS | clean | 3,378 shorts and 87 wires touching the channel buffer macro's inner Metal2, from the unfinished route (listed miss) | g |
+| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.64 m), no router violation after detailed routing and antenna repair (9.57 m, 833,619 vias); signoff's routing check passes | v |
+| detailed route | the router converges | violations 83,326 after the first iteration, none after the twentieth (1 h 53 min on 14 threads); two antenna rounds of 14 and 7 iterations, each ending with none | v |
+| antenna | no violation | 5 nets after two rounds of repair (542, then 48, then 5; listed miss) | v |
+| slew and capacitance | Liberty limits | 341 slew and 115 capacitance pins over at the slow corner (listed miss) | v |
+| static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
+| DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets; the check failed only on its pending row, since removed (density not checked by the command) | v |
+| LVS | clean | signoff's lvs check passes (14 items; the SRAMs are black boxes) | v |
 | SRAM DOUT load after global route | at most 64 fF | 51.9 fF at most on 576 nets (run g: 13.8 fF) | u |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
 | frame cycles | at most 9,062 | 7,736 | bench |
-| cells as placed | 32,000 planned (limit file bar 64,000) | 84,807 (69,606 synthesized without buffers and ties), 91,652 after the tree (listed miss) | u |
+| cells as placed | 32,000 planned (specification limit 64,000) | 84,807 (69,606 synthesized without buffers and ties), 91,652 after the tree, 93,457 routed with 1,042 antenna diodes (listed miss) | u, v |
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.7% branches) | bench |
-| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 (listed miss) | g |
-| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the routed layout | g |
-| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | g |
-| equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | g |
+| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 (listed miss) | v |
+| clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the routed layout | v |
+| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | v |
+| equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | v |
 
-Runs: `u` is the flow of commit b61002e on the RTL of commit ea77af4 ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `g` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the layout of run g (RTL of commit ea77af4, flow of commit 8822d14, [runs/full-pass-g.rst](runs/full-pass-g.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same layout; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -64,14 +65,15 @@ The specification's size table carries the measured counts.
 The RTL was frozen at commit 557742c and changed after that only for the five findings of a second reading of the plan (R11 to R15 in the review table of `doc/design_review.rst`), each shown by a test that failed on the frozen RTL: the transmit NCO keeps every fraction bit of its step (run `turnaround`), the core reset reaches the core and the east port only at `clk` edges (run `reset_beat`), the APB bridge answers from its synchronized copy of the core reset flag only, and `parity_ok` needs the last iteration to leave every hard decision as read (run `early_stop`). The RTL is frozen again at commit ea77af4.
 A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
-Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree and pre-route scripts, the scan shift simulation of every chain, and `signoff` runs on routed layouts in both modes (runs m and g).
+Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree, pre-route and antenna scripts, the scan shift simulation of every chain, a detailed route without violations, and `signoff` runs on routed layouts in both modes (runs m, g and v); on run v signoff's routing, DRC and LVS checks find nothing.
 
 Open:
 
-- run u: the detailed route ended with no violation, and the stage then stopped in its antenna repair (DPL-0036 on 944 diodes, 542 antenna nets) without writing a database; the new hook (`flow/post_detail_route.tcl`) placed all 745 diodes of a trial on run g's routed database but has not yet run in a flow stage, so the route, final reports, ECO stage, views and a signoff run must be redone, and the signoff figures in `signoff/pending` are still those of run g
-- the ECO stage (`flow/eco.tcl`) has not run on any routed database, so `make signoff` and `make views` are not shown to work from a clean checkout; the views script alone wrote the SDC, netlist, LEF abstract and the slow-corner SPEF and Liberty from run g's final database, about two minutes a step, and its typical and fast steps have not run
+- the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it first stopped in OpenROAD's buffer removal (segmentation fault), then in the router after its antenna repair (DRT-0352); both causes are removed and the third attempt is recorded in [runs/full-pass-v.rst](runs/full-pass-v.rst); so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written the slow-corner views of run g only
+- setup, hold, slew and capacitance on the routed layout (run v: setup -2.515 ns, 341 slew pins): the stages before the ECO repair on nominal capacitance, and sign-off scales it by 1.12 at the slow corner; the ECO's design repair leaves long nets behind weak drivers, such as a sg13g2_nor3_1 driving 935 um to a clock gate's enable
+- antenna: 5 nets after two rounds of repair in the route stage
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
-- clock skew and insertion delay against the plan, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
+- clock skew and insertion delay against the plan, clock slew at the typical corner, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
 
 Known weaknesses, none of them a failing check:
 
@@ -86,7 +88,7 @@ Known weaknesses, none of them a failing check:
 - the first tie pass, ahead of the main placement, keeps the older column grouping, because row-ordered groups made the routability-driven placement diverge (run place-h); only the later pass groups by rows
 - the clock tree's typical-corner slew estimate exceeds 150 ps on some register and SRAM clock pins, behind leaf buffers that drive 450 to 830 um of wire (runs cts-b to cts-e); run u gives sg13g2_buf_8 to the leaves over 150 ps at the slow corner on placement parasitics, which is an estimate, not the routed slew
 - the global placement with the region strips comes close to diverging: it falls back to an earlier iteration at about 410 (runs s and u), and with the APP channels blocked as well it did diverge (run t)
-- the early tap of message macro u_msg0_2 comes after its read registers, because no tree net near it with a free fanout arrives early enough (runs m and g)
+- the early taps of seven macros fall short of the plan's 0.25 ns at the slow corner (run v), because the repeaters beside the macros' clock pins and the routed branches make them later than the tree's 0.40 ns on placement parasitics
 
 ## Running it
 
