@@ -79,6 +79,14 @@ The run took 83 minutes on 7 jobs, drc the last at 4,980 s:
 
 Routing, DRC and LVS failed only because their pending rows, written for run g, had nothing left to cover: the router's checker, the kit's main deck and its front-end, well and five extra rule sets found no marker, and LVS matched.
 The three rows were removed from ``signoff/pending``.
+With the rows removed, ``signoff run signoff/walrus_mdm.toml -D stage=final --only routing,lvs -j 4`` on the same database gave:
+
+::
+
+  PASS  routing      6 of 6 items passed, 761 s
+  PASS  lvs          13 of 13 items passed, 1258 s
+
+DRC was not run again (83 minutes); its decks had found no marker in the full run.
 The open checks, each in ``signoff/pending`` with its figure:
 
 =====================  ==========================================================================
@@ -111,6 +119,13 @@ The project's own checks on the same database (``6_final.v``, ``final.odb``, ``f
   0.087 to 0.148 ns at the fast corner (plan 0.10 to 0.40)
 
 So skew and insertion at the slow corner and skew at the fast corner stay over the plan, as do the early taps of seven macros (the channel buffer, u_app0, u_app1, u_msg0_0, u_msg0_2, u_msg1_1 and u_msg1_2 at the slow corner; the channel buffer, u_app0 and u_msg0_2 at the fast); insertion at the fast corner is within it.
+
+Hand-off views
+--------------
+
+The views script (``flow/views.tcl``, one corner a session) wrote the SDC, netlist, LEF abstract, and SPEF and Liberty for the slow, typical and fast corners from the final database of run v, in 6 minutes 26 seconds on two threads; the typical and fast steps ran here for the first time.
+The first rising arc of the three Liberty views reads 1.705, 1.137 and 0.796 ns at 1.08, 1.20 and 1.32 V, so each view carries its own corner.
+These are views of the final database; ``make views`` writes them from the ECO's result, which does not exist yet.
 
 Sign-off's parasitics against the flow's
 ----------------------------------------
