@@ -142,7 +142,18 @@ Loaded with the flow's extraction scaled the same way, OpenSTA gave sign-off's f
 
 against sign-off's -2.5151 ns, -0.10138 ns, 341 slew and 115 capacitance pins and 370.4 ns.
 The ECO stage now reads the scaled copies (commit dfcc1ea).
-The stages before routing still estimate with the nominal values, which is why a repair that meets timing there leaves the routed design short; scaling the flow's layer capacitance per corner from the start is the next change to the flow.
+The stages before routing still estimate with the nominal values, which is why a repair that meets timing there leaves the routed design short.
+On run u's global route database, before the pre-route repair, OpenSTA with the platform's layer values gave the first line below, and with the same values and their capacitance scaled per corner (``set_layer_rc -corner``, 1.12 slow, 0.88 fast) the second:
+
+::
+
+  grt nominal: setup -0.607 hold -0.062 slew 54 cap 5
+  tns max -16.01
+  grt scaled: setup -1.322 hold -0.075 slew 77 cap 12
+  tns max -132.96
+
+So the pre-route repair, which ended at -0.14 ns on nominal values, was aiming at a target 0.7 ns too easy.
+Scaling the flow's layer capacitance per corner from the tree on is the next change to the flow; it has not been run.
 
 ECO stage
 ---------
