@@ -3,7 +3,7 @@ load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
 # parasitics as sign-off reads them
 # The extraction is nominal, and sign-off scales its capacitance by 1.12 at the slow corner and
-# 0.88 at the fast. With the scaled copies, this session's slack, slew and capacitance figures on
+# 0.88 at the fast. With the scaled copies, OpenSTA's slack, slew and capacitance figures on
 # run v's final database equalled those of sign-off's slack and electrical checks (setup -2.515 ns,
 # hold -0.101 ns, 342 slew and 115 capacitance pins at the slow corner), where the nominal
 # extraction read -1.616 ns.
