@@ -3,10 +3,10 @@ load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
 # parasitics as sign-off reads them
 # The extraction is nominal, and sign-off scales its capacitance by 1.12 at the slow corner and
-# 0.88 at the fast. With the scaled copies, OpenSTA's slack, slew and capacitance figures on
-# run v's final database equalled those of sign-off's slack and electrical checks (setup -2.515 ns,
-# hold -0.101 ns, 342 slew and 115 capacitance pins at the slow corner), where the nominal
-# extraction read -1.616 ns.
+# 0.88 at the fast. With the scaled copies, OpenSTA's figures on run v's final database equalled
+# those of sign-off's slack and electrical checks (setup -2.515 ns, hold -0.101 ns, 115 capacitance
+# pins at the slow corner) but for one slew pin (342 against 341), where the nominal extraction
+# read -1.616 ns.
 foreach {corner scale} {slow 1.12 fast 0.88} {
   set scaled $::env(RESULTS_DIR)/6_0_start_$corner.spef
   exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/6_0_start.spef > $scaled

@@ -133,7 +133,7 @@ Sign-off's parasitics against the flow's
 The flow's final report reads setup -1.62 ns where sign-off reads -2.52 ns on the same database.
 Sign-off extracts with the kit's nominal rules, as the flow does, and then scales capacitance by 1.12 at the slow corner and 0.88 at the fast (its SPEF headers carry ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``).
 The worst paths are long wires behind weak drivers, where that 12% counts twice, in the wire's delay and in the driver's slew: the Q store's load select register drives 412 fF at 2.1 ns of slew, and the next inverter 246 fF at 1.9 ns.
-Loaded with the flow's extraction scaled the same way, OpenSTA gave sign-off's figures to the digit:
+Loaded with the flow's extraction scaled the same way, OpenSTA gave sign-off's figures, but for one slew pin:
 
 ::
 

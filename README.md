@@ -14,7 +14,7 @@ Run v carried the RTL of commit ea77af4 through placement with the regions kept 
 The run ended after 83 minutes with SIGNOFF FAIL: 21 checks pass, and routing, drc and lvs fail only on their pending rows, which no longer had any marker to cover (signoff's routing check, the kit's DRC deck with all its rule sets, and LVS found nothing), so the rows were removed, and routing and lvs, run again without them on the same database, pass; mutants, antenna (5 nets), slack (setup -2.515 ns, hold -0.101 ns), clocks (typical slew on 26 pins) and electrical (341 slew and 115 capacitance pins at the slow corner) stay open.
 The ECO stage has not yet written a routed database: its first attempt stopped in OpenROAD (a segmentation fault in buffer removal, then DRT-0352 in its antenna repair), and the attempt with those causes removed is recorded in the same file.
 
-Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast, which the flow did not: the flow's final report read setup -1.62 ns where sign-off reads -2.52 ns, and OpenSTA on the flow's extraction scaled the same way gives sign-off's slack, slew and capacitance figures exactly.
+Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast, which the flow did not: the flow's final report read setup -1.62 ns where sign-off reads -2.52 ns, and OpenSTA on the flow's extraction scaled the same way gives sign-off's slack and capacitance figures, and its slew count but for one pin.
 The ECO now reads the scaled extraction; the stages before it still repair on nominal values.
 Every miss of run v is listed in `signoff/pending` with its figure.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
