@@ -169,11 +169,22 @@ On the scaled extraction its repair reached:
   [INFO FLW-2020] repaired, before routing: setup 0.004 ns, hold 0.050 ns, 111 slew and 70 capacitance violations
   [INFO FLW-2022] 1589 nets rerouted
 
-Its router started from 23,640 violations after the first iteration and 2,999 after the third; the attempt had not ended when this record was written, and no signoff run has judged an ECO result.
+Its router went from 23,640 violations after the first iteration to between 230 and 295 from the seventh to the 29th, and to 72 after the 30th and last; the antenna check then found 50 nets, the repair put in 76 diodes, and the router stopped again with DRT-0352:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 72.
+  [INFO ANT-0002] Found 50 net violations.
+  [INFO GRT-0015] Inserted 76 diodes.
+  Error: eco.tcl, 147 DRT-0352
+
+So ``grt::set_allow_congestion 1`` ahead of the repair does not keep its guides from being marked congested, and no ECO attempt has written a routed database; no signoff run has judged an ECO result.
+This repair also resized 187 cells and added 177 buffers and 326 hold buffers, against 55, 168 and 400 in the first attempt, and its reroute did not converge where the first one had come to 21.
 
 Next
 ----
 
 - Scale the flow's capacitance per corner as sign-off does, from placement on, so that the repairs before routing aim at the figures that sign-off reads.
 - Find why the design repair leaves 111 slew and 70 capacitance pins: long nets from weak drivers to the clock gates' enable pins (a sg13g2_nor3_1 driving 935 um to ``u_regs.u_read_gate``) and APP read registers driving 490 fF.
+- Make the ECO's antenna repair route without congested guides (DRT-0352 in both attempts), or repair antennas only in the route stage and keep the ECO's reroute away from them.
 - Strips at a lower share in the last 240 um of the Q store region before the APP column, where the router spent iterations 13 to 19.

@@ -440,12 +440,12 @@ A dash marks a figure that the stage does not give.
      - full-pass-v
    * - eco-v2
      - final-v, dfcc1ea (extraction scaled as signoff scales it)
-     - ECO repair and reroute
+     - ECO repair and reroute; stopped with DRT-0352 after antenna repair, no database
      - +0.004 (flow, scaled, before reroute)
      - -
      - +0.050
      - -
-     - 2,999 (router, third iteration; not ended at this record)
+     - 72 (router, after 30 iterations)
      - -
      - full-pass-v
 

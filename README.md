@@ -12,7 +12,7 @@ The picture is the routed final database of run v: the channel buffer on the wes
 **The design is not signed off.**
 Run v carried the RTL of commit ea77af4 through placement with the regions kept at 64% and 61%, clock tree, global route with no overflow, a detailed route that ended with no violation, antenna repair and GDS, and `signoff run` judged that final database in both modes at every corner ([runs/full-pass-v.rst](runs/full-pass-v.rst)).
 The run ended after 83 minutes with SIGNOFF FAIL: 21 checks pass, and routing, drc and lvs fail only on their pending rows, which no longer had any marker to cover (signoff's routing check, the kit's DRC deck with all its rule sets, and LVS found nothing), so the rows were removed, and routing and lvs, run again without them on the same database, pass; mutants, antenna (5 nets), slack (setup -2.515 ns, hold -0.101 ns), clocks (typical slew on 26 pins) and electrical (341 slew and 115 capacitance pins at the slow corner) stay open.
-The ECO stage has not yet written a routed database: its first attempt stopped in OpenROAD (a segmentation fault in buffer removal, then DRT-0352 in its antenna repair), and the attempt with those causes removed is recorded in the same file.
+The ECO stage has not yet written a routed database: its attempts stopped in OpenROAD, once with a segmentation fault in buffer removal and twice with DRT-0352 in the router after its antenna repair, as recorded in the same file.
 
 Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast, which the flow did not: the flow's final report read setup -1.62 ns where sign-off reads -2.52 ns, and OpenSTA on the flow's extraction scaled the same way gives sign-off's slack and capacitance figures, and its slew count but for one pin.
 The ECO now reads the scaled extraction; the stages before it still repair on nominal values.
@@ -69,7 +69,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it first stopped in OpenROAD's buffer removal (segmentation fault), then in the router after its antenna repair (DRT-0352); both causes are removed and the third attempt is recorded in [runs/full-pass-v.rst](runs/full-pass-v.rst); so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
+- the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it first stopped in OpenROAD's buffer removal (segmentation fault), then twice in the router after its antenna repair (DRT-0352, route guides marked congested), the second time with congestion allowed for that repair and with the repair on sign-off's scaled parasitics ([runs/full-pass-v.rst](runs/full-pass-v.rst)); so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
 - setup, hold, slew and capacitance on the routed layout (run v: setup -2.515 ns, 341 slew pins): the stages before the ECO repair on nominal capacitance, and sign-off scales it by 1.12 at the slow corner; the ECO's design repair leaves long nets behind weak drivers, such as a sg13g2_nor3_1 driving 935 um to a clock gate's enable
 - antenna: 5 nets after two rounds of repair in the route stage
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
