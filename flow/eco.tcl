@@ -129,8 +129,9 @@ utl::info FLW 2022 "[dict size $touched] nets rerouted"
 
 # route the touched nets
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# The antenna repair routes its nets again, and without this its guides were marked congested and
-# the detailed router stopped with DRT-0352 (run v).
+# The antenna repair routes its nets again, and its guides were marked congested, so that the
+# detailed router stopped with DRT-0352 (run v). Allowing congestion here did not prevent that in
+# run v's second ECO; the cause is open.
 grt::set_allow_congestion 1
 # The router's iterations are bounded as in the route stage: in run v it stayed at 21 violations
 # from its 32nd iteration to its last.
