@@ -1,3 +1,6 @@
+# wire capacitance by corner, as sign-off scales it
+source $::env(FLOW_DIR)/rc_corners.tcl
+
 # leaf clock buffers
 # The tree builder drives every leaf with sg13g2_buf_16: about 2,800 of them and 127,000 um2 after
 # the tree of run m, a tenth of the Q store region, where detailed routing then failed. A leaf

@@ -1,3 +1,6 @@
+# wire capacitance by corner, as sign-off scales it
+source $::env(FLOW_DIR)/rc_corners.tcl
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # layer capacity
