@@ -129,10 +129,12 @@ utl::info FLW 2022 "[dict size $touched] nets rerouted"
 
 # route the touched nets
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# The antenna repair routes its nets again, and its guides were marked congested, so that the
-# detailed router stopped with DRT-0352 (run v). Allowing congestion here did not prevent that in
-# run v's second ECO; the cause is open.
+# The incremental route and the antenna repair's own reroute may end with overflow, whose guides
+# are marked congested; the detailed router stopped on them with DRT-0352 after the antenna repair
+# in both ECO attempts on run v. They are written again unmarked before each detailed route.
+source $::env(FLOW_DIR)/guides.tcl
 grt::set_allow_congestion 1
+clear_congested_guides "ECO reroute"
 # The router's iterations are bounded as in the route stage: in run v it stayed at 21 violations
 # from its 32nd iteration to its last.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
@@ -142,7 +144,8 @@ detailed_route {*}$route_arguments
 # Rerouted long nets can break the antenna rule again, so repair and route until clean.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion
+  clear_congested_guides "ECO antenna repair round [expr {$rounds + 1}]"
   detailed_route {*}$route_arguments
   incr rounds
 }

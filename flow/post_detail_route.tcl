@@ -8,10 +8,12 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 # 944 instances (DPL-0036, run u), so the fill comes out for the repair and goes back after it.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+source $::env(FLOW_DIR)/guides.tcl
 remove_fillers
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+  repair_antennas -allow_congestion
+  clear_congested_guides "antenna repair round [expr {$rounds + 1}]"
   detailed_route {*}$route_arguments
   incr rounds
 }

@@ -8,6 +8,13 @@
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
+# The repair's incremental global route can stop the stage: GRT-0228 (an edge usage of 65535) ended
+# two of three trials of this repair on run w's global route database, and GRT-0229 ended run g
+# twice. Which repair moves it makes depends on the thread count, so the repair runs on a fixed
+# count, that of the trial that ran through, and the router gets the stage's count back after it.
+set pre_route_threads 5
+set_thread_count $pre_route_threads
+
 # The routes are read from the database on their first use, and the incremental router and the
 # parasitic estimate see none until then.
 if {![grt::have_routes]} {
@@ -73,6 +80,17 @@ report_worst_slack -min
 
 # The repair's incremental route stopped run g twice with GRT-0229 (an edge usage of 65535, after
 # about 700 repair passes), so a run can leave the repair to the ECO stage with PRE_ROUTE_REPAIR=0.
+
+# Margins: sign-off reads the routed wires as longer and more loaded than the global routes. On
+# run v the flow's nominal figures went from setup -0.14 ns after this repair to -1.62 ns on the
+# extracted layout, the worst paths being weak gates that drove long wires at up to 2.4 ns of slew,
+# just inside the limit. The design repair therefore keeps slew 40% and capacitance 20% inside the
+# limits, and the timing repair aims at 0.3 ns of setup slack. On run w's global route database the
+# trial with these margins ended at setup -0.26 ns, TNS -1.5 ns, hold -0.03 ns, 4 slew and no
+# capacitance violations on scaled estimates (from -1.40 ns, -57.0 ns, -0.06 ns, 72 and 20).
+set ::env(SLEW_MARGIN) 40
+set ::env(CAP_MARGIN) 20
+set ::env(SETUP_SLACK_MARGIN) 0.3
 if {![info exists ::env(PRE_ROUTE_REPAIR)] || $::env(PRE_ROUTE_REPAIR)} {
   global_route -start_incremental -allow_congestion -congestion_iterations 10
   repair_design_helper
@@ -93,6 +111,19 @@ if {![info exists ::env(PRE_ROUTE_REPAIR)] || $::env(PRE_ROUTE_REPAIR)} {
   check_placement
   global_route -end_incremental -allow_congestion -congestion_iterations 10
 }
+
+# antenna repair on the global routes
+# After detailed routing, two rounds of repair took 63 minutes of run v's route stage (542 nets and
+# 944 diodes in the first), because each round reruns the detailed router on the whole block.
+# Diodes put in here are routed with everything else; the rounds after detailed routing remain
+# for what the real wires show. The repair's incremental route may end with overflow, and its
+# congested guides would stop the detailed router, so they are written again unmarked.
+source $::env(FLOW_DIR)/guides.tcl
+repair_antennas -iterations 1 -allow_congestion
+check_placement
+clear_congested_guides "antenna repair on global routes"
+
+set_thread_count $::env(NUM_CORES)
 
 # Fill cells go in before detailed routing, which then routes around them cleanly. The platform's
 # list holds decap cells, which break Metal1 spacing here, so FILL_CELLS names plain fill only.
