@@ -141,16 +141,20 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_arguments
 
-# Rerouted long nets can break the antenna rule again, so repair and route until clean.
+# Rerouted long nets can break the antenna rule again, so repair and route again, in as many rounds
+# as the route stage allows.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas -allow_congestion
   clear_congested_guides "ECO antenna repair round [expr {$rounds + 1}]"
   detailed_route {*}$route_arguments
   incr rounds
 }
-if {[check_antennas]} {
-  utl::error FLW 2023 "antenna violations remain after the ECO"
+# Nets that still break the antenna rule are left to sign-off's antenna check, as after the route
+# stage's rounds, so that the repaired timing reaches a database.
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+  utl::warn FLW 2023 "$antenna_nets nets break the antenna rule after $rounds rounds of repair"
 }
 if {![design_is_routed]} {
   utl::error FLW 2024 "the ECO left nets unrouted"
