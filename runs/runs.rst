@@ -448,6 +448,46 @@ A dash marks a figure that the stage does not give.
      - 72 (router, after 30 iterations)
      - -
      - full-pass-v
+   * - place-w
+     - ea77af4, 629b0f4 (clean build)
+     - detailed placement, setup repair
+     - -0.20
+     - -0.55
+     - -
+     - -
+     - -
+     - 2.99 (design area)
+     - full-pass-w
+   * - cts-w
+     - place-w, 629b0f4 (capacitance scaled by corner)
+     - clock tree, leaf sizing, SRAM taps, repair
+     - -0.05 (scaled)
+     - -
+     - 0.05
+     - -
+     - -
+     - 3.22 (design area)
+     - full-pass-w
+   * - grt-w
+     - cts-w
+     - global route
+     - -1.40 (on its parasitics, scaled)
+     - -57.0
+     - -0.06
+     - 0
+     - -
+     - 3.16 (design area)
+     - full-pass-w
+   * - route-w
+     - grt-w, 440d156 (pre-route repair with margins, antenna repair on global routes)
+     - pre-route repair, antenna repair, detailed route stopped in its iterations when the session closed, no database
+     - -0.26 (after the pre-route repair, scaled)
+     - -1.47
+     - -0.03
+     - -
+     - 2,481 (router, after six iterations)
+     - -
+     - full-pass-w
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

@@ -15,7 +15,8 @@ The run ended after 83 minutes with SIGNOFF FAIL: 21 checks pass, and routing, d
 The ECO stage has not yet written a routed database: its attempts stopped in OpenROAD, once with a segmentation fault in buffer removal and twice with DRT-0352 in the router after its antenna repair, as recorded in the same file.
 
 Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast, which the flow did not: the flow's final report read setup -1.62 ns where sign-off reads -2.52 ns, and OpenSTA on the flow's extraction scaled the same way gives sign-off's slack and capacitance figures, and its slew count but for one pin.
-The ECO now reads the scaled extraction; the stages before it still repair on nominal values.
+Since commit 629b0f4 the flow scales its wire capacitance the same way from the clock tree on, and the ECO reads the scaled extraction.
+Run w ([runs/full-pass-w.rst](runs/full-pass-w.rst)) took the same RTL from a clean build with these changes and with a pre-route repair that keeps margins (slew 40%, capacitance 20%, setup 0.3 ns): on its scaled global route estimate setup went from -1.40 ns to -0.26 ns (TNS -57.0 to -1.47 ns) and hold from -0.06 to -0.03 ns. Its detailed route was still in its iterations (2,481 violations after the sixth, most at the east end of the Q store region) when the session closed, so run w has no routed database and no signoff run.
 Every miss of run v is listed in `signoff/pending` with its figure.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
@@ -24,7 +25,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -2.515 ns, 918 of 38,152 endpoints, TNS -370.4 ns, on the routed final database before any ECO (listed miss); the ECO's repair on the same parasitics reached +0.004 ns before its reroute | v |
-| placement target | within 5% of the period (-0.42 ns) | met (-0.20 ns, TNS -0.55 ns); 0.00 ns after the tree, -0.61 ns at global route and -0.14 ns after the pre-route repair | u |
+| placement target | within 5% of the period (-0.42 ns) | met (-0.20 ns, TNS -0.55 ns); with capacitance scaled by corner, -0.05 ns after the tree, -1.40 ns at global route and -0.26 ns after the pre-route repair (run u, nominal: 0.00, -0.61 and -0.14 ns) | w |
 | hold at fast corner | 50 ps uncertainty | -0.057 ns, 21 endpoints, Q store scan inputs (-0.101 ns and 4 at the slow corner, -0.075 ns and 6 typical; listed miss) | v |
 | APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.28 ns setup at the slow corner; no pclk endpoint among the hold misses | v |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | v |
@@ -43,7 +44,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
 | DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets; the check failed only on its pending row, since removed (density not checked by the command) | v |
 | LVS | clean | signoff's lvs check passes (14 items; the SRAMs are black boxes) | v |
-| SRAM DOUT load after global route | at most 64 fF | 51.9 fF at most on 576 nets (run g: 13.8 fF) | u |
+| SRAM DOUT load after global route | at most 64 fF | 57.6 fF at most on 576 nets at the slow corner with capacitance scaled by 1.12 (the same net read 51.9 fF nominal in run u) | w |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
 | frame cycles | at most 9,062 | 7,736 | bench |
@@ -54,7 +55,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | v |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | v |
 
-Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -69,8 +70,9 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it first stopped in OpenROAD's buffer removal (segmentation fault), then twice in the router after its antenna repair (DRT-0352, route guides marked congested), the second time with congestion allowed for that repair and with the repair on sign-off's scaled parasitics ([runs/full-pass-v.rst](runs/full-pass-v.rst)); so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
-- setup, hold, slew and capacitance on the routed layout (run v: setup -2.515 ns, 341 slew pins): the stages before the ECO repair on nominal capacitance, and sign-off scales it by 1.12 at the slow corner; the ECO's design repair leaves long nets behind weak drivers, such as a sg13g2_nor3_1 driving 935 um to a clock gate's enable
+- the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it first stopped in OpenROAD's buffer removal (segmentation fault), then twice in the router after its antenna repair (DRT-0352, route guides marked congested), the second time with congestion allowed for that repair and with the repair on sign-off's scaled parasitics ([runs/full-pass-v.rst](runs/full-pass-v.rst)); the ECO now writes congested guides again unmarked before each detailed route (`flow/guides.tcl`, seen to act on guides marked by hand) and leaves antenna nets that two rounds do not mend to sign-off's antenna check, but it has not been run since; so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
+- the detailed route takes most of a session: run v's router needed 1 hour 53 minutes and two antenna rounds another hour, and run w's, with more cells from its margins and the diodes placed before routing, had taken 2 hours 50 minutes to its sixth iteration; in both the violations gather at the east end of the Q store region, where cells cover 80% to 96% of the area in 100 um tiles
+- setup, hold, slew and capacitance on the routed layout (run v: setup -2.515 ns, 341 slew pins): run v's stages repaired on nominal capacitance; run w's repair on scaled global route estimates with margins has not yet been judged on a routed layout; on run w's global routes the enable of the register block's read clock gate, 936 um from its sg13g2_nor3_2 driver, was estimated at 101 fF, which the platform's layer values give only for a route mostly on Metal5, where run v's extraction gave the same pin 4.72 ns of slew behind a sg13g2_nor3_1; the estimate has not yet been correlated with the extraction layer by layer
 - antenna: 5 nets after two rounds of repair in the route stage
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
 - clock skew and insertion delay against the plan, clock slew at the typical corner, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
