@@ -128,3 +128,11 @@ The placement of the same database, counted in the same tiles without fill, puts
   11002231
 
 So the router spends its iterations where run v's did, at the east end of the Q store region, and the repairs of run w crowd that corner further.
+
+Next
+----
+
+- Lower the cell share at the east end of the Q store region, where both runs' routers spend their iterations, before adding cells there: the 100 um tiles at x = 1,500 to 1,800 um hold cells on 80% to 96% of their area.
+- Correlate the global route estimate with the extraction layer by layer on a routed database; the estimate put 936 um of a clock gate's enable net at 101 fF.
+- Time the antenna repair on the global routes against its cost in the router (635 diodes and 413 jumpers ahead of a first iteration of 110,819 violations, against 83,326 in run v without them).
+- Run the ECO with its unmarked guides on a routed database, then signoff and the views.
