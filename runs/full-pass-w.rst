@@ -85,7 +85,7 @@ The route guide check (``flow/guides.tcl``) was seen to act on a bad input: with
 Detailed route
 --------------
 
-The router started at 11:19 on 14 threads and was stopped in its iterations when the session closed; the stage wrote no database.
+The router started on 14 threads and was stopped in its tenth iteration after 3 hours 50 minutes, to close the session; the stage wrote no database.
 Its first iterations took about half an hour each on this machine, against 1 hour 53 minutes for all twenty of run v's:
 
 =========  ==========  ========
@@ -96,13 +96,16 @@ iteration  violations  minutes
 2          53,720      29
 3          10,943      30
 4          4,474       19
-5          2,481       15
+5          2,481       17
+6          1,711       15
+7          1,117       11
+8          913         17
 =========  ==========  ========
 
 Run v's router began at 83,326.
 Run w has more cells to route around: the pre-route repair added 1,247 cells (236 for slew and capacitance, 249 setup buffers, the rest hold buffers), its legalization moved one of them 243 um, and the 635 diodes and 413 jumpers of the antenna repair came before the router.
 
-After the fifth iteration (``5_route_drc.rpt-5.rpt``) 1,807 of the 2,481 violations were shorts and 672 metal spacing, 1,482 of them on Metal2, and 2,170 lay in a block of 100 um tiles from x = 1,500 to 1,800 um and y = 500 to 800 um and 1,000 to 1,200 um, the east end of the Q store region where it meets the APP column, with 260 more at x = 1,900 um.
+After the fifth iteration (``5_route_drc.rpt-5.rpt``) 1,807 of the 2,481 violations were shorts and 672 metal spacing, 1,482 of them on Metal2, and 2,151 lay in the 100 um tiles from x = 1,500 to 1,800 um and y = 500 to 900 um or 1,000 to 1,300 um, the east end of the Q store region where it meets the APP column, with 303 more from x = 1,900 to 2,000 um (counted by the run's own script over the report's boxes).
 The placement of the same database, counted in the same tiles without fill, puts cells on 80% to 96% of the area there, against a median of 62% over all tiles with cells:
 
 ::

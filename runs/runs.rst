@@ -485,7 +485,7 @@ A dash marks a figure that the stage does not give.
      - -1.47
      - -0.03
      - -
-     - 2,481 (router, after six iterations)
+     - 913 (router, after nine iterations)
      - -
      - full-pass-w
 

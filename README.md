@@ -16,7 +16,7 @@ The ECO stage has not yet written a routed database: its attempts stopped in Ope
 
 Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast, which the flow did not: the flow's final report read setup -1.62 ns where sign-off reads -2.52 ns, and OpenSTA on the flow's extraction scaled the same way gives sign-off's slack and capacitance figures, and its slew count but for one pin.
 Since commit 629b0f4 the flow scales its wire capacitance the same way from the clock tree on, and the ECO reads the scaled extraction.
-Run w ([runs/full-pass-w.rst](runs/full-pass-w.rst)) took the same RTL from a clean build with these changes and with a pre-route repair that keeps margins (slew 40%, capacitance 20%, setup 0.3 ns): on its scaled global route estimate setup went from -1.40 ns to -0.26 ns (TNS -57.0 to -1.47 ns) and hold from -0.06 to -0.03 ns. Its detailed route was still in its iterations (2,481 violations after the sixth, most at the east end of the Q store region) when the session closed, so run w has no routed database and no signoff run.
+Run w ([runs/full-pass-w.rst](runs/full-pass-w.rst)) took the same RTL from a clean build with these changes and with a pre-route repair that keeps margins (slew 40%, capacitance 20%, setup 0.3 ns): on its scaled global route estimate setup went from -1.40 ns to -0.26 ns (TNS -57.0 to -1.47 ns) and hold from -0.06 to -0.03 ns. Its detailed route was stopped after 3 hours 50 minutes, in its tenth iteration with 913 violations left after the ninth (most at the east end of the Q store region), to close the session, so run w has no routed database and no signoff run.
 Every miss of run v is listed in `signoff/pending` with its figure.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
@@ -71,7 +71,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 Open:
 
 - the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it first stopped in OpenROAD's buffer removal (segmentation fault), then twice in the router after its antenna repair (DRT-0352, route guides marked congested), the second time with congestion allowed for that repair and with the repair on sign-off's scaled parasitics ([runs/full-pass-v.rst](runs/full-pass-v.rst)); the ECO now writes congested guides again unmarked before each detailed route (`flow/guides.tcl`, seen to act on guides marked by hand) and leaves antenna nets that two rounds do not mend to sign-off's antenna check, but it has not been run since; so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
-- the detailed route takes most of a session: run v's router needed 1 hour 53 minutes and two antenna rounds another hour, and run w's, with more cells from its margins and the diodes placed before routing, had taken 2 hours 50 minutes to its sixth iteration; in both the violations gather at the east end of the Q store region, where cells cover 80% to 96% of the area in 100 um tiles
+- the detailed route takes most of a session: run v's router needed 1 hour 53 minutes and two antenna rounds another hour, and run w's, with more cells from its margins and the diodes placed before routing, was at 913 violations after nine iterations and 3 hours 50 minutes; in both the violations gather at the east end of the Q store region, where cells cover 80% to 96% of the area in 100 um tiles
 - setup, hold, slew and capacitance on the routed layout (run v: setup -2.515 ns, 341 slew pins): run v's stages repaired on nominal capacitance; run w's repair on scaled global route estimates with margins has not yet been judged on a routed layout; on run w's global routes the enable of the register block's read clock gate, 936 um from its sg13g2_nor3_2 driver, was estimated at 101 fF, which the platform's layer values give only for a route mostly on Metal5, where run v's extraction gave the same pin 4.72 ns of slew behind a sg13g2_nor3_1; the estimate has not yet been correlated with the extraction layer by layer
 - antenna: 5 nets after two rounds of repair in the route stage
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
