@@ -105,8 +105,8 @@ iteration  violations  minutes
 Run v's router began at 83,326.
 Run w has more cells to route around: the pre-route repair added 1,247 cells (236 for slew and capacitance, 249 setup buffers, the rest hold buffers), its legalization moved one of them 243 um, and the 635 diodes and 413 jumpers of the antenna repair came before the router.
 
-After the fifth iteration (``5_route_drc.rpt-5.rpt``) 1,807 of the 2,481 violations were shorts and 672 metal spacing, 1,482 of them on Metal2, and 2,151 lay in the 100 um tiles from x = 1,500 to 1,800 um and y = 500 to 900 um or 1,000 to 1,300 um, the east end of the Q store region where it meets the APP column, with 303 more from x = 1,900 to 2,000 um (counted by the run's own script over the report's boxes).
-The placement of the same database, counted in the same tiles without fill, puts cells on 80% to 96% of the area there, against a median of 62% over all tiles with cells:
+After the fifth iteration (``5_route_drc.rpt-5.rpt``) 1,807 of the 2,481 violations were shorts and 672 metal spacing, 1,482 of them on Metal2, and 2,151 lay in the 100 um tiles from x = 1,500 to 1,800 um and y = 500 to 900 um or 1,000 to 1,300 um, the east end of the Q store region where it meets the APP column, with 303 more from x = 1,900 to 2,000 um (``tools/route_tiles.py`` on that report).
+The route stage's hook, run again on the global route database in a session of its own (same repair, diodes and jumpers), gives the placement that the router started from; counted in the same tiles without fill and decap (``tools/cell_tiles.py``), it puts cells on 80% to 96% of the area there, against a median of 62% over all tiles with cells:
 
 ::
 
