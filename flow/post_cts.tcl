@@ -50,6 +50,49 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 2008 "$strong leaf clock buffers set to [$strong_master getName] for slew"
 
+# inner clock buffers
+# Every inner buffer of the tree is sg13g2_buf_16 too. Run w had about 1,800 of them, 1,152 driving
+# two buffers: each of the 88 gated Q store word clocks gets an H-tree of 15, and since every word
+# spans the Q store region, their branch points coincide. Columns 50 um wide there held up to 16%
+# clock buffers before detailed routing, against 47% to 73% of cells at placement. An inner buffer
+# that drives at most four clock buffers is set to sg13g2_buf_8, at half the area, and gets its
+# sg13g2_buf_16 back if any of its loads then sees over 150 ps of slew on placement parasitics.
+set inner_master [[ord::get_db] findMaster sg13g2_buf_8]
+set inner_strong [[ord::get_db] findMaster sg13g2_buf_16]
+set inner {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] ne $inner_strong || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![llength $loads] || [llength $loads] > 4 || [llength [lsearch -all -not -glob $loads sg13g2_buf_*]]} {
+    continue
+  }
+  $inst swapMaster $inner_master
+  lappend inner $inst
+}
+estimate_parasitics -placement
+set restored 0
+foreach inst $inner {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > 0.15} {
+    $inst swapMaster $inner_strong
+    incr restored
+  }
+}
+utl::info FLW 2013 "[expr {[llength $inner] - $restored}] inner clock buffers set to [$inner_master getName], $restored kept at [$inner_strong getName] for slew"
+
 # early tap of the SRAM clocks
 # Each macro's clock pins get a buffer of their own, fed from the tree net that brings them about
 # 0.4 ns ahead of the macro's read registers. This cuts the SRAM input hold of 0.85 ns at the slow
