@@ -10,6 +10,35 @@ set row [expr {round(3.78 * $dbu)}]
 set core_box [$block getCoreArea]
 set read_registers {}
 
+# Timing-driven global placement keeps the buffers that its repair puts on long nets, and it can
+# put one on a macro output. The register behind it is then no load of the macro and stays where
+# global placement left it: in run x the read register of u_msg0_0's A_DOUT[8] stood 1,275 um
+# from its pin, behind a sg13g2_buf_4 320 um out, and the net came to 69.7 fF after global route
+# against the 64 fF of the macro's Liberty. Such buffers are taken out first, so that every
+# register on a read data net is placed at its pin.
+set read_buffers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || ![$load isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lappend read_buffers [$inst getName]
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+}
+if {[llength $read_buffers]} {
+  remove_buffers {*}$read_buffers
+}
+utl::info FLW 982 "[llength $read_buffers] buffers taken off macro outputs"
+
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
