@@ -1,0 +1,108 @@
+Full pass x
+===========
+
+Run x repeats run w's synthesis (RTL of commit ea77af4) and takes it through placement, tree, global route and detailed route with two changes aimed at the cell share where run w's router spent its last iterations (commit e439af0), from run w's synthesis and floorplan on.
+All times are on this machine with the thread counts that the flow pins: 8 for placement and tree, 14 from global route on, 5 for the pre-route repair.
+
+What was changed, and why
+-------------------------
+
+Run w's violations after its fifth router iteration lay at the east end of the Q store region, where it meets the APP column (``runs/full-pass-w.rst``).
+``tools/region_columns.py`` splits the cell share of each 50 um column of the region rows by kind.
+On run w's databases it showed two causes:
+
+- at placement the last 250 um of the region (x = 1,650 to 1,900 um) held cells on 65% to 85% of each column, against 47% to 73% from x = 1,000 to 1,650 um, because that end had no soft blockage strips and the placer filled the gaps between the held members up to the placement density;
+- after the tree, clock buffers took up to 16% of a column (x = 1,050, 1,350, 1,550 and 1,650 um): the tree builds each of the 88 gated Q store word clocks as an H-tree of 15 sg13g2_buf_16, every word spans the region, so their branch points coincide.
+
+Changes:
+
+- ``flow/hooks/post_global_place_skip_io.tcl``: the last 240 um of the region get strips over 30% of their width, half the share of the rest (run s had overflowed global routing with the full share there);
+- ``flow/post_cts.tcl``: an inner tree buffer that drives at most four clock buffers is set to sg13g2_buf_8, and gets sg13g2_buf_16 back if one of its loads then sees over 150 ps of slew on placement parasitics.
+
+Placement and tree
+------------------
+
+Placement took 26 minutes (8 threads): 85,010 cells (run w 84,807), setup -0.07 ns, TNS -0.07 ns (run w -0.20 and -0.55 ns), design area 2.995 mm2.
+Global placement fell back to iteration 416 at an overflow of 0.155, as run w's did.
+The floorplan check passes; the Q store region is 63.2% dense and the state region 61.8%.
+
+Cell share per 50 um column of the region rows at placement, run w against run x (``tools/region_columns.py``, total of all kinds):
+
+::
+
+  x (um)   1650  1700  1750  1800  1850
+  run w    64.9  85.2  70.1  80.5  68.9
+  run x    58.6  84.2  54.6  75.4  59.1
+
+Neighbouring columns alternate, since the members stand at an even gap in each row; two columns together hold members on about 50% of their area.
+
+The tree stage took 13 minutes:
+
+::
+
+  [INFO FLW-2007] 2832 leaf clock buffers resized to sg13g2_buf_4
+  [INFO FLW-2008] 1427 leaf clock buffers set to sg13g2_buf_8 for slew
+  [INFO FLW-2013] 1388 inner clock buffers set to sg13g2_buf_8, 90 kept at sg13g2_buf_16 for slew
+  worst slack max 0.01
+  worst slack min 0.05
+
+The early SRAM taps on placement parasitics came to 0.328 ns (``u_msg1_0``) to 0.426 ns (the channel buffer) against the tree script's 0.40 ns.
+After the tree the clock buffer share of the columns where the word trees branch fell by 3 to 5 points, and the last 250 um of the region averaged 71% against run w's 81%:
+
+::
+
+  x (um)   1050  1350  1550  1650  1700  1750  1800  1850
+  run w    76.6  65.3  61.1  78.7  92.4  77.9  83.2  72.9
+  run x    69.9  61.6  57.1  68.0  90.1  60.4  77.0  61.2
+
+The same tree script on run w's placement (a trial build of its own, 6 threads) set 1,401 inner buffers to sg13g2_buf_8 and ended at setup -0.13 ns and hold +0.05 ns.
+
+Global route
+------------
+
+Global routing ended without overflow, with 11.82 m of wire (run w 11.65 m), in 14 minutes for the stage.
+One read data net broke the 64 fF limit:
+
+::
+
+  [INFO FLW-2011] 576 DOUT nets, largest 69.7 fF on u_decoder.u_msg0_0.u_macro/A_DOUT[8], 1 over 64 fF
+  [WARNING FLW-2012] 1 SRAM DOUT nets exceed 0.064 pF after global route
+
+The next net read 16.2 fF.
+Timing-driven global placement had put a sg13g2_buf_4 on that pin, so its read register was no load of the macro when the placement hook put the read registers at their pins, and it stayed 1,275 um south of the pin, with the buffer 320 um south of it.
+Run w's largest DOUT net (57.6 fF on ``u_msg0_0`` A_DOUT[31]) also had a sg13g2_buf_4 as its only load, 270 um from the pin (Manhattan distance), in run w's global route database.
+Commit 7a31aa4 takes such buffers off before the registers are placed; on run x's global placement the hook then removes the one buffer and places 300 read registers at their pins instead of 299.
+Run x itself routes the placement without that fix.
+
+On the scaled global route estimate setup was -1.92 ns (TNS -121.4 ns) and hold -0.08 ns (run w -1.40, -57.0 and -0.06 ns).
+The worst path, from ``u_decoder.message_old[43]`` to ``u_decoder.lanes[7].u_cnu.magnitude_q[4]``, crosses three nets of 110 to 150 fF behind sg13g2_nand2_1 and sg13g2_o21ai_1 at 1.3 to 1.8 ns of slew.
+
+Pre-route repair and antenna repair
+-----------------------------------
+
+The route stage's hook ran in 9.4 minutes: nine SRAM clock branches of 215 to 962 um got their repeaters, the repair ended at setup -0.71 ns, TNS -3.71 ns and hold -0.03 ns on the scaled estimates (run w -0.26, -1.47 and -0.03 ns), and the antenna repair on the global routes put in 702 diodes and 179 jumpers, leaving no guide congested.
+
+Detailed route
+--------------
+
+The router runs on 14 threads, as in run w.
+Its first nine iterations took 2 hours 2 minutes, against 3 hours 21 minutes for run w's nine:
+
+=========  ==========  =======  ==========  =======
+iteration  run x                run w
+---------  -------------------  -------------------
+\          violations  minutes  violations  minutes
+=========  ==========  =======  ==========  =======
+0          98,514      24       110,819     33
+1          45,700      18       56,996      30
+2          42,131      19       53,720      29
+3          5,777       18       10,943      30
+4          1,910       12       4,474       19
+5          887         7        2,481       17
+6          610         6        1,711       15
+7          333         5        1,117       11
+8          190         13       913         17
+9          146         12       -           -
+=========  ==========  =======  ==========  =======
+
+After the fifth iteration 731 of the 887 violations were on Metal2 (570 shorts, 317 metal spacing), and 822 lay in the 100 um tiles from x = 1,500 to 1,800 um and y = 400 to 800 um, the south half of the same east end of the Q store region (``tools/route_tiles.py``).
