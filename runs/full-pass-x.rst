@@ -85,8 +85,7 @@ The route stage's hook ran in 9.4 minutes: nine SRAM clock branches of 215 to 96
 Detailed route
 --------------
 
-The router runs on 14 threads, as in run w.
-Its first nine iterations took 2 hours 2 minutes, against 3 hours 21 minutes for run w's nine:
+The router runs on 14 threads, as in run w, and ended with no violation after its nineteenth iteration, 2 hours 42 minutes after it started (run v needed 1 hour 53 minutes on the earlier machine; run w was stopped in its tenth iteration after 3 hours 50 minutes):
 
 =========  ==========  =======  ==========  =======
 iteration  run x                run w
@@ -103,6 +102,44 @@ iteration  run x                run w
 7          333         5        1,117       11
 8          190         13       913         17
 9          146         12       -           -
+10         38          5        -           -
+11 to 17   27 to 2     22       -           -
+18         0           0        -           -
 =========  ==========  =======  ==========  =======
 
+The project's CI dry run (8 threads, 21 minutes) ran beside the router during iterations 10 to 13.
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0198] Complete detail routing.
+  Total wire length = 9723631 um.
+  Total number of vias = 839999.
+
+Of the 9.72 m, Metal2 carries 2.24 m, Metal3 3.57 m, Metal4 1.89 m and Metal5 2.03 m.
+
 After the fifth iteration 731 of the 887 violations were on Metal2 (570 shorts, 317 metal spacing), and 822 lay in the 100 um tiles from x = 1,500 to 1,800 um and y = 400 to 800 um, the south half of the same east end of the Q store region (``tools/route_tiles.py``).
+
+Antenna repair after routing
+----------------------------
+
+The routed database was saved first (``5_2_route_drt.odb``).
+The antenna check then found 208 nets (224 pins) over the rule, despite the 702 diodes put in on the global routes, and the first round of repair put in 392 diodes and moved 44 cells to make room; the router's first pass over the repaired layout began with 4,347 violations.
+
+Timing of the routed checkpoint
+-------------------------------
+
+An analysis run of its own (one thread, beside the antenna round) extracted the routed checkpoint with the kit's extraction rules, scaled the capacitance by 1.12 at the slow corner and 0.88 at the fast as sign-off does, and read it with the route stage's constraints.
+It is no sign-off figure: the ECO stage and sign-off read the final database, after the antenna rounds.
+
+::
+
+  tns max -94.39
+  wns max -1.82
+  worst slack min -0.05
+  slew 15 cap 34
+
+Run v's final database read setup -2.515 ns, TNS -370.4 ns, 341 slew and 115 capacitance pins at sign-off.
+The worst path runs from a load select register of the Q store, ``u_decoder.u_qstore.load_select[54]``, to ``load_data[66]``: the register's own output drives 296 fF at 1.53 ns of slew, a sg13g2_inv_1 behind it 307 fF at 2.07 ns and a sg13g2_buf_1 245 fF at 1.54 ns, 4.1 ns of the path in three weak drivers whose loads the global route estimate put lower.
+The largest capacitance is 426 fF on the output of a setup buffer of the placement repair (``place19072``, limit 300 fF), and the worst slew 2.75 ns against 2.51 ns at ``u_decoder.lanes[5].u_cnu.q_out[3]``.
+The hold misses, at most 0.05 ns, are Q store scan inputs, which the ECO stage gives delay cells.

@@ -488,6 +488,46 @@ A dash marks a figure that the stage does not give.
      - 913 (router, after nine iterations)
      - -
      - full-pass-w
+   * - place-x
+     - synthesis and floorplan of run w, e439af0 (strips over the east end of the Q store region)
+     - detailed placement, setup repair
+     - -0.07
+     - -0.07
+     - -
+     - -
+     - -
+     - 3.00 (design area)
+     - full-pass-x
+   * - cts-x
+     - place-x, e439af0 (inner clock buffers at sg13g2_buf_8)
+     - clock tree, leaf and inner sizing, SRAM taps, repair
+     - +0.01 (scaled)
+     - -
+     - 0.05
+     - -
+     - -
+     - 3.22 (design area)
+     - full-pass-x
+   * - grt-x
+     - cts-x
+     - global route
+     - -1.92 (on its parasitics, scaled)
+     - -121.4
+     - -0.08
+     - 0
+     - -
+     - 3.13 (design area)
+     - full-pass-x
+   * - route-x
+     - grt-x
+     - pre-route repair, antenna repair on global routes, detailed route
+     - -0.71 (after the pre-route repair, scaled)
+     - -3.71
+     - -0.03
+     - -
+     - 0 (router, after 19 iterations)
+     - -
+     - full-pass-x
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

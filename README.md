@@ -25,7 +25,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -2.515 ns, 918 of 38,152 endpoints, TNS -370.4 ns, on the routed final database before any ECO (listed miss); the ECO's repair on the same parasitics reached +0.004 ns before its reroute | v |
-| placement target | within 5% of the period (-0.42 ns) | met (-0.20 ns, TNS -0.55 ns); with capacitance scaled by corner, -0.05 ns after the tree, -1.40 ns at global route and -0.26 ns after the pre-route repair (run u, nominal: 0.00, -0.61 and -0.14 ns) | w |
+| placement target | within 5% of the period (-0.42 ns) | met (-0.07 ns, TNS -0.07 ns); with capacitance scaled by corner, +0.01 ns after the tree, -1.92 ns at global route and -0.71 ns after the pre-route repair (run w: -0.20, -0.05, -1.40 and -0.26 ns) | x |
 | hold at fast corner | 50 ps uncertainty | -0.057 ns, 21 endpoints, Q store scan inputs (-0.101 ns and 4 at the slow corner, -0.075 ns and 6 typical; listed miss) | v |
 | APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.28 ns setup at the slow corner; no pclk endpoint among the hold misses | v |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | v |
@@ -36,15 +36,15 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.799 and 2.525 ns slow, 0.385 and 1.195 ns fast, on the flow's nominal extraction (listed miss) | v |
 | clock slew | 150 ps at the typical corner (signoff clocks) | 186 ps, 26 of 18,773 register clock pins over (listed miss) | v |
 | SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | 0.207 to 0.392 ns at the slow corner, seven macros under 0.25 ns (listed miss) | v |
-| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.9% and 60.9% after global placement (run g: 75.9% and 75.4%) | u |
+| Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.2% and 61.8% after detailed placement (run g: 75.9% and 75.4%); the last 250 um of the Q store region 71% after the tree, against 81% in run w (`tools/region_columns.py`) | x |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.64 m), no router violation after detailed routing and antenna repair (9.57 m, 833,619 vias); signoff's routing check passes | v |
-| detailed route | the router converges | violations 83,326 after the first iteration, none after the twentieth (1 h 53 min on 14 threads); two antenna rounds of 14 and 7 iterations, each ending with none | v |
+| detailed route | the router converges | violations 98,514 after the first iteration, none after the nineteenth (2 h 42 min on 14 threads, on this machine; run w had 913 left after nine iterations and 3 h 21 min); run v: 83,326 after the first, none after the twentieth (1 h 53 min on the earlier machine) | x, v |
 | antenna | no violation | 5 nets after two rounds of repair (542, then 48, then 5; listed miss) | v |
 | slew and capacitance | Liberty limits | 341 slew and 115 capacitance pins over at the slow corner (listed miss) | v |
 | static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
 | DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets; the check failed only on its pending row, since removed (density not checked by the command) | v |
 | LVS | clean | signoff's lvs check passes (14 items; the SRAMs are black boxes) | v |
-| SRAM DOUT load after global route | at most 64 fF | 57.6 fF at most on 576 nets at the slow corner with capacitance scaled by 1.12 (the same net read 51.9 fF nominal in run u) | w |
+| SRAM DOUT load after global route | at most 64 fF | 69.7 fF on one of 576 nets at the slow corner with capacitance scaled by 1.12, the next 16.2 fF (listed miss of run x): global placement had buffered that pin, so its read register stayed 1,275 um away; commit 7a31aa4 takes such buffers off before the read registers are placed, and has not yet been through a full run (run w: 57.6 fF at most, behind a buffer as well) | x |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
 | frame cycles | at most 9,062 | 7,736 | bench |
@@ -55,7 +55,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | v |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | v |
 
-Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -71,7 +71,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 Open:
 
 - the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it first stopped in OpenROAD's buffer removal (segmentation fault), then twice in the router after its antenna repair (DRT-0352, route guides marked congested), the second time with congestion allowed for that repair and with the repair on sign-off's scaled parasitics ([runs/full-pass-v.rst](runs/full-pass-v.rst)); the ECO now writes congested guides again unmarked before each detailed route (`flow/guides.tcl`, seen to act on guides marked by hand) and leaves antenna nets that two rounds do not mend to sign-off's antenna check, but it has not been run since; so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
-- the detailed route takes most of a session: run v's router needed 1 hour 53 minutes and two antenna rounds another hour, and run w's, with more cells from its margins and the diodes placed before routing, was at 913 violations after nine iterations and 3 hours 50 minutes; in both the violations gather at the east end of the Q store region, where cells cover 80% to 96% of the area in 100 um tiles
+- the route stage takes most of a session: run x's router ended with no violation after nineteen iterations and 2 hours 42 minutes on 14 threads (run w had 913 left after nine iterations and 3 hours 50 minutes), once strips over the east end of the Q store region and smaller inner clock buffers had taken that end from 81% to 71% of its area after the tree; the antenna check then found 208 nets despite the 702 diodes put in on the global routes, and the first round of repair and rerouting took over an hour; a pass from a clean checkout to sign-off therefore does not yet fit one session on this machine
 - setup, hold, slew and capacitance on the routed layout (run v: setup -2.515 ns, 341 slew pins): run v's stages repaired on nominal capacitance; run w's repair on scaled global route estimates with margins has not yet been judged on a routed layout; on run w's global routes the enable of the register block's read clock gate, 936 um from its sg13g2_nor3_2 driver, was estimated at 101 fF, which the platform's layer values give only for a route mostly on Metal5, where run v's extraction gave the same pin 4.72 ns of slew behind a sg13g2_nor3_1; the estimate has not yet been correlated with the extraction layer by layer
 - antenna: 5 nets after two rounds of repair in the route stage
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
