@@ -116,6 +116,10 @@ The project's CI dry run (8 threads, 21 minutes) ran beside the router during it
   Total wire length = 9723631 um.
   Total number of vias = 839999.
 
+.. image:: routed-x.png
+
+The picture is the final database made from the routed checkpoint (``5_2_route_drt.odb``, before the antenna rounds, with its fill), through the flow's final stage in a build of its own.
+
 Of the 9.72 m, Metal2 carries 2.24 m, Metal3 3.57 m, Metal4 1.89 m and Metal5 2.03 m.
 
 After the fifth iteration 731 of the 887 violations were on Metal2 (570 shorts, 317 metal spacing), and 822 lay in the 100 um tiles from x = 1,500 to 1,800 um and y = 400 to 800 um, the south half of the same east end of the Q store region (``tools/route_tiles.py``).
@@ -125,6 +129,10 @@ Antenna repair after routing
 
 The routed database was saved first (``5_2_route_drt.odb``).
 The antenna check then found 208 nets (224 pins) over the rule, despite the 702 diodes put in on the global routes, and the first round of repair put in 392 diodes and moved 44 cells to make room; the router's first pass over the repaired layout began with 4,347 violations.
+
+The antenna check of the routed checkpoint, run again on its own with a report, gives the 208 nets by layer and ratio: the worst segment lies on Metal4 on 131 of them, on Metal3 on 67 and on Metal2 on 10; 41 exceed the rule by up to 10% and 45 by more than twice, the worst 6.3 times (a scan input of ``u_decoder.u_rotate_forward``).
+147 of the 208 are nets that the repairs made (named ``net`` and a number), and on 49 the worst gate is a sg13g2_buf_1.
+Why the repair on the global routes passed them has not yet been found; a ratio margin there would cover only the nets close to the rule.
 
 Timing of the routed checkpoint
 -------------------------------
@@ -143,3 +151,11 @@ Run v's final database read setup -2.515 ns, TNS -370.4 ns, 341 slew and 115 cap
 The worst path runs from a load select register of the Q store, ``u_decoder.u_qstore.load_select[54]``, to ``load_data[66]``: the register's own output drives 296 fF at 1.53 ns of slew, a sg13g2_inv_1 behind it 307 fF at 2.07 ns and a sg13g2_buf_1 245 fF at 1.54 ns, 4.1 ns of the path in three weak drivers whose loads the global route estimate put lower.
 The largest capacitance is 426 fF on the output of a setup buffer of the placement repair (``place19072``, limit 300 fF), and the worst slew 2.75 ns against 2.51 ns at ``u_decoder.lanes[5].u_cnu.q_out[3]``.
 The hold misses, at most 0.05 ns, are Q store scan inputs, which the ECO stage gives delay cells.
+
+Next
+----
+
+- Finish run x's route stage (its antenna rounds), then the final stage, the ECO on extracted parasitics and the views, and sign-off on the ECO's database; the worst setup paths are weak drivers on wires that the global route estimate put lower (296 fF on a load select register's output).
+- Find why the antenna repair on the global routes passed nets that the routed layout breaks by up to 6.3 times, since each round after routing reruns the router for about an hour.
+- Run the read register fix of commit 7a31aa4 through a whole pass, with the DOUT figure after global route.
+- The router's last violations sat in the south half of the Q store region's east end (x = 1,500 to 1,800 um, y = 400 to 800 um).
