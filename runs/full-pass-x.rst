@@ -134,6 +134,20 @@ The antenna check of the routed checkpoint, run again on its own with a report, 
 147 of the 208 are nets that the repairs made (named ``net`` and a number), and on 49 the worst gate is a sg13g2_buf_1.
 Why the repair on the global routes passed them has not yet been found; a ratio margin there would cover only the nets close to the rule.
 
+The stage's two rounds took 2 hours 12 minutes, most of it in the router's reruns, and left 2 nets over the rule:
+
+::
+
+  [INFO ANT-0002] Found 208 net violations.
+  [INFO GRT-0015] Inserted 392 diodes.
+  [INFO ANT-0002] Found 21 net violations.
+  [INFO GRT-0015] Inserted 32 diodes.
+  [INFO ANT-0002] Found 2 net violations.
+  [INFO FLW-2050] 2 rounds of antenna repair
+  Took 7900 seconds: source /work/main/flow/post_detail_route.tcl
+
+The route stage therefore took 5 hours 9 minutes in all: 9 minutes of repair before routing, 6 minutes of pin access, 2 hours 42 minutes of detailed routing and 2 hours 12 minutes of antenna rounds.
+
 Timing of the routed checkpoint
 -------------------------------
 
@@ -152,10 +166,71 @@ The worst path runs from a load select register of the Q store, ``u_decoder.u_qs
 The largest capacitance is 426 fF on the output of a setup buffer of the placement repair (``place19072``, limit 300 fF), and the worst slew 2.75 ns against 2.51 ns at ``u_decoder.lanes[5].u_cnu.q_out[3]``.
 The hold misses, at most 0.05 ns, are Q store scan inputs, which the ECO stage gives delay cells.
 
+Sign-off on the routed checkpoint
+---------------------------------
+
+While the route stage ran its antenna rounds, a build of its own made a final database from the routed checkpoint (``5_2_route_drt.odb`` as ``5_route.odb``, through the flow's final stage on 6 threads, 20 minutes), and ``signoff run signoff/walrus_mdm.toml -D stage=final -j 7 --record`` judged it in both modes at every corner.
+That database is run x's route before its antenna rounds: detailed route clean, 208 antenna nets, no ECO.
+The tool's lines:
+
+::
+
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 52 s
+  PASS  structure    7 of 7 items passed, 61 s
+  PASS  bench        16 of 16 items passed, 131 s
+  PASS  placement    3 of 3 items passed, 155 s
+  PASS  crossings    8 of 8 items passed, 246 s
+  PASS  grid         7 of 7 items passed, 271 s
+  OPEN  antenna      0 of 1 items passed, 296 s
+  PASS  coverage     3 of 3 items passed, 316 s
+  PASS  equiv        6 of 6 items passed, 353 s
+  PASS  parasitics   3 of 3 items passed, 692 s
+  OPEN  electrical   6 of 19 items passed, 693 s
+  OPEN  slack        35 of 42 items passed, 702 s
+  PASS  corners      12 of 12 items passed, 703 s
+  PASS  exceptions   3 of 3 items passed, 1387 s
+  PASS  constrained  19 of 19 items passed, 1388 s
+  OPEN  clocks       14 of 16 items passed, 1389 s
+  PASS  sdc          21 of 21 items passed, 1393 s
+  PASS  gatesim      24 of 24 items passed, 1633 s
+  PASS  macros       19 of 19 items passed, 1960 s
+  PASS  routing      6 of 6 items passed, 2269 s
+  PASS  power        4 of 4 items passed, 2399 s
+  PASS  ir           2 of 2 items passed, 2622 s
+  PASS  lvs          13 of 13 items passed, 2991 s
+  OPEN  mutants      1 of 2 items passed, 3421 s
+  PASS  rtl          7 of 7 items passed, 3423 s
+
+The open items, each in ``signoff/pending`` with its figure:
+
+- slack: setup -1.819 ns at the slow corner in both modes, 402 of 38,152 endpoints, 94.22 ns in all, the path of the analysis above; hold -0.045 ns at the slow and fast corners (6 and 8 endpoints) and -0.037 ns typical, Q store scan inputs;
+- electrical: 14 slew and 34 capacitance pins at the slow corner (worst 2.749 ns against 2.507 ns, 425.8 fF against 300 fF), 1 and 16 typical, 2 and 5 fast (run v: 341 and 115 slow);
+- clocks: typical clock slew 449 ps against 150 ps at ``u_decoder.u_app2.rdata[0]``, 27 of 18,773 register clock pins over;
+- antenna: 208 nets, as counted above;
+- mutants: 22 of 30, unchanged.
+
+Static IR drop was 0.06% on both rails.
+
+ECO
+---
+
+The make chain went on from the route stage to the final stage and the ECO on the route stage's own database (two antenna rounds, 2 nets left), on 14 threads.
+On the scaled extraction the ECO read, and after its repair, before rerouting:
+
+::
+
+  [INFO FLW-2020] routed: setup -1.800 ns, hold -0.054 ns, 17 slew and 34 capacitance violations
+  [INFO FLW-2025] 0 delay cells on scan inputs
+  [INFO FLW-2020] repaired, before routing: setup 0.004 ns, hold 0.050 ns, 7 slew and 22 capacitance violations
+  [INFO FLW-2022] 1366 nets rerouted
+
+Its detailed route of the 1,366 touched nets was running when this record was written.
+
 Next
 ----
 
-- Finish run x's route stage (its antenna rounds), then the final stage, the ECO on extracted parasitics and the views, and sign-off on the ECO's database; the worst setup paths are weak drivers on wires that the global route estimate put lower (296 fF on a load select register's output).
+- Let run x's ECO write its routed database, then the views and sign-off on it; the ECO's repair on the scaled extraction reached +0.004 ns before rerouting, against -1.800 ns as routed, where the worst paths were weak drivers on wires that the global route estimate put lower (296 fF on a load select register's output).
 - Find why the antenna repair on the global routes passed nets that the routed layout breaks by up to 6.3 times, since each round after routing reruns the router for about an hour.
 - Run the read register fix of commit 7a31aa4 through a whole pass, with the DOUT figure after global route.
 - The router's last violations sat in the south half of the Q store region's east end (x = 1,500 to 1,800 um, y = 400 to 800 um).

@@ -18,7 +18,7 @@ Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at
 Since commit 629b0f4 the flow scales its wire capacitance the same way from the clock tree on, and the ECO reads the scaled extraction.
 Run w ([runs/full-pass-w.rst](runs/full-pass-w.rst)) took the same RTL from a clean build with these changes and with a pre-route repair that keeps margins (slew 40%, capacitance 20%, setup 0.3 ns): on its scaled global route estimate setup went from -1.40 ns to -0.26 ns (TNS -57.0 to -1.47 ns) and hold from -0.06 to -0.03 ns. Its detailed route was stopped after 3 hours 50 minutes, in its tenth iteration with 913 violations left after the ninth (most at the east end of the Q store region), to close the session, so run w has no routed database and no signoff run.
 Run x ([runs/full-pass-x.rst](runs/full-pass-x.rst)) repeats run w's synthesis with soft blockage strips over the east end of the Q store region and smaller inner clock buffers (commit e439af0): that end held cells on 71% of its area after the tree against 81% in run w, and the router ended with no violation after nineteen iterations, 2 hours 42 minutes on 14 threads.
-The extraction of its routed checkpoint, scaled as sign-off scales it, reads setup -1.82 ns, TNS -94.4 ns, hold -0.05 ns, 15 slew and 34 capacitance pins (run v at sign-off: -2.515 ns, -370.4 ns, 341 and 115); the antenna check found 208 nets over the rule, and the route stage's first round of repair and rerouting took over an hour.
+A final database made from its routed checkpoint (detailed route clean, before the antenna rounds, no ECO) went through `signoff run signoff/walrus_mdm.toml -D stage=final -j 7 --record`: of the checks that had ended, 22 pass, among them routing, lvs, gatesim, equiv, rtl, power and ir (0.06%), and slack (setup -1.819 ns on 402 of 38,152 endpoints, 94.22 ns in all; hold -0.045 ns), electrical (14 slew and 34 capacitance pins at the slow corner, against run v's 341 and 115), clocks (typical clock slew 449 ps on 27 pins), antenna (208 nets) and mutants (22 of 30) stay open; its drc check had not ended when this was written.
 Every miss of run v is listed in `signoff/pending` with its figure.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
@@ -26,9 +26,9 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -2.515 ns, 918 of 38,152 endpoints, TNS -370.4 ns, on the routed final database before any ECO (listed miss); the ECO's repair on the same parasitics reached +0.004 ns before its reroute | v |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -1.819 ns, 402 of 38,152 endpoints, TNS -94.22 ns, on the final database made from run x's routed checkpoint, before any ECO (listed miss; run v: -2.515 ns, 918 endpoints); the ECO's repair on the same scaled extraction reached +0.004 ns before its reroute | x |
 | placement target | within 5% of the period (-0.42 ns) | met (-0.07 ns, TNS -0.07 ns); with capacitance scaled by corner, +0.01 ns after the tree, -1.92 ns at global route and -0.71 ns after the pre-route repair (run w: -0.20, -0.05, -1.40 and -0.26 ns) | x |
-| hold at fast corner | 50 ps uncertainty | -0.057 ns, 21 endpoints, Q store scan inputs (-0.101 ns and 4 at the slow corner, -0.075 ns and 6 typical; listed miss) | v |
+| hold at fast corner | 50 ps uncertainty | -0.045 ns, 8 endpoints, Q store scan inputs (-0.045 ns and 6 at the slow corner, -0.037 ns and 6 typical; listed miss) | x |
 | APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.28 ns setup at the slow corner; no pclk endpoint among the hold misses | v |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | v |
 | outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | v |
@@ -36,16 +36,16 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | v |
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 933 to 934 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | v |
 | clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.799 and 2.525 ns slow, 0.385 and 1.195 ns fast, on the flow's nominal extraction (listed miss) | v |
-| clock slew | 150 ps at the typical corner (signoff clocks) | 186 ps, 26 of 18,773 register clock pins over (listed miss) | v |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 449 ps at `u_decoder.u_app2.rdata[0]`, 27 of 18,773 register clock pins over (listed miss) | x |
 | SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | 0.207 to 0.392 ns at the slow corner, seven macros under 0.25 ns (listed miss) | v |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.2% and 61.8% after detailed placement (run g: 75.9% and 75.4%); the last 250 um of the Q store region 71% after the tree, against 81% in run w (`tools/region_columns.py`) | x |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.64 m), no router violation after detailed routing and antenna repair (9.57 m, 833,619 vias); signoff's routing check passes | v |
 | detailed route | the router converges | violations 98,514 after the first iteration, none after the nineteenth (2 h 42 min on 14 threads, on this machine; run w had 913 left after nine iterations and 3 h 21 min); run v: 83,326 after the first, none after the twentieth (1 h 53 min on the earlier machine) | x, v |
-| antenna | no violation | 5 nets after two rounds of repair (542, then 48, then 5; listed miss) | v |
-| slew and capacitance | Liberty limits | 341 slew and 115 capacitance pins over at the slow corner (listed miss) | v |
+| antenna | no violation | 208 nets on the routed checkpoint before the route stage's rounds, which took them to 21 and then 2 (listed miss; run v: 5 after two rounds) | x |
+| slew and capacitance | Liberty limits | 14 slew and 34 capacitance pins over at the slow corner (run v: 341 and 115; listed miss) | x |
 | static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
 | DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets; the check failed only on its pending row, since removed (density not checked by the command) | v |
-| LVS | clean | signoff's lvs check passes (14 items; the SRAMs are black boxes) | v |
+| LVS | clean | signoff's lvs check passes (13 items; the SRAMs are black boxes) on the final database made from run x's routed checkpoint | x, v |
 | SRAM DOUT load after global route | at most 64 fF | 69.7 fF on one of 576 nets at the slow corner with capacitance scaled by 1.12, the next 16.2 fF (listed miss of run x): global placement had buffered that pin, so its read register stayed 1,275 um away; commit 7a31aa4 takes such buffers off before the read registers are placed, and has not yet been through a full run (run w: 57.6 fF at most, behind a buffer as well) | x |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
