@@ -225,7 +225,8 @@ On the scaled extraction the ECO read, and after its repair, before rerouting:
   [INFO FLW-2020] repaired, before routing: setup 0.004 ns, hold 0.050 ns, 7 slew and 22 capacitance violations
   [INFO FLW-2022] 1366 nets rerouted
 
-Its detailed route of the 1,366 touched nets was running when this record was written.
+The router then took the layout with the 1,366 touched nets from 16,228 violations after its first iteration to none after its ninth, in 38.5 minutes on 14 threads.
+The antenna check after it found 43 nets (46 pins) over the rule, and the ECO's first round of antenna repair and rerouting was running when this record was written, so the ECO has still not written a routed database, and neither the views nor sign-off have run on an ECO result.
 
 Next
 ----
