@@ -19,7 +19,8 @@ Since commit 629b0f4 the flow scales its wire capacitance the same way from the 
 Run w ([runs/full-pass-w.rst](runs/full-pass-w.rst)) took the same RTL from a clean build with these changes and with a pre-route repair that keeps margins (slew 40%, capacitance 20%, setup 0.3 ns): on its scaled global route estimate setup went from -1.40 ns to -0.26 ns (TNS -57.0 to -1.47 ns) and hold from -0.06 to -0.03 ns. Its detailed route was stopped after 3 hours 50 minutes, in its tenth iteration with 913 violations left after the ninth (most at the east end of the Q store region), to close the session, so run w has no routed database and no signoff run.
 Run x ([runs/full-pass-x.rst](runs/full-pass-x.rst)) repeats run w's synthesis with soft blockage strips over the east end of the Q store region and smaller inner clock buffers (commit e439af0): that end held cells on 71% of its area after the tree against 81% in run w, and the router ended with no violation after nineteen iterations, 2 hours 42 minutes on 14 threads.
 A final database made from its routed checkpoint (detailed route clean, before the antenna rounds, no ECO) went through `signoff run signoff/walrus_mdm.toml -D stage=final -j 7 --record`: of the checks that had ended, 22 pass, among them routing, lvs, gatesim, equiv, rtl, power and ir (0.06%), and slack (setup -1.819 ns on 402 of 38,152 endpoints, 94.22 ns in all; hold -0.045 ns), electrical (14 slew and 34 capacitance pins at the slow corner, against run v's 341 and 115), clocks (typical clock slew 449 ps on 27 pins), antenna (208 nets) and mutants (22 of 30) stay open; its drc check had not ended when this was written.
-Every miss of run v is listed in `signoff/pending` with its figure.
+The route stage's two antenna rounds then took those 208 nets to 21 and 2 in 2 hours 12 minutes; on that layout the ECO's repair on the scaled extraction reached setup +0.004 ns and hold +0.050 ns, its reroute of 1,366 nets ended with no router violation, and its antenna rounds (43 nets) were running when this was written.
+Every miss is listed in `signoff/pending` with its figure, from run x where that sign-off run measured it and from run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
 ## Targets and results
@@ -72,7 +73,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it stopped in OpenROAD's buffer removal and twice with DRT-0352 after its antenna repair ([runs/full-pass-v.rst](runs/full-pass-v.rst)); since then it writes congested guides again unmarked before each detailed route (`flow/guides.tcl`), and on run x it repaired the scaled extraction to setup +0.004 ns and hold +0.050 ns (7 slew and 22 capacitance pins left) and was rerouting 1,366 nets when this was written; so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
+- the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it stopped in OpenROAD's buffer removal and twice with DRT-0352 after its antenna repair ([runs/full-pass-v.rst](runs/full-pass-v.rst)); since then it writes congested guides again unmarked before each detailed route (`flow/guides.tcl`), and on run x it repaired the scaled extraction to setup +0.004 ns and hold +0.050 ns (7 slew and 22 capacitance pins left) and its reroute of 1,366 nets ended with no router violation in 38.5 minutes; its first antenna round (43 nets) was running when this was written; so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
 - the route stage takes most of a session: run x's router ended with no violation after nineteen iterations and 2 hours 42 minutes on 14 threads (run w had 913 left after nine iterations and 3 hours 50 minutes), once strips over the east end of the Q store region and smaller inner clock buffers had taken that end from 81% to 71% of its area after the tree; the antenna check then found 208 nets despite the 702 diodes put in on the global routes, and the first round of repair and rerouting took over an hour; a pass from a clean checkout to sign-off therefore does not yet fit one session on this machine
 - setup, hold, slew and capacitance on the routed layout: on the final database made from run x's routed checkpoint, setup -1.819 ns, hold -0.045 ns, 14 slew and 34 capacitance pins at the slow corner (run v: -2.515 ns, -0.101 ns, 341 and 115); the worst paths are weak drivers on wires that the global route estimate put lower (a load select register's output at 296 fF), which the ECO repairs on the extraction; the estimate has not yet been correlated with the extraction layer by layer
 - antenna: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes (147 of them nets that the repairs made, 45 over twice the rule), and the route stage's two rounds after routing, which took them to 2 nets, cost 2 hours 12 minutes; why the repair on the global routes passed them is not yet known
