@@ -76,7 +76,7 @@ Open:
 - the ECO stage (`flow/eco.tcl`) has not yet written a routed database: on run v it stopped in OpenROAD's buffer removal and twice with DRT-0352 after its antenna repair ([runs/full-pass-v.rst](runs/full-pass-v.rst)); since then it writes congested guides again unmarked before each detailed route (`flow/guides.tcl`), and on run x it repaired the scaled extraction to setup +0.004 ns and hold +0.050 ns (7 slew and 22 capacitance pins left) and its reroute of 1,366 nets ended with no router violation in 38.5 minutes; its first antenna round (43 nets) was running when this was written; so `make signoff` and `make views` are not shown to work from a clean checkout, and the views script has written its SDC, netlist, LEF abstract and the slow, typical and fast SPEF and Liberty only from run v's final database, not from an ECO result
 - the route stage takes most of a session: run x's router ended with no violation after nineteen iterations and 2 hours 42 minutes on 14 threads (run w had 913 left after nine iterations and 3 hours 50 minutes), once strips over the east end of the Q store region and smaller inner clock buffers had taken that end from 81% to 71% of its area after the tree; the antenna check then found 208 nets despite the 702 diodes put in on the global routes, and the first round of repair and rerouting took over an hour; a pass from a clean checkout to sign-off therefore does not yet fit one session on this machine
 - setup, hold, slew and capacitance on the routed layout: on the final database made from run x's routed checkpoint, setup -1.819 ns, hold -0.045 ns, 14 slew and 34 capacitance pins at the slow corner (run v: -2.515 ns, -0.101 ns, 341 and 115); the worst paths are weak drivers on wires that the global route estimate put lower (a load select register's output at 296 fF), which the ECO repairs on the extraction; the estimate has not yet been correlated with the extraction layer by layer
-- antenna: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes (147 of them nets that the repairs made, 45 over twice the rule), and the route stage's two rounds after routing, which took them to 2 nets, cost 2 hours 12 minutes; why the repair on the global routes passed them is not yet known
+- antenna: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes (147 of them nets that the repairs made, 45 over twice the rule), and the route stage's two rounds after routing, which took them to 2 nets, cost 2 hours 12 minutes; the repair on the global routes cannot see most of them, because the detailed router changes track through one or two micrometres of the layer above (144 of the 208 nets use a layer that none of their guides holds), which cuts a long wire from its driver's diffusion while the lower layer is etched ([runs/antenna-x.rst](runs/antenna-x.rst))
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
 - clock skew and insertion delay against the plan, clock slew at the typical corner, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
 
