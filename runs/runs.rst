@@ -528,6 +528,46 @@ A dash marks a figure that the stage does not give.
      - 0 (router, after 19 iterations)
      - -
      - full-pass-x
+   * - eco1-x
+     - route-x, afe58b2 (repair_design and repair_timing on the scaled extraction)
+     - ECO: repair, reroute of 1,366 nets, two antenna rounds, final reports, GDS; signoff in full
+     - -6.654 (signoff; +0.004 before the reroute, on the extraction)
+     - -1,072
+     - met (signoff, every corner)
+     - -
+     - 0 (router); drc see eco-x
+     - 3.16 (design area)
+     - eco-x
+   * - place-y
+     - clean clone of afe58b2 (read registers after buffer removal, 7a31aa4)
+     - detailed placement, setup repair
+     - -0.05
+     - -0.05
+     - -
+     - -
+     - -
+     - 3.00 (design area)
+     - full-pass-y
+   * - cts-y
+     - place-y
+     - clock tree, leaf and inner sizing, SRAM taps, repair
+     - -0.06 (scaled)
+     - -
+     - 0.05
+     - -
+     - -
+     - 3.22 (design area)
+     - full-pass-y
+   * - grt-y
+     - cts-y
+     - global route
+     - -1.84 (on its parasitics, scaled)
+     - -98.8
+     - -0.08
+     - 0
+     - -
+     - 3.13 (design area)
+     - full-pass-y
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

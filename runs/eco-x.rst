@@ -1,0 +1,132 @@
+ECO on run x and sign-off on its routed result
+=============================================
+
+Two ECO runs on run x's route stage database (detailed route clean, two rounds of antenna repair,
+2 nets left; ``runs/full-pass-x.rst``), each through the flow's final reports and GDS, then
+``signoff run signoff/walrus_mdm.toml`` in full (both modes, slow, typical and fast corners, drc
+and lvs) and the project's own checks on the result. All on this machine; the thread counts are
+those given below.
+
+ECO 1: the repair of commit afe58b2
+-----------------------------------
+
+``make eco`` on run x's build, 12 threads, 1 hour 35 minutes from the final database to the ECO's
+GDS. The repair read the scaled extraction (capacitance times 1.12 slow, 0.88 fast):
+
+::
+
+  [INFO FLW-2020] routed: setup -1.800 ns, hold -0.054 ns, 17 slew and 34 capacitance violations
+  [INFO RSZ-0038] Inserted 205 buffers in 181 nets.
+  [INFO RSZ-0032] Inserted 368 hold buffers.
+  [INFO FLW-2020] repaired, before routing: setup 0.004 ns, hold 0.050 ns, 7 slew and 22 capacitance violations
+  [INFO FLW-2022] 1366 nets rerouted
+  [INFO ANT-0002] Found 43 net violations.
+  [INFO GRT-0015] Inserted 65 diodes.
+  [INFO ANT-0002] Found 4 net violations.
+  [INFO GRT-0015] Inserted 6 diodes.
+  [INFO ANT-0002] Found 0 net violations.
+
+The router took the 1,366 nets from 16,228 violations to none in nine iterations; each antenna
+round rerouted to none.
+
+Sign-off on ECO 1's routed database (``signoff run signoff/walrus_mdm.toml -j 10 --record``):
+
+::
+
+  FAIL  antenna      1 of 2 items passed, 235 s
+          fail pending/*: nothing fails under the pending row walrus_mdm:antenna: remove the row
+  OPEN  electrical   6 of 19 items passed, 532 s
+          fail slew/func/slow_1p08V_125C: 345 pins over; worst place25552/A 6.342 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 78 pins over; worst fanout33636/X 940.5 fF (at most 300)
+  OPEN  slack        40 of 42 items passed, 542 s
+          fail setup/func/slow_1p08V_125C: -6.6536 ns (at least 0), u_decoder.u_qstore.load_select[27]$_DFF_P_/Q to u_decoder.u_qstore.load_data[105]$_DFF_P_/D; 1858 of 38152 endpoints miss, by 1072 ns in all
+          fail setup/func/typ_1p20V_25C: -0.29274 ns (at least 0), u_decoder.u_qstore.load_select[27]$_DFF_P_/Q to u_decoder.u_qstore.load_data[105]$_DFF_P_/D; 1 of 38152 endpoints miss, by 0.2927 ns in all
+  OPEN  clocks       14 of 16 items passed, 873 s
+          fail slew/func/typ_1p20V_25C: 441.15 ps (at most 150), u_decoder.u_app2.rdata[0]$_DFF_P_/CLK; 28 of 18773 pins over
+  PASS  lvs          13 of 13 items passed, 2342 s
+
+(lines shortened; hold passes at every corner, and every other check passes but mutants, as on
+the checkpoint.)
+
+The ECO made setup worse, from -1.800 ns to -6.654 ns. The worst path runs through
+``fanout33694``, an sg13g2_buf_1 that repair_design put in, driving 0.59 pF at 3.69 ns of slew, and
+``fanout33575`` (0.39 pF). The cause: repair_design and repair_timing read the extraction, which
+holds only the nets that existed when it was made. A buffer splits a net into two that the
+extraction does not hold, and OpenSTA reads such nets with no wire at all, so the repair judged
+each new buffer by its pin loads alone. With ``estimate_parasitics -placement`` run first and the
+extraction read again over it, the new nets got estimates (0.21 pF on one), but repair_timing then
+stopped with GRT-0703 inside the incremental global route; with ``-global_routing`` repair_design
+stopped with RSZ-0074.
+
+Project checks on ECO 1's routed database (``make check-withdrawn check-floorplan scan-shift
+check-clocks xcheck`` on the same build):
+
+::
+
+  WITHDRAWN PASS: no RM_IHPSG13_2P_1024x32_c2_bm_bist in .../routed.v, .../routed.odb, .../routed.gds or .../platform/ihp-sg13g2
+  FLOORPLAN PASS
+  18773 of 18773 scan flops on 21 chains
+  SCAN PASS
+  clk    18674 registers  insertion 2.896 ns (plan 2.00)  skew 0.861 ns (plan 0.30)  from 2.468 to 3.329
+  pclk      99 registers  insertion 1.633 ns (plan 2.00)  skew 0.237 ns (plan 0.30)  from 1.560 to 1.797
+  CLOCKS FAIL: u_decoder.u_app0.u_macro/A_CLK is clocked 0.214 ns before its registers
+  CLOCKS FAIL: u_decoder.u_app1.u_macro/A_CLK is clocked 0.222 ns before its registers
+  CLOCKS FAIL: u_decoder.u_msg1_1.u_macro/A_CLK is clocked 0.233 ns before its registers
+  CLOCKS FAIL: u_decoder.u_msg1_2.u_macro/A_CLK is clocked 0.239 ns before its registers
+  XCHECK PASS: no control output unknown in 400 cycles after reset
+
+(slow corner; the clock check stopped the make target before its fast corner, and the B_CLK lines
+equal the A_CLK lines.)
+
+``make views`` on the same build wrote, one corner a session, ``walrus_mdm.gds``, ``.lef``,
+``.sdc``, ``.v`` and the slow, typical and fast ``.spef`` and ``.lib``, in 10 minutes on 2 threads.
+
+The clock slew misses at the typical corner: the worst register, ``u_app2.rdata[0]`` (441 ps),
+hangs with three leaf buffers on the net of ``clkbuf_8_226_0_clk_regs``, an sg13g2_buf_16 at
+(2127, 1280) um, while the register stands at (1964, 578) um; the net carries 0.39 pF of wire.
+``u_app0.rdata[24]`` (263 ps) is on ``clkbuf_8_230_0_clk_regs`` in the same way (0.25 pF). The
+tree builder joined these registers to the branch net that feeds the leaf buffers beside them
+rather than to one of those leaves.
+
+ECO 2: sizing only (commit 84c4921)
+-----------------------------------
+
+``flow/eco.tcl`` now changes cell sizes only for setup, slew and capacitance, which keeps every
+net's extraction: the driver of each pin over its slew or capacitance limit grows to the next size
+of its own family, and repair_timing runs with ``-skip_buffering -skip_gate_cloning
+-skip_buffer_removal``. Hold repair still inserts buffers, each beside the input that it delays.
+A trial on the same database (4 threads, no routing) read:
+
+::
+
+  STATE spef: setup -1.800 tns -92.3 hold -0.054 slew 17 cap 34
+  [INFO FLW-2027] 36 drivers grown for slew and capacitance
+  STATE after_upsize: setup -1.797 tns -83.7 hold -0.054 slew 6 cap 0
+  [INFO RSZ-0051] Resized 104 instances: 104 up, 0 up match, 0 down, 0 VT
+  STATE after_setup: setup 0.004 tns 0.0 hold -0.054 slew 6 cap 0
+  STATE after_hold: setup 0.004 tns 0.0 hold 0.006 slew 6 cap 0
+
+The six slew pins left: three on one net behind ``_217458_``, which has no larger size, and the
+APP macros' B_DIN[2], B_DIN[26] and B_DIN[22] (limit 0.38 ns).
+
+``make eco`` in a copy of run x's build, 10 threads:
+
+::
+
+  [INFO FLW-2027] 36 drivers grown for slew and capacitance
+  [INFO RSZ-0051] Resized 96 instances: 96 up, 0 up match, 0 down, 0 VT
+  [INFO FLW-2020] repaired, before routing: setup 0.004 ns, hold 0.006 ns, 6 slew and 0 capacitance violations
+  [INFO FLW-2022] 1090 nets rerouted
+
+The router on ECO 2's 1,090 nets went 16,000 to 2,300, 2,040, 269, 175, 111, 73, 41 and 32
+violations in its first nine iterations, slower than ECO 1's, and was still running when this was
+written.
+
+Next
+----
+
+- Sign off ECO 2's routed database in full, with the project's checks at both corners.
+- Tree: a register that the tree builder joins to a branch net, beside that net's leaf buffers,
+  should move to the nearest of them; ``u_app2.rdata[0]`` would then see a leaf's slew instead of
+  441 ps.
+- Run y's route stage and the ECO of commit 84c4921 on it.
