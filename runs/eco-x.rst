@@ -118,8 +118,8 @@ APP macros' B_DIN[2], B_DIN[26] and B_DIN[22] (limit 0.38 ns).
   [INFO FLW-2020] repaired, before routing: setup 0.004 ns, hold 0.006 ns, 6 slew and 0 capacitance violations
   [INFO FLW-2022] 1090 nets rerouted
 
-The router on ECO 2's 1,090 nets went 16,000 to 2,300, 2,040, 269, 175, 111, 73, 41 and 32
-violations in its first nine iterations, slower than ECO 1's, and was still running when this was
+The router on ECO 2's 1,090 nets went 8,423, 2,287, 2,040, 269, 175, 111, 73, 41 and 32
+violations in its first nine iterations, more slowly than ECO 1's at the end, and was still running when this was
 written.
 
 Next
