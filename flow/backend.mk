@@ -102,10 +102,13 @@ check_clocks = CHECK_CORNER=$(1) CHECK_ODB=$(CLOCKS_ODB) CHECK_SPEF=$(CLOCKS_SPE
   CHECK_LIBS="$(LIBS_$(1))" CHECK_SDC=$(FLOW_DIR)/constraints/func.sdc CHECK_RC=$(FLOW_PLATFORM)/setRC.tcl \
   openroad -exit -no_init -no_splash -threads 4 $(PROJECT_DIR)/tools/check_clocks.tcl 2>&1 | tee $(CHECKS)/clocks_$(1).log
 
+# Both corners are measured even when the first fails, and the target fails if either did.
 check-clocks:
 	mkdir -p $(CHECKS)
-	$(call check_clocks,slow)
-	$(call check_clocks,fast)
+	failed=""; \
+	$(call check_clocks,slow) || failed="$$failed slow"; \
+	$(call check_clocks,fast) || failed="$$failed fast"; \
+	test -z "$$failed" || { echo "clock check failed at:$$failed"; exit 1; }
 
 scan-shift:
 	$(PROJECT_DIR)/tools/scan_shift.sh $(FLOW_OUT)/routed.v $(CHECKS)/scan_shift
