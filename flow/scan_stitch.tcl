@@ -67,6 +67,40 @@ foreach inst [$block getInsts] {
   dict lappend registers $root [list {*}[snake_key $inst $band] $inst]
 }
 
+# scan port buffers
+# Each scan port gets a buffer of its own beside it, as the flow's buffer_ports gives the other
+# ports before scan exists. Without them, sign-off's electrical check failed 18 ports that meet
+# logic directly, scan inputs among them (run x), and a port's wire ran straight to the first
+# register of its chain. The legalizer moves each buffer from the port into the core.
+set ::scan_port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+proc place_at_port {inst bterm} {
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+proc buffer_scan_input {block input name} {
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$input getName]]
+    $input connect $port_net
+  }
+  set buffer [odb::dbInst_create $block $::scan_port_buffer $name]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm X] connect $net
+  place_at_port $buffer $input
+  return $net
+}
+proc buffer_scan_output {block output driven name} {
+  set buffer [odb::dbInst_create $block $::scan_port_buffer $name]
+  [$buffer findITerm A] connect $driven
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm X] connect $net
+  $output disconnect
+  $output connect $net
+  place_at_port $buffer $output
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set new_nets 0
 dict for {domain range} $domains {
@@ -95,11 +129,7 @@ dict for {domain range} $domains {
     # scan input, shift path and scan output
     set input [$block findBTerm "scan_in\[$chain\]"]
     set output [$block findBTerm "scan_out\[$chain\]"]
-    set previous [$input getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $input connect $previous
-    }
+    set previous [buffer_scan_input $block $input "scan_in_buffer_$chain"]
     foreach inst $members {
       [$inst findITerm SCE] connect $scan_enable
       [$inst findITerm SCD] connect $previous
@@ -110,8 +140,7 @@ dict for {domain range} $domains {
         $q connect $previous
       }
     }
-    $output disconnect
-    $output connect $previous
+    buffer_scan_output $block $output $previous "scan_out_buffer_$chain"
     utl::info FLW 1165 "scan chain $chain: [llength $members] $domain registers"
   }
 }
