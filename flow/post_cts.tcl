@@ -50,6 +50,111 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 2008 "$strong leaf clock buffers set to [$strong_master getName] for slew"
 
+# registers on branch nets
+# The tree builder can join a register to a branch net that feeds leaf buffers, at the branch's far
+# end: on the routed database of run x's first ECO, u_app2.rdata[0] stood 852 um from the driver of
+# its net and saw 441 ps of clock slew at the typical corner, while three leaves of the same net
+# stood beside it. A register clock pin over 300 um from its driver moves to the nearest leaf of the
+# same net that drives fewer than eight pins, and is then clocked one buffer later, as the registers
+# around it are. A move stays only if, on placement parasitics, the register's clock slew falls and
+# no pin of the leaf's net goes over 150 ps at the slow corner; a nearest leaf whose own pins lie
+# elsewhere can give a slower clock than the branch. Clock gates stay, since a gated branch was
+# balanced from its gate.
+proc clock_pin_slew {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [clock_pin_slew $iterm])}]
+    }
+  }
+  return $worst
+}
+proc move_branch_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach net [$block getNets] {
+    set driver ""
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        lappend leaves $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] || ![llength $leaves]} {
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    foreach register $registers {
+      lassign [$register getAvgXY] - rx ry
+      if {(abs($rx - $dx) + abs($ry - $dy)) / double($dbu) <= 300} {
+        continue
+      }
+      set best ""
+      foreach leaf $leaves {
+        set out [[[$leaf getInst] findITerm X] getNet]
+        if {$out eq "NULL" || [llength [$out getITerms]] > 8} {
+          continue
+        }
+        # a leaf drives no clock buffer
+        set inner 0
+        foreach load [$out getITerms] {
+          if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} {
+            set inner 1
+          }
+        }
+        if {$inner} {
+          continue
+        }
+        lassign [$leaf getAvgXY] - lx ly
+        set distance [expr {abs($rx - $lx) + abs($ry - $ly)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $out
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        lappend moves [list $register $net $best [clock_pin_slew $register] [net_worst_slew $best]]
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move register from to
+    $register disconnect
+    $register connect $to
+  }
+  estimate_parasitics -placement
+  set kept {}
+  set undone 0
+  foreach move $moves {
+    lassign $move register from to before leaf_before
+    set after [clock_pin_slew $register]
+    set leaf_after [net_worst_slew $to]
+    if {$after < $before && ($leaf_after <= 0.15 || $leaf_after <= $leaf_before)} {
+      lappend kept [format "%s %.0f->%.0f ps" [[$register getInst] getName] [expr {$before * 1e3}] [expr {$after * 1e3}]]
+    } else {
+      $register disconnect
+      $register connect $from
+      incr undone
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
+  utl::info FLW 2014 "[llength $kept] register clock pins moved from branch nets to leaves, $undone moves undone: [join $kept {, }]"
+}
+estimate_parasitics -placement
+move_branch_registers
+
 # inner clock buffers
 # Every inner buffer of the tree is sg13g2_buf_16 too. Run w had about 1,800 of them, 1,152 driving
 # two buffers: each of the 88 gated Q store word clocks gets an H-tree of 15, and since every word
