@@ -124,15 +124,79 @@ APP macros' B_DIN[2], B_DIN[26] and B_DIN[22] (limit 0.38 ns).
   [INFO FLW-2020] repaired, before routing: setup 0.004 ns, hold 0.006 ns, 6 slew and 0 capacitance violations
   [INFO FLW-2022] 1090 nets rerouted
 
-The router on ECO 2's 1,090 nets went 8,423, 2,287, 2,040, 269, 175, 111, 73, 41 and 32
-violations in its first nine iterations, more slowly than ECO 1's at the end, and was still running when this was
-written.
+The router on ECO 2's 1,090 nets went 8,423, 2,287, 2,040, 269, 175, 111, 73, 41, 32, 30, 19 and 0
+violations in twelve iterations. The antenna check then found 16 nets (26 diodes; the reroute
+converged in six iterations) and 3 (8 diodes; four iterations), and then none. The ECO took 2
+hours from the final database to its routed database, and 2 hours 13 minutes to its GDS, on 10
+threads. The flow's final report on the nominal extraction, with the flow's constraints: setup
+-0.078 ns (TNS -0.147 ns), hold -0.020 ns, 4 slew and no capacitance pins (ECO 1: -5.362 ns).
+
+Sign-off on ECO 2's routed database (``signoff run signoff/walrus_mdm.toml -j 10 --record``, in a
+copy of run x's build; lines shortened):
+
+::
+
+  PASS  antenna      1 of 1 items passed, 223 s
+  OPEN  electrical   10 of 19 items passed, 477 s
+          fail slew/func/slow_1p08V_125C: 5 pins over; worst _217494_/A2 2.727 ns (at most 2.507), _217462_/B 2.726 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place21111/X 310.7 fF (at most 300)
+          fail slew/func/typ_1p20V_25C: 2 pins over; worst u_decoder.u_app0.u_macro/B_DIN[2] 0.569 ns (at most 0.476), u_decoder.u_app1.u_macro/B_DIN[26] 0.5011 ns (at most 0.476)
+          fail slew/func/fast_1p32V_m40C: 3 pins over; worst u_decoder.u_app0.u_macro/B_DIN[2] 0.483 ns (at most 0.38), u_decoder.u_app1.u_macro/B_DIN[26] 0.4238 ns (at most 0.38)
+          fail port_buffers: 18 ports meet logic with no buffer or pad between: scan_in[10], scan_in[12], scan_in[13], scan_in[14], scan_in[17] and 13 more
+  OPEN  slack        39 of 42 items passed, 497 s
+          fail setup/func/slow_1p08V_125C: -0.62774 ns (at least 0), u_decoder.message_old[26]$_SDFF_PP0_/Q to u_decoder.lanes[4].u_cnu.magnitude_q[3]$_SDFF_PN1_/D; 47 of 38152 endpoints miss, by 6.826 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.008397 ns (at least 0), u_decoder.u_load.llrs[39][1]$_DFF_P_/Q to u_decoder.u_msg1_1.rdata[4]$_DFF_P_/SCD; 1 of 37828 endpoints miss, by 0.008397 ns in all
+  OPEN  clocks       14 of 16 items passed, 926 s
+          fail slew/func/typ_1p20V_25C: 443.41 ps (at most 150), u_decoder.u_app2.rdata[0]$_DFF_P_/CLK; 27 of 18773 pins over
+
+(shift mode repeats the functional lines at the same corners but for slow-corner setup, which
+passes in shift mode.)
+
+Setup went from -1.800 ns on the route stage's database to -0.628 ns, and from 402 failing
+endpoints to 47; slew and capacitance from 17 and 34 pins to 5 and 1 at the slow corner. The worst
+path now runs from ``u_decoder.message_old[26]`` through an sg13g2_xnor2_1 that drives 120 fF
+(1.55 ns of slew) and an sg13g2_nand2b_1 that drives 151 fF (1.41 ns): nets whose routes the ECO
+moved or that its estimate, read before rerouting, did not see. A second round of sizing on the
+rerouted extraction would read them; it has not been run.
+
+The port_buffers item also failed on ECO 1's database: the scan stitcher joined each scan input to
+its first register directly (``scan_in[10]`` has only its register's SCD and an antenna diode on it
+in run x's routed checkpoint), and no later step buffers it. Commit d6aacbc puts a buffer beside
+each scan port when the chains are stitched.
+
+Project checks on ECO 2's routed database (``make check-withdrawn check-floorplan scan-shift
+check-clocks``):
+
+::
+
+  WITHDRAWN PASS
+  FLOORPLAN PASS
+  SCAN PASS
+  clk    18674 registers  insertion 2.888 ns (plan 2.00)  skew 0.859 ns (plan 0.30)  from 2.453 to 3.311
+  pclk      99 registers  insertion 1.633 ns (plan 2.00)  skew 0.237 ns (plan 0.30)  from 1.560 to 1.797
+  CLOCKS FAIL: u_decoder.u_app0.u_macro/A_CLK is clocked 0.222 ns before its registers
+  CLOCKS FAIL: u_decoder.u_app1.u_macro/A_CLK is clocked 0.230 ns before its registers
+  CLOCKS FAIL: u_decoder.u_msg0_0.u_macro/A_CLK is clocked 0.243 ns before its registers
+  CLOCKS FAIL: u_decoder.u_msg1_1.u_macro/A_CLK is clocked 0.234 ns before its registers
+  CLOCKS FAIL: u_decoder.u_msg1_2.u_macro/A_CLK is clocked 0.240 ns before its registers
+  clk    18674 registers  insertion 1.295 ns (plan 1.20)  skew 0.472 ns (plan 0.20)  from 1.109 to 1.582
+  pclk      99 registers  insertion 0.707 ns (plan 1.20)  skew 0.136 ns (plan 0.20)  from 0.666 to 0.802
+  CLOCKS FAIL: u_decoder.u_app0.u_macro/A_CLK is clocked 0.093 ns before its registers
+  CLOCKS FAIL: u_decoder.u_msg0_0.u_macro/A_CLK is clocked 0.097 ns before its registers
+
+(slow corner first, then fast; the clock check now measures both corners, commit 2cda4ab.)
+``make views`` wrote the hand-off views from ECO 2's routed database (GDS, LEF abstract, netlist,
+SDC, and SPEF and Liberty for each corner, one corner a session).
+
+.. image:: routed-eco2-x.png
+
+The picture is ECO 2's routed database, drawn by ``flow/picture.py`` from its DEF.
 
 Next
 ----
 
-- Sign off ECO 2's routed database in full, with the project's checks at both corners.
-- Tree: a register that the tree builder joins to a branch net, beside that net's leaf buffers,
-  should move to the nearest of them; ``u_app2.rdata[0]`` would then see a leaf's slew instead of
-  441 ps.
+- A second round of sizing on ECO 2's rerouted extraction, for the 47 setup endpoints left.
+- Tree: commit 943df4b moves a register that the tree builder joined to a branch net, beside
+  that net's leaf buffers, to the nearest of them; on run y's tree ``u_app2.rdata[0]`` went from
+  357 to 54 ps at the slow corner on placement parasitics. Not yet through a routed run.
 - Run y's route stage and the ECO of commit 84c4921 on it.

@@ -535,7 +535,17 @@ A dash marks a figure that the stage does not give.
      - -1,072
      - met (signoff, every corner)
      - -
-     - 0 (router); drc see eco-x
+     - 0 (router and signoff drc)
+     - 3.16 (design area)
+     - eco-x
+   * - eco2-x
+     - route-x, 84c4921 (sizing-only ECO on the scaled extraction)
+     - ECO: sizing, hold buffers, reroute of 1,090 nets, two antenna rounds, final reports, GDS; signoff in full
+     - -0.628 (signoff)
+     - -6.83
+     - -0.008 (fast corner, one scan input)
+     - -
+     - 0 (router)
      - 3.16 (design area)
      - eco-x
    * - place-y

@@ -5,9 +5,9 @@ It tracks the uplink carrier with a Costas loop and a 32-bit NCO, steers the tra
 Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
 It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macros of the kit's new release.
 
-![routed layout, run x](runs/routed-x.png)
+![routed layout, run x after its second ECO](runs/routed-eco2-x.png)
 
-The picture is the final database made from run x's routed checkpoint: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
+The picture is the routed database of run x's second, sizing-only ECO (run eco2-x): the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
 
 **The design is not signed off.**
 Run v carried the RTL of commit ea77af4 through placement with the regions kept at 64% and 61%, clock tree, global route with no overflow, a detailed route that ended with no violation, antenna repair and GDS, and `signoff run` judged that final database in both modes at every corner ([runs/full-pass-v.rst](runs/full-pass-v.rst)).
@@ -19,7 +19,7 @@ Since commit 629b0f4 the flow scales its wire capacitance the same way from the 
 Run w ([runs/full-pass-w.rst](runs/full-pass-w.rst)) took the same RTL from a clean build with these changes and with a pre-route repair that keeps margins (slew 40%, capacitance 20%, setup 0.3 ns): on its scaled global route estimate setup went from -1.40 ns to -0.26 ns (TNS -57.0 to -1.47 ns) and hold from -0.06 to -0.03 ns. Its detailed route was stopped after 3 hours 50 minutes, in its tenth iteration with 913 violations left after the ninth (most at the east end of the Q store region), to close the session, so run w has no routed database and no signoff run.
 Run x ([runs/full-pass-x.rst](runs/full-pass-x.rst)) repeats run w's synthesis with soft blockage strips over the east end of the Q store region and smaller inner clock buffers (commit e439af0): that end held cells on 71% of its area after the tree against 81% in run w, and the router ended with no violation after nineteen iterations, 2 hours 42 minutes on 14 threads.
 A final database made from its routed checkpoint (detailed route clean, before the antenna rounds, no ECO) went through `signoff run signoff/walrus_mdm.toml -D stage=final -j 7 --record`: of the checks that had ended, 22 pass, among them routing, lvs, gatesim, equiv, rtl, power and ir (0.06%), and slack (setup -1.819 ns on 402 of 38,152 endpoints, 94.22 ns in all; hold -0.045 ns), electrical (14 slew and 34 capacitance pins at the slow corner, against run v's 341 and 115), clocks (typical clock slew 449 ps on 27 pins), antenna (208 nets) and mutants (22 of 30) stay open; its drc check had not ended when this was written.
-The route stage's two antenna rounds then took those 208 nets to 21 and 2 in 2 hours 12 minutes, and the ECO stage wrote its first routed database from that layout (run eco1-x, [runs/eco-x.rst](runs/eco-x.rst)): its repair on the scaled extraction read +0.004 ns before rerouting, and its antenna rounds left no net. `signoff run signoff/walrus_mdm.toml -j 10 --record` ran every check to its end on it (SIGNOFF FAIL: 24 pass, antenna failed only on its pending row, which covered nothing and was removed; mutants, slack, clocks and electrical open): it passes drc (the kit's deck with its extra rule sets, no marker), lvs, routing, antenna (0 nets), hold at every corner, gatesim, equiv, crossings, power and ir, but setup fell to -6.654 ns (1,858 endpoints) with 345 slew and 78 capacitance pins at the slow corner: the 205 buffers that repair_design put in made nets that the extraction does not hold, and the repair judged them with no wire. Commit 84c4921 makes the ECO resize cells only, for setup, slew and capacitance, which keeps every net's extraction; on the same database it reached +0.004 ns setup, +0.006 ns hold, no capacitance and 6 slew pins before its reroute.
+The route stage's two antenna rounds then took those 208 nets to 21 and 2 in 2 hours 12 minutes, and the ECO stage wrote its first routed database from that layout (run eco1-x, [runs/eco-x.rst](runs/eco-x.rst)): its repair on the scaled extraction read +0.004 ns before rerouting, and its antenna rounds left no net. `signoff run signoff/walrus_mdm.toml -j 10 --record` ran every check to its end on it (SIGNOFF FAIL: 24 pass, antenna failed only on its pending row, which covered nothing and was removed; mutants, slack, clocks and electrical open): it passes drc (the kit's deck with its extra rule sets, no marker), lvs, routing, antenna (0 nets), hold at every corner, gatesim, equiv, crossings, power and ir, but setup fell to -6.654 ns (1,858 endpoints) with 345 slew and 78 capacitance pins at the slow corner: the 205 buffers that repair_design put in made nets that the extraction does not hold, and the repair judged them with no wire. Commit 84c4921 makes the ECO resize cells only, for setup, slew and capacitance, which keeps every net's extraction; on the same database it reached +0.004 ns setup, +0.006 ns hold, no capacitance and 6 slew pins before its reroute, and its routed database (run eco2-x, the best so far) reads in sign-off setup -0.628 ns on 47 endpoints at the slow corner (typical setup and shift mode pass), hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, 18 scan ports without a port buffer, typical clock slew 443 ps on 27 pins, and no antenna violation.
 Every miss is listed in `signoff/pending` with its figure, from run x where that sign-off run measured it and from run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
@@ -27,23 +27,23 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -1.819 ns, 402 of 38,152 endpoints, TNS -94.22 ns, on the final database made from run x's routed checkpoint, before any ECO (listed miss; run v: -2.515 ns, 918 endpoints); -6.654 ns after the first ECO, whose new buffers were judged with no wire; the sizing-only ECO reached +0.004 ns on the scaled extraction before its reroute | x, eco1-x |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.628 ns, 47 of 38,152 endpoints, TNS -6.83 ns, after the sizing-only ECO (listed miss); -1.819 ns and 402 endpoints before any ECO, -6.654 ns after the first ECO, whose new buffers were judged with no wire (run v: -2.515 ns, 918 endpoints) | eco2-x, x, eco1-x |
 | placement target | within 5% of the period (-0.42 ns) | met (-0.07 ns, TNS -0.07 ns); with capacitance scaled by corner, +0.01 ns after the tree, -1.92 ns at global route and -0.71 ns after the pre-route repair (run w: -0.20, -0.05, -1.40 and -0.26 ns) | x |
-| hold at fast corner | 50 ps uncertainty | met at every corner after the first ECO (before it -0.045 ns, 8 endpoints, Q store scan inputs) | eco1-x, x |
+| hold at fast corner | 50 ps uncertainty | -0.008 ns on one scan input after the sizing-only ECO (listed miss); met at every corner after the first ECO; -0.045 ns and 8 endpoints before any ECO | eco2-x, eco1-x, x |
 | APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.28 ns setup at the slow corner; no pclk endpoint among the hold misses | v |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | v |
 | outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | v |
 | starting utilization | 56% | 56.1% (64% after placement, 69% in the routed database) | v |
 | macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | v |
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 933 to 934 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | v |
-| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.799 and 2.525 ns slow, 0.385 and 1.195 ns fast, on the flow's nominal extraction (listed miss) | v |
-| clock slew | 150 ps at the typical corner (signoff clocks) | 441 ps at `u_decoder.u_app2.rdata[0]`, 28 of 18,773 register clock pins over (listed miss); the two worst registers hang on inner nets of the clk_regs tree whose drivers stand about 800 um away | eco1-x |
-| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | 0.207 to 0.392 ns at the slow corner, seven macros under 0.25 ns (listed miss) | v |
+| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.859 and 2.888 ns slow, 0.472 and 1.295 ns fast, on the flow's nominal extraction (listed miss; run v: 0.799, 2.525, 0.385 and 1.195 ns) | eco2-x |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 443 ps at `u_decoder.u_app2.rdata[0]`, 27 of 18,773 register clock pins over (listed miss); the two worst registers hang on inner nets of the clk_regs tree whose drivers stand about 800 um away, which commit 943df4b addresses for the next run | eco2-x |
+| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | five macros at 0.222 to 0.243 ns at the slow corner, two at 0.093 and 0.097 ns at the fast against 0.10, the others within the plan (listed miss; run v: seven short) | eco2-x |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.2% and 61.8% after detailed placement (run g: 75.9% and 75.4%); the last 250 um of the Q store region 71% after the tree, against 81% in run w (`tools/region_columns.py`) | x |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.64 m), no router violation after detailed routing and antenna repair (9.57 m, 833,619 vias); signoff's routing check passes | v |
 | detailed route | the router converges | violations 98,514 after the first iteration, none after the nineteenth (2 h 42 min on 14 threads, on this machine; run w had 913 left after nine iterations and 3 h 21 min); run v: 83,326 after the first, none after the twentieth (1 h 53 min on the earlier machine) | x, v |
-| antenna | no violation | none on the first ECO's routed database (signoff's antenna check); 208 nets on run x's routed checkpoint before the route stage's rounds, which took them to 21 and then 2, most of them cut from their drivers' diffusion by the router's hops onto the layer above ([runs/antenna-x.rst](runs/antenna-x.rst)) | eco1-x, x |
-| slew and capacitance | Liberty limits | 345 slew and 78 capacitance pins over at the slow corner after the first ECO, behind its unjudged buffers; 14 and 34 before it (run v: 341 and 115; listed miss) | eco1-x, x |
+| antenna | no violation | none on either ECO's routed database (signoff's antenna check); 208 nets on run x's routed checkpoint before the route stage's rounds, which took them to 21 and then 2, most of them cut from their drivers' diffusion by the router's hops onto the layer above ([runs/antenna-x.rst](runs/antenna-x.rst)) | eco2-x, eco1-x, x |
+| slew and capacitance | Liberty limits | 5 slew and 1 capacitance pins over at the slow corner after the sizing-only ECO, and the APP macros' B_DIN[2] and B_DIN[26] at the typical and fast corners; 18 scan ports without a port buffer, which commit d6aacbc adds for the next run (listed miss); the first ECO had 345 and 78, the database before any ECO 14 and 34 | eco2-x, eco1-x, x |
 | static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
 | DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets on the first ECO's routed database (density not checked by the command); run v likewise | eco1-x, v |
 | LVS | clean | signoff's lvs check passes (13 items; the SRAMs are black boxes) on the first ECO's routed database and on the final database made from run x's routed checkpoint | eco1-x, x, v |
@@ -58,7 +58,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | v |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | v |
 
-Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -73,7 +73,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the ECO stage (`flow/eco.tcl`) wrote its first routed database on run x (run eco1-x): antenna clean, hold met, lvs and routing pass, but its buffers, judged with no wire because the extraction did not hold their nets, took setup to -6.654 ns; the sizing-only ECO of commit 84c4921 has not yet written a routed database; `make views` wrote the GDS, LEF abstract, netlist, SDC and the slow, typical and fast SPEF and Liberty (one corner a session) from the first ECO's result; `make signoff` from a clean checkout is not shown, since its stages take more than one session on this machine
+- the ECO stage (`flow/eco.tcl`): its first version inserted buffers that it judged with no wire and took setup to -6.654 ns (run eco1-x); the sizing-only version (commit 84c4921) reached -0.628 ns on 47 endpoints (run eco2-x), and a second sizing round on its rerouted extraction has not been run; `make views` wrote the GDS, LEF abstract, netlist, SDC and the slow, typical and fast SPEF and Liberty (one corner a session) from both ECO results; `make signoff` from a clean checkout is not shown, since its stages take more than one session on this machine (run y, a clean clone, has reached global route)
 - the route stage takes most of a session: run x's router ended with no violation after nineteen iterations and 2 hours 42 minutes on 14 threads (run w had 913 left after nine iterations and 3 hours 50 minutes), once strips over the east end of the Q store region and smaller inner clock buffers had taken that end from 81% to 71% of its area after the tree; the antenna check then found 208 nets despite the 702 diodes put in on the global routes, and the first round of repair and rerouting took over an hour; a pass from a clean checkout to sign-off therefore does not yet fit one session on this machine
 - setup, hold, slew and capacitance on the routed layout: on the final database made from run x's routed checkpoint, setup -1.819 ns, hold -0.045 ns, 14 slew and 34 capacitance pins at the slow corner (run v: -2.515 ns, -0.101 ns, 341 and 115); the worst paths are weak drivers on wires that the global route estimate put lower (a load select register's output at 296 fF), which the ECO repairs on the extraction; the estimate has not yet been correlated with the extraction layer by layer
 - antenna: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes (147 of them nets that the repairs made, 45 over twice the rule), and the route stage's two rounds after routing, which took them to 2 nets, cost 2 hours 12 minutes; the repair on the global routes cannot see most of them, because the detailed router changes track through one or two micrometres of the layer above (144 of the 208 nets use a layer that none of their guides holds), which cuts a long wire from its driver's diffusion while the lower layer is etched ([runs/antenna-x.rst](runs/antenna-x.rst))
