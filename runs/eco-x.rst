@@ -150,7 +150,11 @@ copy of run x's build; lines shortened):
           fail slew/func/typ_1p20V_25C: 443.41 ps (at most 150), u_decoder.u_app2.rdata[0]$_DFF_P_/CLK; 27 of 18773 pins over
 
 (shift mode repeats the functional lines at the same corners but for slow-corner setup, which
-passes in shift mode.)
+passes in shift mode.) The other checks that had ended when this was written all pass: lock,
+design, size, structure, placement, bench, antenna, grid, crossings, coverage, equiv, parasitics,
+corners, exceptions, constrained, sdc, gatesim, macros, power, routing, ir, rtl and lvs (23 in
+all); mutants stays open at 22 of 30. The drc check was still running (ECO 1's layout, which
+differs in the nets that the two ECOs rerouted, passed it with no marker).
 
 Setup went from -1.800 ns on the route stage's database to -0.628 ns, and from 402 failing
 endpoints to 47; slew and capacitance from 17 and 34 pins to 5 and 1 at the slow corner. The worst

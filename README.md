@@ -19,7 +19,7 @@ Since commit 629b0f4 the flow scales its wire capacitance the same way from the 
 Run w ([runs/full-pass-w.rst](runs/full-pass-w.rst)) took the same RTL from a clean build with these changes and with a pre-route repair that keeps margins (slew 40%, capacitance 20%, setup 0.3 ns): on its scaled global route estimate setup went from -1.40 ns to -0.26 ns (TNS -57.0 to -1.47 ns) and hold from -0.06 to -0.03 ns. Its detailed route was stopped after 3 hours 50 minutes, in its tenth iteration with 913 violations left after the ninth (most at the east end of the Q store region), to close the session, so run w has no routed database and no signoff run.
 Run x ([runs/full-pass-x.rst](runs/full-pass-x.rst)) repeats run w's synthesis with soft blockage strips over the east end of the Q store region and smaller inner clock buffers (commit e439af0): that end held cells on 71% of its area after the tree against 81% in run w, and the router ended with no violation after nineteen iterations, 2 hours 42 minutes on 14 threads.
 A final database made from its routed checkpoint (detailed route clean, before the antenna rounds, no ECO) went through `signoff run signoff/walrus_mdm.toml -D stage=final -j 7 --record`: of the checks that had ended, 22 pass, among them routing, lvs, gatesim, equiv, rtl, power and ir (0.06%), and slack (setup -1.819 ns on 402 of 38,152 endpoints, 94.22 ns in all; hold -0.045 ns), electrical (14 slew and 34 capacitance pins at the slow corner, against run v's 341 and 115), clocks (typical clock slew 449 ps on 27 pins), antenna (208 nets) and mutants (22 of 30) stay open; its drc check had not ended when this was written.
-The route stage's two antenna rounds then took those 208 nets to 21 and 2 in 2 hours 12 minutes, and the ECO stage wrote its first routed database from that layout (run eco1-x, [runs/eco-x.rst](runs/eco-x.rst)): its repair on the scaled extraction read +0.004 ns before rerouting, and its antenna rounds left no net. `signoff run signoff/walrus_mdm.toml -j 10 --record` ran every check to its end on it (SIGNOFF FAIL: 24 pass, antenna failed only on its pending row, which covered nothing and was removed; mutants, slack, clocks and electrical open): it passes drc (the kit's deck with its extra rule sets, no marker), lvs, routing, antenna (0 nets), hold at every corner, gatesim, equiv, crossings, power and ir, but setup fell to -6.654 ns (1,858 endpoints) with 345 slew and 78 capacitance pins at the slow corner: the 205 buffers that repair_design put in made nets that the extraction does not hold, and the repair judged them with no wire. Commit 84c4921 makes the ECO resize cells only, for setup, slew and capacitance, which keeps every net's extraction; on the same database it reached +0.004 ns setup, +0.006 ns hold, no capacitance and 6 slew pins before its reroute, and its routed database (run eco2-x, the best so far) reads in sign-off setup -0.628 ns on 47 endpoints at the slow corner (typical setup and shift mode pass), hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, 18 scan ports without a port buffer, typical clock slew 443 ps on 27 pins, and no antenna violation.
+The route stage's two antenna rounds then took those 208 nets to 21 and 2 in 2 hours 12 minutes, and the ECO stage wrote its first routed database from that layout (run eco1-x, [runs/eco-x.rst](runs/eco-x.rst)): its repair on the scaled extraction read +0.004 ns before rerouting, and its antenna rounds left no net. `signoff run signoff/walrus_mdm.toml -j 10 --record` ran every check to its end on it (SIGNOFF FAIL: 24 pass, antenna failed only on its pending row, which covered nothing and was removed; mutants, slack, clocks and electrical open): it passes drc (the kit's deck with its extra rule sets, no marker), lvs, routing, antenna (0 nets), hold at every corner, gatesim, equiv, crossings, power and ir, but setup fell to -6.654 ns (1,858 endpoints) with 345 slew and 78 capacitance pins at the slow corner: the 205 buffers that repair_design put in made nets that the extraction does not hold, and the repair judged them with no wire. Commit 84c4921 makes the ECO resize cells only, for setup, slew and capacitance, which keeps every net's extraction; on the same database it reached +0.004 ns setup, +0.006 ns hold, no capacitance and 6 slew pins before its reroute, and its routed database (run eco2-x, the best so far) reads in sign-off setup -0.628 ns on 47 endpoints at the slow corner (typical setup and shift mode pass), hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, 18 scan ports without a port buffer, typical clock slew 443 ps on 27 pins, and no antenna violation; its other checks pass (23, lvs among them), but for mutants and drc, which was still running when this was written.
 Every miss is listed in `signoff/pending` with its figure, from run x where that sign-off run measured it and from run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
