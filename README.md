@@ -75,8 +75,8 @@ Open:
 
 - the ECO stage (`flow/eco.tcl`): its first version inserted buffers that it judged with no wire and took setup to -6.654 ns (run eco1-x); the sizing-only version (commit 84c4921) reached -0.628 ns on 47 endpoints (run eco2-x), and a second sizing round on its rerouted extraction has not been run; `make views` wrote the GDS, LEF abstract, netlist, SDC and the slow, typical and fast SPEF and Liberty (one corner a session) from both ECO results; `make signoff` from a clean checkout is not shown, since its stages take more than one session on this machine (run y, a clean clone, has reached global route)
 - the route stage takes most of a session: run x's router ended with no violation after nineteen iterations and 2 hours 42 minutes on 14 threads (run w had 913 left after nine iterations and 3 hours 50 minutes), once strips over the east end of the Q store region and smaller inner clock buffers had taken that end from 81% to 71% of its area after the tree; the antenna check then found 208 nets despite the 702 diodes put in on the global routes, and the first round of repair and rerouting took over an hour; a pass from a clean checkout to sign-off therefore does not yet fit one session on this machine
-- setup, hold, slew and capacitance on the routed layout: on the final database made from run x's routed checkpoint, setup -1.819 ns, hold -0.045 ns, 14 slew and 34 capacitance pins at the slow corner (run v: -2.515 ns, -0.101 ns, 341 and 115); the worst paths are weak drivers on wires that the global route estimate put lower (a load select register's output at 296 fF), which the ECO repairs on the extraction; the estimate has not yet been correlated with the extraction layer by layer
-- antenna: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes (147 of them nets that the repairs made, 45 over twice the rule), and the route stage's two rounds after routing, which took them to 2 nets, cost 2 hours 12 minutes; the repair on the global routes cannot see most of them, because the detailed router changes track through one or two micrometres of the layer above (144 of the 208 nets use a layer that none of their guides holds), which cuts a long wire from its driver's diffusion while the lower layer is etched ([runs/antenna-x.rst](runs/antenna-x.rst))
+- setup, hold, slew and capacitance on the routed layout: after the sizing-only ECO (run eco2-x), setup -0.628 ns on 47 endpoints at the slow corner, hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, the APP macros' B_DIN[2] and B_DIN[26] over their slew limit at the typical and fast corners, and 18 scan ports without a port buffer (commit d6aacbc adds them when the chains are stitched; not yet through a full run); the worst paths are weak gates on rerouted wires, which a second sizing round on the rerouted extraction would read; before any ECO: -1.819 ns, -0.045 ns, 14 and 34 (run v: -2.515 ns, -0.101 ns, 341 and 115)
+- antenna: met on both ECO results (no net), but at a cost: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes, because the router's one-micrometre hops onto the layer above cut long wires from their drivers' diffusion ([runs/antenna-x.rst](runs/antenna-x.rst)), and the route stage's two rounds after routing took 2 hours 12 minutes
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
 - clock skew and insertion delay against the plan, clock slew at the typical corner, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
 
