@@ -1,4 +1,9 @@
-ECO_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/walrus_mdm/eco
+RESULTS_ROOT := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/walrus_mdm
+# The ECO runs in rounds, each a flow variant that starts from the one before: the second reads
+# the extraction of the nets that the first rerouted.
+ECO_ROUNDS := eco eco2
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+ECO_RESULTS := $(RESULTS_ROOT)/$(ECO_LAST)
 FLOW_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/walrus_mdm/base
 VIEWS := $(FLOW_BUILD)/views
 CHECKS := $(FLOW_BUILD)/checks
@@ -75,20 +80,26 @@ eco: final
 	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_OUT)/routed.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(FLOW_OUT)/routed.spef
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
-	$(BACKEND_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+# one ECO round: $(1) is its variant, $(2) the results folder that it starts from. The round loads
+# the typical corner too, at which sign-off limits clock slew.
+define eco_round
+$(RESULTS_ROOT)/$(1)/6_final.gds: $(2)/6_final.gds $(FLOW_DIR)/eco.tcl
+	mkdir -p $(RESULTS_ROOT)/$(1)
+	cp $(2)/6_final.odb $(RESULTS_ROOT)/$(1)/6_0_start.odb
+	cp $(2)/6_final.sdc $(RESULTS_ROOT)/$(1)/6_0_start.sdc
+	cp $(2)/6_final.spef $(RESULTS_ROOT)/$(1)/6_0_start.spef
+	$(BACKEND_ORFS) FLOW_VARIANT=$(1) CORNERS="slow fast typ" RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(RESULTS_ROOT)/$(1)/6_1_fill.sdc $(RESULTS_ROOT)/$(1)/6_final.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+$(eval $(call eco_round,eco,$(FLOW_RESULTS)))
+$(eval $(call eco_round,eco2,$(RESULTS_ROOT)/eco))
 
 # hand-off views, one corner a session
 views: eco
 	mkdir -p $(VIEWS)
 	for step in sdc slow typ fast; do \
-	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=$$step $(BACKEND_ORFS) FLOW_VARIANT=eco CORNERS=$${step/sdc/slow} \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=$$step $(BACKEND_ORFS) FLOW_VARIANT=$(ECO_LAST) CORNERS=$${step/sdc/slow} \
 	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$step run || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/walrus_mdm.gds

@@ -15,6 +15,11 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   }
   read_spef -corner $corner $scaled
 }
+# The typical corner, at which sign-off's clock check limits the slew at register clock pins, is
+# loaded as well when the round is given it (CORNERS), with the nominal extraction.
+if {"typ" in $::env(CORNERS)} {
+  read_spef -corner typ $::env(RESULTS_DIR)/6_0_start.spef
+}
 set block [ord::get_db_block]
 
 proc report_state {label} {
@@ -54,6 +59,113 @@ if {![grt::have_routes]} {
   utl::error FLW 2026 "the routed database holds no global routes"
 }
 global_route -start_incremental -allow_congestion -congestion_iterations 10
+
+# buffers that the ECO inserts
+set ::eco_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc insert_eco_buffer {block net loads x y name} {
+  set buffer [odb::dbInst_create $block $::eco_buffer $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setLocation [expr {max(0, $x - [[$buffer getMaster] getWidth] / 2)}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+# clock slew: sign-off's clock check allows 150 ps at register clock pins at the typical corner,
+# and ECO 2 of run x had 27 pins over, on leaf nets of sg13g2_buf_8 with six or seven registers
+# (150 to 188 ps) and on two branch nets of sg13g2_buf_16 that the tree builder ran 800 um to one
+# register each (266 and 443 ps). A driver that can grow takes the next size of its family; a
+# register that is slow behind the largest size gets an sg13g2_buf_8 beside it, driving only its
+# clock pin, which delays that register's clock by about one leaf buffer. The limit is aimed at
+# with 20 ps of margin, since the touched nets are rerouted.
+set clock_slew_target 0.130
+# the worst slew of a pin at the typical corner, in ns (report_slews writes it, but its output is
+# not caught by with_output_to_variable, so its own calls are used)
+proc typ_slew {pin} {
+  array set keys [list -corner typ]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
+    }
+  }
+  return $worst
+}
+proc repair_clock_slew {block target} {
+  if {"typ" ni $::env(CORNERS)} {
+    utl::warn FLW 2037 "the typical corner is not loaded, so clock slew is not repaired"
+    return
+  }
+  set nets {}
+  set checked 0
+  set worst 0
+  foreach pin [get_pins -hierarchical -quiet */CLK] {
+    # the slowest corner first, then the typical
+    if {[get_property $pin slew_max] <= $target} {
+      continue
+    }
+    incr checked
+    set slew [typ_slew $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend nets [[$iterm getNet] getName] [list $iterm $slew]
+  }
+  # a pin that is slow at the slowest corner has some slew at the typical one
+  if {$checked > 0 && $worst == 0} {
+    utl::error FLW 2041 "no typical slew read on $checked clock pins"
+  }
+  set grown 0
+  set buffered 0
+  dict for {name pins} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^(sg13g2_buf_)([0-9]+)$} $master -> family size]} {
+      foreach other {2 4 8 16} {
+        if {$other > $size && $larger eq ""} {
+          set larger $family$other
+        }
+      }
+    }
+    if {$larger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      utl::info FLW 2038 "clock driver [$inst getName] from $master to $larger for [llength $pins] pins up to [format %.3f [lindex [lsort -real -index 1 $pins] end 1]] ns"
+      incr grown
+      continue
+    }
+    foreach entry $pins {
+      lassign $entry iterm slew
+      lassign [$iterm getAvgXY] found x y
+      set buffer [insert_eco_buffer $block $net [list $iterm] $x $y eco_clock_$buffered]
+      utl::info FLW 2039 "clock buffer eco_clock_$buffered for [[$iterm getInst] getName] ([format %.3f $slew] ns on $name)"
+      incr buffered
+    }
+  }
+  utl::info FLW 2040 "clock slew: $checked pins read at the typical corner, $grown drivers grown, $buffered buffers"
+}
+
+repair_clock_slew $block $clock_slew_target
 
 # slew and capacitance: the driver of each pin over its limit grows to the next larger cell of its
 # own family (the same name but for the drive suffix, which the kit gives to cells of one function),
@@ -130,6 +242,146 @@ proc upsize_limit_drivers {} {
   utl::info FLW 2027 "$resized drivers grown for slew and capacitance"
 }
 upsize_limit_drivers
+
+# Slew that sizing leaves: a driver with no larger size gets a buffer beside it that takes its
+# loads, and a wire whose far end is slow (a driver of ample size, its load pins over the limit)
+# gets a repeater halfway between the driver and those loads. On ECO 2 of run x, the APP macros'
+# B_DIN[2], B_DIN[26] and B_DIN[22] were each one load on 0.30 to 0.33 pF of wire behind an
+# sg13g2_buf_16, and an sg13g2_xnor2_1, which has no larger size, drove 0.21 pF. The new nets carry
+# no extracted wire until they are rerouted, so only these few are made, each with an
+# sg13g2_buf_8, and sign-off judges them on the rerouted extraction. Clock nets are left to the tree.
+proc repair_remaining_slew {block} {
+  if {[sta::max_slew_violation_count] == 0} {
+    utl::info FLW 2031 "no slew violation left for buffers"
+    return
+  }
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  # violating pins by net: the driver, or the loads
+  set nets {}
+  set read 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr read
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [clock_net $net]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      dict set nets [$net getName] driver 1
+    } else {
+      dict lappend nets [$net getName] loads $iterm
+    }
+  }
+  if {$read == 0} {
+    utl::error FLW 2032 "[sta::max_slew_violation_count] slew violations, but no violating pin read from report_check_types"
+  }
+  set made 0
+  dict for {name entry} $nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    if {[dict exists $entry driver]} {
+      # beside the driver, with every load
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      insert_eco_buffer $block $net $loads $dx $dy eco_slew_$made
+    } else {
+      # halfway to the slow loads
+      set loads [dict get $entry loads]
+      set sx 0
+      set sy 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found lx ly
+        incr sx $lx
+        incr sy $ly
+      }
+      set count [llength $loads]
+      insert_eco_buffer $block $net $loads [expr {($dx + $sx / $count) / 2}] [expr {($dy + $sy / $count) / 2}] eco_slew_$made
+    }
+    utl::info FLW 2033 "buffer eco_slew_$made on net $name"
+    incr made
+  }
+  utl::info FLW 2034 "$made buffers for slew"
+}
+repair_remaining_slew $block
+
+# Every signal port meets a buffer, as sign-off's electrical check asks: the scan stitcher of
+# commits before d6aacbc joined scan ports to their first and last registers directly, and ECO 2
+# of run x still had 18 such ports. An input whose loads are not all buffers has them moved behind
+# a new buffer at the port; an output whose driver is not a buffer gets one between the driver
+# and the port. Antenna diodes stay on the port's net.
+set ::port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+# Sign-off counts a delay cell as a buffer, and so does this check: on ECO 2 of run x it then
+# found the same 18 ports as sign-off.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]}]
+}
+proc is_diode {inst} {
+  return [string match {sg13g2_antenna*} [[$inst getMaster] getName]]
+}
+proc buffer_bare_ports {block} {
+  set made 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] {expr {[is_diode [$iterm getInst]] ? [continue] : $iterm}}]
+    if {[llength $cells] == 0 || [clock_net $net]} {
+      continue
+    }
+    # an input's loads, an output's driver
+    set bare 0
+    foreach iterm $cells {
+      if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && ![is_buffer [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set name "eco_port_buffer_$made"
+    set buffer [odb::dbInst_create $block $::port_buffer $name]
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $cells {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      $bterm disconnect
+      $bterm connect $new_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 2035 "buffer $name at port [$bterm getName]"
+    incr made
+  }
+  utl::info FLW 2036 "$made ports buffered"
+}
+buffer_bare_ports $block
 
 # setup: sizing and pin swaps only
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
