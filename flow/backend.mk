@@ -1,7 +1,10 @@
 RESULTS_ROOT := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/walrus_mdm
-# The ECO runs in rounds, each a flow variant that starts from the one before: the second reads
-# the extraction of the nets that the first rerouted.
-ECO_ROUNDS := eco eco2
+# The ECO runs in rounds, each a flow variant that starts from the one before, so that a later
+# round reads the extraction of the nets that the one before rerouted. One round is the default:
+# a second round on run x's first (run eco3-x) took setup from -0.628 ns to -1.114 ns, because the
+# nets that it rerouted in the decoder's crowded east half came out up to 2.8 times their
+# half-perimeter. ECO_ROUNDS="eco eco2" runs two.
+ECO_ROUNDS ?= eco
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 ECO_RESULTS := $(RESULTS_ROOT)/$(ECO_LAST)
 FLOW_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/walrus_mdm/base

@@ -86,10 +86,13 @@ proc insert_eco_buffer {block net loads x y name} {
 # clock slew: sign-off's clock check allows 150 ps at register clock pins at the typical corner,
 # and ECO 2 of run x had 27 pins over, on leaf nets of sg13g2_buf_8 with six or seven registers
 # (150 to 188 ps) and on two branch nets of sg13g2_buf_16 that the tree builder ran 800 um to one
-# register each (266 and 443 ps). A driver that can grow takes the next size of its family; a
-# register that is slow behind the largest size gets an sg13g2_buf_8 beside it, driving only its
-# clock pin, which delays that register's clock by about one leaf buffer. The limit is aimed at
-# with 20 ps of margin, since the touched nets are rerouted.
+# register each (266 and 443 ps). A register that is slow behind the largest size gets an
+# sg13g2_buf_8 beside it, driving only its clock pin, which delays that register's clock by about
+# one leaf buffer; in run eco3-x both such registers left the list. Drivers that could grow are
+# left as they are: run eco3-x grew 19 leaf drivers to sg13g2_buf_16, and the reroute of their
+# nets in the Q store region doubled four leaf nets (685 to 1,570 um of wire on word 13), which
+# took that leaf's registers to 584 ps and hold at the fast corner to -0.306 ns. The limit is
+# aimed at with 20 ps of margin, since the touched nets are rerouted.
 set clock_slew_target 0.130
 # the worst slew of a pin at the typical corner, in ns (report_slews writes it, but its output is
 # not caught by with_output_to_variable, so its own calls are used)
@@ -130,7 +133,7 @@ proc repair_clock_slew {block target} {
   if {$checked > 0 && $worst == 0} {
     utl::error FLW 2041 "no typical slew read on $checked clock pins"
   }
-  set grown 0
+  set left 0
   set buffered 0
   dict for {name pins} $nets {
     set net [$block findNet $name]
@@ -149,9 +152,9 @@ proc repair_clock_slew {block target} {
       }
     }
     if {$larger ne ""} {
-      $inst swapMaster [[ord::get_db] findMaster $larger]
-      utl::info FLW 2038 "clock driver [$inst getName] from $master to $larger for [llength $pins] pins up to [format %.3f [lindex [lsort -real -index 1 $pins] end 1]] ns"
-      incr grown
+      # left as it is: see above
+      utl::info FLW 2038 "clock driver [$inst getName] ($master, could be $larger) left for [llength $pins] pins up to [format %.3f [lindex [lsort -real -index 1 $pins] end 1]] ns"
+      incr left
       continue
     }
     foreach entry $pins {
@@ -162,7 +165,7 @@ proc repair_clock_slew {block target} {
       incr buffered
     }
   }
-  utl::info FLW 2040 "clock slew: $checked pins read at the typical corner, $grown drivers grown, $buffered buffers"
+  utl::info FLW 2040 "clock slew: $checked pins read at the typical corner, $left drivers left, $buffered buffers"
 }
 
 repair_clock_slew $block $clock_slew_target
