@@ -196,11 +196,89 @@ SDC, and SPEF and Liberty for each corner, one corner a session).
 
 The picture is ECO 2's routed database, drawn by ``flow/picture.py`` from its DEF.
 
+ECO 3: a second round on ECO 2's result (run eco3-x)
+----------------------------------------------------
+
+Run eco3-x is the ECO round of commit 6c48c8a (``flow/eco.tcl``; the guard FLW-2041 came after
+the run started), run as the second round, variant ``eco2``, from ECO 2's routed database, in the
+same build, on 8 threads, with the typical corner loaded for clock slew (``make
+.../eco2/6_final.gds``). It read the rerouted extraction of ECO 2 and, before rerouting:
+
+::
+
+  [INFO FLW-2020] routed: setup -0.628 ns, hold -0.008 ns, 6 slew and 1 capacitance violations
+  [INFO FLW-2038] clock driver clkbuf_3_1__f_pclk_regs from sg13g2_buf_8 to sg13g2_buf_16 for 7 pins up to 0.178 ns
+  ... (19 leaf drivers in all, 13 of them in the Q store)
+  [INFO FLW-2039] clock buffer eco_clock_0 for u_decoder.u_app0.rdata\[24\]$_DFF_P_ (0.266 ns on clknet_8_230_0_clk_regs)
+  [INFO FLW-2039] clock buffer eco_clock_1 for u_decoder.u_app2.rdata\[0\]$_DFF_P_ (0.443 ns on clknet_8_226_0_clk_regs)
+  [INFO FLW-2040] clock slew: 6973 pins read at the typical corner, 19 drivers grown, 2 buffers
+  [INFO FLW-2027] 1 drivers grown for slew and capacitance
+  [INFO FLW-2034] 4 buffers for slew
+  [INFO FLW-2036] 18 ports buffered
+  [INFO RSZ-0051] Resized 22 instances: 22 up, 0 up match, 0 down, 0 VT
+  [INFO RSZ-0043] Swapped pins on 15 instances.
+  [INFO FLW-2020] repaired, before routing: setup 0.006 ns, hold 0.050 ns, 2 slew and 0 capacitance violations
+  [INFO FLW-2022] 209 nets rerouted
+
+The router went 3,548, 367, 239, 14, 2, 2 and 0 violations; the antenna check then found 16 nets
+(reroute 915, 29, 15, 0), then 1 (61, 0), then none. 1 hour 22 minutes to the GDS. The flow's
+final report on the nominal extraction: setup -0.52 ns, TNS -2.40 ns, hold -0.35 ns, 1 slew pin.
+
+Sign-off (``signoff run signoff/walrus_mdm.toml -j 10 --record``; lines shortened, the shift mode
+repeats the hold lines):
+
+::
+
+  OPEN  electrical   17 of 19 items passed, 536 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_decoder.u_app1.rdata[31]$_DFF_P_/Q 300.7 fF (at most 300)
+  OPEN  slack        35 of 42 items passed, 544 s
+          fail setup/func/slow_1p08V_125C: -1.1137 ns (at least 0), u_decoder.message_old[26]$_SDFF_PP0_/Q to u_decoder.lanes[4].u_cnu.magnitude_q[3]$_SDFF_PN1_/D; 12 of 38152 endpoints miss, by 6.388 ns in all
+          fail hold/func/slow_1p08V_125C: -0.25343 ns (at least 0), u_decoder.u_qstore.word[82].value[60]$_DFF_P_/Q to u_decoder.u_qstore.word[13].value[62]$_DFF_P_/SCD; 5 of 37828 endpoints miss
+          fail hold/func/typ_1p20V_25C: -0.2937 ns; 9 of 37828 endpoints miss
+          fail hold/func/fast_1p32V_m40C: -0.30599 ns; 17 of 37828 endpoints miss, by 1.362 ns in all
+  OPEN  clocks       14 of 16 items passed, 972 s
+          fail slew/func/typ_1p20V_25C: 584.09 ps (at most 150), u_decoder.u_qstore.word[13].value[62]$_DFF_P_/CLK; 19 of 18773 pins over
+  OPEN  mutants      1 of 2 items passed, 1755 s
+
+lock, design, size, structure, placement, bench, grid, crossings, coverage, equiv, antenna,
+parasitics, corners, exceptions, constrained, sdc, gatesim, macros, power, routing, ir, rtl and
+lvs pass (23), and so do drc (3 of 3 items, no marker, 8,237 s) and goals. The run ended::
+
+  SIGNOFF OPEN walrus_mdm (not signed off): 25 passed; open: mutants, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+
+The slew pins and the port_buffers item are gone, and the two registers on far branch nets left
+the clock slew list. Everything else is worse than ECO 2. The cause is the reroute: comparing the
+two routed databases net by net, 343 nets changed their wire and four Q store leaf clock nets whose
+drivers had grown came out at twice their length (word 13: 685 to 1,570 um, word 80: 738 to 1,817
+um), which gave word 13's registers 584 ps of clock slew and its scan inputs hold -0.306 ns at the
+fast corner; data nets of the decoder's east half, next to cells that had grown and moved (one load of ``_048757_``
+by 12.5 um), came out up to 2.8 times their half-perimeter (``_048757_``: 562 to 1,012
+um, driver and loads 130 x 235 um apart). The worst setup path keeps the two weak drivers of ECO 2
+(an sg13g2_xnor2_1 on 118 fF, an sg13g2_nand2b_1 on 157 fF, each 1.27 ns) and gains an
+sg13g2_nor2b_2 on a lengthened 103 fF net. The sizing read +0.006 ns before the reroute, on the
+wires that the reroute then replaced. An attempt to see whether the detours come from the global
+route's reserves (the incremental global route of the same 25 nets with the route stage's
+adjustments and with none) gave no answer: with the cells unchanged, the incremental route kept
+their old guides in both cases.
+
+Project checks on the same database: WITHDRAWN PASS, FLOORPLAN PASS, SCAN PASS; the clock check
+fails at both corners (slow: skew 1.144 ns, insertion 2.969 ns; fast: 0.686 and 1.326 ns; early
+taps at the slow corner 0.185 to 0.242 ns on u_app0, u_app1, u_msg0_0, u_msg1_1 and u_msg1_2, at
+the fast corner 0.062 and 0.097 ns on u_app0 and u_msg0_0). ``make views`` (``-o eco``) wrote the
+views from it.
+
+Commit cfb945b therefore makes one round the default again and leaves clock drivers at their size;
+the buffer beside a register on a far branch net, the port buffers and the slew buffers stay. That
+combination has not run from a route stage database. ECO 2 stays the best routed result.
+
 Next
 ----
 
-- A second round of sizing on ECO 2's rerouted extraction, for the 47 setup endpoints left.
-- Tree: commit 943df4b moves a register that the tree builder joined to a branch net, beside
-  that net's leaf buffers, to the nearest of them; on run y's tree ``u_app2.rdata[0]`` went from
-  357 to 54 ps at the slow corner on placement parasitics. Not yet through a routed run.
-- Run y's route stage and the ECO of commit 84c4921 on it.
+- The decoder's east half is too crowded to reroute in: an ECO there needs the placement to leave
+  room first (the route stage's late violations sat in the same area, x 1,500 to 1,800 um and y 400
+  to 800 um in run x).
+- Setup: the two weak drivers on the worst path (sg13g2_xnor2_1, which has no larger size, and
+  sg13g2_nand2b_1) need a buffer or a larger cell before routing, where the repair sees the wire.
+- Run z (a clean clone with the scan port buffers and the tree's branch register move) has reached
+  global route; its route stage and the one-round ECO come next.

@@ -578,6 +578,46 @@ A dash marks a figure that the stage does not give.
      - -
      - 3.13 (design area)
      - full-pass-y
+   * - eco3-x
+     - eco2-x, 6c48c8a (second ECO round, clock drivers grown)
+     - ECO: clock, slew and port buffers, sizing, reroute of 209 nets, two antenna rounds, final reports, GDS; signoff in full
+     - -1.114 (signoff)
+     - -6.39
+     - -0.306 (fast corner)
+     - -
+     - 0 (router)
+     - 3.16 (design area)
+     - eco-x
+   * - place-z
+     - clean clone of d491641 (scan port buffers d6aacbc, branch registers 943df4b)
+     - detailed placement, setup repair
+     - -0.05
+     - -0.10
+     - -
+     - -
+     - -
+     - 3.00 (design area)
+     - full-pass-z
+   * - cts-z
+     - place-z
+     - clock tree, branch register move, leaf and inner sizing, SRAM taps, repair
+     - -0.06 (scaled)
+     - -
+     - 0.05
+     - -
+     - -
+     - 3.22 (design area)
+     - full-pass-z
+   * - grt-z
+     - cts-z
+     - global route
+     - -1.55 (on its parasitics, scaled)
+     - -87.6
+     - -
+     - 0
+     - -
+     - 3.13 (design area)
+     - full-pass-z
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

@@ -20,6 +20,9 @@ Run w ([runs/full-pass-w.rst](runs/full-pass-w.rst)) took the same RTL from a cl
 Run x ([runs/full-pass-x.rst](runs/full-pass-x.rst)) repeats run w's synthesis with soft blockage strips over the east end of the Q store region and smaller inner clock buffers (commit e439af0): that end held cells on 71% of its area after the tree against 81% in run w, and the router ended with no violation after nineteen iterations, 2 hours 42 minutes on 14 threads.
 A final database made from its routed checkpoint (detailed route clean, before the antenna rounds, no ECO) went through `signoff run signoff/walrus_mdm.toml -D stage=final -j 7 --record`: of the checks that had ended, 22 pass, among them routing, lvs, gatesim, equiv, rtl, power and ir (0.06%), and slack (setup -1.819 ns on 402 of 38,152 endpoints, 94.22 ns in all; hold -0.045 ns), electrical (14 slew and 34 capacitance pins at the slow corner, against run v's 341 and 115), clocks (typical clock slew 449 ps on 27 pins), antenna (208 nets) and mutants (22 of 30) stay open; its drc check had not ended when this was written.
 The route stage's two antenna rounds then took those 208 nets to 21 and 2 in 2 hours 12 minutes, and the ECO stage wrote its first routed database from that layout (run eco1-x, [runs/eco-x.rst](runs/eco-x.rst)): its repair on the scaled extraction read +0.004 ns before rerouting, and its antenna rounds left no net. `signoff run signoff/walrus_mdm.toml -j 10 --record` ran every check to its end on it (SIGNOFF FAIL: 24 pass, antenna failed only on its pending row, which covered nothing and was removed; mutants, slack, clocks and electrical open): it passes drc (the kit's deck with its extra rule sets, no marker), lvs, routing, antenna (0 nets), hold at every corner, gatesim, equiv, crossings, power and ir, but setup fell to -6.654 ns (1,858 endpoints) with 345 slew and 78 capacitance pins at the slow corner: the 205 buffers that repair_design put in made nets that the extraction does not hold, and the repair judged them with no wire. Commit 84c4921 makes the ECO resize cells only, for setup, slew and capacitance, which keeps every net's extraction; on the same database it reached +0.004 ns setup, +0.006 ns hold, no capacitance and 6 slew pins before its reroute, and its routed database (run eco2-x, the best so far) reads in sign-off setup -0.628 ns on 47 endpoints at the slow corner (typical setup and shift mode pass), hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, 18 scan ports without a port buffer, typical clock slew 443 ps on 27 pins, and no antenna violation; its other checks pass (23, lvs among them), but for mutants and drc, which was still running when this was written.
+A second ECO round on that result (run eco3-x, commit 6c48c8a), which also grew 19 leaf clock drivers and buffered the 18 scan ports, two far clock pins and the four nets that sizing could not mend, read +0.006 ns before its reroute; sign-off then read setup -1.114 ns, hold -0.306 ns at the fast corner and typical clock slew 584 ps, because its 209 rerouted nets came out with detours in the decoder's east half (four Q store leaf clock nets at twice their length), while electrical fell to one capacitance pin and port_buffers passed; every other check passes, drc (the kit's deck, no marker) and lvs among them, and the run ended with SIGNOFF OPEN (25 passed; mutants, slack, clocks and electrical open).
+Commit cfb945b therefore keeps one ECO round as the default and no longer grows clock drivers; the port, slew and far-register buffers stay, a combination that has not yet run from a route stage database.
+Run z ([runs/full-pass-z.rst](runs/full-pass-z.rst)), a clean clone of commit d491641 with the scan port buffers and the tree's branch register move, reached global route with no overflow (11.80 m, setup -1.55 ns on the scaled estimate, every scan port buffered).
 Every miss is listed in `signoff/pending` with its figure, from run x where that sign-off run measured it and from run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
@@ -27,7 +30,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.628 ns, 47 of 38,152 endpoints, TNS -6.83 ns, after the sizing-only ECO (listed miss); -1.819 ns and 402 endpoints before any ECO, -6.654 ns after the first ECO, whose new buffers were judged with no wire (run v: -2.515 ns, 918 endpoints) | eco2-x, x, eco1-x |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.628 ns, 47 of 38,152 endpoints, TNS -6.83 ns, after the sizing-only ECO (listed miss); -1.114 ns after a second round whose reroute detoured; -1.819 ns and 402 endpoints before any ECO, -6.654 ns after the first ECO, whose new buffers were judged with no wire (run v: -2.515 ns, 918 endpoints) | eco2-x, x, eco1-x, eco3-x |
 | placement target | within 5% of the period (-0.42 ns) | met (-0.07 ns, TNS -0.07 ns); with capacitance scaled by corner, +0.01 ns after the tree, -1.92 ns at global route and -0.71 ns after the pre-route repair (run w: -0.20, -0.05, -1.40 and -0.26 ns) | x |
 | hold at fast corner | 50 ps uncertainty | -0.008 ns on one scan input after the sizing-only ECO (listed miss); met at every corner after the first ECO; -0.045 ns and 8 endpoints before any ECO | eco2-x, eco1-x, x |
 | APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.28 ns setup at the slow corner; no pclk endpoint among the hold misses | v |
@@ -37,13 +40,13 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | v |
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 933 to 934 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | v |
 | clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.859 and 2.888 ns slow, 0.472 and 1.295 ns fast, on the flow's nominal extraction (listed miss; run v: 0.799, 2.525, 0.385 and 1.195 ns) | eco2-x |
-| clock slew | 150 ps at the typical corner (signoff clocks) | 443 ps at `u_decoder.u_app2.rdata[0]`, 27 of 18,773 register clock pins over (listed miss); the two worst registers hang on inner nets of the clk_regs tree whose drivers stand about 800 um away, which commit 943df4b addresses for the next run | eco2-x |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 443 ps at `u_decoder.u_app2.rdata[0]`, 27 of 18,773 register clock pins over (listed miss); the two worst registers hang on inner nets of the clk_regs tree whose drivers stand about 800 um away, which commit 943df4b addresses for the next run; a second ECO round took those two off the list with a buffer beside each, but its grown leaf drivers' rerouted nets gave 584 ps on 19 pins (run eco3-x) | eco2-x, eco3-x |
 | SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | five macros at 0.222 to 0.243 ns at the slow corner, two at 0.093 and 0.097 ns at the fast against 0.10, the others within the plan (listed miss; run v: seven short) | eco2-x |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.2% and 61.8% after detailed placement (run g: 75.9% and 75.4%); the last 250 um of the Q store region 71% after the tree, against 81% in run w (`tools/region_columns.py`) | x |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.64 m), no router violation after detailed routing and antenna repair (9.57 m, 833,619 vias); signoff's routing check passes | v |
 | detailed route | the router converges | violations 98,514 after the first iteration, none after the nineteenth (2 h 42 min on 14 threads, on this machine; run w had 913 left after nine iterations and 3 h 21 min); run v: 83,326 after the first, none after the twentieth (1 h 53 min on the earlier machine) | x, v |
 | antenna | no violation | none on either ECO's routed database (signoff's antenna check); 208 nets on run x's routed checkpoint before the route stage's rounds, which took them to 21 and then 2, most of them cut from their drivers' diffusion by the router's hops onto the layer above ([runs/antenna-x.rst](runs/antenna-x.rst)) | eco2-x, eco1-x, x |
-| slew and capacitance | Liberty limits | 5 slew and 1 capacitance pins over at the slow corner after the sizing-only ECO, and the APP macros' B_DIN[2] and B_DIN[26] at the typical and fast corners; 18 scan ports without a port buffer, which commit d6aacbc adds for the next run (listed miss); the first ECO had 345 and 78, the database before any ECO 14 and 34 | eco2-x, eco1-x, x |
+| slew and capacitance | Liberty limits | 5 slew and 1 capacitance pins over at the slow corner after the sizing-only ECO, and the APP macros' B_DIN[2] and B_DIN[26] at the typical and fast corners; 18 scan ports without a port buffer, which commit d6aacbc adds for the next run (listed miss); a second ECO round buffered those ports and nets and left one capacitance pin (300.7 fF) and no slew pin (run eco3-x); the first ECO had 345 and 78, the database before any ECO 14 and 34 | eco2-x, eco3-x, eco1-x, x |
 | static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
 | DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets on the first ECO's routed database (density not checked by the command); run v likewise | eco1-x, v |
 | LVS | clean | signoff's lvs check passes (13 items; the SRAMs are black boxes) on the first ECO's routed database and on the final database made from run x's routed checkpoint | eco1-x, x, v |
@@ -58,7 +61,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | v |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | v |
 
-Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); `eco3-x` is the ECO round of commit 6c48c8a run as a second round (variant eco2, 8 threads) on eco2-x's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks ([runs/eco-x.rst](runs/eco-x.rst)); `z` is `make grt FLOW_THREADS=6` on a clean clone of commit d491641 ([runs/full-pass-z.rst](runs/full-pass-z.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -73,9 +76,9 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the ECO stage (`flow/eco.tcl`): its first version inserted buffers that it judged with no wire and took setup to -6.654 ns (run eco1-x); the sizing-only version (commit 84c4921) reached -0.628 ns on 47 endpoints (run eco2-x), and a second sizing round on its rerouted extraction has not been run; `make views` wrote the GDS, LEF abstract, netlist, SDC and the slow, typical and fast SPEF and Liberty (one corner a session) from both ECO results; `make signoff` from a clean checkout is not shown, since its stages take more than one session on this machine (run y, a clean clone, has reached global route)
+- the ECO stage (`flow/eco.tcl`): its first version inserted buffers that it judged with no wire and took setup to -6.654 ns (run eco1-x); the sizing-only version (commit 84c4921) reached -0.628 ns on 47 endpoints (run eco2-x), and a second round on its rerouted extraction (run eco3-x) fell to -1.114 ns because its reroute detoured in the decoder's east half, so one round stays the default; `make views` wrote the GDS, LEF abstract, netlist, SDC and the slow, typical and fast SPEF and Liberty (one corner a session) from both ECO results; `make signoff` from a clean checkout is not shown, since its stages take more than one session on this machine (runs y and z, clean clones, have reached global route)
 - the route stage takes most of a session: run x's router ended with no violation after nineteen iterations and 2 hours 42 minutes on 14 threads (run w had 913 left after nine iterations and 3 hours 50 minutes), once strips over the east end of the Q store region and smaller inner clock buffers had taken that end from 81% to 71% of its area after the tree; the antenna check then found 208 nets despite the 702 diodes put in on the global routes, and the first round of repair and rerouting took over an hour; a pass from a clean checkout to sign-off therefore does not yet fit one session on this machine
-- setup, hold, slew and capacitance on the routed layout: after the sizing-only ECO (run eco2-x), setup -0.628 ns on 47 endpoints at the slow corner, hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, the APP macros' B_DIN[2] and B_DIN[26] over their slew limit at the typical and fast corners, and 18 scan ports without a port buffer (commit d6aacbc adds them when the chains are stitched; not yet through a full run); the worst paths are weak gates on rerouted wires, which a second sizing round on the rerouted extraction would read; before any ECO: -1.819 ns, -0.045 ns, 14 and 34 (run v: -2.515 ns, -0.101 ns, 341 and 115)
+- setup, hold, slew and capacitance on the routed layout: after the sizing-only ECO (run eco2-x), setup -0.628 ns on 47 endpoints at the slow corner, hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, the APP macros' B_DIN[2] and B_DIN[26] over their slew limit at the typical and fast corners, and 18 scan ports without a port buffer (commit d6aacbc adds them when the chains are stitched; not yet through a full run); the worst paths are weak gates (an sg13g2_xnor2_1, which has no larger size, and an sg13g2_nand2b_1) on 118 and 157 fF of wire, which a second sizing round read but could not mend: its reroute detoured in the decoder's east half and gave -1.114 ns (run eco3-x), so those drivers need a buffer or a larger cell before routing; before any ECO: -1.819 ns, -0.045 ns, 14 and 34 (run v: -2.515 ns, -0.101 ns, 341 and 115)
 - antenna: met on both ECO results (no net), but at a cost: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes, because the router's one-micrometre hops onto the layer above cut long wires from their drivers' diffusion ([runs/antenna-x.rst](runs/antenna-x.rst)), and the route stage's two rounds after routing took 2 hours 12 minutes
 - mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
 - clock skew and insertion delay against the plan, clock slew at the typical corner, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
