@@ -52,7 +52,8 @@ Sign-off on ECO 1's routed database (``signoff run signoff/walrus_mdm.toml -j 10
 mutants, as on the checkpoint. This is the first run of every check to its end on a routed database
 that went through the ECO: the kit's DRC deck, with its extra rule sets, found no marker (2 hours
 11 minutes), and antenna failed only because its pending row covered nothing, so the row was
-removed. Power on the bench's workload 107.3 mW, 9.90 m of wire (``runs/signoff.csv``).
+removed. Power on the bench's workload 107.3 mW, 9.90 m of wire (this run's own report;
+``runs/signoff.csv`` now holds the figures of run eco3-x, written by its ``--record``).
 
 The ECO made setup worse, from -1.800 ns to -6.654 ns. The worst path runs through
 ``fanout33694``, an sg13g2_buf_1 that repair_design put in, driving 0.59 pF at 3.69 ns of slew, and
