@@ -26,3 +26,14 @@ The specification names the demodulator's stages but not their taps, word widths
 Once those are specified, a bit-exact model of the chain can give the expected soft symbols and lock state, and mutants 8, 9, 18 and 22 become testable, which would reach 26.
 The bench already holds the twelve runs that the sign-off allows, so such a test must join an existing run.
 The control survivors 91 and 92 were not examined.
+
+A cycle model of the demodulator, written from its RTL and run on the samples of the
+``stream_false_marker`` fault beside a Verilator bench of the demodulator alone, gave the same
+6,219 soft symbols and carrier and symbol lock one cycle apart, but only 3,705 of the symbol values
+agreed, the first difference at symbol 3. It is not in the project and no check uses it. Two things
+stand before a test of mutants 8, 9 and 18: the first stage at which the values part, and the
+number of ``clk`` edges from the ``CTRL.demod_en`` write to the first sample, on which the
+half-band phase and the symbol NCO depend and which the interface document does not state (a write
+reaches the core's register on the third ``clk`` edge after the bridge raises its request).
+Mutant 22 can show only through ``STATUS.symbol_locked``, which the bench reads by APB polling to
+within about 30 cycles.

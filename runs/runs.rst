@@ -618,6 +618,16 @@ A dash marks a figure that the stage does not give.
      - -
      - 3.13 (design area)
      - full-pass-z
+   * - aa
+     - 761b73f (flow of cfb945b)
+     - place, tree and global route as run z; route stage, 14 router iterations and two antenna rounds, clean
+     - -1.879 (routed, scaled extraction)
+     - -10.92 (nominal)
+     - -0.041
+     - 0
+     - 0 (router)
+     - 3.16 (design area)
+     - full-pass-aa
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

@@ -23,6 +23,8 @@ The route stage's two antenna rounds then took those 208 nets to 21 and 2 in 2 h
 A second ECO round on that result (run eco3-x, commit 6c48c8a), which also grew 19 leaf clock drivers and buffered the 18 scan ports, two far clock pins and the four nets that sizing could not mend, read +0.006 ns before its reroute; sign-off then read setup -1.114 ns, hold -0.306 ns at the fast corner and typical clock slew 584 ps, because its 209 rerouted nets came out with detours in the decoder's east half (four Q store leaf clock nets at twice their length), while electrical fell to one capacitance pin and port_buffers passed; every other check passes, drc (the kit's deck, no marker) and lvs among them, and the run ended with SIGNOFF OPEN (25 passed; mutants, slack, clocks and electrical open).
 Commit cfb945b therefore keeps one ECO round as the default and no longer grows clock drivers; the port, slew and far-register buffers stay, a combination that has not yet run from a route stage database.
 Run z ([runs/full-pass-z.rst](runs/full-pass-z.rst)), a clean clone of commit d491641 with the scan port buffers and the tree's branch register move, reached global route with no overflow (11.80 m, setup -1.55 ns on the scaled estimate, every scan port buffered).
+Run aa ([runs/full-pass-aa.rst](runs/full-pass-aa.rst)), commit 761b73f from an empty build folder on a new machine, repeated run z's figures to global route and took the route stage to a clean routed database in 1 hour 47 minutes on 12 threads (run x 5 hours 9 minutes): fourteen router iterations and two antenna rounds, setup -1.879 ns and hold -0.041 ns on the scaled extraction.
+Its one-round ECO (commit cfb945b) read setup +0.008 ns and hold +0.050 ns before rerouting 1,296 nets; its views, sign-off run and own checks were not run in that session.
 Every miss is listed in `signoff/pending` with its figure, from run x where that sign-off run measured it and from run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
