@@ -81,7 +81,7 @@ synthesis on. Before rerouting:
   [INFO FLW-2020] repaired, before routing: setup 0.008 ns, hold 0.050 ns, 0 slew and 2 capacitance violations
   [INFO FLW-2022] 1296 nets rerouted
 
-ECO_RESULT
+The reroute of the ECO had not ended when this record was written.
 
 Not run
 -------
