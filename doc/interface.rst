@@ -106,6 +106,9 @@ The APB port has no ``pstrb`` or ``pprot``, and every access is a 32-bit word.
 
 A transfer is passed to the ``clk`` domain by a four-phase request and acknowledge, and ``s_apb_pready`` rises after the acknowledge has returned to low.
 A transfer therefore has about 8 to 12 wait states, set by the phase of the two clocks, and never more than 16 when no reset intervenes.
+When no reset intervenes, the bridge raises its request at the third ``pclk`` edge after the setup edge, also for a transfer that follows the previous one at once.
+The core executes the access at the third ``clk`` edge after that ``pclk`` edge, so a written value is in its register from that ``clk`` edge on.
+It comes one edge later when a ``clk`` edge falls within the setup and hold window of the request's synchronizer.
 ``s_apb_pready`` is high for one cycle per transfer.
 ``s_apb_prdata`` carries the read value in that cycle, and 0 for a write or an error.
 

@@ -74,9 +74,34 @@ Carrier loop
 The receive NCO starts from CARRIER_FREQ, which is loaded while CTRL.demod_en is 0.
 The mixer output (``base_i``, ``base_q``, 12 bits signed) is averaged over four samples and feeds the Costas detector, whose error steers the NCO through the loop filter.
 From the mixer output to the NCO update the loop takes 5 cycles, within the 6 that keep its phase margin.
-Carrier lock is judged on the averaged samples over windows of 2^lock_window cycles.
-Each cycle adds 2.40625 x min(\|i\|, \|q\|) - max(\|i\|, \|q\|), which averages to zero on noise or a turning carrier.
-The loop is declared locked after two windows in which this sum exceeds 1/8 of the sum of \|i\| + \|q\|, and unlocked after two windows below 1/32.
+
+The receive chain is specified bit for bit, because the testbench checks decoded data that depend on every soft symbol.
+Edge 0 is the ``clk`` edge at which CTRL.demod_en is written with 1 (Walrus-MDM interface, section Register access), and a value at edge n is a register's content after edge n.
+x >> k is an arithmetic shift, so it rounds towards minus infinity, and sat(x, m) limits x to -m to +m.
+P, I and W stand for the proportional_shift, integral_shift and lock_window fields of CARRIER_GAIN.
+
+===================  ===========================================================================  ============================================
+step                 arithmetic                                                                   latency in edges
+===================  ===========================================================================  ============================================
+sample               ``adc_i`` and ``adc_q`` registered every cycle, 10 bits                       1 after the pins
+sine and cosine      table of 256 entries on phase bits [31:24], entry k = round(63 sin(2 pi       1 after the phase
+                     (k + 0.5) / 256)), 7 bits signed; the cosine is entry k + 64
+mixer                base_i = (i cos + q sin + 32) >> 6, base_q = (q cos - i sin + 32) >> 6,       3 after the sample and the phase of
+                     12 bits                                                                       one edge
+prefilter            (b[n] + b[n-1] + b[n-2] + b[n-3] + 2) >> 2 over the last four mixer outputs   1 after the newest mixer output
+Costas detector      e = q' - i' on the prefilter output, with i' = -i where q < 0 and q' = -q     1 after the prefilter
+                     where i < 0, 13 bits
+loop filter          proportional term e x 2^P, integrator plus e x 2^I, step = integrator plus    terms 1, step 2 and phase 3 after
+                     proportional term, phase plus step, all modulo 2^32                           the error
+lock test term       d = 2s + (s >> 2) + (s >> 3) + (s >> 5) - l and a = s + l, with s and l the   added to the sums 2 after the
+                     smaller and the larger of \|i\| and \|q\| of the prefilter output             prefilter output
+===================  ===========================================================================  ============================================
+
+The factor of s approximates 1 + sqrt 2 as 2.40625, so d averages to zero on noise or a turning carrier and is positive in lock.
+Lock is judged in windows of 2^W edges, the first starting at edge 1.
+The sums of d and a take the terms of the first 2^W - 1 edges of a window and are judged at its last edge.
+A window passes when the sum of d exceeds (sum of a) >> 3 and fails when it is below (sum of a) >> 5.
+The loop is declared locked at the end of the second passing window in a row, and unlocked at the end of the second failing window in a row.
 The transmit NCO has a 62-bit phase accumulator with 32 integer and 30 fraction bits.
 In every cycle it adds bits [61:0] of the signed product of the receive frequency word (the loop integrator, read as CARRIER_NOW) and TURNAROUND, an unsigned 2.30 ratio, so no fraction of the step is ever dropped.
 A serial multiplier forms the product once in 33 cycles, so the step follows the receive frequency 33 to 66 cycles late.
@@ -104,10 +129,64 @@ The nominal symbol rate is 15 Msym/s, which is 7.8667 samples per symbol at 118 
 After the decimator the sample rate is 59 MHz, and the Gardner loop places two interpolants a symbol.
 The soft symbols ``sym_i`` and ``sym_q`` are 6-bit values in -31 to +31, delivered with a one-cycle ``sym_valid``.
 
+Edges and notation are those of the carrier loop.
+P, I and W here stand for the fields of SYMBOL_GAIN.
+While CTRL.demod_en is 0 the following state is held.
+The mixer, the prefilter and the delay lines of both filters keep running, and the decimator holds its last output, so the first outputs after edge 0 depend on the chain's history.
+The table of held state and the arithmetic after it give the outputs of a chain that was last disabled after zero samples and then received zero samples for at least 64 cycles before edge 0, as in the testbench.
+
+=======================  ====================================================================================
+part                     state while CTRL.demod_en is 0
+=======================  ====================================================================================
+carrier loop             NCO phase 0, step and integrator CARRIER_FREQ, proportional term 0, lock sums 0
+half-band decimator      no output
+sample window            all four samples 0
+symbol NCO               position 1.0, spacing SYMBOL_RATE, proportional term and integrator 0
+Gardner detector         midpoint and symbol interpolants 0, the next interpolant a midpoint
+lock indicators          window counts and sums 0, ``carrier_locked`` and ``symbol_locked`` 0
+=======================  ====================================================================================
+
+The chain computes the following.
+No sum or product overflows its width for 10-bit samples, so only the stated saturations act.
+
+=====================  ==========================================================================  ================================================
+step                   arithmetic                                                                  timing
+=====================  ==========================================================================  ================================================
+half-band decimator    taps (-1, 0, 9, 16, 9, 0, -1) / 128 on the mixer outputs,                   output m (m >= 1) at edge 2m + 1, centred on
+                       y = sat((16 c + 9 (x[-1] + x[1]) - (x[-3] + x[3]) + 64) >> 7, 127)          the mixer output of edge 2m - 5
+matched filter         root raised cosine, roll-off 0.35, 17 taps over the decimated samples of    ending with decimator output m, I at edge
+                       one component: 2, 0, -4, -5, -3, 5, 17, 27, 31, 27, 17, 5, -3, -5, -4,      2m + 7 and Q at 2m + 8, centred on output m - 8
+                       0, 2; y = sat((sum + 32) >> 6, 127)
+sample window          the last four matched filter samples y0 to y3, y3 the newest                shifts at the edge after each Q output
+symbol NCO             position, unsigned 8.24, less 1.0 at each shift; below 1.0 an interpolant   same edge as the shift; spacing is
+                       is made at mu = bits [23:19] of the reduced position and spacing is         registered every edge
+                       added; spacing = SYMBOL_RATE + integrator + proportional term, mod 2^32
+Farrow interpolator    cubic Lagrange between y1 and y2, c0 = 6 y1, c1 = 6 y2 - 2 y0 - 3 y1 - y3,  I interpolant 6 edges after the
+                       c2 = 3 y0 - 6 y1 + 3 y2, c3 = y3 - y0 + 3 y1 - 3 y2;                        interpolation edge, Q interpolant 7
+                       s1 = ((c3 mu) >> 5) + c2, s2 = ((s1 mu) >> 5) + c1, s3 = ((s2 mu) >> 5)
+                       + c0; value = sat((43 s3 + 128) >> 8, 127), soft value =
+                       sat((43 s3 + 512) >> 10, 31)
+Gardner detector       interpolants alternate between midpoint and symbol, the first a midpoint;   for a Q symbol interpolant at edge n the
+                       e = m_i (u_i - v_i) + m_q (u_q - v_q) on the interpolant values, with v     terms change at edge n + 3 and spacing at n + 4
+                       the symbol, m the midpoint before it and u the symbol before that;
+                       proportional term e x 2^P, integrator plus e x 2^I, modulo 2^32
+soft symbol            ``sym_i`` and ``sym_q`` are the soft values of the symbol interpolants      ``sym_valid`` at edge n + 1
+=====================  ==========================================================================  ================================================
+
+The factor 43 / 256 stands for the 1/6 of the Lagrange coefficients, and a further 1/4 scales the soft value to 6 bits.
+u is 0 for the first symbol after edge 0.
+
+The timing loop is judged locked over windows of 2^W symbols, each ending with its last symbol's ``sym_valid``.
+A window sums the magnitudes of its symbol interpolants, I and Q, and separately those of its midpoint interpolants.
+It passes when 4 times the symbol sum exceeds 5 times the midpoint sum, and fails when 8 times the symbol sum is below 9 times the midpoint sum, because symbol interpolants are larger than midpoints on average once the timing holds.
+``symbol_locked`` is set at the edge after the second passing window in a row and cleared after the second failing window in a row.
+
 Frame sync
 ~~~~~~~~~~
 
 The marker is searched for on the hard decisions under each of the four phase rotations, accepting up to SYNC_CTRL[2:0] bit errors.
+The hard decision of a soft symbol is its sign, and a marker is accepted in the search only while the carrier loop is locked.
+Where several rotations pass, the lowest k is taken, and the frame's data are the 1,152 symbols after the marker's last symbol.
 Lock is declared after SYNC_CTRL[5:4] markers in a row at the frame distance of 1,168 symbols, and a count of 0 acts as 1.
 In lock, the soft symbols are rotated back by the found phase, derandomized and packed into LLR words.
 The frame after every marker position is written, also when the marker was missed, until SYNC_CTRL[9:8] markers in a row have been missed (again 0 acts as 1).

@@ -7,6 +7,7 @@ from pathlib import Path
 
 import numpy as np
 
+import demod_model
 import ldpc_codes
 import ldpc_model
 import signal_gen
@@ -27,6 +28,12 @@ CODE_GAIN = 0x0004_0003
 SYMBOL_RATE_SPACING = 0x01F7_7777
 SYMBOL_GAIN = 0x0006_0005
 SYNC_CTRL = 0x0000_0112
+
+# edges from the one that sets CTRL.demod_en to the one that takes the first sample. The errors
+# run starts its false marker stream 18 edges after it, which the testbench measures and holds to;
+# it starts the symbol lock stream 24 edges after it by waiting.
+START_DELAY = 18
+LOCK_START_DELAY = 24
 
 FRAME_SAMPLES = signal_gen.FRAME_SYMBOLS * signal_gen.SAMPLES_PER_SYMBOL
 ACQUISITION_SAMPLES = int(np.floor(FRAME_SAMPLES))
@@ -135,8 +142,25 @@ def decoder_cases(directory, summary):
 
 # converter streams
 
+def chain_settings():
+    return demod_model.Settings(carrier_freq=CARRIER_FREQ, carrier_gain=CARRIER_GAIN,
+                                symbol_rate=SYMBOL_RATE_SPACING, symbol_gain=SYMBOL_GAIN,
+                                marker=signal_gen.MARKER, sync_ctrl=SYNC_CTRL)
+
+
+def failed_frame(directory, name, rate, adc_i, adc_q):
+    """Output of the first frame that the receive chain commits, which must fail to decode."""
+    samples = [(int(i) & 0x3FF, int(q) & 0x3FF) for i, q in zip(adc_i, adc_q)]
+    frames = demod_model.committed_frames(demod_model.run(chain_settings(), samples, START_DELAY))
+    result = ldpc_model.decode(rate, demod_model.unpack(frames[0]), 10, early_stop=True)
+    if result.parity_ok:
+        raise RuntimeError(f"the first frame of {name} decodes")
+    status = (int(result.parity_ok) << 4) | result.iterations
+    write(directory, f"{name}.fail", [f"{START_DELAY:08x}", f"{status:08x}"] + beats(result.info))
+
+
 def stream_case(directory, name, rate, frame_count, channel, seed, must_decode,
-                marker_errors=None, false_marker=None):
+                marker_errors=None, false_marker=None, fail_output=False):
     """Frames back to back; marker_errors maps frame to flipped marker bits,
     false_marker maps frame to the coded-bit offset that carries a copy of the marker."""
     rng = np.random.default_rng(seed)
@@ -163,7 +187,38 @@ def stream_case(directory, name, rate, frame_count, channel, seed, must_decode,
               CODE_GAIN, SYMBOL_RATE_SPACING, SYMBOL_GAIN, signal_gen.MARKER, SYNC_CTRL,
               1 if rate == "2/3" else 0, frame_count, ACQUISITION_SAMPLES]
     write(directory, f"{name}.cfg", [f"{value:08x}" for value in config])
+    if fail_output:
+        failed_frame(directory, name, rate, adc_i, adc_q)
     return len(lines), signal_gen.esn0_db(channel)
+
+
+def symbol_lock_case(directory, name, channel, seed, symbol_count, sample_count):
+    """Unframed symbols at a noise level where the symbol lock test decides close to its
+    thresholds, and the edges at which STATUS.symbol_locked changes."""
+    rng = np.random.default_rng(seed)
+    bits = rng.integers(0, 2, 2 * symbol_count).astype(np.uint8)
+    adc_i, adc_q = signal_gen.samples(signal_gen.qpsk(bits), channel)
+    adc_i, adc_q = adc_i[:sample_count], adc_q[:sample_count]
+    lines = [f"{((int(i) & 0x3FF) << 10) | (int(q) & 0x3FF):05x}" for i, q in zip(adc_i, adc_q)]
+    write(directory, f"{name}.adc", lines)
+    config = [CARRIER_FREQ, CARRIER_GAIN, TURNAROUND, CODE_POLY, CODE_LENGTH, CODE_RATE_STEP,
+              CODE_GAIN, SYMBOL_RATE_SPACING, SYMBOL_GAIN, signal_gen.MARKER, SYNC_CTRL, 0, 0, 0]
+    write(directory, f"{name}.cfg", [f"{value:08x}" for value in config])
+
+    changes = []
+    locked = [0]
+
+    def watch(cycle, state):
+        if state.symbol_locked != locked[0]:
+            changes.append(cycle)
+            locked[0] = state.symbol_locked
+
+    samples = [(int(i) & 0x3FF, int(q) & 0x3FF) for i, q in zip(adc_i, adc_q)]
+    demod_model.run(chain_settings(), samples, LOCK_START_DELAY, tail_cycles=200, trace=watch)
+    if not changes:
+        raise RuntimeError(f"{name} never reaches symbol lock")
+    write(directory, f"{name}.lock", [f"{value:08x}" for value in [LOCK_START_DELAY] + changes])
+    return changes
 
 
 def frame_start(frame):
@@ -199,11 +254,12 @@ def stream_specs():
                       must_decode=[False, True, False, True, True],
                       marker_errors={2: [3, 11, 20, 29]}))
 
-    # marker of frame 1 broken, then a copy of the marker in its data while the search runs
+    # marker of frame 1 broken, then a copy of the marker in its data while the search runs; the
+    # frame written after the false marker fails, and its output is known from the receive chain model
     specs.append(dict(name="stream_false_marker", rate="1/2", count=5, seed=31,
                       channel=signal_gen.Channel(seed=31, **moderate),
                       must_decode=[False, False, False, True, True],
-                      marker_errors={1: [0, 8, 16, 24]}, false_marker={1: 600}))
+                      marker_errors={1: [0, 8, 16, 24]}, false_marker={1: 600}, fail_output=True))
 
     # carrier gone for 2,000 cycles in the middle of frame 1
     dropout = frame_start(1) + 4000
@@ -218,7 +274,8 @@ def stream_cases(directory, summary):
     for spec in stream_specs():
         cycles, esn0 = stream_case(directory, spec["name"], spec["rate"], spec["count"],
                                    spec["channel"], spec["seed"], spec["must_decode"],
-                                   spec.get("marker_errors"), spec.get("false_marker"))
+                                   spec.get("marker_errors"), spec.get("false_marker"),
+                                   spec.get("fail_output", False))
         summary.append((spec["name"], cycles, esn0))
 
 
@@ -238,6 +295,12 @@ def main():
     stream_cases(arguments.output, stream_summary)
     for name, cycles, esn0 in stream_summary:
         print(f"{name:34} {cycles} cycles, Es/N0 {esn0:.1f} dB")
+
+    # seed and noise picked so that the lock test passes its second window with little margin
+    channel = signal_gen.Channel(noise_sigma=200.0, seed=52)
+    changes = symbol_lock_case(arguments.output, "symbol_lock_margin", channel, 52, 2000, 6000)
+    print(f"{'symbol_lock_margin':34} 6000 cycles, Es/N0 {signal_gen.esn0_db(channel):.1f} dB, "
+          f"symbol lock changes at edges {changes}")
     return 0
 
 

@@ -530,6 +530,11 @@ module walrus_mdm_tb;
   int air_next = 0;
   int air_decoded = 0;
 
+  // expected output of a frame that fails to decode: start delay, status and beats
+  logic [31:0] air_fail [0:49];
+  bit air_fail_pending = 1'b0;
+  int air_start_delay = -1;
+
   task automatic air_load(input string name, output bit ok);
     for (int i = 0; i < 14; i++)
       air_cfg[i] = 32'hFFFF_FFFF;
@@ -554,6 +559,38 @@ module walrus_mdm_tb;
     air_next = 0;
     air_decoded = 0;
     air_previous_first = -1;
+    air_fail_pending = 1'b0;
+  endtask
+
+  task automatic air_load_fail(input string name);
+    for (int i = 0; i < 50; i++)
+      air_fail[i] = 32'hFFFF_FFFF;
+    $readmemh($sformatf("tests/cases/%s.fail", name), air_fail);
+    if (air_fail[air_beats + 1] == 32'hFFFF_FFFF) begin
+      error($sformatf("expected failed frame of %s is missing or short", name));
+      return;
+    end
+    air_fail_pending = 1'b1;
+  endtask
+
+  // the frame is judged only for the start delay that the file was made for
+  task automatic check_failed_frame(input string what, input logic [31:0] words[48], input logic [7:0] user);
+    int wrong;
+
+    air_fail_pending = 1'b0;
+    if (air_start_delay != int'(air_fail[0])) begin
+      error($sformatf("%s: first sample taken %0d edges after CTRL.demod_en, the failed frame is expected for %0d",
+                      what, air_start_delay, air_fail[0]));
+      return;
+    end
+    if (user[7:4] != air_fail[1][3:0] || user[2] != air_fail[1][4])
+      error($sformatf("%s: failed frame with tuser 0x%02h, expected %0d iterations and parity_ok %0d",
+                      what, user, air_fail[1][3:0], air_fail[1][4]));
+    wrong = 0;
+    for (int i = 0; i < air_beats; i++)
+      wrong += $countones(words[i] ^ air_fail[i + 2]);
+    if (wrong != 0)
+      error($sformatf("%s: failed frame differs from its expected output in %0d bits", what, wrong));
   endtask
 
   task automatic air_configure(input int cap);
@@ -572,15 +609,33 @@ module walrus_mdm_tb;
     write(ITER_CAP, 32'(cap));
   endtask
 
-  // the stream starts as the write that sets demod_en completes
+  // the stream starts as the write that sets demod_en completes. The bridge raises its request at the
+  // third pclk edge after the setup edge and the core takes the write at the third clk edge after
+  // that, so the start delay is counted from there to the edge that takes the first sample.
   task automatic air_start(input logic [31:0] ctrl_value);
+    logic [31:0] unused;
+    bit failed;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+    realtime request_time;
+    longint enable_edge;
+
     read(FRAMES_DROPPED, drops_seen);
     drop_from.delete();
     drop_to.delete();
-    write(CTRL, ctrl_value);
+    u_apb.transfer(1'b1, CTRL, ctrl_value, unused, failed, aborted, setup_time, done_time);
+    if (failed || aborted)
+      error($sformatf("CTRL write 0x%08h ended with pslverr %0d, aborted %0d", ctrl_value, failed, aborted));
     drops_polled = clk_cycles;
     u_sink.check_data = 1'b0;
     u_adc.start();
+
+    request_time = setup_time + 3.0 * pclk_period;
+    enable_edge = cycle_at(request_time) + 3;
+    air_start_delay = int'(cycle_at($realtime) + 2 - enable_edge);
+    if (cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2))
+      air_start_delay = -1;
   endtask
 
   // drops are seen by polling FRAMES_DROPPED, each as the interval of cycles
@@ -709,6 +764,8 @@ module walrus_mdm_tb;
                           what, last_cycle));
           continue;
         end
+        if (air_fail_pending)
+          check_failed_frame(what, words, user);
       end
       $display("%s: air frame %0d out at cycle %0d, tuser 0x%02h", what, found, last_cycle, user);
       for (int f = air_next; f < found; f++)
@@ -1350,19 +1407,107 @@ module walrus_mdm_tb;
     write(IRQ_STATUS, 32'h4);
 
     // a marker with four bit errors ends lock, and the next marker brings it back
-    air_fault("stream_marker_error", 1'b1, locked_before);
+    air_fault("stream_marker_error", 1'b1, 1'b0, locked_before);
 
     // a false marker found while searching, and a true marker missed inside the false frame
-    air_fault("stream_false_marker", 1'b1, locked_before);
+    air_fault("stream_false_marker", 1'b1, 1'b1, locked_before);
 
     // the signal drops out inside a frame
-    air_fault("stream_dropout", 1'b0, locked_before);
+    air_fault("stream_dropout", 1'b0, 1'b0, locked_before);
     if (!locked_before)
       error("dropout: the frame sync was not in lock before the dropout, so loss of lock was not tested");
+
+    // the symbol lock test close to its thresholds
+    symbol_lock_margin("symbol_lock_margin");
+  endtask
+
+  // STATUS.symbol_locked at every poll of a stream, against the edges at which it changes, counted
+  // from the edge that sets CTRL.demod_en. The start delay is the first line of the file.
+  logic [31:0] lock_file [0:255];
+  int lock_change_count = 0;
+  longint lock_enable_edge = -1;
+  int lock_reads = 0;
+
+  // The request rises at the third pclk edge after the setup edge, and the core takes the read data
+  // at the third clk edge after that, from the registers as they were after the edge before.
+  task automatic read_symbol_lock();
+    logic [31:0] value;
+    bit failed;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+    realtime request_time;
+    longint lock_edge;
+    bit expected;
+
+    u_apb.transfer(1'b0, STATUS, 32'h0, value, failed, aborted, setup_time, done_time);
+    request_time = setup_time + 3.0 * pclk_period;
+    if (failed || aborted || cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2)) begin
+      error($sformatf("symbol lock: STATUS read at %0.3f ns cannot be placed on a clk edge", setup_time));
+      return;
+    end
+    lock_edge = cycle_at(request_time) + 2 - lock_enable_edge;
+    expected = 1'b0;
+    for (int i = 1; i <= lock_change_count; i++)
+      if (lock_edge >= longint'(lock_file[i]))
+        expected = !expected;
+    if (value[2] != expected)
+      error($sformatf("symbol lock: STATUS.symbol_locked %0d after edge %0d, expected %0d", value[2], lock_edge, expected));
+    lock_reads++;
+  endtask
+
+  task automatic symbol_lock_margin(input string name);
+    logic [31:0] unused;
+    bit failed;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+    realtime request_time;
+    longint start_edge;
+
+    write(CTRL, 32'h0);
+    for (int i = 0; i < 14; i++)
+      air_cfg[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < 256; i++)
+      lock_file[i] = 32'hFFFF_FFFF;
+    $readmemh($sformatf("tests/cases/%s.cfg", name), air_cfg);
+    $readmemh($sformatf("tests/cases/%s.lock", name), lock_file);
+    u_adc.load($sformatf("tests/cases/%s.adc", name));
+    lock_change_count = 0;
+    while (lock_change_count < 255 && lock_file[lock_change_count + 1] != 32'hFFFF_FFFF)
+      lock_change_count++;
+    if (air_cfg[13] == 32'hFFFF_FFFF || lock_change_count == 0 || u_adc.length < 1000) begin
+      error($sformatf("%s is missing or short", name));
+      return;
+    end
+    air_configure(10);
+
+    // the first sample is taken a fixed number of edges after demod_en, whatever the clock phase
+    u_apb.transfer(1'b1, CTRL, DEMOD_EN, unused, failed, aborted, setup_time, done_time);
+    request_time = setup_time + 3.0 * pclk_period;
+    lock_enable_edge = cycle_at(request_time) + 3;
+    start_edge = lock_enable_edge + longint'(lock_file[0]) - 2;
+    if (failed || aborted || cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2)
+        || cycle_at($realtime) > start_edge) begin
+      error($sformatf("%s: the stream cannot start %0d edges after CTRL.demod_en", name, lock_file[0]));
+      return;
+    end
+    while (cycle_at($realtime) < start_edge)
+      @(negedge clk);
+    u_adc.start();
+
+    lock_reads = 0;
+    while (u_adc.running)
+      read_symbol_lock();
+    write(CTRL, 32'h0);
+    if (lock_reads < 100)
+      error($sformatf("%s: STATUS.symbol_locked compared at only %0d reads", name, lock_reads));
+    $display("%s: STATUS.symbol_locked compared at %0d reads, %0d changes", name, lock_reads, lock_change_count);
   endtask
 
   // a stream with a fault; a lock seen before sample 13,189 is reported
-  task automatic air_fault(input string name, input bit loss_expected, output bit locked_before);
+  task automatic air_fault(input string name, input bit loss_expected, input bit failed_known,
+                           output bit locked_before);
     bit ok;
     int dropped_before;
     logic [31:0] status;
@@ -1378,6 +1523,8 @@ module walrus_mdm_tb;
     air_load(name, ok);
     if (!ok)
       return;
+    if (failed_known)
+      air_load_fail(name);
     air_configure(10);
     air_start(DEMOD_EN | DECODER_EN | EARLY_STOP | (air_rate ? RATE_2_3 : 32'h0));
     while (u_adc.index < 13189 && u_adc.running) begin
@@ -1388,6 +1535,8 @@ module walrus_mdm_tb;
     end
     air_wait();
     air_check(name, 1'b1);
+    if (air_fail_pending)
+      error($sformatf("%s: no frame failed, so the expected failed frame was not compared", name));
 
     // judged on the state before the loss of lock at the end of the stream
     status = air_status_before_end;

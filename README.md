@@ -58,12 +58,12 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | frame cycles | at most 9,062 | 7,736 | bench |
 | cells as placed | 32,000 planned (specification limit 64,000) | 85,010 (run u: 84,807; 69,606 synthesized without buffers and ties), 91,398 after the tree, 93,457 routed in run v with 1,042 antenna diodes (listed miss) | x, v |
 | RTL coverage | 90% of lines and branches | passed (98.7% lines, 97.7% branches) | bench |
-| mutants | 26 of 30, 14 of 20 in control | 22 of 30, control 18 of 20 (listed miss) | v |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 18 of 20, once the specification defined the receive chain bit for bit ([runs/mutants.rst](runs/mutants.rst)); 22 of 30 before | mutants, v |
 | clock domain crossings | every crossing listed with its scheme | 8 of 8 items pass on the routed layout | v |
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | v |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | v |
 
-Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); `eco3-x` is the ECO round of commit 6c48c8a run as a second round (variant eco2, 8 threads) on eco2-x's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks ([runs/eco-x.rst](runs/eco-x.rst)); `z` is `make grt FLOW_THREADS=6` on a clean clone of commit d491641 ([runs/full-pass-z.rst](runs/full-pass-z.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); `eco3-x` is the ECO round of commit 6c48c8a run as a second round (variant eco2, 8 threads) on eco2-x's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks ([runs/eco-x.rst](runs/eco-x.rst)); `z` is `make grt FLOW_THREADS=6` on a clean clone of commit d491641 ([runs/full-pass-z.rst](runs/full-pass-z.rst)); `mutants` is `signoff run signoff/walrus_mdm.toml --only design,bench,mutants -j 3` with the receive chain model's cases ([runs/mutants.rst](runs/mutants.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -82,7 +82,6 @@ Open:
 - the route stage takes most of a session: run x's router ended with no violation after nineteen iterations and 2 hours 42 minutes on 14 threads (run w had 913 left after nine iterations and 3 hours 50 minutes), once strips over the east end of the Q store region and smaller inner clock buffers had taken that end from 81% to 71% of its area after the tree; the antenna check then found 208 nets despite the 702 diodes put in on the global routes, and the first round of repair and rerouting took over an hour; a pass from a clean checkout to sign-off therefore does not yet fit one session on this machine
 - setup, hold, slew and capacitance on the routed layout: after the sizing-only ECO (run eco2-x), setup -0.628 ns on 47 endpoints at the slow corner, hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, the APP macros' B_DIN[2] and B_DIN[26] over their slew limit at the typical and fast corners, and 18 scan ports without a port buffer (commit d6aacbc adds them when the chains are stitched; not yet through a full run); the worst paths are weak gates (an sg13g2_xnor2_1, which has no larger size, and an sg13g2_nand2b_1) on 118 and 157 fF of wire, which a second sizing round read but could not mend: its reroute detoured in the decoder's east half and gave -1.114 ns (run eco3-x), so those drivers need a buffer or a larger cell before routing; before any ECO: -1.819 ns, -0.045 ns, 14 and 34 (run v: -2.515 ns, -0.101 ns, 341 and 115)
 - antenna: met on both ECO results (no net), but at a cost: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes, because the router's one-micrometre hops onto the layer above cut long wires from their drivers' diffusion ([runs/antenna-x.rst](runs/antenna-x.rst)), and the route stage's two rounds after routing took 2 hours 12 minutes
-- mutants: 22 of 30 caught, against 26; every survivor was traced through all twelve bench runs and none changes a value that the specification defines at the ports ([runs/mutants.rst](runs/mutants.rst)), so no bench run can be written against them until the specification gives the demodulator's arithmetic and the symbol lock thresholds
 - clock skew and insertion delay against the plan, clock slew at the typical corner, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
 
 Known weaknesses, none of them a failing check:
@@ -135,7 +134,7 @@ The project needs these tools, found on the path or through the usual variables:
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog, one module per file; `ldpc_schedule_rom.svh` is generated by `tools/ldpc_schedule.py` |
 | `tb/` | the testbench |
-| `model/` | codes, bit-accurate decoder model, encoder, signal generator, case generator |
+| `model/` | codes, bit-accurate decoder model, encoder, signal generator, cycle model of the receive chain, case generator |
 | `tests/cases/` | test inputs written by the project (generated by `model/make_cases.py`, or bad inputs of the project's own checks) |
 | `flow/` | platform setup, constraints, ORFS configuration and hooks |
 | `tools/` | schedule generator, floorplan, clock, scan and withdrawn-macro checks, CI steps, tile counts of cells and router violations, cell shares per column of the placement regions |
