@@ -628,6 +628,16 @@ A dash marks a figure that the stage does not give.
      - 0 (router)
      - 3.16 (design area)
      - full-pass-aa
+   * - ab
+     - dd72ddf (flow of cfb945b)
+     - as run aa to the route stage's final database (same figures); ECO reroute not ended
+     - -1.879 (sign-off slack, route stage database)
+     - -77.64 (sign-off, 429 endpoints)
+     - -0.041
+     - 0
+     - 0 (router); 4 antenna nets
+     - 3.16 (design area)
+     - full-pass-ab
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
