@@ -62,6 +62,25 @@ commit 943df4b thus took the far registers off the list on a routed database; th
 leaf nets of sg13g2_buf_8, which the ECO leaves as they are (``FLW-2038``, 21 drivers, up to
 0.200 ns on its own reading).
 
+ECO reroute
+-----------
+
+The ECO's detailed route of the 1,296 nets went through these violation counts, one for each of
+its first twenty iterations, and was at its twenty-first of at most thirty when the session had to
+close:
+
+::
+
+  11346 2098 1991 180 101 80 60 60 42 42 42 42 42 42 55 50 50 50 (then 50, 50)
+
+Run x's sizing-only ECO (run eco2-x) took its 1,090 nets from 8,423 violations to none in twelve
+iterations, after 41, 32, 30 and 19. Where the 50
+markers lie was not read, since the router writes its report only at the end. If they stay, the
+antenna rounds that follow route again with them and the ECO's database carries them to sign-off,
+whose routing and drc checks would fail. The next step is to read that report and, if the markers
+sit at the new slew buffer, the far-register clock buffer or among the 60 grown drivers, to find
+which of them has no room.
+
 Not run
 -------
 
