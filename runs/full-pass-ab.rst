@@ -65,26 +65,36 @@ leaf nets of sg13g2_buf_8, which the ECO leaves as they are (``FLW-2038``, 21 dr
 ECO reroute
 -----------
 
-The ECO's detailed route of the 1,296 nets went through these violation counts, one for each of
-its first twenty iterations, and was at its twenty-first of at most thirty when the session had to
-close:
+The ECO's detailed route of the 1,296 nets ran its thirty iterations and ended with 32
+violations:
 
 ::
 
-  11346 2098 1991 180 101 80 60 60 42 42 42 42 42 42 55 50 50 50 (then 50, 50)
+  11346 2098 1991 180 101 80 60 60 42 42 42 42 42 42 55 50 50 50 42 42 42 42 48 48 42 42 42 ... 32
 
 Run x's sizing-only ECO (run eco2-x) took its 1,090 nets from 8,423 violations to none in twelve
-iterations, after 41, 32, 30 and 19. Where the 50
-markers lie was not read, since the router writes its report only at the end. If they stay, the
-antenna rounds that follow route again with them and the ECO's database carries them to sign-off,
-whose routing and drc checks would fail. The next step is to read that report and, if the markers
-sit at the new slew buffer, the far-register clock buffer or among the 60 grown drivers, to find
-which of them has no room.
+iterations, after 41, 32, 30 and 19. Every one of the 32 markers in the ECO's router report is a
+short to the power grid, 27 on Metal4 and 5 on Metal5, on two nets beside each other near x = 2,450
+um, y = 610 to 675 um, at the APP macros on the east edge:
+
+::
+
+  17 srcs: net:eco_slew_0_net net:VSS / net:VDD
+  15 srcs: net:VSS / net:VDD net:u_decoder.app_rdata\[94\]
+
+``eco_slew_0`` is the one buffer that the ECO put in for slew (``FLW-2033 buffer eco_slew_0 on
+net net22688``), halfway between its driver and the slow loads. The markers suggest that this point lies where the
+router reaches the cell only across the grid's Metal4 and Metal5 straps; the layout there was not
+looked at. The ECO's antenna rounds
+had begun (13 nets in the first) when the session had to close, so the database was not written.
+No other net has a marker. The next run should place such a buffer next to its loads or its
+driver, on a site whose pins the router can reach, once the layout at that point confirms the
+cause.
 
 Not run
 -------
 
-The ECO's reroute had not ended when the session had to close, and ``make views``, the full
+The ECO had not written its database when the session had to close, and ``make views``, the full
 sign-off run and the project's own checks on the routed layout were not run. A clean pass on this
 kind of machine takes about 36 minutes to global route, 2 to 4 hours for the route stage, about
 1.5 hours for the ECO and over 2 hours for the sign-off run, whose DRC decks alone took 2 hours 11

@@ -25,7 +25,7 @@ Commit cfb945b therefore keeps one ECO round as the default and no longer grows 
 Run z ([runs/full-pass-z.rst](runs/full-pass-z.rst)), a clean clone of commit d491641 with the scan port buffers and the tree's branch register move, reached global route with no overflow (11.80 m, setup -1.55 ns on the scaled estimate, every scan port buffered).
 Run aa ([runs/full-pass-aa.rst](runs/full-pass-aa.rst)), commit 761b73f from an empty build folder on a new machine, repeated run z's figures to global route and took the route stage to a clean routed database in 1 hour 47 minutes on 12 threads (run x 5 hours 9 minutes): fourteen router iterations and two antenna rounds, setup -1.879 ns and hold -0.041 ns on the scaled extraction.
 Its one-round ECO (commit cfb945b) read setup +0.008 ns and hold +0.050 ns before rerouting 1,296 nets; its views, sign-off run and own checks were not run in that session.
-Run ab ([runs/full-pass-ab.rst](runs/full-pass-ab.rst)) repeated run aa from an empty build folder on another new machine with every figure the same, to the ECO's reroute, whose router stood at 50 violations after twenty iterations (42 at best) when the session closed; sign-off on its route stage database read setup -1.879 ns on 429 endpoints, hold -0.041 ns, 7 slew and 55 capacitance pins at the slow corner, and 4 nets over the antenna rule, which the ECO's own antenna rounds are there to repair.
+Run ab ([runs/full-pass-ab.rst](runs/full-pass-ab.rst)) repeated run aa from an empty build folder on another new machine with every figure the same, to the ECO's reroute, whose router ended its thirty iterations with 32 shorts to the power grid on the net of its one slew buffer and a neighbour at the APP macros (run eco2-x's reroute ended clean), and whose antenna rounds had not ended when the session closed; sign-off on its route stage database read setup -1.879 ns on 429 endpoints, hold -0.041 ns, 7 slew and 55 capacitance pins at the slow corner, and 4 nets over the antenna rule, which the ECO's own antenna rounds are there to repair.
 Every miss is listed in `signoff/pending` with its figure, from run x where that sign-off run measured it and from run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
