@@ -5,8 +5,11 @@ RESULTS_ROOT := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/walrus_mdm
 # nets that it rerouted in the decoder's crowded east half came out up to 2.8 times their
 # half-perimeter. ECO_ROUNDS="eco eco2" runs two.
 ECO_ROUNDS ?= eco
-ECO_LAST := $(lastword $(ECO_ROUNDS))
+# The last round is followed by a metal-only stage that routes again the nets that its detailed
+# router left in violation (flow/eco_fix.tcl); that stage's result is the routed layout.
+ECO_LAST := $(lastword $(ECO_ROUNDS))_fix
 ECO_RESULTS := $(RESULTS_ROOT)/$(ECO_LAST)
+REPORTS_ROOT := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/walrus_mdm
 FLOW_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/walrus_mdm/base
 VIEWS := $(FLOW_BUILD)/views
 CHECKS := $(FLOW_BUILD)/checks
@@ -84,9 +87,11 @@ eco: final
 	cp $(ECO_RESULTS)/6_final.spef $(FLOW_OUT)/routed.spef
 
 # one ECO round: $(1) is its variant, $(2) the results folder that it starts from. The round loads
-# the typical corner too, at which sign-off limits clock slew.
+# the typical corner too, at which sign-off limits clock slew. A round follows the database that it
+# starts from, not that stage's GDS, which ORFS merges again at every call of its finish target
+# (through the phony check-klayout), so that every 'make eco' repeated the round.
 define eco_round
-$(RESULTS_ROOT)/$(1)/6_final.gds: $(2)/6_final.gds $(FLOW_DIR)/eco.tcl
+$(RESULTS_ROOT)/$(1)/6_final.gds: $(2)/6_final.odb $(FLOW_DIR)/eco.tcl
 	mkdir -p $(RESULTS_ROOT)/$(1)
 	cp $(2)/6_final.odb $(RESULTS_ROOT)/$(1)/6_0_start.odb
 	cp $(2)/6_final.sdc $(RESULTS_ROOT)/$(1)/6_0_start.sdc
@@ -97,6 +102,22 @@ $(RESULTS_ROOT)/$(1)/6_final.gds: $(2)/6_final.gds $(FLOW_DIR)/eco.tcl
 endef
 $(eval $(call eco_round,eco,$(FLOW_RESULTS)))
 $(eval $(call eco_round,eco2,$(RESULTS_ROOT)/eco))
+
+# the metal-only stage after round $(2), from that round's routed database and router report and
+# the database that the round started from
+define eco_fix_stage
+$(RESULTS_ROOT)/$(2)_fix/6_final.gds: $(RESULTS_ROOT)/$(2)/6_final.odb $(FLOW_DIR)/eco_fix.tcl
+	mkdir -p $(RESULTS_ROOT)/$(2)_fix
+	cp $(RESULTS_ROOT)/$(2)/6_final.odb $(RESULTS_ROOT)/$(2)_fix/6_0_start.odb
+	cp $(RESULTS_ROOT)/$(2)/6_final.sdc $(RESULTS_ROOT)/$(2)_fix/6_0_start.sdc
+	ECO_DRC_REPORT=$(REPORTS_ROOT)/$(2)/6_eco_drc.rpt ECO_START_DB=$(RESULTS_ROOT)/$(2)/6_0_start.odb \
+	  $(BACKEND_ORFS) FLOW_VARIANT=$(2)_fix \
+	  RUN_SCRIPT=$(FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix run
+	cp $(RESULTS_ROOT)/$(2)_fix/6_1_fill.sdc $(RESULTS_ROOT)/$(2)_fix/6_final.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=$(2)_fix do-6_report do-gds
+endef
+$(eval $(call eco_fix_stage,,eco))
+$(eval $(call eco_fix_stage,,eco2))
 
 # hand-off views, one corner a session
 views: eco

@@ -253,6 +253,33 @@ upsize_limit_drivers
 # sg13g2_buf_16, and an sg13g2_xnor2_1, which has no larger size, drove 0.21 pF. The new nets carry
 # no extracted wire until they are rerouted, so only these few are made, each with an
 # sg13g2_buf_8, and sign-off judges them on the rerouted extraction. Clock nets are left to the tree.
+# the first point from (x, y) toward (tx, ty), in steps of 1 um, that lies 5 um or more outside
+# every macro, so that the legalizer keeps a cell put there on the same side of the macro
+proc clear_of_macros {block x y tx ty} {
+  set margin 5000
+  set length [expr {hypot($tx - $x, $ty - $y)}]
+  for {set step 0} {$step <= $length} {incr step 1000} {
+    set t [expr {$length > 0 ? $step / $length : 0}]
+    set px [expr {round($x + $t * ($tx - $x))}]
+    set py [expr {round($y + $t * ($ty - $y))}]
+    set inside 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin
+          && $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return [list $px $py]
+    }
+  }
+  utl::error FLW 2072 "no point clear of the macros between ($x, $y) and ($tx, $ty)"
+}
 proc repair_remaining_slew {block} {
   if {[sta::max_slew_violation_count] == 0} {
     utl::info FLW 2031 "no slew violation left for buffers"
@@ -305,7 +332,12 @@ proc repair_remaining_slew {block} {
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
       insert_eco_buffer $block $net $loads $dx $dy eco_slew_$made
     } else {
-      # halfway to the slow loads
+      # beside the slow loads, where the short new net reaches them. Run ab put this buffer
+      # halfway between driver and load: that point lay south of an APP macro whose load pin
+      # faces the channel north of it, and the router then crossed the macro's supply pins with
+      # 32 shorts on Metal4 and Metal5. The long wire now stays on the driver's side, ahead of a
+      # standard cell input, whose limit (2.5 ns at the slow corner) is over four times a macro
+      # input's.
       set loads [dict get $entry loads]
       set sx 0
       set sy 0
@@ -315,7 +347,8 @@ proc repair_remaining_slew {block} {
         incr sy $ly
       }
       set count [llength $loads]
-      insert_eco_buffer $block $net $loads [expr {($dx + $sx / $count) / 2}] [expr {($dy + $sy / $count) / 2}] eco_slew_$made
+      lassign [clear_of_macros $block [expr {$sx / $count}] [expr {$sy / $count}] $dx $dy] bx by
+      insert_eco_buffer $block $net $loads $bx $by eco_slew_$made
     }
     utl::info FLW 2033 "buffer eco_slew_$made on net $name"
     incr made

@@ -1,0 +1,196 @@
+# Last routing violations: a metal-only stage on the ECO's routed database.
+#
+# The signal nets that the ECO's detailed router left in violation (its report, ECO_DRC_REPORT) lose
+# their wires and are routed again in detail within new route guides. No cell is added, moved or
+# resized, other than antenna diodes that the repair may add, so the timing of the ECO stands but
+# for the wires of those nets.
+#
+# Cause (run ac): the ECO grew the driver of u_decoder.app_rdata[94] and rerouted the net, and its
+# incremental global route gave it a Metal2 guide straight north across the APP macro u_app2 at
+# x = 2327 um. Over the macro Metal1 and Metal3 are one obstruction each, Metal4 is covered by
+# supply pins and obstructions with slivers of 0.26 um between them, and Metal2 by 2,380 small
+# obstructions, among which global routing counts free tracks that the detailed router cannot use.
+# The router then ran the net the wrong way on Metal5 across the macro grid's straps: 7 shorts
+# that 30 iterations did not remove (14 after the antenna repair). The route stage had sent the
+# same net round the west end of the APP column. An incremental global route on the ECO's database
+# kept the same guide even with every Metal2 and Metal4 track over the macros taken away, by region
+# adjustment or by obstruction (two probes on run ac's ECO database), so the guides are mended
+# here instead: each net keeps those of its ECO guides that stay clear of the macros, and takes
+# the guides that the route stage gave it as well, within which the route stage's detailed router
+# had routed it without a violation.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+source $::env(FLOW_DIR)/guides.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# nets in violation, from the ECO router's report
+set report $::env(ECO_DRC_REPORT)
+if {![file exists $report]} {
+  utl::error FLW 2073 "no detailed routing report $report"
+}
+set text [exec cat $report]
+set markers 0
+set nets {}
+foreach line [split $text "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+    continue
+  }
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 2074 "net $name of the routing report is not in the database"
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets $name $net
+  }
+}
+if {[regexp -all -line {^\s*srcs:} $text] != $markers} {
+  utl::error FLW 2075 "$markers markers in $report, but [regexp -all -line {^\s*srcs:} $text] lines of their sources"
+}
+utl::info FLW 2076 "$markers markers in the ECO router's report, on [dict size $nets] signal nets: [join [dict keys $nets] {, }]"
+# Markers between supplies and cells alone are not for this stage: they are left to sign-off's
+# routing and drc checks.
+if {[dict size $nets] == 0} {
+  if {$markers} {
+    utl::warn FLW 2082 "$markers markers name no signal net; the database is written unchanged"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# the route stage's guides of those nets, read from its database (ECO_START_DB) in a session of
+# their own
+set start_db $::env(ECO_START_DB)
+if {![file exists $start_db]} {
+  utl::error FLW 2084 "no route stage database $start_db"
+}
+set guide_file $::env(RESULTS_DIR)/eco_fix_start_guides.txt
+set dump $::env(RESULTS_DIR)/eco_fix_dump_guides.tcl
+set out [open $dump w]
+puts $out [list read_db $start_db]
+puts $out [list set file $guide_file]
+puts $out [list set names [dict keys $nets]]
+puts $out {
+set out [open $file w]
+foreach name $names {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    puts stderr "net $name is not in the route stage database"
+    exit 1
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    puts $out [list $name [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+close $out
+}
+close $out
+file delete $guide_file
+exec [info nameofexecutable] -no_init -no_splash -exit $dump >@ stdout 2>@ stderr
+set start_guides {}
+foreach line [split [exec cat $guide_file] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 7} {
+    utl::error FLW 2085 "unparsed guide line: $line"
+  }
+  dict lappend start_guides [lindex $line 0] [lrange $line 1 end]
+}
+
+# macro outlines, 1 um inside their edges, where their pins are reached
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] + 1000}] [expr {[$box yMin] + 1000}] \
+      [expr {[$box xMax] - 1000}] [expr {[$box yMax] - 1000}]]
+  }
+}
+proc over_macro {x0 y0 x1 y1 macro_boxes} {
+  foreach macro $macro_boxes {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+      return 1
+    }
+  }
+  return 0
+}
+proc layer_or_null {tech name} {
+  return [expr {$name eq "-" ? "NULL" : [$tech findLayer $name]}]
+}
+
+# The global router is started (no net changes between its start and end), so that the antenna
+# repair below can route the diodes that it adds.
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental -allow_congestion -congestion_iterations 10
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+dict for {name net} $nets {
+  if {![dict exists $start_guides $name]} {
+    utl::error FLW 2086 "net $name has no guide in the route stage database"
+  }
+  set entries {}
+  set dropped 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    set entry [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[over_macro {*}[lrange $entry 2 5] $macro_boxes]} {
+      incr dropped
+      continue
+    }
+    lappend entries $entry
+  }
+  set kept [llength $entries]
+  set added [dict get $start_guides $name]
+  set entries [lsort -unique [concat $entries $added]]
+  $net clearGuides
+  foreach entry $entries {
+    lassign $entry layer via x0 y0 x1 y1
+    odb::dbGuide_create $net [$tech findLayer $layer] [layer_or_null $tech $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  utl::info FLW 2077 "net $name: $kept ECO guides kept, $dropped over macros dropped, [llength $added] from the route stage, [llength $entries] in all"
+}
+
+# detailed route and antenna repair, as in the ECO
+grt::set_allow_congestion 1
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_fix_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_arguments
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas -allow_congestion
+  clear_congested_guides "ECO fix antenna repair round [expr {$rounds + 1}]"
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+  utl::warn FLW 2079 "$antenna_nets nets break the antenna rule after $rounds rounds of repair"
+}
+if {![design_is_routed]} {
+  utl::error FLW 2080 "the ECO fix left nets unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
