@@ -106,11 +106,14 @@ $(eval $(call eco_round,eco2,$(RESULTS_ROOT)/eco))
 # the metal-only stage after round $(2), from that round's routed database and router report and
 # the database that the round started from
 define eco_fix_stage
-$(RESULTS_ROOT)/$(2)_fix/6_final.gds: $(RESULTS_ROOT)/$(2)/6_final.odb $(FLOW_DIR)/eco_fix.tcl
+$(RESULTS_ROOT)/$(2)_fix/6_final.gds: $(RESULTS_ROOT)/$(2)/6_final.odb $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/detoured_nets.py
 	mkdir -p $(RESULTS_ROOT)/$(2)_fix
 	cp $(RESULTS_ROOT)/$(2)/6_final.odb $(RESULTS_ROOT)/$(2)_fix/6_0_start.odb
 	cp $(RESULTS_ROOT)/$(2)/6_final.sdc $(RESULTS_ROOT)/$(2)_fix/6_0_start.sdc
+	$(PYTHON) $(FLOW_DIR)/detoured_nets.py $(RESULTS_ROOT)/$(2)/6_0_start.spef $(RESULTS_ROOT)/$(2)/6_final.spef \
+	  20 1.5 > $(RESULTS_ROOT)/$(2)_fix/detoured_nets.txt
 	ECO_DRC_REPORT=$(REPORTS_ROOT)/$(2)/6_eco_drc.rpt ECO_START_DB=$(RESULTS_ROOT)/$(2)/6_0_start.odb \
+	  ECO_DETOUR_NETS=$(RESULTS_ROOT)/$(2)_fix/detoured_nets.txt \
 	  $(BACKEND_ORFS) FLOW_VARIANT=$(2)_fix \
 	  RUN_SCRIPT=$(FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix run
 	cp $(RESULTS_ROOT)/$(2)_fix/6_1_fill.sdc $(RESULTS_ROOT)/$(2)_fix/6_final.sdc

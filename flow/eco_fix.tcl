@@ -1,9 +1,9 @@
 # Last routing violations: a metal-only stage on the ECO's routed database.
 #
-# The signal nets that the ECO's detailed router left in violation (its report, ECO_DRC_REPORT) lose
-# their wires and are routed again in detail within new route guides. No cell is added, moved or
-# resized, other than antenna diodes that the repair may add, so the timing of the ECO stands but
-# for the wires of those nets.
+# The signal nets that the ECO's detailed router left in violation (its report, ECO_DRC_REPORT), and
+# those that the round rerouted with a detour, lose their wires and are routed again in detail
+# within new route guides. No cell is added, moved or resized, other than antenna diodes that the
+# repair may add, so the timing of the ECO stands but for the wires of those nets.
 #
 # Cause (run ac): the ECO grew the driver of u_decoder.app_rdata[94] and rerouted the net, and its
 # incremental global route gave it a Metal2 guide straight north across the APP macro u_app2 at
@@ -51,6 +51,32 @@ foreach line [split $text "\n"] {
     dict set nets $name $net
   }
 }
+# nets that the round rerouted with a detour (ECO_DETOUR_NETS, from flow/detoured_nets.py): on
+# run ac the round's reroute took _061620_ from 132 to 574 fF and 14 other nets up by 20 fF and
+# half or more, which gave sign-off's setup check -6.39 ns and its electrical check 14 slew pins
+set detour_file $::env(ECO_DETOUR_NETS)
+if {![file exists $detour_file]} {
+  utl::error FLW 2087 "no list of detoured nets $detour_file"
+}
+set detours 0
+foreach line [split [exec cat $detour_file] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  # split on blanks, not as a list, which would drop the escapes of the names' brackets
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 3} {
+    utl::error FLW 2088 "unparsed line of $detour_file: $line"
+  }
+  set name [lindex $fields 0]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 2089 "detoured net $name is not in the database"
+  }
+  dict set nets $name $net
+  incr detours
+}
+utl::info FLW 2090 "$detours nets rerouted with a detour by the round"
 if {[regexp -all -line {^\s*srcs:} $text] != $markers} {
   utl::error FLW 2075 "$markers markers in $report, but [regexp -all -line {^\s*srcs:} $text] lines of their sources"
 }
