@@ -638,6 +638,26 @@ A dash marks a figure that the stage does not give.
      - 0 (router); 4 antenna nets
      - 3.16 (design area)
      - full-pass-ab
+   * - ac
+     - 7a31140 (route stage database of run ab)
+     - ECO round (11,281 router violations to 7, then 14 after its antenna round, on one net across u_app2), metal-only stage (81 to 0); full sign-off run
+     - -6.389 (sign-off, slow, func)
+     - -29.91 (sign-off, 36 endpoints)
+     - met (sign-off, every corner)
+     - -
+     - 0 (router; sign-off routing passes); DRC not ended
+     - 3.16 (design area, 68% utilization)
+     - full-pass-ac
+   * - ad
+     - f2d6602 (ECO round of run ac)
+     - metal-only stage again with the round's 15 detoured nets (457 router violations to 0); sign-off run
+     - -0.289 (sign-off, slow, func)
+     - -1.537 (sign-off, 13 endpoints)
+     - met (sign-off, every corner)
+     - -
+     - 0 (router)
+     - 3.16 (design area)
+     - full-pass-ac
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

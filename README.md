@@ -5,9 +5,9 @@ It tracks the uplink carrier with a Costas loop and a 32-bit NCO, steers the tra
 Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
 It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macros of the kit's new release.
 
-![routed layout, run x after its second ECO](runs/routed-eco2-x.png)
+![routed layout, run ad](runs/routed-ad.png)
 
-The picture is the routed database of run x's second, sizing-only ECO (run eco2-x): the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the Q store and state bank regions (blue) in the decoder area, with their read logic inside them, all under fill.
+The picture is the routed database of run ad, the ECO and its metal-only stage on run ab's route stage database: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; the picture is the flow's own routing view of the final report.
 
 **The design is not signed off.**
 Run v carried the RTL of commit ea77af4 through placement with the regions kept at 64% and 61%, clock tree, global route with no overflow, a detailed route that ended with no violation, antenna repair and GDS, and `signoff run` judged that final database in both modes at every corner ([runs/full-pass-v.rst](runs/full-pass-v.rst)).
@@ -26,33 +26,35 @@ Run z ([runs/full-pass-z.rst](runs/full-pass-z.rst)), a clean clone of commit d4
 Run aa ([runs/full-pass-aa.rst](runs/full-pass-aa.rst)), commit 761b73f from an empty build folder on a new machine, repeated run z's figures to global route and took the route stage to a clean routed database in 1 hour 47 minutes on 12 threads (run x 5 hours 9 minutes): fourteen router iterations and two antenna rounds, setup -1.879 ns and hold -0.041 ns on the scaled extraction.
 Its one-round ECO (commit cfb945b) read setup +0.008 ns and hold +0.050 ns before rerouting 1,296 nets; its views, sign-off run and own checks were not run in that session.
 Run ab ([runs/full-pass-ab.rst](runs/full-pass-ab.rst)) repeated run aa from an empty build folder on another new machine with every figure the same, to the ECO's reroute, whose router ended its thirty iterations with 32 shorts to the power grid on the net of its one slew buffer and a neighbour at the APP macros (run eco2-x's reroute ended clean), and whose antenna rounds had not ended when the session closed; sign-off on its route stage database read setup -1.879 ns on 429 endpoints, hold -0.041 ns, 7 slew and 55 capacitance pins at the slow corner, and 4 nets over the antenna rule, which the ECO's own antenna rounds are there to repair.
-Every miss is listed in `signoff/pending` with its figure, from run x where that sign-off run measured it and from run v otherwise.
+Run ac ([runs/full-pass-ac.rst](runs/full-pass-ac.rst), commit 7a31140) ran the ECO on run ab's route stage database with the slew buffer beside its load. The round's router left 7 shorts (14 after its antenna round) on one net, `u_decoder.app_rdata[94]`, whose incremental global route had given it a Metal2 guide straight across the APP macro `u_app2`, where the detailed router cannot pass; the route stage had taken the same net round the APP column. A new metal-only stage (`flow/eco_fix.tcl`) keeps such a net's ECO guides that stay clear of the macros, adds its route stage guides, and routes again: 81 violations to none. `signoff run signoff/walrus_mdm.toml -j 10 --record` then ran in full on that database, both modes at every corner: routing, lvs, antenna, hold at every corner, gatesim, equiv, rtl, crossings, power, ir, mutants and the rest pass; slack (setup -6.389 ns on 36 endpoints), electrical (14 slew and 6 capacitance pins at the slow corner) and clocks (typical clock slew 200.86 ps on 16 pins) stay open. Its drc check had not ended when this was written.
+The setup and electrical misses sat on 15 nets that the round's reroute had detoured (`_061620_` from 132 to 574 fF). Commit f2d6602 gives those nets, found by comparing the extraction before and after the round, to the same stage; run ad, that stage again on run ac's round, routed clean and reads in sign-off setup -0.289 ns on 13 endpoints (TNS -1.537 ns, the best of any run), hold met at every corner, 3 slew pins (the APP macros' B_DIN inputs) and 3 capacitance pins at the slow corner, and antenna clean. The rest of run ad's sign-off run had not ended when this was written.
+Every miss is listed in `signoff/pending` with its figure, from runs ad and ac where their sign-off runs measured it, from run x and run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.628 ns, 47 of 38,152 endpoints, TNS -6.83 ns, after the sizing-only ECO (listed miss); -1.114 ns after a second round whose reroute detoured; -1.819 ns and 402 endpoints before any ECO, -6.654 ns after the first ECO, whose new buffers were judged with no wire (run v: -2.515 ns, 918 endpoints) | eco2-x, x, eco1-x, eco3-x |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.289 ns, 13 of 38,152 endpoints, TNS -1.537 ns, after the ECO and its metal-only stage (listed miss); -6.389 ns before that stage routed the 15 nets that the ECO had detoured (run ac); -1.879 ns on the route stage database (run ab); run x: -0.628 ns after its sizing-only ECO | ad, ac, ab, eco2-x |
 | placement target | within 5% of the period (-0.42 ns) | met (-0.07 ns, TNS -0.07 ns); with capacitance scaled by corner, +0.01 ns after the tree, -1.92 ns at global route and -0.71 ns after the pre-route repair (run w: -0.20, -0.05, -1.40 and -0.26 ns) | x |
-| hold at fast corner | 50 ps uncertainty | -0.008 ns on one scan input after the sizing-only ECO (listed miss); met at every corner after the first ECO; -0.045 ns and 8 endpoints before any ECO | eco2-x, eco1-x, x |
+| hold at fast corner | 50 ps uncertainty | met at every corner in both modes (signoff slack); -0.041 ns and 10 endpoints on the route stage database | ad, ac, ab |
 | APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.28 ns setup at the slow corner; no pclk endpoint among the hold misses | v |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | v |
 | outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | v |
 | starting utilization | 56% | 56.1% (64% after placement, 69% in the routed database) | v |
 | macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | v |
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 933 to 934 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | v |
-| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.859 and 2.888 ns slow, 0.472 and 1.295 ns fast, on the flow's nominal extraction (listed miss; run v: 0.799, 2.525, 0.385 and 1.195 ns) | eco2-x |
-| clock slew | 150 ps at the typical corner (signoff clocks) | 443 ps at `u_decoder.u_app2.rdata[0]`, 27 of 18,773 register clock pins over (listed miss); the two worst registers hang on inner nets of the clk_regs tree whose drivers stand about 800 um away, which commit 943df4b addresses for the next run; a second ECO round took those two off the list with a buffer beside each, but its grown leaf drivers' rerouted nets gave 584 ps on 19 pins (run eco3-x) | eco2-x, eco3-x |
-| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | five macros at 0.222 to 0.243 ns at the slow corner, two at 0.093 and 0.097 ns at the fast against 0.10, the others within the plan (listed miss; run v: seven short) | eco2-x |
+| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.824 and 2.737 ns slow, 0.404 and 1.242 ns fast, on the flow's nominal extraction (listed miss; run x after its sizing-only ECO: 0.859, 2.888, 0.472 and 1.295 ns) | ac |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 200.86 ps at `u_regs.cfg_carrier_gain[10]`, 16 of 18,773 register clock pins over, all on leaf nets of sg13g2_buf_8 (listed miss); run x after its sizing-only ECO: 443 ps on 27 pins, the worst two on far registers, which the branch register move of commit 943df4b removed | ac, eco2-x |
+| SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | four macros at 0.205 to 0.247 ns at the slow corner, two at 0.067 and 0.069 ns at the fast against 0.10, the others within the plan (listed miss; run x: five short at the slow corner) | ac |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.2% and 61.8% after detailed placement (run g: 75.9% and 75.4%); the last 250 um of the Q store region 71% after the tree, against 81% in run w (`tools/region_columns.py`) | x |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.64 m), no router violation after detailed routing and antenna repair (9.57 m, 833,619 vias); signoff's routing check passes | v |
 | detailed route | the router converges | violations 98,514 after the first iteration, none after the nineteenth (2 h 42 min on 14 threads, on this machine; run w had 913 left after nine iterations and 3 h 21 min); run v: 83,326 after the first, none after the twentieth (1 h 53 min on the earlier machine) | x, v |
-| antenna | no violation | none on either ECO's routed database (signoff's antenna check); 208 nets on run x's routed checkpoint before the route stage's rounds, which took them to 21 and then 2, most of them cut from their drivers' diffusion by the router's hops onto the layer above ([runs/antenna-x.rst](runs/antenna-x.rst)) | eco2-x, eco1-x, x |
-| slew and capacitance | Liberty limits | 5 slew and 1 capacitance pins over at the slow corner after the sizing-only ECO, and the APP macros' B_DIN[2] and B_DIN[26] at the typical and fast corners; 18 scan ports without a port buffer, which commit d6aacbc adds for the next run (listed miss); a second ECO round buffered those ports and nets and left one capacitance pin (300.7 fF) and no slew pin (run eco3-x); the first ECO had 345 and 78, the database before any ECO 14 and 34 | eco2-x, eco3-x, eco1-x, x |
+| antenna | no violation | none on the routed databases of runs ac and ad (signoff's antenna check); 4 nets on run ab's route stage database, which the ECO's rounds repair; 208 nets on run x's routed checkpoint before the route stage's rounds ([runs/antenna-x.rst](runs/antenna-x.rst)) | ad, ac, ab, x |
+| slew and capacitance | Liberty limits | 3 slew pins at every corner, the APP macros' B_DIN inputs (worst 0.915 ns against 0.595 ns at the slow corner), and 3 capacitance pins at the slow corner (worst 355 fF against 300 fF) (listed miss); run ac, before the detoured nets were routed again, 14 slew and 6 capacitance pins | ad, ac |
 | static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
 | DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets on the first ECO's routed database (density not checked by the command); run v likewise | eco1-x, v |
-| LVS | clean | signoff's lvs check passes (13 items; the SRAMs are black boxes) on the first ECO's routed database and on the final database made from run x's routed checkpoint | eco1-x, x, v |
+| LVS | clean | signoff's lvs check passes (13 items; the SRAMs are black boxes) on run ac's routed database, as on the first ECO's of run x | ac, eco1-x |
 | SRAM DOUT load after global route | at most 64 fF | 16.2 fF at most over the 576 nets, at the slow corner with capacitance scaled by 1.12 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); run x had 69.7 fF on one net, whose pin global placement had buffered, which commit 7a31aa4 undoes before the read registers are placed | y |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
@@ -64,7 +66,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | v |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | v |
 
-Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); `eco3-x` is the ECO round of commit 6c48c8a run as a second round (variant eco2, 8 threads) on eco2-x's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks ([runs/eco-x.rst](runs/eco-x.rst)); `z` is `make grt FLOW_THREADS=6` on a clean clone of commit d491641 ([runs/full-pass-z.rst](runs/full-pass-z.rst)); `mutants` is `signoff run signoff/walrus_mdm.toml --only design,bench,mutants -j 3` with the receive chain model's cases ([runs/mutants.rst](runs/mutants.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); `eco3-x` is the ECO round of commit 6c48c8a run as a second round (variant eco2, 8 threads) on eco2-x's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks ([runs/eco-x.rst](runs/eco-x.rst)); `z` is `make grt FLOW_THREADS=6` on a clean clone of commit d491641 ([runs/full-pass-z.rst](runs/full-pass-z.rst)); `mutants` is `signoff run signoff/walrus_mdm.toml --only design,bench,mutants -j 3` with the receive chain model's cases ([runs/mutants.rst](runs/mutants.rst)); `ab` is `signoff run signoff/walrus_mdm.toml --only slack,electrical,clocks,antenna -D stage=final -j 3` on run ab's route stage database ([runs/full-pass-ab.rst](runs/full-pass-ab.rst)); `ac` is `make eco FLOW_THREADS=12 ROUTE_THREADS=12` of commit 7a31140 on run ab's route stage database, then `make -o eco views`, `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database; `ad` is the metal-only stage of commit f2d6602 on run ac's ECO round, then `signoff run signoff/walrus_mdm.toml -D stage=ad -j 8 --record` and the project's clock check (both [runs/full-pass-ac.rst](runs/full-pass-ac.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
