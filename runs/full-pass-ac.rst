@@ -61,13 +61,38 @@ Sign-off
 
 (lines shortened; the same electrical and clock misses in shift mode.) The drc check had not ended when this was written.
 
-For the first time on a routed layout of this block, routing, lvs and antenna pass together, and
-hold passes at every corner in both modes. Setup and the electrical misses come from the ECO
+Routing, lvs and antenna pass, and hold passes at every corner in both modes (as on run x's first ECO, eco1-x). Setup and the electrical misses come from the ECO
 round's reroute: ``_138208_`` (an ``sg13g2_nor2_1``) drives net ``_061620_``, which the reroute took
 from 132 fF to 574 fF of extracted capacitance, and the worst path runs through it at 8.3 ns of
 slew. A comparison of the extraction before and after the round finds 15 nets that grew by more
-than 20 fF and by half or more; these are the detours that run eco3-x saw in its second round.
+than 20 fF and by half or more; detours of the kind that run eco3-x's second round made.
 Commit f2d6602 adds them to the metal-only stage (run ad).
+
+Run ad
+------
+
+Commit f2d6602 runs the metal-only stage again on run ac's ECO round, with the 15 detoured nets as
+well as ``u_decoder.app_rdata[94]`` (``FLW-2090 15 nets rerouted with a detour by the round``). Its
+router read 457, 69, 35, 26, 26 and 0 violations, the antenna check found no net, and the listed
+nets came back to within 20 fF of their route stage extraction but ``_081442_`` (24 to 48 fF). The
+flow's final report reads WNS 0.00 ns. ``signoff run signoff/walrus_mdm.toml -D stage=ad -j 8
+--record`` on it:
+
+::
+
+  OPEN  electrical   9 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 3 pins over; worst u_decoder.u_app1.u_macro/B_DIN[23] 0.9146 ns (at most 0.5952),
+          u_decoder.u_app0.u_macro/B_DIN[8] 0.8706 ns (at most 0.5952)
+          fail capacitance/func/slow_1p08V_125C: 3 pins over; worst _198465_/Y 355 fF (at most 300),
+          u_decoder.u_app0.rdata[8]$_DFF_P_/Q 302.2 fF (at most 300)
+  OPEN  slack        41 of 42 items passed
+          fail setup/func/slow_1p08V_125C: -0.28937 ns (at least 0), u_decoder.message_old[26]$_SDFF_PP0_/Q to
+          u_decoder.lanes[4].u_cnu.magnitude_q[1]$_SDFF_PN1_/D; 13 of 38152 endpoints miss, by 1.537 ns in all
+  PASS  antenna, size, structure, bench, coverage, crossings, equiv, placement, parasitics, corners, grid
+
+(lines shortened; the same three slew pins at the typical and fast corners.) Typical setup now
+passes, and the slow-corner miss is the decoder's check node path that run x's sizing-only ECO
+also missed (-0.628 ns there). AD_REST
 
 Own checks
 ----------
