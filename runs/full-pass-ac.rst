@@ -59,7 +59,15 @@ Sign-off
           fail slew/func/typ_1p20V_25C: 200.86 ps (at most 150), u_regs.cfg_carrier_gain[10]$_DFF_PN1_/CLK;
           16 of 18773 pins over
 
-(lines shortened; the same electrical and clock misses in shift mode.) The drc check had not ended when this was written.
+(lines shortened; the same electrical and clock misses in shift mode.) The drc check passed in
+8,088 seconds (the kit's deck with its front-end, back-end, well and extra rule sets, no marker;
+density not checked by the command), and the run ended:
+
+::
+
+  SIGNOFF OPEN walrus_mdm (not signed off): 26 passed; open: slack, clocks, electrical
+
+``runs/signoff.csv`` holds its figures (power 107.19 mW on the bench's workload, 9.76 m of wire).
 
 Routing, lvs and antenna pass, and hold passes at every corner in both modes (as on run x's first ECO, eco1-x). Setup and the electrical misses come from the ECO
 round's reroute: ``_138208_`` (an ``sg13g2_nor2_1``) drives net ``_061620_``, which the reroute took
@@ -92,7 +100,13 @@ flow's final report reads WNS 0.00 ns. ``signoff run signoff/walrus_mdm.toml -D 
 
 (lines shortened; the same three slew pins at the typical and fast corners.) Typical setup now
 passes, and the slow-corner miss is the decoder's check node path that run x's sizing-only ECO
-also missed (-0.628 ns there). AD_REST
+also missed (-0.628 ns there). Every other check of run ad that has ended passes: size, structure, placement, bench (16 of
+16), grid, antenna, crossings, coverage, equiv, parasitics, corners, gatesim (24 of 24), exceptions,
+constrained, sdc, power, macros, routing, ir, mutants, rtl (7 of 7) and lvs (13 of 13); clocks
+stays open with run ac's figure (200.86 ps on 16 pins). The project's clock check on run ad reads
+as on run ac to within 10 ps: clk skew 0.826 ns and insertion 2.736 ns slow, 0.402 and 1.241 ns
+fast, the same four macros short at the slow corner and two at the fast. Run ad's drc check had not ended when the session had to close; its layout differs from run
+ac's, which passed drc, in the wires of 16 nets.
 
 Own checks
 ----------
@@ -109,3 +123,13 @@ u_msg0_0 (0.069) and u_msg0_2 (0.067). Run x's sizing-only ECO read 0.859 and 2.
 and 1.295 ns fast.
 
 ``runs/routed-ad.png`` is the flow's routing picture of run ad, which differs from run ac only in the 16 nets that its metal-only stage routed again.
+
+Not run
+-------
+
+Run ad's sign-off run was stopped in its drc check when the session closed, so it wrote no figures
+to ``runs/signoff.csv``, which holds run ac's. ``make views`` ran as ``make -o eco views`` on both
+databases (GDS, LEF abstract, Liberty at each corner in a session of its own, netlist, SPEF and
+SDC); ``make signoff`` from a clean checkout was not run as one command, since the flow from an
+empty folder to GDS took about 7 hours on this kind of machine in run ab (route stage 3 hours 44
+minutes) before the sign-off run's 2 hours 15 minutes.

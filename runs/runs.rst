@@ -645,7 +645,7 @@ A dash marks a figure that the stage does not give.
      - -29.91 (sign-off, 36 endpoints)
      - met (sign-off, every corner)
      - -
-     - 0 (router; sign-off routing passes); DRC not ended
+     - 0 (router; sign-off routing and drc pass)
      - 3.16 (design area, 68% utilization)
      - full-pass-ac
    * - ad

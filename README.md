@@ -26,8 +26,8 @@ Run z ([runs/full-pass-z.rst](runs/full-pass-z.rst)), a clean clone of commit d4
 Run aa ([runs/full-pass-aa.rst](runs/full-pass-aa.rst)), commit 761b73f from an empty build folder on a new machine, repeated run z's figures to global route and took the route stage to a clean routed database in 1 hour 47 minutes on 12 threads (run x 5 hours 9 minutes): fourteen router iterations and two antenna rounds, setup -1.879 ns and hold -0.041 ns on the scaled extraction.
 Its one-round ECO (commit cfb945b) read setup +0.008 ns and hold +0.050 ns before rerouting 1,296 nets; its views, sign-off run and own checks were not run in that session.
 Run ab ([runs/full-pass-ab.rst](runs/full-pass-ab.rst)) repeated run aa from an empty build folder on another new machine with every figure the same, to the ECO's reroute, whose router ended its thirty iterations with 32 shorts to the power grid on the net of its one slew buffer and a neighbour at the APP macros (run eco2-x's reroute ended clean), and whose antenna rounds had not ended when the session closed; sign-off on its route stage database read setup -1.879 ns on 429 endpoints, hold -0.041 ns, 7 slew and 55 capacitance pins at the slow corner, and 4 nets over the antenna rule, which the ECO's own antenna rounds are there to repair.
-Run ac ([runs/full-pass-ac.rst](runs/full-pass-ac.rst), commit 7a31140) ran the ECO on run ab's route stage database with the slew buffer beside its load. The round's router left 7 shorts (14 after its antenna round) on one net, `u_decoder.app_rdata[94]`, whose incremental global route had given it a Metal2 guide straight across the APP macro `u_app2`, where the detailed router cannot pass; the route stage had taken the same net round the APP column. A new metal-only stage (`flow/eco_fix.tcl`) keeps such a net's ECO guides that stay clear of the macros, adds its route stage guides, and routes again: 81 violations to none. `signoff run signoff/walrus_mdm.toml -j 10 --record` then ran in full on that database, both modes at every corner: routing, lvs, antenna, hold at every corner, gatesim, equiv, rtl, crossings, power, ir, mutants and the rest pass; slack (setup -6.389 ns on 36 endpoints), electrical (14 slew and 6 capacitance pins at the slow corner) and clocks (typical clock slew 200.86 ps on 16 pins) stay open. Its drc check had not ended when this was written.
-The setup and electrical misses sat on 15 nets that the round's reroute had detoured (`_061620_` from 132 to 574 fF). Commit f2d6602 gives those nets, found by comparing the extraction before and after the round, to the same stage; run ad, that stage again on run ac's round, routed clean and reads in sign-off setup -0.289 ns on 13 endpoints (TNS -1.537 ns, the best of any run), hold met at every corner, 3 slew pins (the APP macros' B_DIN inputs) and 3 capacitance pins at the slow corner, and antenna clean. The rest of run ad's sign-off run had not ended when this was written.
+Run ac ([runs/full-pass-ac.rst](runs/full-pass-ac.rst), commit 7a31140) ran the ECO on run ab's route stage database with the slew buffer beside its load. The round's router left 7 shorts (14 after its antenna round) on one net, `u_decoder.app_rdata[94]`, whose incremental global route had given it a Metal2 guide straight across the APP macro `u_app2`, where the detailed router cannot pass; the route stage had taken the same net round the APP column. A new metal-only stage (`flow/eco_fix.tcl`) keeps such a net's ECO guides that stay clear of the macros, adds its route stage guides, and routes again: 81 violations to none. `signoff run signoff/walrus_mdm.toml -j 10 --record` then ran in full on that database, both modes at every corner: routing, lvs, antenna, hold at every corner, gatesim, equiv, rtl, crossings, power, ir, mutants and the rest pass; slack (setup -6.389 ns on 36 endpoints), electrical (14 slew and 6 capacitance pins at the slow corner) and clocks (typical clock slew 200.86 ps on 16 pins) stay open. Its drc check passes too (the kit's deck with all its rule sets, no marker), and the run ended with SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical.
+The setup and electrical misses sat on 15 nets that the round's reroute had detoured (`_061620_` from 132 to 574 fF). Commit f2d6602 gives those nets, found by comparing the extraction before and after the round, to the same stage; run ad, that stage again on run ac's round, routed clean and reads in sign-off setup -0.289 ns on 13 endpoints (TNS -1.537 ns, the best of any run), hold met at every corner, 3 slew pins (the APP macros' B_DIN inputs) and 3 capacitance pins at the slow corner, and antenna clean. Its other checks pass, lvs, routing, gatesim, rtl and mutants among them, but clocks (as run ac) and drc, which had not ended when the session closed.
 Every miss is listed in `signoff/pending` with its figure, from runs ad and ac where their sign-off runs measured it, from run x and run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
@@ -53,7 +53,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | antenna | no violation | none on the routed databases of runs ac and ad (signoff's antenna check); 4 nets on run ab's route stage database, which the ECO's rounds repair; 208 nets on run x's routed checkpoint before the route stage's rounds ([runs/antenna-x.rst](runs/antenna-x.rst)) | ad, ac, ab, x |
 | slew and capacitance | Liberty limits | 3 slew pins at every corner, the APP macros' B_DIN inputs (worst 0.915 ns against 0.595 ns at the slow corner), and 3 capacitance pins at the slow corner (worst 355 fF against 300 fF) (listed miss); run ac, before the detoured nets were routed again, 14 slew and 6 capacitance pins | ad, ac |
 | static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
-| DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets on the first ECO's routed database (density not checked by the command); run v likewise | eco1-x, v |
+| DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets on run ac's routed database (density not checked by the command), as on the first ECO's of run x; not ended on run ad | ac, eco1-x |
 | LVS | clean | signoff's lvs check passes (13 items; the SRAMs are black boxes) on run ac's routed database, as on the first ECO's of run x | ac, eco1-x |
 | SRAM DOUT load after global route | at most 64 fF | 16.2 fF at most over the 576 nets, at the slow corner with capacitance scaled by 1.12 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); run x had 69.7 fF on one net, whose pin global placement had buffered, which commit 7a31aa4 undoes before the read registers are placed | y |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
