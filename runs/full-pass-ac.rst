@@ -130,6 +130,7 @@ Not run
 Run ad's sign-off run was stopped in its drc check when the session closed, so it wrote no figures
 to ``runs/signoff.csv``, which holds run ac's. ``make views`` ran as ``make -o eco views`` on both
 databases (GDS, LEF abstract, Liberty at each corner in a session of its own, netlist, SPEF and
-SDC); ``make signoff`` from a clean checkout was not run as one command, since the flow from an
-empty folder to GDS took about 7 hours on this kind of machine in run ab (route stage 3 hours 44
-minutes) before the sign-off run's 2 hours 15 minutes.
+SDC); ``make signoff`` from a clean checkout was not run as one command, since on this kind of
+machine the flow from an empty folder took 36 minutes to global route and 3 hours 44 minutes for
+the route stage (run ab), the ECO round and its stage about 1 hour 20 minutes (run ac), and the
+sign-off run 2 hours 35 minutes (run ac, drc 2 hours 15 minutes), more than a session leaves.
