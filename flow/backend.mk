@@ -1,12 +1,15 @@
 RESULTS_ROOT := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/walrus_mdm
 # The ECO runs in rounds, each a flow variant that starts from the one before, so that a later
-# round reads the extraction of the nets that the one before rerouted. One round is the default:
-# a second round on run x's first (run eco3-x) took setup from -0.628 ns to -1.114 ns, because the
-# nets that it rerouted in the decoder's crowded east half came out up to 2.8 times their
-# half-perimeter. ECO_ROUNDS="eco eco2" runs two.
-ECO_ROUNDS ?= eco
-# The last round is followed by a metal-only stage that routes again the nets that its detailed
-# router left in violation (flow/eco_fix.tcl); that stage's result is the routed layout.
+# round reads the extraction of the nets that the one before rerouted, and each round is followed
+# by a metal-only stage that routes again the nets that its detailed router left in violation or
+# rerouted with a detour (flow/eco_fix.tcl). The second round starts from the first round's
+# metal-only stage and also splits clock leaves and puts repeaters on nets over their capacitance
+# limit (ECO_SPLIT_CLOCK_LEAVES, ECO_CAP_REPEATERS in flow/eco.tcl): on run ad, the first round's
+# result, 16 register clock pins were slow on five spread leaves and one driver with no larger
+# size drove 355 fF, and the rerouted nets of the first round had given 13 setup endpoints their
+# misses. A second round of the ECO of commits before 7a31140, which had no metal-only stage, made
+# things worse (run eco3-x: setup from -0.628 ns to -1.114 ns, on detoured nets).
+ECO_ROUNDS ?= eco eco2
 ECO_LAST := $(lastword $(ECO_ROUNDS))_fix
 ECO_RESULTS := $(RESULTS_ROOT)/$(ECO_LAST)
 REPORTS_ROOT := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/walrus_mdm
@@ -86,7 +89,8 @@ eco: final
 	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_OUT)/routed.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(FLOW_OUT)/routed.spef
 
-# one ECO round: $(1) is its variant, $(2) the results folder that it starts from. The round loads
+# one ECO round: $(1) is its variant, $(2) the results folder that it starts from, $(3) its options
+# (1 or 0: clock leaves split, capacitance repeaters). The round loads
 # the typical corner too, at which sign-off limits clock slew. A round follows the database that it
 # starts from, not that stage's GDS, which ORFS merges again at every call of its finish target
 # (through the phony check-klayout), so that every 'make eco' repeated the round.
@@ -96,31 +100,41 @@ $(RESULTS_ROOT)/$(1)/6_final.gds: $(2)/6_final.odb $(FLOW_DIR)/eco.tcl
 	cp $(2)/6_final.odb $(RESULTS_ROOT)/$(1)/6_0_start.odb
 	cp $(2)/6_final.sdc $(RESULTS_ROOT)/$(1)/6_0_start.sdc
 	cp $(2)/6_final.spef $(RESULTS_ROOT)/$(1)/6_0_start.spef
-	$(BACKEND_ORFS) FLOW_VARIANT=$(1) CORNERS="slow fast typ" RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	ECO_SPLIT_CLOCK_LEAVES=$(word 1,$(3)) ECO_CAP_REPEATERS=$(word 2,$(3)) \
+	  $(BACKEND_ORFS) FLOW_VARIANT=$(1) CORNERS="slow fast typ" RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(RESULTS_ROOT)/$(1)/6_1_fill.sdc $(RESULTS_ROOT)/$(1)/6_final.sdc
 	$(BACKEND_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
-$(eval $(call eco_round,eco,$(FLOW_RESULTS)))
-$(eval $(call eco_round,eco2,$(RESULTS_ROOT)/eco))
+# Round one runs as it did for runs ac and ad; round two starts from its metal-only stage.
+$(eval $(call eco_round,eco,$(FLOW_RESULTS),0 0))
+$(eval $(call eco_round,eco2,$(RESULTS_ROOT)/eco_fix,1 1))
+# A stage's database is written with its GDS, by the same recipe (an order-only prerequisite,
+# since the GDS is written after the database).
+$(RESULTS_ROOT)/eco/6_final.odb: | $(RESULTS_ROOT)/eco/6_final.gds ;
+$(RESULTS_ROOT)/eco_fix/6_final.odb: | $(RESULTS_ROOT)/eco_fix/6_final.gds ;
+$(RESULTS_ROOT)/eco2/6_final.odb: | $(RESULTS_ROOT)/eco2/6_final.gds ;
 
 # the metal-only stage after round $(2), from that round's routed database and router report and
-# the database that the round started from
+# the database that the round started from; $(3) is 1 where new nets are checked for detours
 define eco_fix_stage
-$(RESULTS_ROOT)/$(2)_fix/6_final.gds: $(RESULTS_ROOT)/$(2)/6_final.odb $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/detoured_nets.py
+$(RESULTS_ROOT)/$(2)_fix/6_final.gds: $(RESULTS_ROOT)/$(2)/6_final.odb $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/detoured_nets.py \
+  $(FLOW_DIR)/new_net_detours.py
 	mkdir -p $(RESULTS_ROOT)/$(2)_fix
 	cp $(RESULTS_ROOT)/$(2)/6_final.odb $(RESULTS_ROOT)/$(2)_fix/6_0_start.odb
 	cp $(RESULTS_ROOT)/$(2)/6_final.sdc $(RESULTS_ROOT)/$(2)_fix/6_0_start.sdc
 	$(PYTHON) $(FLOW_DIR)/detoured_nets.py $(RESULTS_ROOT)/$(2)/6_0_start.spef $(RESULTS_ROOT)/$(2)/6_final.spef \
 	  20 1.5 > $(RESULTS_ROOT)/$(2)_fix/detoured_nets.txt
 	ECO_DRC_REPORT=$(REPORTS_ROOT)/$(2)/6_eco_drc.rpt ECO_START_DB=$(RESULTS_ROOT)/$(2)/6_0_start.odb \
-	  ECO_DETOUR_NETS=$(RESULTS_ROOT)/$(2)_fix/detoured_nets.txt \
+	  ECO_DETOUR_NETS=$(RESULTS_ROOT)/$(2)_fix/detoured_nets.txt ECO_FIX_NEW_NETS=$(3) \
 	  $(BACKEND_ORFS) FLOW_VARIANT=$(2)_fix \
 	  RUN_SCRIPT=$(FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix run
 	cp $(RESULTS_ROOT)/$(2)_fix/6_1_fill.sdc $(RESULTS_ROOT)/$(2)_fix/6_final.sdc
 	$(BACKEND_ORFS) FLOW_VARIANT=$(2)_fix do-6_report do-gds
 endef
-$(eval $(call eco_fix_stage,,eco))
-$(eval $(call eco_fix_stage,,eco2))
+# Round one's stage runs as it did for run ad; from round two on, nets that the round made are
+# checked for detours as well (ECO_FIX_NEW_NETS in flow/eco_fix.tcl).
+$(eval $(call eco_fix_stage,,eco,0))
+$(eval $(call eco_fix_stage,,eco2,1))
 
 # hand-off views, one corner a session
 views: eco

@@ -21,6 +21,10 @@ if {"typ" in $::env(CORNERS)} {
   read_spef -corner typ $::env(RESULTS_DIR)/6_0_start.spef
 }
 set block [ord::get_db_block]
+# Cells and nets that a round makes are named after the round (its flow variant), since a later
+# round starts from a database that holds those of the round before: the second round on run ad
+# stopped with ODB-0440 on a new net named as one of the first round's.
+set ::eco_prefix $::env(FLOW_VARIANT)
 
 proc report_state {label} {
   set setup [sta::worst_slack_cmd max]
@@ -73,6 +77,9 @@ proc clock_net {net} {
 proc insert_eco_buffer {block net loads x y name} {
   set buffer [odb::dbInst_create $block $::eco_buffer $name]
   set new_net [odb::dbNet_create $block "${name}_net"]
+  if {$buffer eq "NULL" || $new_net eq "NULL"} {
+    utl::error FLW 2097 "cell $name or net ${name}_net is already in the database"
+  }
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $new_net
@@ -82,6 +89,33 @@ proc insert_eco_buffer {block net loads x y name} {
   $buffer setLocation [expr {max(0, $x - [[$buffer getMaster] getWidth] / 2)}] $y
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+# the first point from (x, y) toward (tx, ty), in steps of 1 um, that lies 5 um or more outside
+# every macro, so that the legalizer keeps a cell put there on the same side of the macro
+proc clear_of_macros {block x y tx ty} {
+  set margin 5000
+  set length [expr {hypot($tx - $x, $ty - $y)}]
+  for {set step 0} {$step <= $length} {incr step 1000} {
+    set t [expr {$length > 0 ? $step / $length : 0}]
+    set px [expr {round($x + $t * ($tx - $x))}]
+    set py [expr {round($y + $t * ($ty - $y))}]
+    set inside 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin
+          && $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return [list $px $py]
+    }
+  }
+  utl::error FLW 2072 "no point clear of the macros between ($x, $y) and ($tx, $ty)"
 }
 # clock slew: sign-off's clock check allows 150 ps at register clock pins at the typical corner,
 # and ECO 2 of run x had 27 pins over, on leaf nets of sg13g2_buf_8 with six or seven registers
@@ -107,6 +141,97 @@ proc typ_slew {pin} {
   }
   return $worst
 }
+# Leaf split (ECO_SPLIT_CLOCK_LEAVES): a leaf whose registers lie apart is split in two. On run
+# ad, the 16 register clock pins over 150 ps at the typical corner hung on five leaf nets of
+# sg13g2_buf_8 that spread over 300 to 790 um: the APB bridge's request_write and s_apb_prdata[3]
+# 660 to 700 um from the rest of their leaves, and the registers of Q store words 10 and 47 and of
+# the carrier gain on both sides of their drivers. The leaf's clock pins are parted round two
+# centres, the driver and the pin farthest from it, by nearest centre (the far centre follows its
+# pins' mean, in ten passes), and a copy of the driver, fed from the same net and placed at the far
+# group's mean, takes that group. Both halves then carry less wire behind the same cell, and the
+# far group's clock goes through a copy of the same buffer, so its delay changes little, unlike a
+# buffer put in series. Tie cells, inverters loading the net for balance and antenna diodes stay on
+# the old driver. A split that would give the feeding net more than the kit's fanout of 8 is not
+# made.
+set ::split_clock_slew 0.140
+set ::eco_split_nets {}
+proc split_clock_leaf {block net inst} {
+  set parent [[$inst findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    return 0
+  }
+  set parent_loads 0
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal] && ![string match {sg13g2_antenna*} [[[$iterm getInst] getMaster] getName]]} {
+      incr parent_loads
+    }
+  }
+  if {$parent_loads >= 8} {
+    utl::info FLW 2091 "leaf [$net getName] not split: its feeding net [$parent getName] has $parent_loads loads"
+    return 0
+  }
+  set clocks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend clocks $iterm
+    }
+  }
+  if {[llength $clocks] < 2} {
+    return 0
+  }
+  lassign [[$inst findITerm X] getAvgXY] found dx dy
+  set points {}
+  set far_distance -1
+  foreach iterm $clocks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $far_distance} {
+      set far_distance $distance
+      set fx $x
+      set fy $y
+    }
+  }
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set far {}
+    set sx 0
+    set sy 0
+    foreach point $points {
+      lassign $point iterm x y
+      if {abs($x - $fx) + abs($y - $fy) < abs($x - $dx) + abs($y - $dy)} {
+        lappend far $iterm
+        incr sx $x
+        incr sy $y
+      }
+    }
+    if {[llength $far] == 0} {
+      return 0
+    }
+    set fx [expr {$sx / [llength $far]}]
+    set fy [expr {$sy / [llength $far]}]
+  }
+  set name ${::eco_prefix}_leaf_[llength $::eco_split_nets]
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  if {$clone eq "NULL" || $new_net eq "NULL"} {
+    utl::error FLW 2097 "cell $name or net ${name}_net is already in the database"
+  }
+  $new_net setSigType [$net getSigType]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$clone findITerm A] connect $parent
+  [$clone findITerm X] connect $new_net
+  lassign [clear_of_macros $block $fx $fy $dx $dy] bx by
+  $clone setLocation [expr {max(0, $bx - [[$clone getMaster] getWidth] / 2)}] $by
+  $clone setPlacementStatus PLACED
+  # the old leaf keeps wires to pins that it no longer has, so it is rerouted as well
+  lappend ::eco_split_nets [$net getName]
+  utl::info FLW 2092 "leaf [$net getName] split: $name at ([expr {$bx / 1000}], [expr {$by / 1000}]) um takes [llength $far] of [llength $clocks] clock pins"
+  return 1
+}
+
 proc repair_clock_slew {block target} {
   if {"typ" ni $::env(CORNERS)} {
     utl::warn FLW 2037 "the typical corner is not loaded, so clock slew is not repaired"
@@ -135,6 +260,7 @@ proc repair_clock_slew {block target} {
   }
   set left 0
   set buffered 0
+  set split 0
   dict for {name pins} $nets {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
@@ -152,20 +278,25 @@ proc repair_clock_slew {block target} {
       }
     }
     if {$larger ne ""} {
+      set worst_pin [lindex [lsort -real -index 1 $pins] end 1]
+      if {$::env(ECO_SPLIT_CLOCK_LEAVES) && $worst_pin > $::split_clock_slew && [split_clock_leaf $block $net $inst]} {
+        incr split
+        continue
+      }
       # left as it is: see above
-      utl::info FLW 2038 "clock driver [$inst getName] ($master, could be $larger) left for [llength $pins] pins up to [format %.3f [lindex [lsort -real -index 1 $pins] end 1]] ns"
+      utl::info FLW 2038 "clock driver [$inst getName] ($master, could be $larger) left for [llength $pins] pins up to [format %.3f $worst_pin] ns"
       incr left
       continue
     }
     foreach entry $pins {
       lassign $entry iterm slew
       lassign [$iterm getAvgXY] found x y
-      set buffer [insert_eco_buffer $block $net [list $iterm] $x $y eco_clock_$buffered]
-      utl::info FLW 2039 "clock buffer eco_clock_$buffered for [[$iterm getInst] getName] ([format %.3f $slew] ns on $name)"
+      set buffer [insert_eco_buffer $block $net [list $iterm] $x $y ${::eco_prefix}_clock_$buffered]
+      utl::info FLW 2039 "clock buffer ${::eco_prefix}_clock_$buffered for [[$iterm getInst] getName] ([format %.3f $slew] ns on $name)"
       incr buffered
     }
   }
-  utl::info FLW 2040 "clock slew: $checked pins read at the typical corner, $left drivers left, $buffered buffers"
+  utl::info FLW 2040 "clock slew: $checked pins read at the typical corner, $left drivers left, $split leaves split, $buffered buffers"
 }
 
 repair_clock_slew $block $clock_slew_target
@@ -253,33 +384,6 @@ upsize_limit_drivers
 # sg13g2_buf_16, and an sg13g2_xnor2_1, which has no larger size, drove 0.21 pF. The new nets carry
 # no extracted wire until they are rerouted, so only these few are made, each with an
 # sg13g2_buf_8, and sign-off judges them on the rerouted extraction. Clock nets are left to the tree.
-# the first point from (x, y) toward (tx, ty), in steps of 1 um, that lies 5 um or more outside
-# every macro, so that the legalizer keeps a cell put there on the same side of the macro
-proc clear_of_macros {block x y tx ty} {
-  set margin 5000
-  set length [expr {hypot($tx - $x, $ty - $y)}]
-  for {set step 0} {$step <= $length} {incr step 1000} {
-    set t [expr {$length > 0 ? $step / $length : 0}]
-    set px [expr {round($x + $t * ($tx - $x))}]
-    set py [expr {round($y + $t * ($ty - $y))}]
-    set inside 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin
-          && $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      return [list $px $py]
-    }
-  }
-  utl::error FLW 2072 "no point clear of the macros between ($x, $y) and ($tx, $ty)"
-}
 proc repair_remaining_slew {block} {
   if {[sta::max_slew_violation_count] == 0} {
     utl::info FLW 2031 "no slew violation left for buffers"
@@ -330,7 +434,7 @@ proc repair_remaining_slew {block} {
     if {[dict exists $entry driver]} {
       # beside the driver, with every load
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      insert_eco_buffer $block $net $loads $dx $dy eco_slew_$made
+      insert_eco_buffer $block $net $loads $dx $dy ${::eco_prefix}_slew_$made
     } else {
       # beside the slow loads, where the short new net reaches them. Run ab put this buffer
       # halfway between driver and load: that point lay south of an APP macro whose load pin
@@ -348,14 +452,77 @@ proc repair_remaining_slew {block} {
       }
       set count [llength $loads]
       lassign [clear_of_macros $block [expr {$sx / $count}] [expr {$sy / $count}] $dx $dy] bx by
-      insert_eco_buffer $block $net $loads $bx $by eco_slew_$made
+      insert_eco_buffer $block $net $loads $bx $by ${::eco_prefix}_slew_$made
     }
-    utl::info FLW 2033 "buffer eco_slew_$made on net $name"
+    utl::info FLW 2033 "buffer ${::eco_prefix}_slew_$made on net $name"
     incr made
   }
   utl::info FLW 2034 "$made buffers for slew"
 }
 repair_remaining_slew $block
+
+# Capacitance that sizing leaves (ECO_CAP_REPEATERS): a driver with no larger size, over its limit,
+# gets a repeater halfway between it and the mean of its loads, which then drives them all, so
+# that each of the two nets carries about half the wire. On run ad, an sg13g2_nor2_2 drove 355 fF
+# (300 fF allowed), 640 um of wire to the enable of a Q store word's clock gate. The repeater
+# stands 5 um or more clear of every macro, moved from the halfway point toward the driver.
+proc repair_remaining_capacitance {block} {
+  if {[sta::max_capacitance_violation_count] == 0} {
+    utl::info FLW 2093 "no capacitance violation left for repeaters"
+    return
+  }
+  with_output_to_variable text {
+    report_check_types -max_capacitance -violators
+  }
+  set nets {}
+  set read 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr read
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [clock_net $net] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    dict set nets [$net getName] $iterm
+  }
+  if {$read == 0} {
+    utl::error FLW 2094 "[sta::max_capacitance_violation_count] capacitance violations, but no violating pin read from report_check_types"
+  }
+  set made 0
+  dict for {name driver} $nets {
+    set net [$block findNet $name]
+    lassign [$driver getAvgXY] found dx dy
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found lx ly
+      incr sx $lx
+      incr sy $ly
+    }
+    set count [llength $loads]
+    set mx [expr {($dx + $sx / $count) / 2}]
+    set my [expr {($dy + $sy / $count) / 2}]
+    lassign [clear_of_macros $block $mx $my $dx $dy] bx by
+    insert_eco_buffer $block $net $loads $bx $by ${::eco_prefix}_cap_$made
+    utl::info FLW 2095 "repeater ${::eco_prefix}_cap_$made on net $name at ([expr {$bx / 1000}], [expr {$by / 1000}]) um"
+    incr made
+  }
+  utl::info FLW 2096 "$made repeaters for capacitance"
+}
+if {$::env(ECO_CAP_REPEATERS)} {
+  repair_remaining_capacitance $block
+}
 
 # Every signal port meets a buffer, as sign-off's electrical check asks: the scan stitcher of
 # commits before d6aacbc joined scan ports to their first and last registers directly, and ECO 2
@@ -393,7 +560,7 @@ proc buffer_bare_ports {block} {
     if {!$bare} {
       continue
     }
-    set name "eco_port_buffer_$made"
+    set name "${::eco_prefix}_port_buffer_$made"
     set buffer [odb::dbInst_create $block $::port_buffer $name]
     set new_net [odb::dbNet_create $block "${name}_net"]
     if {[$bterm getIoType] eq "INPUT"} {
@@ -444,8 +611,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
   set master [[ord::get_db] findMaster [expr {$slack < -0.08 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  set delay [odb::dbInst_create $block $master eco_hold_$delay_cells]
-  set delayed [odb::dbNet_create $block eco_hold_net_$delay_cells]
+  set delay [odb::dbInst_create $block $master ${::eco_prefix}_hold_$delay_cells]
+  set delayed [odb::dbNet_create $block ${::eco_prefix}_hold_net_$delay_cells]
   $iterm disconnect
   $iterm connect $delayed
   [$delay findITerm A] connect $net
@@ -490,6 +657,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach name $::eco_split_nets {
+  dict set touched $name [$block findNet $name]
 }
 dict for {name net} $touched {
   set wire [$net getWire]

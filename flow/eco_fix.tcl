@@ -51,6 +51,7 @@ foreach line [split $text "\n"] {
     dict set nets $name $net
   }
 }
+set start_db_for_new $::env(ECO_START_DB)
 # nets that the round rerouted with a detour (ECO_DETOUR_NETS, from flow/detoured_nets.py): on
 # run ac the round's reroute took _061620_ from 132 to 574 fF and 14 other nets up by 20 fF and
 # half or more, which gave sign-off's setup check -6.39 ns and its electrical check 14 slew pins
@@ -77,6 +78,39 @@ foreach line [split [exec cat $detour_file] "\n"] {
   incr detours
 }
 utl::info FLW 2090 "$detours nets rerouted with a detour by the round"
+# Nets that the round made have no extraction before it, so they are judged by length instead
+# (ECO_FIX_NEW_NETS, from the second round on): on run ad's second round, three clock leaf nets
+# that it split off in the Q store region came out 2.0 to 5.2 times their pins' half perimeter
+# (eco2_leaf_5_net 1,013 um against 196 um) and took their registers' clock slew at the typical
+# corner to 264 ps. Such a net is routed again within guides over its pins' bounding box as well,
+# where that box stays clear of the macros.
+set new_nets {}
+if {$::env(ECO_FIX_NEW_NETS)} {
+  set new_file $::env(RESULTS_DIR)/new_net_detours.txt
+  file delete $new_file
+  exec [info nameofexecutable] -python -no_splash -exit $::env(FLOW_DIR)/new_net_detours.py \
+    $::env(RESULTS_DIR)/6_0_start.odb $start_db_for_new 2 50 $new_file >@ stdout 2>@ stderr
+  if {![file exists $new_file]} {
+    utl::error FLW 2102 "new_net_detours.py wrote no $new_file"
+  }
+  foreach line [split [exec cat $new_file] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 3} {
+      utl::error FLW 2098 "unparsed line of $new_file: $line"
+    }
+    set name [lindex $fields 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 2099 "new net $name is not in the database"
+    }
+    dict set nets $name $net
+    dict set new_nets $name 1
+    utl::info FLW 2100 "new net $name routed over [lindex $fields 2] um, its pins' half perimeter [lindex $fields 1] um"
+  }
+}
 if {[regexp -all -line {^\s*srcs:} $text] != $markers} {
   utl::error FLW 2075 "$markers markers in $report, but [regexp -all -line {^\s*srcs:} $text] lines of their sources"
 }
@@ -103,7 +137,7 @@ set dump $::env(RESULTS_DIR)/eco_fix_dump_guides.tcl
 set out [open $dump w]
 puts $out [list read_db $start_db]
 puts $out [list set file $guide_file]
-puts $out [list set names [dict keys $nets]]
+puts $out [list set names [lmap name [dict keys $nets] {expr {[dict exists $new_nets $name] ? [continue] : $name}}]]
 puts $out {
 set out [open $file w]
 foreach name $names {
@@ -163,7 +197,48 @@ remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 global_route -end_incremental -allow_congestion -congestion_iterations 10
+# the routing layers, whose guides a new net's bounding box gets
+set box_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+      && [$layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend box_layers [$layer getName]
+  }
+}
 dict for {name net} $nets {
+  if {[dict exists $new_nets $name]} {
+    set x0 {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    # 10 um round the pins
+    set margin 10000
+    set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    set added {}
+    if {[over_macro {*}$box $macro_boxes]} {
+      utl::info FLW 2101 "net $name: its pins' box reaches a macro, so it keeps its ECO guides alone"
+    } else {
+      # a wire guide on each layer and a via guide between each two, as global routing writes
+      # them (a guide without its via layer stopped OpenROAD in dbGuide::create)
+      set lower ""
+      foreach layer $box_layers {
+        lappend added [concat [list $layer $layer] $box]
+        if {$lower ne ""} {
+          lappend added [concat [list $lower $layer] $box]
+        }
+        set lower $layer
+      }
+    }
+    dict set start_guides $name $added
+  }
   if {![dict exists $start_guides $name]} {
     utl::error FLW 2086 "net $name has no guide in the route stage database"
   }
@@ -192,7 +267,7 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  utl::info FLW 2077 "net $name: $kept ECO guides kept, $dropped over macros dropped, [llength $added] from the route stage, [llength $entries] in all"
+  utl::info FLW 2077 "net $name: $kept ECO guides kept, $dropped over macros dropped, [llength $added] from the route stage or its pins' box, [llength $entries] in all"
 }
 
 # detailed route and antenna repair, as in the ECO
