@@ -115,24 +115,24 @@ $(RESULTS_ROOT)/eco_fix/6_final.odb: | $(RESULTS_ROOT)/eco_fix/6_final.gds ;
 $(RESULTS_ROOT)/eco2/6_final.odb: | $(RESULTS_ROOT)/eco2/6_final.gds ;
 
 # the metal-only stage after round $(2), from that round's routed database and router report and
-# the database that the round started from; $(3) is 1 where new nets are checked for detours
+# the database that the round started from; $(3) is 1 where nets are checked for detours by length
 define eco_fix_stage
 $(RESULTS_ROOT)/$(2)_fix/6_final.gds: $(RESULTS_ROOT)/$(2)/6_final.odb $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/detoured_nets.py \
-  $(FLOW_DIR)/new_net_detours.py
+  $(FLOW_DIR)/rerouted_detours.py
 	mkdir -p $(RESULTS_ROOT)/$(2)_fix
 	cp $(RESULTS_ROOT)/$(2)/6_final.odb $(RESULTS_ROOT)/$(2)_fix/6_0_start.odb
 	cp $(RESULTS_ROOT)/$(2)/6_final.sdc $(RESULTS_ROOT)/$(2)_fix/6_0_start.sdc
 	$(PYTHON) $(FLOW_DIR)/detoured_nets.py $(RESULTS_ROOT)/$(2)/6_0_start.spef $(RESULTS_ROOT)/$(2)/6_final.spef \
 	  20 1.5 > $(RESULTS_ROOT)/$(2)_fix/detoured_nets.txt
 	ECO_DRC_REPORT=$(REPORTS_ROOT)/$(2)/6_eco_drc.rpt ECO_START_DB=$(RESULTS_ROOT)/$(2)/6_0_start.odb \
-	  ECO_DETOUR_NETS=$(RESULTS_ROOT)/$(2)_fix/detoured_nets.txt ECO_FIX_NEW_NETS=$(3) \
+	  ECO_DETOUR_NETS=$(RESULTS_ROOT)/$(2)_fix/detoured_nets.txt ECO_FIX_LONG_NETS=$(3) \
 	  $(BACKEND_ORFS) FLOW_VARIANT=$(2)_fix \
 	  RUN_SCRIPT=$(FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix run
 	cp $(RESULTS_ROOT)/$(2)_fix/6_1_fill.sdc $(RESULTS_ROOT)/$(2)_fix/6_final.sdc
 	$(BACKEND_ORFS) FLOW_VARIANT=$(2)_fix do-6_report do-gds
 endef
-# Round one's stage runs as it did for run ad; from round two on, nets that the round made are
-# checked for detours as well (ECO_FIX_NEW_NETS in flow/eco_fix.tcl).
+# Round one's stage runs as it did for run ad; from round two on, nets that the round made or
+# routed again are checked for detours by length as well (ECO_FIX_LONG_NETS in flow/eco_fix.tcl).
 $(eval $(call eco_fix_stage,,eco,0))
 $(eval $(call eco_fix_stage,,eco2,1))
 

@@ -78,37 +78,45 @@ foreach line [split [exec cat $detour_file] "\n"] {
   incr detours
 }
 utl::info FLW 2090 "$detours nets rerouted with a detour by the round"
-# Nets that the round made have no extraction before it, so they are judged by length instead
-# (ECO_FIX_NEW_NETS, from the second round on): on run ad's second round, three clock leaf nets
-# that it split off in the Q store region came out 2.0 to 5.2 times their pins' half perimeter
-# (eco2_leaf_5_net 1,013 um against 196 um) and took their registers' clock slew at the typical
-# corner to 264 ps. Such a net is routed again within guides over its pins' bounding box as well,
-# where that box stays clear of the macros.
+# Nets that the round made have no extraction before it, and a net that it routed again can come
+# out long without growing in capacitance against the start (it may have lost loads), so these are
+# judged by length as well (ECO_FIX_LONG_NETS, from the second round on): on run ad's second
+# round, three clock leaf nets that it split off in the Q store region came out 2.0 to 5.2 times
+# their pins' half perimeter (eco2_leaf_5_net 1,013 um against 196 um), and four old leaves that
+# had lost pins to them came out 2.3 to 3.3 times theirs (the leaf of word 47: 1,080 um against
+# 331 um), which took their registers' clock slew at the typical corner to 265 ps (run ae). Such
+# nets are routed again (flow/rerouted_detours.py lists them).
 set new_nets {}
-if {$::env(ECO_FIX_NEW_NETS)} {
-  set new_file $::env(RESULTS_DIR)/new_net_detours.txt
-  file delete $new_file
-  exec [info nameofexecutable] -python -no_splash -exit $::env(FLOW_DIR)/new_net_detours.py \
-    $::env(RESULTS_DIR)/6_0_start.odb $start_db_for_new 2 50 $new_file >@ stdout 2>@ stderr
-  if {![file exists $new_file]} {
-    utl::error FLW 2102 "new_net_detours.py wrote no $new_file"
+set box_nets {}
+if {$::env(ECO_FIX_LONG_NETS)} {
+  set long_file $::env(RESULTS_DIR)/rerouted_detours.txt
+  file delete $long_file
+  exec [info nameofexecutable] -python -no_splash -exit $::env(FLOW_DIR)/rerouted_detours.py \
+    $::env(RESULTS_DIR)/6_0_start.odb $start_db_for_new 2 50 $long_file >@ stdout 2>@ stderr
+  if {![file exists $long_file]} {
+    utl::error FLW 2102 "rerouted_detours.py wrote no $long_file"
   }
-  foreach line [split [exec cat $new_file] "\n"] {
+  foreach line [split [exec cat $long_file] "\n"] {
     if {$line eq ""} {
       continue
     }
     set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] != 3} {
-      utl::error FLW 2098 "unparsed line of $new_file: $line"
+    if {[llength $fields] != 4 || [lindex $fields 3] ni {new rerouted}} {
+      utl::error FLW 2098 "unparsed line of $long_file: $line"
     }
-    set name [lindex $fields 0]
+    lassign $fields name half_perimeter length kind
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      utl::error FLW 2099 "new net $name is not in the database"
+      utl::error FLW 2099 "long net $name is not in the database"
     }
     dict set nets $name $net
-    dict set new_nets $name 1
-    utl::info FLW 2100 "new net $name routed over [lindex $fields 2] um, its pins' half perimeter [lindex $fields 1] um"
+    # A net that the round made has no guides before it, so it gets guides over its pins' box. A
+    # net that the round routed again gets the guides that it had before, as a detoured net does.
+    if {$kind eq "new"} {
+      dict set new_nets $name 1
+      dict set box_nets $name 1
+    }
+    utl::info FLW 2100 "$kind net $name routed over $length um, its pins' half perimeter $half_perimeter um"
   }
 }
 if {[regexp -all -line {^\s*srcs:} $text] != $markers} {
@@ -197,7 +205,34 @@ remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental -allow_congestion -congestion_iterations 10
 global_route -end_incremental -allow_congestion -congestion_iterations 10
-# the routing layers, whose guides a new net's bounding box gets
+# the global routing cells' grid, to which box guides are drawn
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die_x [[$block getDieArea] xMax]
+set die_y [[$block getDieArea] yMax]
+if {[llength $grid_x] < 2 || [llength $grid_y] < 2} {
+  utl::error FLW 2103 "no global routing grid in the database"
+}
+# the last grid line at or below v, and the first above v (the die's edge past the last line)
+proc snap_down {lines v} {
+  set found [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $v} {
+      set found $line
+    }
+  }
+  return $found
+}
+proc snap_up {lines v edge} {
+  foreach line $lines {
+    if {$line >= $v} {
+      return $line
+    }
+  }
+  return $edge
+}
+# the routing layers, whose guides a net's bounding box gets
 set box_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
@@ -206,7 +241,7 @@ foreach layer [$tech getLayers] {
   }
 }
 dict for {name net} $nets {
-  if {[dict exists $new_nets $name]} {
+  if {[dict exists $box_nets $name]} {
     set x0 {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
@@ -219,12 +254,13 @@ dict for {name net} $nets {
         set y1 [expr {max($y1, [$box yMax])}]
       }
     }
-    # 10 um round the pins
+    # 10 um round the pins, out to the global routing cells' edges
     set margin 10000
-    set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    set box [list [snap_down $grid_x [expr {$x0 - $margin}]] [snap_down $grid_y [expr {$y0 - $margin}]] \
+      [snap_up $grid_x [expr {$x1 + $margin}] $die_x] [snap_up $grid_y [expr {$y1 + $margin}] $die_y]]
     set added {}
     if {[over_macro {*}$box $macro_boxes]} {
-      utl::info FLW 2101 "net $name: its pins' box reaches a macro, so it keeps its ECO guides alone"
+      utl::info FLW 2101 "net $name: its pins' box reaches a macro, so it gets no box guides"
     } else {
       # a wire guide on each layer and a via guide between each two, as global routing writes
       # them (a guide without its via layer stopped OpenROAD in dbGuide::create)
