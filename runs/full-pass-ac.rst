@@ -106,7 +106,9 @@ constrained, sdc, power, macros, routing, ir, mutants, rtl (7 of 7) and lvs (13 
 stays open with run ac's figure (200.86 ps on 16 pins). The project's clock check on run ad reads
 as on run ac to within 10 ps: clk skew 0.826 ns and insertion 2.736 ns slow, 0.402 and 1.241 ns
 fast, the same four macros short at the slow corner and two at the fast. Run ad's drc check had not ended when the session had to close; its layout differs from run
-ac's, which passed drc, in the wires of 16 nets.
+ac's, which passed drc, in the wires of 16 nets. A later ``signoff run signoff/walrus_mdm.toml
+--only drc -D stage=ad -j 3`` passed drc on it (3 of 3 items, 8,090 seconds; density not checked
+by the command), so every check has ended on run ad.
 
 Own checks
 ----------
@@ -128,7 +130,7 @@ Not run
 -------
 
 Run ad's sign-off run was stopped in its drc check when the session closed, so it wrote no figures
-to ``runs/signoff.csv``, which holds run ac's. ``make views`` ran as ``make -o eco views`` on both
+to ``runs/signoff.csv``; its drc check ended in a run of its own later. ``make views`` ran as ``make -o eco views`` on both
 databases (GDS, LEF abstract, Liberty at each corner in a session of its own, netlist, SPEF and
 SDC); ``make signoff`` from a clean checkout was not run as one command, since on this kind of
 machine the flow from an empty folder took 36 minutes to global route and 3 hours 44 minutes for

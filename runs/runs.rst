@@ -658,6 +658,16 @@ A dash marks a figure that the stage does not give.
      - 0 (router)
      - 3.16 (design area)
      - full-pass-ac
+   * - ae
+     - e2de06e (second ECO round on run ad)
+     - second ECO round (10 clock leaves split, 3 slew buffers, 1 capacitance repeater, 150 nets rerouted) and its metal-only stage (19 nets, router 20 violations to 0, antenna clean); sign-off run
+     - -0.298 (sign-off, slow, func)
+     - -0.889 (sign-off, 8 endpoints)
+     - -0.062 (sign-off, fast, 6 scan inputs)
+     - -
+     - 0 (router)
+     - 3.16 (design area)
+     - full-pass-ae
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.

@@ -5,9 +5,9 @@ It tracks the uplink carrier with a Costas loop and a 32-bit NCO, steers the tra
 Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
 It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macros of the kit's new release.
 
-![routed layout, run ad](runs/routed-ad.png)
+![routed layout, run ae](runs/routed-ae.png)
 
-The picture is the routed database of run ad, the ECO and its metal-only stage on run ab's route stage database: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; the picture is the flow's own routing view of the final report.
+The picture is the routed database of run ae, a second ECO round and its metal-only stage on run ad: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; the picture is the flow's own routing view of the final report.
 
 **The design is not signed off.**
 Run v carried the RTL of commit ea77af4 through placement with the regions kept at 64% and 61%, clock tree, global route with no overflow, a detailed route that ended with no violation, antenna repair and GDS, and `signoff run` judged that final database in both modes at every corner ([runs/full-pass-v.rst](runs/full-pass-v.rst)).
@@ -28,16 +28,18 @@ Its one-round ECO (commit cfb945b) read setup +0.008 ns and hold +0.050 ns befor
 Run ab ([runs/full-pass-ab.rst](runs/full-pass-ab.rst)) repeated run aa from an empty build folder on another new machine with every figure the same, to the ECO's reroute, whose router ended its thirty iterations with 32 shorts to the power grid on the net of its one slew buffer and a neighbour at the APP macros (run eco2-x's reroute ended clean), and whose antenna rounds had not ended when the session closed; sign-off on its route stage database read setup -1.879 ns on 429 endpoints, hold -0.041 ns, 7 slew and 55 capacitance pins at the slow corner, and 4 nets over the antenna rule, which the ECO's own antenna rounds are there to repair.
 Run ac ([runs/full-pass-ac.rst](runs/full-pass-ac.rst), commit 7a31140) ran the ECO on run ab's route stage database with the slew buffer beside its load. The round's router left 7 shorts (14 after its antenna round) on one net, `u_decoder.app_rdata[94]`, whose incremental global route had given it a Metal2 guide straight across the APP macro `u_app2`, where the detailed router cannot pass; the route stage had taken the same net round the APP column. A new metal-only stage (`flow/eco_fix.tcl`) keeps such a net's ECO guides that stay clear of the macros, adds its route stage guides, and routes again: 81 violations to none. `signoff run signoff/walrus_mdm.toml -j 10 --record` then ran in full on that database, both modes at every corner: routing, lvs, antenna, hold at every corner, gatesim, equiv, rtl, crossings, power, ir, mutants and the rest pass; slack (setup -6.389 ns on 36 endpoints), electrical (14 slew and 6 capacitance pins at the slow corner) and clocks (typical clock slew 200.86 ps on 16 pins) stay open. Its drc check passes too (the kit's deck with all its rule sets, no marker), and the run ended with SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical.
 The setup and electrical misses sat on 15 nets that the round's reroute had detoured (`_061620_` from 132 to 574 fF). Commit f2d6602 gives those nets, found by comparing the extraction before and after the round, to the same stage; run ad, that stage again on run ac's round, routed clean and reads in sign-off setup -0.289 ns on 13 endpoints (TNS -1.537 ns, the best of any run), hold met at every corner, 3 slew pins (the APP macros' B_DIN inputs) and 3 capacitance pins at the slow corner, and antenna clean. Its other checks pass, lvs, routing, gatesim, rtl and mutants among them, but clocks (as run ac) and drc, which had not ended when the session closed.
-Every miss is listed in `signoff/pending` with its figure, from runs ad and ac where their sign-off runs measured it, from run x and run v otherwise.
+A separate `signoff run signoff/walrus_mdm.toml --only drc -D stage=ad -j 3` then passed drc on run ad (3 of 3 items, 8,090 s), so every check has ended on run ad: all pass but slack, electrical and clocks.
+Run ae ([runs/full-pass-ae.rst](runs/full-pass-ae.rst), commit e2de06e) is a second ECO round on run ad, with its own metal-only stage: the round splits the five spread clock leaves (and five more with a pin over 140 ps) with a copy of the leaf driver, buffers the three slow B_DIN inputs beside the macros and puts a repeater halfway on the 355 fF clock gate enable, and the stage routes again the four new nets that came out with a detour. `signoff run signoff/walrus_mdm.toml -j 10 --record` on it ended SIGNOFF OPEN with 26 passed (drc, lvs, routing, antenna, gatesim, rtl and mutants among them): electrical is down to one capacitance pin (613.2 fF against 600 fF) and no slew pin, setup reads -0.298 ns on 8 endpoints (TNS -0.889 ns, run ad -1.537 ns), but hold now misses by 0.062 ns at the fast corner on six scan inputs of Q store word 2 and typical clock slew reaches 264.83 ps on 12 pins: four old leaves that lost registers to their copies were rerouted at 2.3 to 3.3 times their pins' half perimeter, which the stage's comparison of extractions did not find.
+Every miss is listed in `signoff/pending` with its figure, from runs ae, ad and ac where their sign-off runs measured it, from run x and run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.289 ns, 13 of 38,152 endpoints, TNS -1.537 ns, after the ECO and its metal-only stage (listed miss); -6.389 ns before that stage routed the 15 nets that the ECO had detoured (run ac); -1.879 ns on the route stage database (run ab); run x: -0.628 ns after its sizing-only ECO | ad, ac, ab, eco2-x |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | WNS -0.298 ns, 8 of 38,152 endpoints, TNS -0.889 ns, after the second ECO round (listed miss); run ad, after one round: -0.289 ns on 13 endpoints, TNS -1.537 ns; -6.389 ns before its metal-only stage routed the 15 nets that the round had detoured (run ac); -1.879 ns on the route stage database (run ab); run x: -0.628 ns after its sizing-only ECO | ae, ad, ac, ab, eco2-x |
 | placement target | within 5% of the period (-0.42 ns) | met (-0.07 ns, TNS -0.07 ns); with capacitance scaled by corner, +0.01 ns after the tree, -1.92 ns at global route and -0.71 ns after the pre-route repair (run w: -0.20, -0.05, -1.40 and -0.26 ns) | x |
-| hold at fast corner | 50 ps uncertainty | met at every corner in both modes (signoff slack); -0.041 ns and 10 endpoints on the route stage database | ad, ac, ab |
+| hold at fast corner | 50 ps uncertainty | -0.062 ns on 6 scan inputs of Q store word 2 at the fast corner, -0.037 ns typical, -0.013 ns slow, behind an old clock leaf that the second round rerouted long (listed miss); met at every corner in both modes on run ad and run ac; -0.041 ns and 10 endpoints on the route stage database | ae, ad, ac, ab |
 | APB clock | 20 ns, 600 ps uncertainty | worst pclk path +8.28 ns setup at the slow corner; no pclk endpoint among the hold misses | v |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout | v |
 | outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | v |
@@ -45,16 +47,16 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | macros | ten of the new release, none withdrawn | ten placed; no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes | v |
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 x 933 to 934 on clk, 1 x 99 on pclk; the shift simulation passes every chain on the routed netlist | v |
 | clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.824 and 2.737 ns slow, 0.404 and 1.242 ns fast, on the flow's nominal extraction (listed miss; run x after its sizing-only ECO: 0.859, 2.888, 0.472 and 1.295 ns) | ac |
-| clock slew | 150 ps at the typical corner (signoff clocks) | 200.86 ps at `u_regs.cfg_carrier_gain[10]`, 16 of 18,773 register clock pins over, all on leaf nets of sg13g2_buf_8 (listed miss); run x after its sizing-only ECO: 443 ps on 27 pins, the worst two on far registers, which the branch register move of commit 943df4b removed | ac, eco2-x |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 264.83 ps at `u_decoder.u_qstore.word[7].value[93]`, 12 of 18,773 register clock pins over, on four old Q store leaves that the second round rerouted at 2.3 to 3.3 times their pins' half perimeter (listed miss); runs ac and ad: 200.86 ps on 16 pins, on five spread leaves of sg13g2_buf_8, which that round split; run x after its sizing-only ECO: 443 ps on 27 pins | ae, ad, ac, eco2-x |
 | SRAM early clock tap | 0.25 to 0.55 ns before the read registers (clock check) | four macros at 0.205 to 0.247 ns at the slow corner, two at 0.067 and 0.069 ns at the fast against 0.10, the others within the plan (listed miss; run x: five short at the slow corner) | ac |
 | Q store and state region density | at most 70% (floorplan check, for the plan's datapath at about 60%) | 63.2% and 61.8% after detailed placement (run g: 75.9% and 75.4%); the last 250 um of the Q store region 71% after the tree, against 81% in run w (`tools/region_columns.py`) | x |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.64 m), no router violation after detailed routing and antenna repair (9.57 m, 833,619 vias); signoff's routing check passes | v |
 | detailed route | the router converges | violations 98,514 after the first iteration, none after the nineteenth (2 h 42 min on 14 threads, on this machine; run w had 913 left after nine iterations and 3 h 21 min); run v: 83,326 after the first, none after the twentieth (1 h 53 min on the earlier machine) | x, v |
-| antenna | no violation | none on the routed databases of runs ac and ad (signoff's antenna check); 4 nets on run ab's route stage database, which the ECO's rounds repair; 208 nets on run x's routed checkpoint before the route stage's rounds ([runs/antenna-x.rst](runs/antenna-x.rst)) | ad, ac, ab, x |
-| slew and capacitance | Liberty limits | 3 slew pins at every corner, the APP macros' B_DIN inputs (worst 0.915 ns against 0.595 ns at the slow corner), and 3 capacitance pins at the slow corner (worst 355 fF against 300 fF) (listed miss); run ac, before the detoured nets were routed again, 14 slew and 6 capacitance pins | ad, ac |
+| antenna | no violation | none on the routed databases of runs ae, ad and ac (signoff's antenna check); 4 nets on run ab's route stage database, which the ECO's rounds repair; 208 nets on run x's routed checkpoint before the route stage's rounds ([runs/antenna-x.rst](runs/antenna-x.rst)) | ae, ad, ac, ab, x |
+| slew and capacitance | Liberty limits | no slew pin at any corner, 1 capacitance pin at the slow corner (`u_decoder.u_app0.rdata[2]` 613.2 fF against 600 fF) (listed miss); run ad: 3 slew pins at every corner (the APP macros' B_DIN inputs, worst 0.915 ns against 0.595 ns) and 3 capacitance pins (worst 355 fF against 300 fF); run ac, before the detoured nets were routed again, 14 slew and 6 capacitance pins | ae, ad, ac |
 | static IR drop | 3% per rail | 0.06% on VDD and 0.07% on VSS, fed over their TopMetal1 pins; power 108.2 mW on the bench's workload | v |
-| DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets on run ac's routed database (density not checked by the command), as on the first ECO's of run x; not ended on run ad | ac, eco1-x |
-| LVS | clean | signoff's lvs check passes (13 items; the SRAMs are black boxes) on run ac's routed database, as on the first ECO's of run x | ac, eco1-x |
+| DRC | the kit's deck finds nothing | no marker in the main, front-end, well and extra rule sets on the routed databases of runs ae, ad and ac (density not checked by the command), as on the first ECO's of run x | ae, ad, ac, eco1-x |
+| LVS | clean | signoff's lvs check passes (13 items; the SRAMs are black boxes) on the routed databases of runs ae, ad and ac, as on the first ECO's of run x | ae, ad, ac, eco1-x |
 | SRAM DOUT load after global route | at most 64 fF | 16.2 fF at most over the 576 nets, at the slow corner with capacitance scaled by 1.12 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); run x had 69.7 fF on one net, whose pin global placement had buffered, which commit 7a31aa4 undoes before the read registers are placed | y |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 | bench |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 | bench |
@@ -66,7 +68,7 @@ The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 items pass | v |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, 2 of 59,858 points on 20,000 random cycles | v |
 
-Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); `eco3-x` is the ECO round of commit 6c48c8a run as a second round (variant eco2, 8 threads) on eco2-x's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks ([runs/eco-x.rst](runs/eco-x.rst)); `z` is `make grt FLOW_THREADS=6` on a clean clone of commit d491641 ([runs/full-pass-z.rst](runs/full-pass-z.rst)); `mutants` is `signoff run signoff/walrus_mdm.toml --only design,bench,mutants -j 3` with the receive chain model's cases ([runs/mutants.rst](runs/mutants.rst)); `ab` is `signoff run signoff/walrus_mdm.toml --only slack,electrical,clocks,antenna -D stage=final -j 3` on run ab's route stage database ([runs/full-pass-ab.rst](runs/full-pass-ab.rst)); `ac` is `make eco FLOW_THREADS=12 ROUTE_THREADS=12` of commit 7a31140 on run ab's route stage database, then `make -o eco views`, `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database; `ad` is the metal-only stage of commit f2d6602 on run ac's ECO round, then `signoff run signoff/walrus_mdm.toml -D stage=ad -j 8 --record` and the project's clock check (both [runs/full-pass-ac.rst](runs/full-pass-ac.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
+Runs: `v` is `signoff run signoff/walrus_mdm.toml -D stage=final --record` on the routed final database of run v (RTL of commit ea77af4, placement, tree and global route of run u, route stage with the antenna hook of commit d115fb6; [runs/full-pass-v.rst](runs/full-pass-v.rst)), together with the project's clock, scan shift and withdrawn-macro checks on the same database and the flow's own reports; `u` is the flow of commit b61002e on the same RTL ([runs/full-pass-s.rst](runs/full-pass-s.rst)), with the flow's own reports and the floorplan check; `bench` is the `signoff run --only lock,design,bench,coverage,mutants` step of `make ci` on a clean clone of commit 560c81a; `w` is the flow of commit 440d156 on the same RTL from a clean build to its pre-route repair, with the flow's own reports ([runs/full-pass-w.rst](runs/full-pass-w.rst)); `x` is the flow of commit e439af0 from run w's synthesis and floorplan through detailed routing, with the flow's own reports and the floorplan check ([runs/full-pass-x.rst](runs/full-pass-x.rst)); `eco2-x` is `make eco` with the sizing-only ECO of commit 84c4921 on a copy of run x's build, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `eco1-x` is `make eco` with the ECO of commit afe58b2 on run x's route stage database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database ([runs/eco-x.rst](runs/eco-x.rst)); `y` is `make grt` on a clean clone of commit afe58b2 ([runs/full-pass-y.rst](runs/full-pass-y.rst)); `eco3-x` is the ECO round of commit 6c48c8a run as a second round (variant eco2, 8 threads) on eco2-x's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record`, `make views` and the project's clock, scan shift, withdrawn-macro and floorplan checks ([runs/eco-x.rst](runs/eco-x.rst)); `z` is `make grt FLOW_THREADS=6` on a clean clone of commit d491641 ([runs/full-pass-z.rst](runs/full-pass-z.rst)); `mutants` is `signoff run signoff/walrus_mdm.toml --only design,bench,mutants -j 3` with the receive chain model's cases ([runs/mutants.rst](runs/mutants.rst)); `ab` is `signoff run signoff/walrus_mdm.toml --only slack,electrical,clocks,antenna -D stage=final -j 3` on run ab's route stage database ([runs/full-pass-ab.rst](runs/full-pass-ab.rst)); `ac` is `make eco FLOW_THREADS=12 ROUTE_THREADS=12` of commit 7a31140 on run ab's route stage database, then `make -o eco views`, `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro, floorplan and four-state checks on its routed database; `ad` is the metal-only stage of commit f2d6602 on run ac's ECO round, then `signoff run signoff/walrus_mdm.toml -D stage=ad -j 8 --record`, `signoff run signoff/walrus_mdm.toml --only drc -D stage=ad -j 3` and the project's clock check (both [runs/full-pass-ac.rst](runs/full-pass-ac.rst)); `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database (`make` of the stage's GDS, 12 threads), then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); the earlier layout runs are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
