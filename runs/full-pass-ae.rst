@@ -113,3 +113,17 @@ the fast corner clk 0.409 and 1.242 ns (plan 0.20 and 1.2); the SRAM clock pins 
 (0.070 ns) less than 0.10 ns at the fast.
 
 ``runs/routed-ae.png`` is the flow's routing picture of run ae.
+
+Run af (metal-only stage of commit 8ba5081, not signed off)
+------------------------------------------------------------
+
+Commit 8ba5081 runs run ae's metal-only stage again on the same round, now also with the nets that
+the round routed again at more than twice their pins' half perimeter (``flow/rerouted_detours.py``:
+the four old Q store leaves and two ``app_rdata`` nets). Nets that feed a cell that the round made
+are left out, after three tries in which the detailed router stopped with DRT-0229 on the three
+nets cut from APP macro inputs. The router ended with no violation and two antenna rounds left no
+net. Only OpenSTA on its extraction was run (the probe used for run ae's round, capacitance scaled
+by 1.12 at the slow corner), not ``signoff run``: setup -0.290 ns at the slow corner (TNS -0.874
+ns), one capacitance pin (``u_decoder.u_app0.rdata[2]`` 612 fF against 600 fF), and at the typical
+corner no register clock pin over 150 ps (worst 137 ps). Hold was not measured. Its sign-off run
+is the next step; ``make eco`` now builds this stage's result.

@@ -30,6 +30,7 @@ Run ac ([runs/full-pass-ac.rst](runs/full-pass-ac.rst), commit 7a31140) ran the 
 The setup and electrical misses sat on 15 nets that the round's reroute had detoured (`_061620_` from 132 to 574 fF). Commit f2d6602 gives those nets, found by comparing the extraction before and after the round, to the same stage; run ad, that stage again on run ac's round, routed clean and reads in sign-off setup -0.289 ns on 13 endpoints (TNS -1.537 ns, the best of any run), hold met at every corner, 3 slew pins (the APP macros' B_DIN inputs) and 3 capacitance pins at the slow corner, and antenna clean. Its other checks pass, lvs, routing, gatesim, rtl and mutants among them, but clocks (as run ac) and drc, which had not ended when the session closed.
 A separate `signoff run signoff/walrus_mdm.toml --only drc -D stage=ad -j 3` then passed drc on run ad (3 of 3 items, 8,090 s), so every check has ended on run ad: all pass but slack, electrical and clocks.
 Run ae ([runs/full-pass-ae.rst](runs/full-pass-ae.rst), commit e2de06e) is a second ECO round on run ad, with its own metal-only stage: the round splits the five spread clock leaves (and five more with a pin over 140 ps) with a copy of the leaf driver, buffers the three slow B_DIN inputs beside the macros and puts a repeater halfway on the 355 fF clock gate enable, and the stage routes again the four new nets that came out with a detour. `signoff run signoff/walrus_mdm.toml -j 10 --record` on it ended SIGNOFF OPEN with 26 passed (drc, lvs, routing, antenna, gatesim, rtl and mutants among them): electrical is down to one capacitance pin (613.2 fF against 600 fF) and no slew pin, setup reads -0.298 ns on 8 endpoints (TNS -0.889 ns, run ad -1.537 ns), but hold now misses by 0.062 ns at the fast corner on six scan inputs of Q store word 2 and typical clock slew reaches 264.83 ps on 12 pins: four old leaves that lost registers to their copies were rerouted at 2.3 to 3.3 times their pins' half perimeter, which the stage's comparison of extractions did not find.
+Run af (commit 8ba5081) runs that stage again with those leaves as well; OpenSTA alone on its extraction (no sign-off run yet) reads setup -0.290 ns, one capacitance pin and no register clock pin over 150 ps at the typical corner (worst 137 ps), hold not measured.
 Every miss is listed in `signoff/pending` with its figure, from runs ae, ad and ac where their sign-off runs measured it, from run x and run v otherwise.
 The earlier full passes, runs m and g, are recorded in [runs/full-pass.rst](runs/full-pass.rst) and [runs/full-pass-g.rst](runs/full-pass-g.rst), and the placement changes of runs s to u in [runs/full-pass-s.rst](runs/full-pass-s.rst).
 
