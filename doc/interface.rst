@@ -63,6 +63,7 @@ port                   content
 ``tx_range_en``        CTRL.tx_range_en while the code DLL is locked
 =====================  ===============================================================================
 
+Each enable changes one ``clk`` edge after its CTRL field or its lock flag changes.
 All four outputs are 0 while the core is in reset, and the two enables are also 0 while the demodulator is disabled.
 With CTRL.demod_en at 0, ``tx_nco_word`` advances over N cycles by N x CARRIER_FREQ x TURNAROUND / 2^30 (mod 2^32) to within one LSB, once the step has settled, 67 cycles after a change of either register.
 
@@ -94,9 +95,9 @@ Any pattern of ``m_axis_tready`` is accepted, including single-cycle pulses and 
 
 While ``m_axis_tready`` is low the beat is held, the skid buffer fills, and the decoder stops reading its APP memory for the output.
 The next frame's APP load waits until the output has read the last word of the frame, so the committed frames stay in the channel buffer.
-A frame is dropped when its first word arrives while two committed frames are waiting in the channel buffer, where a frame waits until its APP load is complete.
+A frame is dropped when its first word arrives while two committed frames are waiting in the channel buffer, where a frame waits until its APP load has read its last channel word, cycle 392 of the load's 402 when no read is refused.
 At the nominal air rate this happens after a stall of about 10,800 cycles (estimate), and shorter stalls lose nothing.
-A drop raises STATUS.overflow and IRQ_STATUS.overflow, adds one to FRAMES_DROPPED, and sets ``m_axis_tuser[3]`` on the next frame whose first beat is offered after the drop. That frame can be one that was already in the decoder when the later frame was dropped, so the flag tells the sink that a gap follows the previous frame it received, not where the gap lies.
+A drop raises STATUS.overflow and IRQ_STATUS.overflow, adds one to FRAMES_DROPPED, and sets ``m_axis_tuser[3]`` on the next frame whose output starts after the drop, at least 12 cycles before its first beat is offered. That frame can be one that was already in the decoder when the later frame was dropped, so the flag tells the sink that a gap follows the previous frame it received, not where the gap lies.
 
 Register access
 ---------------
@@ -106,6 +107,7 @@ The APB port has no ``pstrb`` or ``pprot``, and every access is a 32-bit word.
 
 A transfer is passed to the ``clk`` domain by a four-phase request and acknowledge, and ``s_apb_pready`` rises after the acknowledge has returned to low.
 A transfer therefore has about 8 to 12 wait states, set by the phase of the two clocks, and never more than 16 when no reset intervenes.
+The setup edge is the ``pclk`` edge after which ``s_apb_psel`` is high and ``s_apb_penable`` low.
 When no reset intervenes, the bridge raises its request at the third ``pclk`` edge after the setup edge, also for a transfer that follows the previous one at once.
 The core executes the access at the third ``clk`` edge after that ``pclk`` edge, so a written value is in its register from that ``clk`` edge on.
 It comes one edge later when a ``clk`` edge falls within the setup and hold window of the request's synchronizer.
@@ -204,11 +206,11 @@ LAST_DECODE     field               content
 [3:0]           iterations          iterations run for the last frame sent
 [4]             parity_ok           the last frame's last iteration passed
 [5]             rate                the last frame's rate
-[31:16]         decode_cycles       cycles from the APP load's first read to ``tlast``
+[31:16]         decode_cycles       cycles from the APP load's first read to ``tlast``, saturating at 65,535
 ==============  ==================  ====================================================
 
-FRAMES_OK, FRAMES_FAIL and LAST_DECODE change when a frame's last beat is sent.
-FRAMES_DROPPED counts every overflow and every loss of lock.
+FRAMES_OK, FRAMES_FAIL, LAST_DECODE and the frame_done and decode_fail bits of IRQ_STATUS change at the second ``clk`` edge after the edge that takes a frame's last beat.
+FRAMES_DROPPED counts every overflow and every ``frame_lost`` event, and a disable is not counted.
 
 Demodulator
 ~~~~~~~~~~~
@@ -252,6 +254,8 @@ SYNC_CTRL    errors              [2:0]      2           bit errors accepted in a
 SYNC_CTRL    lock_count          [5:4]      1           markers in a row to enter lock
 SYNC_CTRL    loss_count          [9:8]      1           missed markers in a row to lose lock
 ===========  ==================  =========  ==========  ==================================================
+
+MARKER and SYNC_CTRL are also written only while CTRL.demod_en is 0.
 
 Test input
 ----------

@@ -174,23 +174,26 @@ soft symbol            ``sym_i`` and ``sym_q`` are the soft values of the symbol
 =====================  ==========================================================================  ================================================
 
 The factor 43 / 256 stands for the 1/6 of the Lagrange coefficients, and a further 1/4 scales the soft value to 6 bits.
+An interpolation at a shift edge uses the window after the shift, with y3 the newest output.
 u is 0 for the first symbol after edge 0.
 
 The timing loop is judged locked over windows of 2^W symbols, each ending with its last symbol's ``sym_valid``.
-A window sums the magnitudes of its symbol interpolants, I and Q, and separately those of its midpoint interpolants.
+A window sums the magnitudes of its symbol interpolants, I and Q, and separately those of its midpoint interpolants, each symbol being paired with the midpoint before it.
 It passes when 4 times the symbol sum exceeds 5 times the midpoint sum, and fails when 8 times the symbol sum is below 9 times the midpoint sum, because symbol interpolants are larger than midpoints on average once the timing holds.
-``symbol_locked`` is set at the edge after the second passing window in a row and cleared after the second failing window in a row.
+``symbol_locked`` is set after the second passing window in a row and cleared after the second failing window in a row, in each case at the edge after the ``sym_valid`` of the window's last symbol.
 
 Frame sync
 ~~~~~~~~~~
 
 The marker is searched for on the hard decisions under each of the four phase rotations, accepting up to SYNC_CTRL[2:0] bit errors.
 The hard decision of a soft symbol is its sign, and a marker is accepted in the search only while the carrier loop is locked.
+The rotations act on the hard decisions, so a soft symbol of 0 is a 0 before it is rotated.
 Where several rotations pass, the lowest k is taken, and the frame's data are the 1,152 symbols after the marker's last symbol.
 Lock is declared after SYNC_CTRL[5:4] markers in a row at the frame distance of 1,168 symbols, and a count of 0 acts as 1.
 In lock, the soft symbols are rotated back by the found phase, derandomized and packed into LLR words.
 The frame after every marker position is written, also when the marker was missed, until SYNC_CTRL[9:8] markers in a row have been missed (again 0 acts as 1).
-Lock then ends with the ``frame_lost`` event.
+Lock then ends with the ``frame_lost`` event, and the frame after the marker position that ends lock is not written.
+In lock only the found rotation is checked, and a missed marker while lock is being confirmed returns to the search.
 Lock also ends at once when the carrier loop loses lock, which discards the partial frame (``wr_abort``) and raises ``frame_lost``, or when the demodulator is disabled, which discards the partial frame without the event.
 
 Channel buffer
@@ -201,7 +204,7 @@ The writer counts words itself, and the 231st word commits the frame.
 If two committed frames are waiting when a frame's first word arrives, that whole frame is dropped and ``overflow`` is pulsed once.
 The memory has a single port.
 A write always takes the port in the cycle in which its word arrives, and a decoder read in that cycle is refused (``rd_grant`` low) and must be repeated.
-The decoder releases a slot once the APP load of its frame is complete.
+The decoder releases a slot at the APP load's last channel read, which is cycle 392 of the load's 402 when no read is refused.
 When CTRL.test_input is 1 the words come from the test registers and the frame sync is ignored, and a change of CTRL.test_input discards the partial frame.
 
 Air format
@@ -395,17 +398,19 @@ figure                          measured as                                     
 ``frame_cycles``                APP load's first read to the frame's ``tlast``, ten iterations  at most 9,062
 ==============================  ==============================================================  ==========
 
-The iteration figures are measured at the ports and checked against the decoder's own iteration counter.
+The iteration figures are the difference of LAST_DECODE.decode_cycles between the two runs, checked against the decoder's own iteration counter.
+At the ports, from the last test-input write of a frame to ``tlast``, the same difference varies by one cycle with the phase of ``pclk``.
 ``frame_cycles`` is taken with early stop off and ``m_axis_tready`` high, and equals LAST_DECODE[31:16].
 
 LLR writer and APP load
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The frame sync completes an LLR word every 10 / 30 Mbit/s, which is 39.3 cycles.
-The APP load reads a frame's 231 words in one-word steps and is refused one cycle for every word written meanwhile.
+The APP load reads a frame's 231 words in one-word steps and is refused one cycle for every word written while it reads.
+A word written in one of its column pauses costs nothing.
 At the nominal symbol rate words are at least 38 cycles apart, so at most 11 writes fall into the load's 402 cycles and the load is stretched by at most 11 cycles.
 The writer never waits, so it holds only the word that it is writing.
-Through the test input a word can follow every APB write, and the stretch is then the number of words written during the load.
+Through the test input a word can follow every APB write, and the stretch is then at most the number of words written during the load.
 No LLR is lost in either case.
 
 Clocks, resets and modes

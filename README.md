@@ -84,7 +84,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the ECO stage (`flow/eco.tcl`): its first version inserted buffers that it judged with no wire and took setup to -6.654 ns (run eco1-x); the sizing-only version (commit 84c4921) reached -0.628 ns on 47 endpoints (run eco2-x), and a second round on its rerouted extraction (run eco3-x) fell to -1.114 ns because its reroute detoured in the decoder's east half, so one round stays the default; `make views` wrote the GDS, LEF abstract, netlist, SDC and the slow, typical and fast SPEF and Liberty (one corner a session) from both ECO results; `make signoff` from a clean checkout is not shown, since its stages take more than one session on this machine (runs y and z, clean clones, have reached global route)
+- the ECO stage (`flow/eco.tcl`): its first version inserted buffers that it judged with no wire and took setup to -6.654 ns (run eco1-x); the sizing-only version (commit 84c4921) reached -0.628 ns on 47 endpoints (run eco2-x), and a second round on its rerouted extraction (run eco3-x) fell to -1.114 ns because its reroute detoured in the decoder's east half; since commit e2de06e the default (`ECO_ROUNDS`) is two rounds, the second of which splits spread clock leaves and puts repeaters on nets over their capacitance limit (runs ae and af); `make views` wrote the GDS, LEF abstract, netlist, SDC and the slow, typical and fast SPEF and Liberty (one corner a session) from both ECO results; `make signoff` from a clean checkout is not shown, since its stages take more than one session on this machine (runs y and z, clean clones, have reached global route)
 - the route stage takes most of a session: run x's router ended with no violation after nineteen iterations and 2 hours 42 minutes on 14 threads (run w had 913 left after nine iterations and 3 hours 50 minutes), once strips over the east end of the Q store region and smaller inner clock buffers had taken that end from 81% to 71% of its area after the tree; the antenna check then found 208 nets despite the 702 diodes put in on the global routes, and the first round of repair and rerouting took over an hour; a pass from a clean checkout to sign-off therefore does not yet fit one session on this machine
 - setup, hold, slew and capacitance on the routed layout: after the sizing-only ECO (run eco2-x), setup -0.628 ns on 47 endpoints at the slow corner, hold -0.008 ns on one scan input at the fast corner, 5 slew and 1 capacitance pins at the slow corner, the APP macros' B_DIN[2] and B_DIN[26] over their slew limit at the typical and fast corners, and 18 scan ports without a port buffer (commit d6aacbc adds them when the chains are stitched; not yet through a full run); the worst paths are weak gates (an sg13g2_xnor2_1, which has no larger size, and an sg13g2_nand2b_1) on 118 and 157 fF of wire, which a second sizing round read but could not mend: its reroute detoured in the decoder's east half and gave -1.114 ns (run eco3-x), so those drivers need a buffer or a larger cell before routing; before any ECO: -1.819 ns, -0.045 ns, 14 and 34 (run v: -2.515 ns, -0.101 ns, 341 and 115)
 - antenna: met on both ECO results (no net), but at a cost: the routed layout of run x broke the rule on 208 nets although the repair on the global routes had put in 702 diodes, because the router's one-micrometre hops onto the layer above cut long wires from their drivers' diffusion ([runs/antenna-x.rst](runs/antenna-x.rst)), and the route stage's two rounds after routing took 2 hours 12 minutes
