@@ -54,7 +54,7 @@ Testbench runs are named as the testbench names them (for example ``ready``), an
      - A 6-bit LLR of -32 negated by the phase correction or the derandomizer wraps to -32, so strong bits reach the decoder with the wrong sign and the link fails at high signal level.
      - medium
      - All ranges are symmetric (soft symbols, LLRs and messages in -31 to +31, APP values in -127 to +127) and every negation and subtraction saturates.
-     - Run ``clipped``: high signal level clipped at the rails, at each of the four phase ambiguities, with no bit errors. Assertions in the decoder's RTL that no LLR or message reads -32 and no APP value -128.
+     - Run ``clipped``: high signal level clipped at the rails, at each of the four phase ambiguities, with no bit errors. Assertions in the channel buffer's RTL that no LLR word from the frame sync holds -32 (``u_chbuf.range_checks``), and in the decoder's RTL that no message reads -32 and no APP value -128, active in every testbench run.
    * - R9
      - 15 ``clk`` chains of at most 1,000 flops hold 15,000 flops, but the domain needs 15,400 to 16,600, of which 8,448 are in the Q store and 2,880 in the state banks.
      - medium

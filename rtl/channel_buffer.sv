@@ -102,6 +102,15 @@ module channel_buffer (
 
   assign frame_ready = (full_count != 2'd0);
 
+  // only the frame sync's words are checked, because test words are not clamped and may hold -32
+  for (genvar index = 0; index < 10; index++) begin : range_checks
+    always @(posedge clk) begin
+      if (rst_n) begin
+        llr_range: assert (!wr_valid || (wr_data[6*index +: 6] != 6'h20));
+      end
+    end
+  end
+
   // port arbitration
   assign rd_grant = ~write_now;
   assign mem_en   = write_now | rd_en;

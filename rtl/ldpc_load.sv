@@ -89,14 +89,6 @@ module ldpc_load #(
     end
   end
 
-  for (genvar index = 0; index < 10; index++) begin : range_checks
-    always @(posedge clk) begin
-      if (rst_n) begin
-        llr_range: assert (!arrive[1] || (rd_data[6*index +: 6] != 6'h20));
-      end
-    end
-  end
-
   // LLR stream, ten a word, shifted in at the top
   logic       shift_clk;
   logic [5:0] llrs [BUFFER];
