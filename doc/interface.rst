@@ -283,7 +283,7 @@ W1C clear and hardware set in one cycle         the set wins and the bit stays 1
 read in the cycle of a hardware update          the whole register as it was before that cycle is returned
 LLR write and APP load read in one cycle        the write takes the port, the read is refused and repeated, and no LLR is lost
 first word of a frame, two frames waiting       the whole frame is dropped and STATUS.overflow is set once
-CTRL.test_input changed during a frame          the partial frame is discarded without an overflow or loss event
+CTRL.test_input changed during a frame          the partial frame is discarded without an overflow or loss event, together with the rest of the air frame in progress, and the next frame from the frame sync starts after the next marker
 decoder configuration written during a frame    the new values apply from the next frame's APP load
 ``m_axis_tready`` low for many frames           committed frames wait, and later frames are dropped as overflow
 ==============================================  ====================================================================================

@@ -203,6 +203,9 @@ The memory has a single port.
 A write always takes the port in the cycle in which its word arrives, and a decoder read in that cycle is refused (``rd_grant`` low) and must be repeated.
 The decoder releases a slot once the APP load of its frame is complete.
 When CTRL.test_input is 1 the words come from the test registers and the frame sync is ignored, and a change of CTRL.test_input discards the partial frame.
+The frame sync marks the first word of each frame (``wr_first``), and a frame from the frame sync starts only with a marked word.
+Once a partial frame has been discarded, the words of the frame that the frame sync is still writing are ignored, so the next frame written starts with the first data symbol after the next marker.
+Ignored words are neither written nor counted, and raise no ``overflow``.
 
 Air format
 ----------

@@ -4,6 +4,7 @@ module channel_buffer (
 
   input  logic        wr_valid,
   input  logic [59:0] wr_data,
+  input  logic        wr_first,
   input  logic        wr_abort,
 
   input  logic        test_valid,
@@ -28,6 +29,7 @@ module channel_buffer (
   logic        source_abort;
   logic        test_input_q;
   logic        discard;
+  logic        accept;
 
   logic [7:0]  word_count;
   logic        dropping;
@@ -56,11 +58,15 @@ module channel_buffer (
   // a word that comes with an abort or a source change is dropped with the partial frame
   assign discard = source_abort | (cfg_test_input != test_input_q);
 
+  // a frame of the frame sync starts only at its first word, so after a discard the rest of the
+  // frame that it is writing is ignored
+  assign first_word = (word_count == 8'd0) & ~dropping;
+  assign accept     = source_valid & ~discard & (cfg_test_input | wr_first | ~first_word);
+
   // slot bookkeeping
   assign write_slot   = read_slot ^ full_count[0];
-  assign first_word   = (word_count == 8'd0) & ~dropping;
-  assign drop_start   = source_valid & ~discard & first_word & full_count[1];
-  assign write_now    = source_valid & ~discard & ~dropping & ~drop_start;
+  assign drop_start   = accept & first_word & full_count[1];
+  assign write_now    = accept & ~dropping & ~drop_start;
   assign last_word    = (word_count == LAST_WORD);
   assign frame_commit = write_now & last_word;
   assign release_now  = frame_release & (full_count != 2'd0);
@@ -80,7 +86,7 @@ module channel_buffer (
       if (discard) begin
         word_count <= 8'd0;
         dropping   <= 1'b0;
-      end else if (source_valid) begin
+      end else if (accept) begin
         if (last_word) begin
           word_count <= 8'd0;
           dropping   <= 1'b0;

@@ -13,6 +13,7 @@ module frame_sync (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic              wr_valid,
   output logic       [59:0] wr_data,
+  output logic              wr_first,
   output logic              wr_abort,
   output logic              frame_locked,
   output logic        [1:0] phase,
@@ -259,6 +260,7 @@ module frame_sync (
       slot <= '0;
       wr_valid <= 1'b0;
       wr_data <= '0;
+      wr_first <= 1'b0;
       wr_abort <= 1'b0;
       frame_open <= 1'b0;
     end else begin
@@ -276,6 +278,7 @@ module frame_sync (
         if (word_full) begin
           wr_valid <= 1'b1;
           wr_data <= word_next;
+          wr_first <= !frame_open;
           word <= '0;
           slot <= '0;
           frame_open <= symbol_index != DATA_SYMBOLS - 11'd1;

@@ -54,6 +54,7 @@ module walrus_mdm (
 
   logic        wr_valid;
   logic [59:0] wr_data;
+  logic        wr_first;
   logic        wr_abort;
   logic        frame_locked;
   logic        frame_lost;
@@ -205,6 +206,7 @@ module walrus_mdm (
     .cfg_sync_ctrl (cfg_sync_ctrl),
     .wr_valid      (wr_valid),
     .wr_data       (wr_data),
+    .wr_first      (wr_first),
     .wr_abort      (wr_abort),
     .frame_locked  (frame_locked),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -220,6 +222,7 @@ module walrus_mdm (
     .rst_n         (core_rst_n),
     .wr_valid      (wr_valid),
     .wr_data       (wr_data),
+    .wr_first      (wr_first),
     .wr_abort      (wr_abort),
     .test_valid    (test_valid),
     .test_data     (test_data),
