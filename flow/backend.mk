@@ -136,11 +136,13 @@ endef
 $(eval $(call eco_fix_stage,,eco,0))
 $(eval $(call eco_fix_stage,,eco2,1))
 
-# hand-off views, one corner a session
+# hand-off views, one corner and mode a session
+# Each shift mode model reads the SPEF that its corner's functional step wrote.
 views: eco
 	mkdir -p $(VIEWS)
-	for step in sdc slow typ fast; do \
-	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=$$step $(BACKEND_ORFS) FLOW_VARIANT=$(ECO_LAST) CORNERS=$${step/sdc/slow} \
+	for step in sdc shift_sdc slow typ fast shift_slow shift_typ shift_fast; do \
+	  corner=$${step#shift_}; corner=$${corner/sdc/slow}; \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=$$step $(BACKEND_ORFS) FLOW_VARIANT=$(ECO_LAST) CORNERS=$$corner \
 	    RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$step run || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/walrus_mdm.gds
