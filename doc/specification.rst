@@ -119,8 +119,30 @@ The ranging code is a Fibonacci LFSR with a 24-bit state that is reloaded with a
 The chip value is bit 0 of the state, and the next state is the state shifted up by one with the parity of (state AND CODE_POLY) entering at bit 0.
 After chip CODE_LENGTH - 1 the state is reloaded.
 The chip rate is CODE_RATE x 118 MHz / 2^32.
-``tx_range_chip`` is the regenerated prompt chip, aligned with the received code at a fixed latency.
+CODE_RATE must give at least 44 samples a chip (at most 0x05D1745D, 2.68 Mchip/s), because the arm sequence takes 20 cycles after each half-chip tick.
+2^integration x samples a chip must not exceed 32,768, or the arm sums wrap.
+The local code starts at chip 0 (state all ones) at edge 0, in step with a received code whose chip 0 starts with the sample of edge 0, and the received code must start within half a chip of it.
+
+The early, prompt and late arms correlate the baseband with the local code at half-chip spacing over a dump of 2^integration chips (16 at reset).
+A noise arm correlates it with the code eight chips behind the prompt, inverted in the second half of each chip, so the received code cancels in it.
+The arm sums are scaled by 2^-(integration + 1), limited to -511 to +511, and each arm's power is the sum of the squares of its I and Q sums.
+The floor is the noise arm's power averaged with four fraction bits, with weights of 1, 1/2, 1/4 and 1/8 for the first four dumps and 1/16 after them.
+The loop and the lock test start after the eighth dump.
+
+The discriminator D is the early power less the late power.
+The floor scales the loop by 2^-k, where k is 0 while the floor is below 64 and grows by one for every doubling above, to at most 7, so the loop narrows as the signal to noise ratio falls.
+At the end of each dump the proportional term becomes D x 2^(P - k), the integrator (14 fraction bits) adds D x 2^(I - 2k), and the NCO step becomes CODE_RATE plus the proportional term and the integrator's integer part, with P and I the shift fields of CODE_GAIN.
+
+A dump passes the lock test when the prompt power exceeds three times the floor.
+A pass counts up and a failure down, between 0 and 15.
+``code_locked`` rises with the count reaching 8, so at the end of the 16th dump at the earliest (about 16,400 cycles at reset), and falls with the count reaching 0.
+While unlocked, eight dumps in a row that fail at a count of 0, or that have more late than prompt power, retard the local code by half a chip.
 ``tx_range_en`` is CTRL.tx_range_en while the code is locked.
+
+``tx_range_chip`` is the prompt chip.
+A received chip that starts with the sample of edge n shows on ``tx_range_chip`` from edge n + 4, and every transition of ``tx_range_chip`` while the code is locked lies within 1/25 chip of that edge.
+This holds from lock at the reset settings when the received code starts at chip 0 at edge 0, in the air format and also for the code alone at up to 100 ppm off the nominal chip rate.
+A received code that starts further off is pulled in slowly when the data channel is present (about one sample in 200,000 cycles), because the floor that the data channel sets keeps the loop narrow, and it can lock before it is within the tolerance.
 
 Data demodulator
 ~~~~~~~~~~~~~~~~

@@ -30,6 +30,7 @@ module code_dll (
   logic [31:0] code_phase;
   logic [31:0] code_step;
   logic [31:0] phase_next;
+  logic [31:0] phase_start;
   logic tick;
   logic slip_pending;
   logic taken;
@@ -39,13 +40,21 @@ module code_dll (
   logic prompt_chip;
   logic late_chip;
   logic far_chip;
+  logic noise_chip;
   logic [7:0] history;
 
   assign phase_next = code_phase + code_step;
   assign taken = tick && !slip_pending;
   assign chip_end = taken && !full_chip;
 
-  // the far arm runs eight chips behind the early arm and measures the noise floor
+  // the phase starts two steps back, which makes up for the arm sums' pipeline, so a received
+  // code that starts at chip 0 at edge 0 is balanced between early and late from the start.
+  // the wrap two steps in is then a tick of its own, and full_chip starts high to leave the
+  // chip count unchanged by it
+  assign phase_start = -{cfg_code_rate[30:0], 1'b0};
+
+  // the noise arm runs eight chips behind the prompt, with its sign inverted in the second half
+  // of every chip, so the received code cancels in it within each chip
   assign far_chip = history[7];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,13 +64,15 @@ module code_dll (
       full_chip <= 1'b0;
       prompt_chip <= 1'b1;
       late_chip <= 1'b1;
+      noise_chip <= 1'b1;
       history <= '1;
     end else if (!cfg_enable) begin
-      code_phase <= '0;
+      code_phase <= phase_start;
       tick <= 1'b0;
-      full_chip <= 1'b0;
+      full_chip <= 1'b1;
       prompt_chip <= 1'b1;
       late_chip <= 1'b1;
+      noise_chip <= 1'b1;
       history <= '1;
     end else begin
       code_phase <= phase_next;
@@ -70,6 +81,7 @@ module code_dll (
         full_chip <= !full_chip;
         prompt_chip <= early_chip;
         late_chip <= prompt_chip;
+        noise_chip <= far_chip;
       end
       if (chip_end)
         history <= {history[6:0], early_chip};
@@ -115,7 +127,7 @@ module code_dll (
     if (taken) begin
       held_i <= running_next_i;
       held_q <= running_next_q;
-      held_chips <= {early_chip, prompt_chip, late_chip, far_chip};
+      held_chips <= {early_chip, prompt_chip, late_chip, noise_chip ^ full_chip};
     end
   end
 
@@ -169,7 +181,7 @@ module code_dll (
     end
   end
 
-  // arm sums, early, prompt, late and far, i then q
+  // arm sums, early, prompt, late and noise, i then q
   logic signed [23:0] bank [8];
   logic signed [17:0] addend;
   logic arm_chip;
@@ -196,7 +208,7 @@ module code_dll (
   logic [18:0] power_early;
   logic [18:0] power_prompt;
   logic [18:0] power_late;
-  logic [18:0] power_far;
+  logic [18:0] power_noise;
 
   assign shifted = bank[0] >>> ({1'b0, integration} + 5'd1);
 
@@ -215,7 +227,7 @@ module code_dll (
       power_early <= '0;
       power_prompt <= '0;
       power_late <= '0;
-      power_far <= '0;
+      power_noise <= '0;
     end else begin
       case (step)
         5'd11: power_early <= 19'(square);
@@ -224,44 +236,78 @@ module code_dll (
         5'd14: power_prompt <= power_prompt + 19'(square);
         5'd15: power_late <= 19'(square);
         5'd16: power_late <= power_late + 19'(square);
-        5'd17: power_far <= 19'(square);
-        5'd18: power_far <= power_far + 19'(square);
+        5'd17: power_noise <= 19'(square);
+        5'd18: power_noise <= power_noise + 19'(square);
         default: ;
       endcase
     end
   end
 
-  // loop filter and lock
+  // noise floor
+  // the noise arm's power is averaged with four fraction bits. the first four updates weigh
+  // 1, 1/2, 1/4 and 1/8, which starts the floor near the mean of its first dumps, and the later
+  // ones 1/16. the loop and the lock test wait for eight updates
+  logic [22:0] noise_floor;
+  logic [22:0] floor_next;
+  logic signed [23:0] floor_error;
+  logic [2:0] floor_weight;
+  logic [3:0] floor_count;
+  logic floor_ready;
+
+  assign floor_error = $signed({1'b0, power_noise, 4'd0}) - $signed({1'b0, noise_floor});
+  assign floor_weight = floor_count > 4'd4 ? 3'd4 : floor_count[2:0];
+  assign floor_next = 23'($signed({1'b0, noise_floor}) + (floor_error >>> floor_weight));
+  assign floor_ready = floor_count[3];
+
+  // loop gain
+  // the discriminator is scaled down by one step for every doubling of the floor above 2^10
+  // (a noise power of 64 in an arm), at most seven steps, so the loop narrows as the signal to
+  // noise ratio falls and keeps its jitter. the integral path takes the square of that factor,
+  // which keeps the damping, and carries 14 fraction bits for it
   logic signed [19:0] discriminator;
-  logic [31:0] discriminator_word;
+  logic [2:0] noise_shift;
+  logic [5:0] proportional_amount;
+  logic [5:0] integral_amount;
+  logic [31:0] proportional_step;
+  logic [45:0] integral_step;
   logic [31:0] proportional;
-  logic [31:0] integrator;
+  logic [45:0] integrator;
+  logic [23:0] integrator_low;
   logic [31:0] correction;
-  logic [18:0] previous_prompt;
-  logic [19:0] prompt_pair;
-  logic [21:0] noise_floor;
-  logic [21:0] noise_next;
-  logic signed [22:0] floor_error;
-  logic floor_valid;
-  logic dump_pass;
-  logic [2:0] lock_count;
-  logic [2:0] search_count;
+
+  always_comb begin
+    noise_shift = '0;
+    for (int k = 10; k < 17; k++)
+      if ((noise_floor >> k) != '0)
+        noise_shift = 3'(k - 9);
+  end
 
   always_ff @(posedge clk) begin
     discriminator <= 20'(power_early) - 20'(power_late);
+    proportional_amount <= {1'b0, proportional_shift} + 6'd7 - {3'd0, noise_shift};
+    integral_amount <= {1'b0, integral_shift} + 6'd14 - {2'd0, noise_shift, 1'b0};
+    proportional_step <= 32'((64'(discriminator) <<< proportional_amount) >>> 7);
+    integral_step <= 46'(64'(discriminator) <<< integral_amount);
   end
 
-  assign discriminator_word = 32'(discriminator);
+  // the integrator's lower half is added a cycle ahead, with its carry, to split the 46-bit carry
+  always_ff @(posedge clk) begin
+    integrator_low <= {1'b0, integrator[22:0]} + {1'b0, integral_step[22:0]};
+  end
 
-  // the lock test compares the prompt power of the last two dumps with 2.5 times the noise floor,
-  // the far power averaged over about eight dumps with three fraction bits. a shorter average
-  // flaps, because the data channel is the main noise here.
-  // lock comes with the second pass and goes when failures bring the count back to zero, and
-  // eight failures in a row while unlocked slip the code
-  assign prompt_pair = 20'(power_prompt) + 20'(previous_prompt);
-  assign floor_error = $signed({1'b0, power_far, 3'd0}) - $signed({1'b0, noise_floor});
-  assign noise_next = floor_valid ? 22'($signed({1'b0, noise_floor}) + (floor_error >>> 3)) : {power_far, 3'd0};
-  assign dump_pass = {2'd0, prompt_pair, 3'd0} > ({1'b0, noise_floor, 2'd0} + 25'(noise_floor));
+  // lock test
+  // a dump passes when the prompt power exceeds three times the floor. a pass counts up and a
+  // failure down, between 0 and 15. lock comes when the count reaches 8 and goes when it falls
+  // back to 0. while unlocked, eight dumps in a row that fail at a count of 0 or have more late
+  // than prompt power slip the code. the second case catches a code about half a chip late,
+  // which passes too often to fail eight times in a row
+  logic dump_pass;
+  logic slip_vote;
+  logic [3:0] lock_count;
+  logic [2:0] search_count;
+
+  assign dump_pass = 25'({power_prompt, 4'd0}) > 25'({noise_floor, 1'b0}) + 25'(noise_floor);
+  assign slip_vote = !code_locked && (!dump_pass && lock_count == 4'd0 || power_late > power_prompt);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,9 +319,8 @@ module code_dll (
       search_count <= '0;
       code_locked <= 1'b0;
       slip_pending <= 1'b0;
-      previous_prompt <= '0;
       noise_floor <= '0;
-      floor_valid <= 1'b0;
+      floor_count <= '0;
     end else if (!cfg_enable) begin
       proportional <= '0;
       integrator <= '0;
@@ -285,36 +330,40 @@ module code_dll (
       search_count <= '0;
       code_locked <= 1'b0;
       slip_pending <= 1'b0;
-      previous_prompt <= '0;
       noise_floor <= '0;
-      floor_valid <= 1'b0;
+      floor_count <= '0;
     end else begin
       if (step == 5'd20) begin
-        proportional <= discriminator_word << proportional_shift;
-        integrator <= integrator + (discriminator_word << integral_shift);
-        previous_prompt <= power_prompt;
-        noise_floor <= noise_next;
-        floor_valid <= 1'b1;
-        if (dump_pass && floor_valid) begin
-          search_count <= '0;
-          if (lock_count != 3'd7)
-            lock_count <= lock_count + 3'd1;
-          if (lock_count == 3'd1)
+        if (floor_ready) begin
+          proportional <= proportional_step;
+          integrator[22:0] <= integrator_low[22:0];
+          integrator[45:23] <= integrator[45:23] + integral_step[45:23] + 23'(integrator_low[23]);
+        end
+        noise_floor <= floor_next;
+        if (!floor_ready)
+          floor_count <= floor_count + 4'd1;
+        if (floor_ready && dump_pass) begin
+          if (lock_count != 4'd15)
+            lock_count <= lock_count + 4'd1;
+          if (lock_count == 4'd7)
             code_locked <= 1'b1;
-        end else begin
-          if (lock_count != 3'd0)
-            lock_count <= lock_count - 3'd1;
-          if (lock_count == 3'd1)
+        end else if (floor_ready) begin
+          if (lock_count != 4'd0)
+            lock_count <= lock_count - 4'd1;
+          if (lock_count == 4'd1)
             code_locked <= 1'b0;
-          if (lock_count == 3'd0)
-            search_count <= search_count + 3'd1;
-          if (lock_count == 3'd0 && search_count == 3'd7)
+        end
+        if (floor_ready && slip_vote) begin
+          search_count <= search_count + 3'd1;
+          if (search_count == 3'd7)
             slip_pending <= 1'b1;
+        end else begin
+          search_count <= '0;
         end
       end else if (tick) begin
         slip_pending <= 1'b0;
       end
-      correction <= integrator + proportional;
+      correction <= integrator[45:14] + proportional;
       code_step <= cfg_code_rate + correction;
     end
   end
