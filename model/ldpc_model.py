@@ -1,8 +1,10 @@
 """Bit-accurate model of the layered scaled min-sum decoder and its encoder.
 
 Channel LLRs and check messages lie in -31 .. +31 and APP values in
--127 .. +127, a positive LLR meaning bit 0.  Layers are processed in base
-matrix row order and each layer reads its block columns in ascending order.
+-127 .. +127, a positive LLR meaning bit 0.  The test input is not clamped,
+so a channel LLR written there may also be -32.  Layers are processed in
+base matrix row order and each layer reads its block columns in ascending
+order.
 """
 
 from dataclasses import dataclass
@@ -13,6 +15,7 @@ import ldpc_codes
 from ldpc_codes import Z, N
 
 LLR_MAX = 31
+TEST_LLR_MIN = -32
 APP_MAX = 127
 
 
@@ -85,8 +88,8 @@ def decode(rate, llr, iteration_cap=10, early_stop=False, trace=None):
     llr = np.asarray(llr, dtype=np.int32)
     if llr.shape != (N,):
         raise ValueError("a frame has 2304 LLRs")
-    if np.any(np.abs(llr) > LLR_MAX):
-        raise ValueError("channel LLRs must lie in -31 .. +31")
+    if np.any(llr > LLR_MAX) or np.any(llr < TEST_LLR_MIN):
+        raise ValueError("channel LLRs must lie in -32 .. +31")
     if not 1 <= iteration_cap <= 15:
         raise ValueError("iteration cap out of range")
 

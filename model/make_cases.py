@@ -139,6 +139,15 @@ def decoder_cases(directory, summary):
         llr = channel_llr(codeword, 4.0, rate, 3.0, rng)
         decoder_case(directory, f"decoder_{label}_coarse", rate, llr, 10, True, summary)
 
+    # test input at +8 and -8 with one LLR of word 7 at -32, which only the test input can give;
+    # the bit under it is 0, so the decoder must also overturn it
+    rng = np.random.default_rng(104)
+    codeword = ldpc_model.encode("1/2", random_info("1/2", rng))
+    llr = 8 * (1 - 2 * codeword.astype(np.int64))
+    position = 70 + int(np.flatnonzero(codeword[70:80] == 0)[0])
+    llr[position] = -32
+    decoder_case(directory, "decoder_rate1_2_unclamped", "1/2", llr, 10, False, summary)
+
 
 # converter streams
 

@@ -1191,7 +1191,32 @@ module walrus_mdm_tb;
     $display("stream: %0d air frames decoded and equal to the air frames", air_decoded);
   endtask
 
-  // clipped: high-level streams locking at each of the four phase ambiguities
+  // the test input is not clamped, so an LLR of -32 written there is decoded as it stands
+  task automatic unclamped_test_frame();
+    bit ok;
+    int frames_before;
+    logic [31:0] last_decode;
+
+    pulse_core_reset(3.0, 4);
+    wait_pclk(30);
+    load_case("decoder_rate1_2_unclamped", ok);
+    if (!ok)
+      return;
+    u_sink.clear_received();
+    frames_before = u_sink.frames_received;
+    write(ITER_CAP, 32'd10);
+    write(CTRL, DECODER_EN | TEST_INPUT);
+    u_sink.check_data = 1'b1;
+    u_sink.expect_frame(case_words, case_beats, case_user(), 8'hFF);
+    send_words(0, CHANNEL_WORDS - 1);
+    wait_frames(frames_before + 1, 40000, "decoder_rate1_2_unclamped");
+    read(LAST_DECODE, last_decode);
+    check_decode("decoder_rate1_2_unclamped", last_decode, case_iterations, case_parity, case_rate);
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'(case_parity), "FRAMES_OK after the frame with an LLR of -32");
+  endtask
+
+  // clipped: high-level streams locking at each of the four phase ambiguities, then a test frame
+  // holding an LLR of -32
   task automatic run_clipped();
     bit ok;
     string name;
@@ -1214,6 +1239,7 @@ module walrus_mdm_tb;
       check_clean_stream(name, dropped);
       $display("%s: %0d air frames decoded and equal to the air frames", name, air_decoded);
     end
+    unclamped_test_frame();
   endtask
 
   // register file: reset values, field widths, read-only, write-only and unused addresses
