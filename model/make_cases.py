@@ -168,8 +168,45 @@ def failed_frame(directory, name, rate, adc_i, adc_q):
     write(directory, f"{name}.fail", [f"{START_DELAY:08x}", f"{status:08x}"] + beats(result.info))
 
 
+def data_windows(directory, name, rate, adc_i, adc_q, information):
+    """Edges at which the frame sync takes data symbols 300 and 900 of each air frame in lock.
+
+    Every frame that the chain commits must decode at an iteration cap of 1 with early stop off,
+    and the frames must be consecutive air frames.
+    """
+    windows = []
+    position = [0]
+
+    def watch(cycle, state):
+        if state.sync_state == demod_model.LOCKED and state.symbol_index != position[0]:
+            if state.symbol_index == 301:
+                windows.append([cycle])
+            elif state.symbol_index == 901 and windows and len(windows[-1]) == 1:
+                windows[-1].append(cycle)
+        position[0] = state.symbol_index
+
+    samples = [(int(i) & 0x3FF, int(q) & 0x3FF) for i, q in zip(adc_i, adc_q)]
+    frames = demod_model.committed_frames(
+        demod_model.run(chain_settings(), samples, START_DELAY, trace=watch))
+    found = []
+    for words in frames:
+        result = ldpc_model.decode(rate, demod_model.unpack(words), 1, early_stop=False)
+        match = [f for f, info in enumerate(information) if np.array_equal(result.info, info)]
+        if not result.parity_ok or not match:
+            raise RuntimeError(f"a frame of {name} does not decode in one iteration")
+        found.append(match[0])
+    if found != list(range(found[0], len(information))):
+        raise RuntimeError(f"{name} commits air frames {found}")
+
+    lines = [f"{START_DELAY:08x}"]
+    for start, end in (window for window in windows if len(window) == 2):
+        frame = int((start - START_DELAY) // FRAME_SAMPLES)
+        lines += [f"{frame:08x}", f"{start:08x}", f"{end:08x}"]
+    write(directory, f"{name}.windows", lines)
+
+
 def stream_case(directory, name, rate, frame_count, channel, seed, must_decode,
-                marker_errors=None, false_marker=None, fail_output=False):
+                marker_errors=None, false_marker=None, fail_output=False, windows=False):
     """Frames back to back; marker_errors maps frame to flipped marker bits,
     false_marker maps frame to the coded-bit offset that carries a copy of the marker."""
     rng = np.random.default_rng(seed)
@@ -198,6 +235,8 @@ def stream_case(directory, name, rate, frame_count, channel, seed, must_decode,
     write(directory, f"{name}.cfg", [f"{value:08x}" for value in config])
     if fail_output:
         failed_frame(directory, name, rate, adc_i, adc_q)
+    if windows:
+        data_windows(directory, name, rate, adc_i, adc_q, information)
     return len(lines), signal_gen.esn0_db(channel)
 
 
@@ -276,6 +315,12 @@ def stream_specs():
                       channel=signal_gen.Channel(seed=32, dropouts=[(dropout, dropout + 2000)],
                                                  **moderate),
                       must_decode=[False, False, False, False, True, True]))
+
+    # low noise, so that every frame decodes in one iteration while CTRL.test_input is set and
+    # cleared with the frame sync in lock
+    specs.append(dict(name="stream_test_switch", rate="1/2", count=8, seed=33,
+                      channel=signal_gen.Channel(seed=33, noise_sigma=30.0),
+                      must_decode=after_acquisition(8), windows=True))
     return specs
 
 
@@ -284,7 +329,7 @@ def stream_cases(directory, summary):
         cycles, esn0 = stream_case(directory, spec["name"], spec["rate"], spec["count"],
                                    spec["channel"], spec["seed"], spec["must_decode"],
                                    spec.get("marker_errors"), spec.get("false_marker"),
-                                   spec.get("fail_output", False))
+                                   spec.get("fail_output", False), spec.get("windows", False))
         summary.append((spec["name"], cycles, esn0))
 
 

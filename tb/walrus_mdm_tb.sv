@@ -612,6 +612,8 @@ module walrus_mdm_tb;
   // the stream starts as the write that sets demod_en completes. The bridge raises its request at the
   // third pclk edge after the setup edge and the core takes the write at the third clk edge after
   // that, so the start delay is counted from there to the edge that takes the first sample.
+  longint air_enable_edge = -1;
+
   task automatic air_start(input logic [31:0] ctrl_value);
     logic [31:0] unused;
     bit failed;
@@ -633,6 +635,7 @@ module walrus_mdm_tb;
 
     request_time = setup_time + 3.0 * pclk_period;
     enable_edge = cycle_at(request_time) + 3;
+    air_enable_edge = enable_edge;
     air_start_delay = int'(cycle_at($realtime) + 2 - enable_edge);
     if (cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2))
       air_start_delay = -1;
@@ -1164,7 +1167,8 @@ module walrus_mdm_tb;
   endtask
 
   // stream: output stalls of 1,700 to 2,400 cycles in a continuous stream, and
-  // one of 9,000, still short of the stall that fills both channel buffer slots
+  // one of 9,000, still short of the stall that fills both channel buffer slots;
+  // then CTRL.test_input switched on and off while the frame sync is in lock
   task automatic run_stream();
     bit ok;
     int stalls[4];
@@ -1189,6 +1193,189 @@ module walrus_mdm_tb;
     check_clean_stream("stream", 32'h0);
     check(IRQ_STATUS, 32'h4, 32'h0, "stream overflow interrupt");
     $display("stream: %0d air frames decoded and equal to the air frames", air_decoded);
+    test_input_switch();
+  endtask
+
+  // a write and the clk edge at which the core executes it, the third after the request's pclk edge
+  task automatic timed_write(input logic [11:0] address, input logic [31:0] value, output longint core_edge);
+    logic [31:0] unused;
+    bit failed;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+
+    u_apb.transfer(1'b1, address, value, unused, failed, aborted, setup_time, done_time);
+    if (failed || aborted)
+      error($sformatf("write 0x%08h to 0x%03h ended with pslverr %0d, aborted %0d", value, address, failed, aborted));
+    core_edge = cycle_at(setup_time + 3.0 * pclk_period) + 3;
+  endtask
+
+  task automatic wait_until_cycle(input longint cycle);
+    while (clk_cycles < cycle)
+      @(posedge clk);
+  endtask
+
+  // edges after CTRL.demod_en at which the frame sync takes data symbols 300 and 900 of each air
+  // frame in lock, as air frame, first edge and last edge; the first line is the start delay that
+  // they were made for
+  logic [31:0] window_file [0:63];
+  int window_count = 0;
+  longint window_shift = 0;
+
+  function automatic int window_frame(input int w);
+    return int'(window_file[3 * w + 1]);
+  endfunction
+
+  function automatic longint window_start(input int w);
+    return longint'(window_file[3 * w + 2]) + window_shift;
+  endfunction
+
+  function automatic longint window_end(input int w);
+    return longint'(window_file[3 * w + 3]) + window_shift;
+  endfunction
+
+  // data symbol that the frame sync takes at an edge of window w
+  function automatic int window_symbol(input int w, input longint cycle);
+    return 300 + int'((cycle - window_start(w)) * 600 / (window_end(w) - window_start(w)));
+  endfunction
+
+  // CTRL.test_input is set in the middle of an air frame and cleared while the frame sync writes
+  // data symbols 300 to 900 of a later one. The test frame must decode, and the frames after it must
+  // be whole air frames from the one after the clear on. Neither change is a drop, so tuser[3] is
+  // judged as in every stream.
+  task automatic test_input_switch();
+    string name;
+    bit ok;
+    logic [31:0] ctrl_value;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    logic [31:0] words[48];
+    int beats;
+    logic [7:0] user;
+    longint first_cycle;
+    longint last_cycle;
+    longint set_edge;
+    longint clear_edge;
+    int set_frame;
+    int clear_frame;
+    int w;
+    int found;
+    int wrong;
+    int best;
+    int previous;
+    int next;
+    int frames_before;
+    bit test_seen;
+
+    name = "stream_test_switch";
+    write(CTRL, 32'h0);
+    write(STATUS, 32'h700);
+    write(IRQ_STATUS, 32'hF);
+    u_sink.clear_received();
+    air_load(name, ok);
+    if (!ok)
+      return;
+    for (int i = 0; i < 64; i++)
+      window_file[i] = 32'hFFFF_FFFF;
+    $readmemh($sformatf("tests/cases/%s.windows", name), window_file);
+    window_count = 0;
+    while (3 * window_count + 3 < 64 && window_file[3 * window_count + 3] != 32'hFFFF_FFFF)
+      window_count++;
+    load_case("decoder_rate1_2_cap1", ok);
+    if (!ok || window_count < 4) begin
+      error($sformatf("%s: %0d windows of the frame sync", name, window_count));
+      return;
+    end
+    air_configure(1);
+    read(FRAMES_DROPPED, dropped);
+    ctrl_value = DEMOD_EN | DECODER_EN | TX_CARRIER_EN | TX_RANGE_EN;
+    air_start(ctrl_value);
+    window_shift = air_enable_edge + air_start_delay - longint'(window_file[0]);
+
+    // frame sync in lock and one frame sent
+    status = '0;
+    frames_before = u_sink.frames_received;
+    while (u_adc.running && !(status[3] && u_sink.frames_received > frames_before))
+      read(STATUS, status);
+
+    // test input on in the middle of the next air frame, then one whole test frame
+    w = 0;
+    while (w < window_count && (window_start(w) + window_end(w)) / 2 < clk_cycles + 100)
+      w++;
+    if (w == window_count) begin
+      error($sformatf("%s: no air frame left to set CTRL.test_input in", name));
+      return;
+    end
+    wait_until_cycle((window_start(w) + window_end(w)) / 2 - 40);
+    timed_write(CTRL, ctrl_value | TEST_INPUT, set_edge);
+    set_frame = window_frame(w);
+    send_words(0, CHANNEL_WORDS - 1);
+
+    // test input off near channel word 76 of the next air frame in reach
+    while (w < window_count && window_start(w) + (window_end(w) - window_start(w)) * 80 / 600 < clk_cycles + 100)
+      w++;
+    if (w == window_count) begin
+      error($sformatf("%s: no air frame left to clear CTRL.test_input in", name));
+      return;
+    end
+    wait_until_cycle(window_start(w) + (window_end(w) - window_start(w)) * 80 / 600 - 40);
+    timed_write(CTRL, ctrl_value, clear_edge);
+    clear_frame = window_frame(w);
+    if (clear_edge < window_start(w) || clear_edge > window_end(w))
+      error($sformatf("%s: CTRL.test_input cleared at edge %0d, outside data symbols 300 to 900 of air frame %0d (edges %0d to %0d)",
+                      name, clear_edge, clear_frame, window_start(w), window_end(w)));
+    $display("%s: CTRL.test_input set in air frame %0d and cleared at its data symbol %0d in air frame %0d",
+             name, set_frame, window_symbol(w, clear_edge), clear_frame);
+    air_wait();
+    check_clean_stream(name, dropped);
+
+    // air frames before the set in order, the test frame, then every air frame after the clear
+    test_seen = 1'b0;
+    previous = -1;
+    next = clear_frame + 1;
+    while (u_sink.frames_waiting() > 0) begin
+      u_sink.pop_frame(words, beats, user, first_cycle, last_cycle);
+      wrong = 0;
+      for (int i = 0; i < case_beats; i++)
+        wrong += $countones(words[i] ^ case_words[i]);
+      if (!test_seen && beats == case_beats && wrong == 0) begin
+        test_seen = 1'b1;
+        if (user[7:4] != 4'(case_iterations) || user[2] != case_parity || user[1])
+          error($sformatf("%s: test frame with tuser 0x%02h, expected 0x%02h", name, user, case_user()));
+        check_drop_flag(name, -1, user, first_cycle);
+        $display("%s: test frame out at cycle %0d, tuser 0x%02h", name, last_cycle, user);
+        continue;
+      end
+      found = -1;
+      best = 1 << 30;
+      for (int f = 0; f < air_frames && found < 0 && beats == air_beats; f++) begin
+        wrong = 0;
+        for (int i = 0; i < air_beats; i++)
+          wrong += $countones(words[i] ^ air_bits[f * air_beats + i]);
+        if (f == next && wrong < best)
+          best = wrong;
+        if (wrong == 0)
+          found = f;
+      end
+      if (!test_seen) begin
+        if (!user[2] || found <= previous || found >= set_frame)
+          error($sformatf("%s: frame ending at cycle %0d before the test frame is air frame %0d with tuser 0x%02h, expected one of air frames %0d to %0d",
+                          name, last_cycle, found, user, previous + 1, set_frame - 1));
+        previous = found;
+      end else begin
+        if (!user[2] || found != next)
+          error($sformatf("%s: frame ending at cycle %0d after the test frame has tuser 0x%02h and is air frame %0d, expected air frame %0d (%0d bits differ from it)",
+                          name, last_cycle, user, found, next, best));
+        next++;
+      end
+      check_drop_flag(name, found, user, first_cycle);
+      $display("%s: air frame %0d out at cycle %0d, tuser 0x%02h", name, found, last_cycle, user);
+    end
+    if (!test_seen)
+      error($sformatf("%s: the test frame did not come out", name));
+    if (next < air_frames)
+      error($sformatf("%s: %0d frames came out after the test frame, expected air frames %0d to %0d",
+                      name, next - clear_frame - 1, clear_frame + 1, air_frames - 1));
   endtask
 
   // the test input is not clamped, so an LLR of -32 written there is decoded as it stands
