@@ -176,7 +176,7 @@ def genie_soft_symbols(adc, channel, symbol_count):
     baseband = received * np.exp(-1j * phase)
     chips = signal_gen.pn_sequence(channel.pn_taps, channel.pn_length)
     chip_index = np.floor(n / channel.chip_samples - channel.code_offset_chips).astype(np.int64) % channel.pn_length
-    baseband -= 0.25 * channel.amplitude * (1 - 2.0 * chips[chip_index])
+    baseband -= channel.code_level * channel.amplitude * (1 - 2.0 * chips[chip_index])
 
     symbol_samples = signal_gen.SAMPLE_RATE / (signal_gen.SYMBOL_RATE * (1 + channel.symbol_rate_ppm * 1e-6))
     taps = np.arange(-48, 49)

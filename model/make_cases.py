@@ -31,9 +31,11 @@ SYNC_CTRL = 0x0000_0112
 
 # edges from the one that sets CTRL.demod_en to the one that takes the first sample. The errors
 # run starts its false marker stream 18 edges after it, which the testbench measures and holds to;
-# it starts the symbol lock stream 24 edges after it by waiting.
+# it starts the symbol lock stream 24 edges after it and the ranging code streams 40 edges after it
+# by waiting.
 START_DELAY = 18
 LOCK_START_DELAY = 24
+RANGE_START_DELAY = 40
 
 FRAME_SAMPLES = signal_gen.FRAME_SYMBOLS * signal_gen.SAMPLES_PER_SYMBOL
 ACQUISITION_SAMPLES = int(np.floor(FRAME_SAMPLES))
@@ -269,6 +271,48 @@ def symbol_lock_case(directory, name, channel, seed, symbol_count, sample_count)
     return changes
 
 
+def range_case(directory, name, sample_count, channel, seed):
+    """Air frames with or without the ranging code, whose chip 0 starts at the sample that the
+    edge setting CTRL.demod_en takes; the settings line gives the start delay, whether the code is
+    present, and its taps and length."""
+    rng = np.random.default_rng(seed)
+    frame_count = int(np.ceil(sample_count / FRAME_SAMPLES))
+    bits = [signal_gen.air_frame(ldpc_model.encode("1/2", random_info("1/2", rng)))
+            for _ in range(frame_count)]
+    adc_i, adc_q = signal_gen.samples(signal_gen.qpsk(np.concatenate(bits)), channel, sample_count)
+    lines = [f"{((int(i) & 0x3FF) << 10) | (int(q) & 0x3FF):05x}" for i, q in zip(adc_i, adc_q)]
+    write(directory, f"{name}.adc", lines)
+    settings = [RANGE_START_DELAY, int(channel.code_level > 0), channel.pn_taps, channel.pn_length]
+    write(directory, f"{name}.range", [f"{value:08x}" for value in settings])
+
+
+def range_specs():
+    """Uplinks for the code DLL at its reset settings: the code with data and no noise, and data
+    without the code at noise sigma 0 to 60, each carrier within 2 kHz of CARRIER_FREQ."""
+    early = -RANGE_START_DELAY / 64.0
+    return [
+        dict(name="range_tracking_0", samples=80000, seed=40,
+             channel=signal_gen.Channel(seed=40, noise_sigma=0.0, carrier_offset_hz=1500.0,
+                                        carrier_phase_rad=0.5, code_offset_chips=early)),
+        dict(name="range_tracking_1", samples=80000, seed=41,
+             channel=signal_gen.Channel(seed=41, noise_sigma=0.0, carrier_offset_hz=-1900.0,
+                                        carrier_phase_rad=2.2, timing_offset=0.7,
+                                        code_offset_chips=early)),
+        dict(name="range_absent_0", samples=90000, seed=42,
+             channel=signal_gen.Channel(seed=42, noise_sigma=0.0, carrier_offset_hz=800.0,
+                                        code_level=0.0)),
+        dict(name="range_absent_1", samples=90000, seed=43,
+             channel=signal_gen.Channel(seed=43, noise_sigma=60.0, carrier_offset_hz=-1400.0,
+                                        carrier_phase_rad=1.3, code_level=0.0)),
+    ]
+
+
+def range_cases(directory, summary):
+    for spec in range_specs():
+        range_case(directory, spec["name"], spec["samples"], spec["channel"], spec["seed"])
+        summary.append((spec["name"], spec["samples"], spec["channel"].noise_sigma))
+
+
 def frame_start(frame):
     return int(np.floor(frame * FRAME_SAMPLES))
 
@@ -349,6 +393,11 @@ def main():
     stream_cases(arguments.output, stream_summary)
     for name, cycles, esn0 in stream_summary:
         print(f"{name:34} {cycles} cycles, Es/N0 {esn0:.1f} dB")
+
+    range_summary = []
+    range_cases(arguments.output, range_summary)
+    for name, cycles, sigma in range_summary:
+        print(f"{name:34} {cycles} cycles, noise sigma {sigma:.0f}")
 
     # seed and noise picked so that the lock test passes its second window with little margin
     channel = signal_gen.Channel(noise_sigma=200.0, seed=52)

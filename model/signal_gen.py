@@ -88,6 +88,7 @@ class Channel:
     pn_length: int = 1023
     chip_samples: float = 64.0
     code_offset_chips: float = 0.3
+    code_level: float = 0.25
     dropouts: list = field(default_factory=list)
     seed: int = 1
 
@@ -118,7 +119,7 @@ def samples(symbols, channel, total_samples=None):
     chips = pn_sequence(channel.pn_taps, channel.pn_length)
     chip_index = np.floor(np.arange(total_samples) / channel.chip_samples
                           - channel.code_offset_chips).astype(np.int64) % channel.pn_length
-    baseband += 0.25 * channel.amplitude * (1 - 2.0 * chips[chip_index])
+    baseband += channel.code_level * channel.amplitude * (1 - 2.0 * chips[chip_index])
 
     # carrier offset and phase
     n = np.arange(total_samples)

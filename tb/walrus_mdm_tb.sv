@@ -1082,13 +1082,238 @@ module walrus_mdm_tb;
     $display("workload: %0d air frames decoded and equal to the air frames", air_decoded);
   endtask
 
+  // ranging code streams at the register settings of reset: start delay, code present, taps and
+  // length. tx_range_chip and tx_range_en are kept at every edge from the one that sets
+  // CTRL.demod_en, whose received sample is the first of chip 0.
+  localparam int RANGE_DEPTH = 1 << 17;
+
+  logic [31:0] range_file [0:3];
+  bit range_chip_trace [0:RANGE_DEPTH-1];
+  bit range_enable_trace [0:RANGE_DEPTH-1];
+  bit range_recording = 1'b0;
+  longint range_enable_edge = 0;
+  longint range_read_edges[$];
+  bit range_read_locked[$];
+
+  always @(posedge clk) begin
+    longint position;
+
+    position = clk_cycles - range_enable_edge;
+    if (range_recording && position >= 0 && position < RANGE_DEPTH) begin
+      range_chip_trace[position] = tx_range_chip;
+      range_enable_trace[position] = tx_range_en;
+    end
+  end
+
+  // STATUS every 1,000 cycles, with the edge whose register state it returns
+  task automatic range_poll();
+    logic [31:0] value;
+    bit failed;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+    longint next;
+
+    range_read_edges.delete();
+    range_read_locked.delete();
+    next = range_enable_edge + 1000;
+    while (u_adc.running) begin
+      wait_until_cycle(next);
+      u_apb.transfer(1'b0, STATUS, 32'h0, value, failed, aborted, setup_time, done_time);
+      if (failed || aborted)
+        error("STATUS read failed during a ranging code stream");
+      range_read_edges.push_back(cycle_at(setup_time + 3.0 * pclk_period) + 2 - range_enable_edge);
+      range_read_locked.push_back(value[1]);
+      next += 1000;
+    end
+  endtask
+
+  // With the code present, the DLL must lock within the first half of the stream and hold lock to
+  // its end. While locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a
+  // transition of the received code into the same chip, within 1/25 chip (2.5 samples at 64 a
+  // chip), and no received transition may go without one. Without the code, neither tx_range_en
+  // nor STATUS.code_locked may ever be set.
+  localparam int RANGE_LATENCY = 4;
+
+  task automatic range_case(input string name);
+    bit ok;
+    bit present;
+    int delay;
+    int length;
+    longint last;
+    longint lock_edge;
+    longint loss_edge;
+    longint first_locked_read;
+    longint first_unlocked_read;
+    int unlocked_reads;
+    int locked_edges;
+    longint chip;
+    longint boundary;
+    longint offset;
+    int lowest;
+    int highest;
+    int judged;
+    int wrong;
+    int missing;
+    longint first_wrong;
+    longint first_missing;
+    bit matched [longint];
+    bit steady;
+
+    pulse_core_reset(3.0, 4);
+    wait_pclk(30);
+    for (int i = 0; i < 4; i++)
+      range_file[i] = 32'hFFFF_FFFF;
+    $readmemh($sformatf("tests/cases/%s.range", name), range_file);
+    u_adc.load($sformatf("tests/cases/%s.adc", name));
+    if (range_file[3] == 32'hFFFF_FFFF || range_file[3] > 4096 || u_adc.length < 10000) begin
+      error($sformatf("%s is missing or short", name));
+      return;
+    end
+    delay = int'(range_file[0]);
+    present = range_file[1][0];
+    length = int'(range_file[3]);
+    make_range_code(range_file[2][23:0], length);
+    for (int i = 0; i < RANGE_DEPTH; i++) begin
+      range_chip_trace[i] = 1'b0;
+      range_enable_trace[i] = 1'b0;
+    end
+    u_sink.clear_received();
+
+    // the enable's request is raised away from a clk edge, so that its edge is known
+    range_enable_edge = clk_cycles + 1000000;
+    range_recording = 1'b1;
+    wait_pclk_phase(4, clk_period / 2.0);
+    start_delayed(name, DEMOD_EN | DECODER_EN | TX_CARRIER_EN | TX_RANGE_EN, delay, range_enable_edge, ok);
+    if (!ok) begin
+      range_recording = 1'b0;
+      return;
+    end
+    range_poll();
+    range_recording = 1'b0;
+    write(CTRL, 32'h0);
+    u_adc.stop();
+    u_sink.clear_received();
+    last = delay + u_adc.length;
+    if (last > RANGE_DEPTH)
+      last = RANGE_DEPTH;
+
+    lock_edge = -1;
+    loss_edge = -1;
+    for (longint e = 0; e < last; e++) begin
+      if (range_enable_trace[e] && lock_edge < 0)
+        lock_edge = e;
+      if (!range_enable_trace[e] && lock_edge >= 0 && loss_edge < 0)
+        loss_edge = e;
+    end
+
+    // STATUS.code_locked against tx_range_en where that holds still around the read
+    first_locked_read = -1;
+    unlocked_reads = 0;
+    first_unlocked_read = -1;
+    foreach (range_read_edges[r]) begin
+      if (range_read_edges[r] < 8 || range_read_edges[r] + 8 >= last)
+        continue;
+      steady = 1'b1;
+      for (longint e = range_read_edges[r] - 8; e <= range_read_edges[r] + 8; e++)
+        if (range_enable_trace[e] != range_enable_trace[range_read_edges[r]])
+          steady = 1'b0;
+      if (steady && range_read_locked[r] != range_enable_trace[range_read_edges[r]])
+        error($sformatf("%s: STATUS.code_locked %0d after edge %0d, with tx_range_en %0d around it",
+                        name, range_read_locked[r], range_read_edges[r], range_enable_trace[range_read_edges[r]]));
+      if (range_read_locked[r] && first_locked_read < 0)
+        first_locked_read = range_read_edges[r];
+      if (first_locked_read >= 0 && !range_read_locked[r]) begin
+        unlocked_reads++;
+        if (first_unlocked_read < 0)
+          first_unlocked_read = range_read_edges[r];
+      end
+    end
+    locked_edges = 0;
+    for (longint e = 0; e < last; e++)
+      locked_edges += int'(range_enable_trace[e]);
+
+    if (!present) begin
+      if (first_locked_read >= 0 || lock_edge >= 0)
+        error($sformatf("%s: without a ranging code, STATUS.code_locked set after edge %0d and tx_range_en high for %0d of %0d edges from edge %0d",
+                        name, first_locked_read, locked_edges, last, lock_edge));
+      $display("%s: tx_range_en high for %0d of %0d edges without the ranging code", name, locked_edges, last);
+      return;
+    end
+    if (unlocked_reads > 0)
+      error($sformatf("%s: STATUS.code_locked clear at %0d reads from edge %0d on, once set after edge %0d",
+                      name, unlocked_reads, first_unlocked_read, first_locked_read));
+    if (lock_edge < 0 || lock_edge > last / 2 || first_locked_read < 0) begin
+      error($sformatf("%s: tx_range_en high from edge %0d and STATUS.code_locked from edge %0d, expected both within %0d edges",
+                      name, lock_edge, first_locked_read, last / 2));
+      return;
+    end
+    if (loss_edge >= 0) begin
+      error($sformatf("%s: tx_range_en fell at edge %0d, locked from edge %0d, and was high for %0d of %0d edges",
+                      name, loss_edge, lock_edge, locked_edges, last));
+      last = loss_edge;
+    end
+
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    judged = 0;
+    wrong = 0;
+    first_wrong = -1;
+    for (longint e = lock_edge + 1; e < last; e++) begin
+      if (range_chip_trace[e] == range_chip_trace[e - 1])
+        continue;
+      boundary = (e - RANGE_LATENCY + 32) / 64;
+      offset = e - 64 * boundary;
+      chip = boundary % length;
+      if (range_code[chip] == range_code[(chip + length - 1) % length] || range_chip_trace[e] != range_code[chip]) begin
+        wrong++;
+        if (first_wrong < 0)
+          first_wrong = e;
+        continue;
+      end
+      matched[boundary] = 1'b1;
+      judged++;
+      if (offset < lowest)
+        lowest = int'(offset);
+      if (offset > highest)
+        highest = int'(offset);
+    end
+    missing = 0;
+    first_missing = -1;
+    for (longint b = (lock_edge + 96) / 64; 64 * b + 32 < last; b++) begin
+      chip = b % length;
+      if (range_code[chip] != range_code[(chip + length - 1) % length] && !matched.exists(b)) begin
+        missing++;
+        if (first_missing < 0)
+          first_missing = 64 * b;
+      end
+    end
+    if (judged > 0)
+      $display("%s: code locked from edge %0d (STATUS from edge %0d), %0d transitions of tx_range_chip at %0d to %0d edges after the received code's",
+               name, lock_edge, first_locked_read, judged, lowest, highest);
+    if (wrong > 0)
+      error($sformatf("%s: %0d transitions of tx_range_chip match no received transition, the first at edge %0d",
+                      name, wrong, first_wrong));
+    if (missing > 0)
+      error($sformatf("%s: %0d transitions of the received code have none of tx_range_chip, the first at edge %0d",
+                      name, missing, first_missing));
+    if (judged > 0 && (2 * (highest - RANGE_LATENCY) > 5 || 2 * (RANGE_LATENCY - lowest) > 5))
+      error($sformatf("%s: tx_range_chip follows the received code at %0d to %0d edges, more than 1/25 chip from %0d",
+                      name, lowest, highest, RANGE_LATENCY));
+  endtask
+
   // turnaround: odd frequency words at a ratio of 1.5 lose half an LSB a cycle unless the whole
-  // product is kept, and the others check the sign and an uneven ratio
+  // product is kept, and the others check the sign and an uneven ratio; then the code DLL on the
+  // air format with and without the ranging code
   task automatic run_turnaround();
     check_transmit_phase(32'h0016_3789, 32'h6000_0000, 32'h0, 4096);
     check_transmit_phase(32'hFFE9_C877, 32'h6000_0000, 32'h0, 4096);
     check_transmit_phase(32'h7FFF_FFFF, 32'h6000_0000, 32'h0, 4096);
     check_transmit_phase(32'hFFE9_C879, 32'h457F_AF2A, 32'h0, 4096);
+    range_case("range_tracking_0");
+    range_case("range_tracking_1");
+    range_case("range_absent_0");
+    range_case("range_absent_1");
   endtask
 
   // early_stop: in the last iteration of these frames every row reads with even parity, but a later
@@ -1669,7 +1894,9 @@ module walrus_mdm_tb;
     lock_reads++;
   endtask
 
-  task automatic symbol_lock_margin(input string name);
+  // the first sample is taken a fixed number of edges after demod_en, whatever the clock phase
+  task automatic start_delayed(input string name, input logic [31:0] ctrl_value, input int delay,
+                               output longint enable_edge, output bit ok);
     logic [31:0] unused;
     bit failed;
     bit aborted;
@@ -1677,6 +1904,24 @@ module walrus_mdm_tb;
     realtime done_time;
     realtime request_time;
     longint start_edge;
+
+    u_apb.transfer(1'b1, CTRL, ctrl_value, unused, failed, aborted, setup_time, done_time);
+    request_time = setup_time + 3.0 * pclk_period;
+    enable_edge = cycle_at(request_time) + 3;
+    start_edge = enable_edge + delay - 2;
+    ok = !(failed || aborted || cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2)
+           || cycle_at($realtime) > start_edge);
+    if (!ok) begin
+      error($sformatf("%s: the stream cannot start %0d edges after CTRL.demod_en", name, delay));
+      return;
+    end
+    while (cycle_at($realtime) < start_edge)
+      @(negedge clk);
+    u_adc.start();
+  endtask
+
+  task automatic symbol_lock_margin(input string name);
+    bit ok;
 
     write(CTRL, 32'h0);
     for (int i = 0; i < 14; i++)
@@ -1694,20 +1939,9 @@ module walrus_mdm_tb;
       return;
     end
     air_configure(10);
-
-    // the first sample is taken a fixed number of edges after demod_en, whatever the clock phase
-    u_apb.transfer(1'b1, CTRL, DEMOD_EN, unused, failed, aborted, setup_time, done_time);
-    request_time = setup_time + 3.0 * pclk_period;
-    lock_enable_edge = cycle_at(request_time) + 3;
-    start_edge = lock_enable_edge + longint'(lock_file[0]) - 2;
-    if (failed || aborted || cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2)
-        || cycle_at($realtime) > start_edge) begin
-      error($sformatf("%s: the stream cannot start %0d edges after CTRL.demod_en", name, lock_file[0]));
+    start_delayed(name, DEMOD_EN, int'(lock_file[0]), lock_enable_edge, ok);
+    if (!ok)
       return;
-    end
-    while (cycle_at($realtime) < start_edge)
-      @(negedge clk);
-    u_adc.start();
 
     lock_reads = 0;
     while (u_adc.running)
