@@ -31,9 +31,11 @@ SYNC_CTRL = 0x0000_0112
 
 # edges from the one that sets CTRL.demod_en to the one that takes the first sample. The errors
 # run starts its false marker stream 18 edges after it, which the testbench measures and holds to;
-# it starts the symbol lock stream 24 edges after it by waiting.
+# it starts the symbol lock stream 24 edges after it and the ranging code streams 40 edges after it
+# by waiting.
 START_DELAY = 18
 LOCK_START_DELAY = 24
+RANGE_START_DELAY = 40
 
 FRAME_SAMPLES = signal_gen.FRAME_SYMBOLS * signal_gen.SAMPLES_PER_SYMBOL
 ACQUISITION_SAMPLES = int(np.floor(FRAME_SAMPLES))
@@ -139,6 +141,15 @@ def decoder_cases(directory, summary):
         llr = channel_llr(codeword, 4.0, rate, 3.0, rng)
         decoder_case(directory, f"decoder_{label}_coarse", rate, llr, 10, True, summary)
 
+    # test input at +8 and -8 with one LLR of word 7 at -32, which only the test input can give;
+    # the bit under it is 0, so the decoder must also overturn it
+    rng = np.random.default_rng(104)
+    codeword = ldpc_model.encode("1/2", random_info("1/2", rng))
+    llr = 8 * (1 - 2 * codeword.astype(np.int64))
+    position = 70 + int(np.flatnonzero(codeword[70:80] == 0)[0])
+    llr[position] = -32
+    decoder_case(directory, "decoder_rate1_2_unclamped", "1/2", llr, 10, False, summary)
+
 
 # converter streams
 
@@ -159,8 +170,45 @@ def failed_frame(directory, name, rate, adc_i, adc_q):
     write(directory, f"{name}.fail", [f"{START_DELAY:08x}", f"{status:08x}"] + beats(result.info))
 
 
+def data_windows(directory, name, rate, adc_i, adc_q, information):
+    """Edges at which the frame sync takes data symbols 300 and 900 of each air frame in lock.
+
+    Every frame that the chain commits must decode at an iteration cap of 1 with early stop off,
+    and the frames must be consecutive air frames.
+    """
+    windows = []
+    position = [0]
+
+    def watch(cycle, state):
+        if state.sync_state == demod_model.LOCKED and state.symbol_index != position[0]:
+            if state.symbol_index == 301:
+                windows.append([cycle])
+            elif state.symbol_index == 901 and windows and len(windows[-1]) == 1:
+                windows[-1].append(cycle)
+        position[0] = state.symbol_index
+
+    samples = [(int(i) & 0x3FF, int(q) & 0x3FF) for i, q in zip(adc_i, adc_q)]
+    frames = demod_model.committed_frames(
+        demod_model.run(chain_settings(), samples, START_DELAY, trace=watch))
+    found = []
+    for words in frames:
+        result = ldpc_model.decode(rate, demod_model.unpack(words), 1, early_stop=False)
+        match = [f for f, info in enumerate(information) if np.array_equal(result.info, info)]
+        if not result.parity_ok or not match:
+            raise RuntimeError(f"a frame of {name} does not decode in one iteration")
+        found.append(match[0])
+    if found != list(range(found[0], len(information))):
+        raise RuntimeError(f"{name} commits air frames {found}")
+
+    lines = [f"{START_DELAY:08x}"]
+    for start, end in (window for window in windows if len(window) == 2):
+        frame = int((start - START_DELAY) // FRAME_SAMPLES)
+        lines += [f"{frame:08x}", f"{start:08x}", f"{end:08x}"]
+    write(directory, f"{name}.windows", lines)
+
+
 def stream_case(directory, name, rate, frame_count, channel, seed, must_decode,
-                marker_errors=None, false_marker=None, fail_output=False):
+                marker_errors=None, false_marker=None, fail_output=False, windows=False):
     """Frames back to back; marker_errors maps frame to flipped marker bits,
     false_marker maps frame to the coded-bit offset that carries a copy of the marker."""
     rng = np.random.default_rng(seed)
@@ -189,6 +237,8 @@ def stream_case(directory, name, rate, frame_count, channel, seed, must_decode,
     write(directory, f"{name}.cfg", [f"{value:08x}" for value in config])
     if fail_output:
         failed_frame(directory, name, rate, adc_i, adc_q)
+    if windows:
+        data_windows(directory, name, rate, adc_i, adc_q, information)
     return len(lines), signal_gen.esn0_db(channel)
 
 
@@ -219,6 +269,48 @@ def symbol_lock_case(directory, name, channel, seed, symbol_count, sample_count)
         raise RuntimeError(f"{name} never reaches symbol lock")
     write(directory, f"{name}.lock", [f"{value:08x}" for value in [LOCK_START_DELAY] + changes])
     return changes
+
+
+def range_case(directory, name, sample_count, channel, seed):
+    """Air frames with or without the ranging code, whose chip 0 starts at the sample that the
+    edge setting CTRL.demod_en takes; the settings line gives the start delay, whether the code is
+    present, and its taps and length."""
+    rng = np.random.default_rng(seed)
+    frame_count = int(np.ceil(sample_count / FRAME_SAMPLES))
+    bits = [signal_gen.air_frame(ldpc_model.encode("1/2", random_info("1/2", rng)))
+            for _ in range(frame_count)]
+    adc_i, adc_q = signal_gen.samples(signal_gen.qpsk(np.concatenate(bits)), channel, sample_count)
+    lines = [f"{((int(i) & 0x3FF) << 10) | (int(q) & 0x3FF):05x}" for i, q in zip(adc_i, adc_q)]
+    write(directory, f"{name}.adc", lines)
+    settings = [RANGE_START_DELAY, int(channel.code_level > 0), channel.pn_taps, channel.pn_length]
+    write(directory, f"{name}.range", [f"{value:08x}" for value in settings])
+
+
+def range_specs():
+    """Uplinks for the code DLL at its reset settings: the code with data and no noise, and data
+    without the code at noise sigma 0 to 60, each carrier within 2 kHz of CARRIER_FREQ."""
+    early = -RANGE_START_DELAY / 64.0
+    return [
+        dict(name="range_tracking_0", samples=80000, seed=40,
+             channel=signal_gen.Channel(seed=40, noise_sigma=0.0, carrier_offset_hz=1500.0,
+                                        carrier_phase_rad=0.5, code_offset_chips=early)),
+        dict(name="range_tracking_1", samples=80000, seed=41,
+             channel=signal_gen.Channel(seed=41, noise_sigma=0.0, carrier_offset_hz=-1900.0,
+                                        carrier_phase_rad=2.2, timing_offset=0.7,
+                                        code_offset_chips=early)),
+        dict(name="range_absent_0", samples=90000, seed=42,
+             channel=signal_gen.Channel(seed=42, noise_sigma=0.0, carrier_offset_hz=800.0,
+                                        code_level=0.0)),
+        dict(name="range_absent_1", samples=90000, seed=43,
+             channel=signal_gen.Channel(seed=43, noise_sigma=60.0, carrier_offset_hz=-1400.0,
+                                        carrier_phase_rad=1.3, code_level=0.0)),
+    ]
+
+
+def range_cases(directory, summary):
+    for spec in range_specs():
+        range_case(directory, spec["name"], spec["samples"], spec["channel"], spec["seed"])
+        summary.append((spec["name"], spec["samples"], spec["channel"].noise_sigma))
 
 
 def frame_start(frame):
@@ -267,6 +359,12 @@ def stream_specs():
                       channel=signal_gen.Channel(seed=32, dropouts=[(dropout, dropout + 2000)],
                                                  **moderate),
                       must_decode=[False, False, False, False, True, True]))
+
+    # low noise, so that every frame decodes in one iteration while CTRL.test_input is set and
+    # cleared with the frame sync in lock
+    specs.append(dict(name="stream_test_switch", rate="1/2", count=8, seed=33,
+                      channel=signal_gen.Channel(seed=33, noise_sigma=30.0),
+                      must_decode=after_acquisition(8), windows=True))
     return specs
 
 
@@ -275,7 +373,7 @@ def stream_cases(directory, summary):
         cycles, esn0 = stream_case(directory, spec["name"], spec["rate"], spec["count"],
                                    spec["channel"], spec["seed"], spec["must_decode"],
                                    spec.get("marker_errors"), spec.get("false_marker"),
-                                   spec.get("fail_output", False))
+                                   spec.get("fail_output", False), spec.get("windows", False))
         summary.append((spec["name"], cycles, esn0))
 
 
@@ -295,6 +393,11 @@ def main():
     stream_cases(arguments.output, stream_summary)
     for name, cycles, esn0 in stream_summary:
         print(f"{name:34} {cycles} cycles, Es/N0 {esn0:.1f} dB")
+
+    range_summary = []
+    range_cases(arguments.output, range_summary)
+    for name, cycles, sigma in range_summary:
+        print(f"{name:34} {cycles} cycles, noise sigma {sigma:.0f}")
 
     # seed and noise picked so that the lock test passes its second window with little margin
     channel = signal_gen.Channel(noise_sigma=200.0, seed=52)

@@ -612,6 +612,8 @@ module walrus_mdm_tb;
   // the stream starts as the write that sets demod_en completes. The bridge raises its request at the
   // third pclk edge after the setup edge and the core takes the write at the third clk edge after
   // that, so the start delay is counted from there to the edge that takes the first sample.
+  longint air_enable_edge = -1;
+
   task automatic air_start(input logic [31:0] ctrl_value);
     logic [31:0] unused;
     bit failed;
@@ -633,6 +635,7 @@ module walrus_mdm_tb;
 
     request_time = setup_time + 3.0 * pclk_period;
     enable_edge = cycle_at(request_time) + 3;
+    air_enable_edge = enable_edge;
     air_start_delay = int'(cycle_at($realtime) + 2 - enable_edge);
     if (cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2))
       air_start_delay = -1;
@@ -1079,13 +1082,238 @@ module walrus_mdm_tb;
     $display("workload: %0d air frames decoded and equal to the air frames", air_decoded);
   endtask
 
+  // ranging code streams at the register settings of reset: start delay, code present, taps and
+  // length. tx_range_chip and tx_range_en are kept at every edge from the one that sets
+  // CTRL.demod_en, whose received sample is the first of chip 0.
+  localparam int RANGE_DEPTH = 1 << 17;
+
+  logic [31:0] range_file [0:3];
+  bit range_chip_trace [0:RANGE_DEPTH-1];
+  bit range_enable_trace [0:RANGE_DEPTH-1];
+  bit range_recording = 1'b0;
+  longint range_enable_edge = 0;
+  longint range_read_edges[$];
+  bit range_read_locked[$];
+
+  always @(posedge clk) begin
+    longint position;
+
+    position = clk_cycles - range_enable_edge;
+    if (range_recording && position >= 0 && position < RANGE_DEPTH) begin
+      range_chip_trace[position] = tx_range_chip;
+      range_enable_trace[position] = tx_range_en;
+    end
+  end
+
+  // STATUS every 1,000 cycles, with the edge whose register state it returns
+  task automatic range_poll();
+    logic [31:0] value;
+    bit failed;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+    longint next;
+
+    range_read_edges.delete();
+    range_read_locked.delete();
+    next = range_enable_edge + 1000;
+    while (u_adc.running) begin
+      wait_until_cycle(next);
+      u_apb.transfer(1'b0, STATUS, 32'h0, value, failed, aborted, setup_time, done_time);
+      if (failed || aborted)
+        error("STATUS read failed during a ranging code stream");
+      range_read_edges.push_back(cycle_at(setup_time + 3.0 * pclk_period) + 2 - range_enable_edge);
+      range_read_locked.push_back(value[1]);
+      next += 1000;
+    end
+  endtask
+
+  // With the code present, the DLL must lock within the first half of the stream and hold lock to
+  // its end. While locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a
+  // transition of the received code into the same chip, within 1/25 chip (2.5 samples at 64 a
+  // chip), and no received transition may go without one. Without the code, neither tx_range_en
+  // nor STATUS.code_locked may ever be set.
+  localparam int RANGE_LATENCY = 4;
+
+  task automatic range_case(input string name);
+    bit ok;
+    bit present;
+    int delay;
+    int length;
+    longint last;
+    longint lock_edge;
+    longint loss_edge;
+    longint first_locked_read;
+    longint first_unlocked_read;
+    int unlocked_reads;
+    int locked_edges;
+    longint chip;
+    longint boundary;
+    longint offset;
+    int lowest;
+    int highest;
+    int judged;
+    int wrong;
+    int missing;
+    longint first_wrong;
+    longint first_missing;
+    bit matched [longint];
+    bit steady;
+
+    pulse_core_reset(3.0, 4);
+    wait_pclk(30);
+    for (int i = 0; i < 4; i++)
+      range_file[i] = 32'hFFFF_FFFF;
+    $readmemh($sformatf("tests/cases/%s.range", name), range_file);
+    u_adc.load($sformatf("tests/cases/%s.adc", name));
+    if (range_file[3] == 32'hFFFF_FFFF || range_file[3] > 4096 || u_adc.length < 10000) begin
+      error($sformatf("%s is missing or short", name));
+      return;
+    end
+    delay = int'(range_file[0]);
+    present = range_file[1][0];
+    length = int'(range_file[3]);
+    make_range_code(range_file[2][23:0], length);
+    for (int i = 0; i < RANGE_DEPTH; i++) begin
+      range_chip_trace[i] = 1'b0;
+      range_enable_trace[i] = 1'b0;
+    end
+    u_sink.clear_received();
+
+    // the enable's request is raised away from a clk edge, so that its edge is known
+    range_enable_edge = clk_cycles + 1000000;
+    range_recording = 1'b1;
+    wait_pclk_phase(4, clk_period / 2.0);
+    start_delayed(name, DEMOD_EN | DECODER_EN | TX_CARRIER_EN | TX_RANGE_EN, delay, range_enable_edge, ok);
+    if (!ok) begin
+      range_recording = 1'b0;
+      return;
+    end
+    range_poll();
+    range_recording = 1'b0;
+    write(CTRL, 32'h0);
+    u_adc.stop();
+    u_sink.clear_received();
+    last = delay + u_adc.length;
+    if (last > RANGE_DEPTH)
+      last = RANGE_DEPTH;
+
+    lock_edge = -1;
+    loss_edge = -1;
+    for (longint e = 0; e < last; e++) begin
+      if (range_enable_trace[e] && lock_edge < 0)
+        lock_edge = e;
+      if (!range_enable_trace[e] && lock_edge >= 0 && loss_edge < 0)
+        loss_edge = e;
+    end
+
+    // STATUS.code_locked against tx_range_en where that holds still around the read
+    first_locked_read = -1;
+    unlocked_reads = 0;
+    first_unlocked_read = -1;
+    foreach (range_read_edges[r]) begin
+      if (range_read_edges[r] < 8 || range_read_edges[r] + 8 >= last)
+        continue;
+      steady = 1'b1;
+      for (longint e = range_read_edges[r] - 8; e <= range_read_edges[r] + 8; e++)
+        if (range_enable_trace[e] != range_enable_trace[range_read_edges[r]])
+          steady = 1'b0;
+      if (steady && range_read_locked[r] != range_enable_trace[range_read_edges[r]])
+        error($sformatf("%s: STATUS.code_locked %0d after edge %0d, with tx_range_en %0d around it",
+                        name, range_read_locked[r], range_read_edges[r], range_enable_trace[range_read_edges[r]]));
+      if (range_read_locked[r] && first_locked_read < 0)
+        first_locked_read = range_read_edges[r];
+      if (first_locked_read >= 0 && !range_read_locked[r]) begin
+        unlocked_reads++;
+        if (first_unlocked_read < 0)
+          first_unlocked_read = range_read_edges[r];
+      end
+    end
+    locked_edges = 0;
+    for (longint e = 0; e < last; e++)
+      locked_edges += int'(range_enable_trace[e]);
+
+    if (!present) begin
+      if (first_locked_read >= 0 || lock_edge >= 0)
+        error($sformatf("%s: without a ranging code, STATUS.code_locked set after edge %0d and tx_range_en high for %0d of %0d edges from edge %0d",
+                        name, first_locked_read, locked_edges, last, lock_edge));
+      $display("%s: tx_range_en high for %0d of %0d edges without the ranging code", name, locked_edges, last);
+      return;
+    end
+    if (unlocked_reads > 0)
+      error($sformatf("%s: STATUS.code_locked clear at %0d reads from edge %0d on, once set after edge %0d",
+                      name, unlocked_reads, first_unlocked_read, first_locked_read));
+    if (lock_edge < 0 || lock_edge > last / 2 || first_locked_read < 0) begin
+      error($sformatf("%s: tx_range_en high from edge %0d and STATUS.code_locked from edge %0d, expected both within %0d edges",
+                      name, lock_edge, first_locked_read, last / 2));
+      return;
+    end
+    if (loss_edge >= 0) begin
+      error($sformatf("%s: tx_range_en fell at edge %0d, locked from edge %0d, and was high for %0d of %0d edges",
+                      name, loss_edge, lock_edge, locked_edges, last));
+      last = loss_edge;
+    end
+
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    judged = 0;
+    wrong = 0;
+    first_wrong = -1;
+    for (longint e = lock_edge + 1; e < last; e++) begin
+      if (range_chip_trace[e] == range_chip_trace[e - 1])
+        continue;
+      boundary = (e - RANGE_LATENCY + 32) / 64;
+      offset = e - 64 * boundary;
+      chip = boundary % length;
+      if (range_code[chip] == range_code[(chip + length - 1) % length] || range_chip_trace[e] != range_code[chip]) begin
+        wrong++;
+        if (first_wrong < 0)
+          first_wrong = e;
+        continue;
+      end
+      matched[boundary] = 1'b1;
+      judged++;
+      if (offset < lowest)
+        lowest = int'(offset);
+      if (offset > highest)
+        highest = int'(offset);
+    end
+    missing = 0;
+    first_missing = -1;
+    for (longint b = (lock_edge + 96) / 64; 64 * b + 32 < last; b++) begin
+      chip = b % length;
+      if (range_code[chip] != range_code[(chip + length - 1) % length] && !matched.exists(b)) begin
+        missing++;
+        if (first_missing < 0)
+          first_missing = 64 * b;
+      end
+    end
+    if (judged > 0)
+      $display("%s: code locked from edge %0d (STATUS from edge %0d), %0d transitions of tx_range_chip at %0d to %0d edges after the received code's",
+               name, lock_edge, first_locked_read, judged, lowest, highest);
+    if (wrong > 0)
+      error($sformatf("%s: %0d transitions of tx_range_chip match no received transition, the first at edge %0d",
+                      name, wrong, first_wrong));
+    if (missing > 0)
+      error($sformatf("%s: %0d transitions of the received code have none of tx_range_chip, the first at edge %0d",
+                      name, missing, first_missing));
+    if (judged > 0 && (2 * (highest - RANGE_LATENCY) > 5 || 2 * (RANGE_LATENCY - lowest) > 5))
+      error($sformatf("%s: tx_range_chip follows the received code at %0d to %0d edges, more than 1/25 chip from %0d",
+                      name, lowest, highest, RANGE_LATENCY));
+  endtask
+
   // turnaround: odd frequency words at a ratio of 1.5 lose half an LSB a cycle unless the whole
-  // product is kept, and the others check the sign and an uneven ratio
+  // product is kept, and the others check the sign and an uneven ratio; then the code DLL on the
+  // air format with and without the ranging code
   task automatic run_turnaround();
     check_transmit_phase(32'h0016_3789, 32'h6000_0000, 32'h0, 4096);
     check_transmit_phase(32'hFFE9_C877, 32'h6000_0000, 32'h0, 4096);
     check_transmit_phase(32'h7FFF_FFFF, 32'h6000_0000, 32'h0, 4096);
     check_transmit_phase(32'hFFE9_C879, 32'h457F_AF2A, 32'h0, 4096);
+    range_case("range_tracking_0");
+    range_case("range_tracking_1");
+    range_case("range_absent_0");
+    range_case("range_absent_1");
   endtask
 
   // early_stop: in the last iteration of these frames every row reads with even parity, but a later
@@ -1164,7 +1392,8 @@ module walrus_mdm_tb;
   endtask
 
   // stream: output stalls of 1,700 to 2,400 cycles in a continuous stream, and
-  // one of 9,000, still short of the stall that fills both channel buffer slots
+  // one of 9,000, still short of the stall that fills both channel buffer slots;
+  // then CTRL.test_input switched on and off while the frame sync is in lock
   task automatic run_stream();
     bit ok;
     int stalls[4];
@@ -1189,9 +1418,217 @@ module walrus_mdm_tb;
     check_clean_stream("stream", 32'h0);
     check(IRQ_STATUS, 32'h4, 32'h0, "stream overflow interrupt");
     $display("stream: %0d air frames decoded and equal to the air frames", air_decoded);
+    test_input_switch();
   endtask
 
-  // clipped: high-level streams locking at each of the four phase ambiguities
+  // a write and the clk edge at which the core executes it, the third after the request's pclk edge
+  task automatic timed_write(input logic [11:0] address, input logic [31:0] value, output longint core_edge);
+    logic [31:0] unused;
+    bit failed;
+    bit aborted;
+    realtime setup_time;
+    realtime done_time;
+
+    u_apb.transfer(1'b1, address, value, unused, failed, aborted, setup_time, done_time);
+    if (failed || aborted)
+      error($sformatf("write 0x%08h to 0x%03h ended with pslverr %0d, aborted %0d", value, address, failed, aborted));
+    core_edge = cycle_at(setup_time + 3.0 * pclk_period) + 3;
+  endtask
+
+  task automatic wait_until_cycle(input longint cycle);
+    while (clk_cycles < cycle)
+      @(posedge clk);
+  endtask
+
+  // edges after CTRL.demod_en at which the frame sync takes data symbols 300 and 900 of each air
+  // frame in lock, as air frame, first edge and last edge; the first line is the start delay that
+  // they were made for
+  logic [31:0] window_file [0:63];
+  int window_count = 0;
+  longint window_shift = 0;
+
+  function automatic int window_frame(input int w);
+    return int'(window_file[3 * w + 1]);
+  endfunction
+
+  function automatic longint window_start(input int w);
+    return longint'(window_file[3 * w + 2]) + window_shift;
+  endfunction
+
+  function automatic longint window_end(input int w);
+    return longint'(window_file[3 * w + 3]) + window_shift;
+  endfunction
+
+  // data symbol that the frame sync takes at an edge of window w
+  function automatic int window_symbol(input int w, input longint cycle);
+    return 300 + int'((cycle - window_start(w)) * 600 / (window_end(w) - window_start(w)));
+  endfunction
+
+  // CTRL.test_input is set in the middle of an air frame and cleared while the frame sync writes
+  // data symbols 300 to 900 of a later one. The test frame must decode, and the frames after it must
+  // be whole air frames from the one after the clear on. Neither change is a drop, so tuser[3] is
+  // judged as in every stream.
+  task automatic test_input_switch();
+    string name;
+    bit ok;
+    logic [31:0] ctrl_value;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    logic [31:0] words[48];
+    int beats;
+    logic [7:0] user;
+    longint first_cycle;
+    longint last_cycle;
+    longint set_edge;
+    longint clear_edge;
+    int set_frame;
+    int clear_frame;
+    int w;
+    int found;
+    int wrong;
+    int best;
+    int previous;
+    int next;
+    int frames_before;
+    bit test_seen;
+
+    name = "stream_test_switch";
+    write(CTRL, 32'h0);
+    write(STATUS, 32'h700);
+    write(IRQ_STATUS, 32'hF);
+    u_sink.clear_received();
+    air_load(name, ok);
+    if (!ok)
+      return;
+    for (int i = 0; i < 64; i++)
+      window_file[i] = 32'hFFFF_FFFF;
+    $readmemh($sformatf("tests/cases/%s.windows", name), window_file);
+    window_count = 0;
+    while (3 * window_count + 3 < 64 && window_file[3 * window_count + 3] != 32'hFFFF_FFFF)
+      window_count++;
+    load_case("decoder_rate1_2_cap1", ok);
+    if (!ok || window_count < 4) begin
+      error($sformatf("%s: %0d windows of the frame sync", name, window_count));
+      return;
+    end
+    air_configure(1);
+    read(FRAMES_DROPPED, dropped);
+    ctrl_value = DEMOD_EN | DECODER_EN | TX_CARRIER_EN | TX_RANGE_EN;
+    air_start(ctrl_value);
+    window_shift = air_enable_edge + air_start_delay - longint'(window_file[0]);
+
+    // frame sync in lock and one frame sent
+    status = '0;
+    frames_before = u_sink.frames_received;
+    while (u_adc.running && !(status[3] && u_sink.frames_received > frames_before))
+      read(STATUS, status);
+
+    // test input on in the middle of the next air frame, then one whole test frame
+    w = 0;
+    while (w < window_count && (window_start(w) + window_end(w)) / 2 < clk_cycles + 100)
+      w++;
+    if (w == window_count) begin
+      error($sformatf("%s: no air frame left to set CTRL.test_input in", name));
+      return;
+    end
+    wait_until_cycle((window_start(w) + window_end(w)) / 2 - 40);
+    timed_write(CTRL, ctrl_value | TEST_INPUT, set_edge);
+    set_frame = window_frame(w);
+    send_words(0, CHANNEL_WORDS - 1);
+
+    // test input off near channel word 76 of the next air frame in reach
+    while (w < window_count && window_start(w) + (window_end(w) - window_start(w)) * 80 / 600 < clk_cycles + 100)
+      w++;
+    if (w == window_count) begin
+      error($sformatf("%s: no air frame left to clear CTRL.test_input in", name));
+      return;
+    end
+    wait_until_cycle(window_start(w) + (window_end(w) - window_start(w)) * 80 / 600 - 40);
+    timed_write(CTRL, ctrl_value, clear_edge);
+    clear_frame = window_frame(w);
+    if (clear_edge < window_start(w) || clear_edge > window_end(w))
+      error($sformatf("%s: CTRL.test_input cleared at edge %0d, outside data symbols 300 to 900 of air frame %0d (edges %0d to %0d)",
+                      name, clear_edge, clear_frame, window_start(w), window_end(w)));
+    $display("%s: CTRL.test_input set in air frame %0d and cleared at its data symbol %0d in air frame %0d",
+             name, set_frame, window_symbol(w, clear_edge), clear_frame);
+    air_wait();
+    check_clean_stream(name, dropped);
+
+    // air frames before the set in order, the test frame, then every air frame after the clear
+    test_seen = 1'b0;
+    previous = -1;
+    next = clear_frame + 1;
+    while (u_sink.frames_waiting() > 0) begin
+      u_sink.pop_frame(words, beats, user, first_cycle, last_cycle);
+      wrong = 0;
+      for (int i = 0; i < case_beats; i++)
+        wrong += $countones(words[i] ^ case_words[i]);
+      if (!test_seen && beats == case_beats && wrong == 0) begin
+        test_seen = 1'b1;
+        if (user[7:4] != 4'(case_iterations) || user[2] != case_parity || user[1])
+          error($sformatf("%s: test frame with tuser 0x%02h, expected 0x%02h", name, user, case_user()));
+        check_drop_flag(name, -1, user, first_cycle);
+        $display("%s: test frame out at cycle %0d, tuser 0x%02h", name, last_cycle, user);
+        continue;
+      end
+      found = -1;
+      best = 1 << 30;
+      for (int f = 0; f < air_frames && found < 0 && beats == air_beats; f++) begin
+        wrong = 0;
+        for (int i = 0; i < air_beats; i++)
+          wrong += $countones(words[i] ^ air_bits[f * air_beats + i]);
+        if (f == next && wrong < best)
+          best = wrong;
+        if (wrong == 0)
+          found = f;
+      end
+      if (!test_seen) begin
+        if (!user[2] || found <= previous || found >= set_frame)
+          error($sformatf("%s: frame ending at cycle %0d before the test frame is air frame %0d with tuser 0x%02h, expected one of air frames %0d to %0d",
+                          name, last_cycle, found, user, previous + 1, set_frame - 1));
+        previous = found;
+      end else begin
+        if (!user[2] || found != next)
+          error($sformatf("%s: frame ending at cycle %0d after the test frame has tuser 0x%02h and is air frame %0d, expected air frame %0d (%0d bits differ from it)",
+                          name, last_cycle, user, found, next, best));
+        next++;
+      end
+      check_drop_flag(name, found, user, first_cycle);
+      $display("%s: air frame %0d out at cycle %0d, tuser 0x%02h", name, found, last_cycle, user);
+    end
+    if (!test_seen)
+      error($sformatf("%s: the test frame did not come out", name));
+    if (next < air_frames)
+      error($sformatf("%s: %0d frames came out after the test frame, expected air frames %0d to %0d",
+                      name, next - clear_frame - 1, clear_frame + 1, air_frames - 1));
+  endtask
+
+  // the test input is not clamped, so an LLR of -32 written there is decoded as it stands
+  task automatic unclamped_test_frame();
+    bit ok;
+    int frames_before;
+    logic [31:0] last_decode;
+
+    pulse_core_reset(3.0, 4);
+    wait_pclk(30);
+    load_case("decoder_rate1_2_unclamped", ok);
+    if (!ok)
+      return;
+    u_sink.clear_received();
+    frames_before = u_sink.frames_received;
+    write(ITER_CAP, 32'd10);
+    write(CTRL, DECODER_EN | TEST_INPUT);
+    u_sink.check_data = 1'b1;
+    u_sink.expect_frame(case_words, case_beats, case_user(), 8'hFF);
+    send_words(0, CHANNEL_WORDS - 1);
+    wait_frames(frames_before + 1, 40000, "decoder_rate1_2_unclamped");
+    read(LAST_DECODE, last_decode);
+    check_decode("decoder_rate1_2_unclamped", last_decode, case_iterations, case_parity, case_rate);
+    check(FRAMES_OK, 32'hFFFF_FFFF, 32'(case_parity), "FRAMES_OK after the frame with an LLR of -32");
+  endtask
+
+  // clipped: high-level streams locking at each of the four phase ambiguities, then a test frame
+  // holding an LLR of -32
   task automatic run_clipped();
     bit ok;
     string name;
@@ -1214,6 +1651,7 @@ module walrus_mdm_tb;
       check_clean_stream(name, dropped);
       $display("%s: %0d air frames decoded and equal to the air frames", name, air_decoded);
     end
+    unclamped_test_frame();
   endtask
 
   // register file: reset values, field widths, read-only, write-only and unused addresses
@@ -1456,7 +1894,9 @@ module walrus_mdm_tb;
     lock_reads++;
   endtask
 
-  task automatic symbol_lock_margin(input string name);
+  // the first sample is taken a fixed number of edges after demod_en, whatever the clock phase
+  task automatic start_delayed(input string name, input logic [31:0] ctrl_value, input int delay,
+                               output longint enable_edge, output bit ok);
     logic [31:0] unused;
     bit failed;
     bit aborted;
@@ -1464,6 +1904,24 @@ module walrus_mdm_tb;
     realtime done_time;
     realtime request_time;
     longint start_edge;
+
+    u_apb.transfer(1'b1, CTRL, ctrl_value, unused, failed, aborted, setup_time, done_time);
+    request_time = setup_time + 3.0 * pclk_period;
+    enable_edge = cycle_at(request_time) + 3;
+    start_edge = enable_edge + delay - 2;
+    ok = !(failed || aborted || cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2)
+           || cycle_at($realtime) > start_edge);
+    if (!ok) begin
+      error($sformatf("%s: the stream cannot start %0d edges after CTRL.demod_en", name, delay));
+      return;
+    end
+    while (cycle_at($realtime) < start_edge)
+      @(negedge clk);
+    u_adc.start();
+  endtask
+
+  task automatic symbol_lock_margin(input string name);
+    bit ok;
 
     write(CTRL, 32'h0);
     for (int i = 0; i < 14; i++)
@@ -1481,20 +1939,9 @@ module walrus_mdm_tb;
       return;
     end
     air_configure(10);
-
-    // the first sample is taken a fixed number of edges after demod_en, whatever the clock phase
-    u_apb.transfer(1'b1, CTRL, DEMOD_EN, unused, failed, aborted, setup_time, done_time);
-    request_time = setup_time + 3.0 * pclk_period;
-    lock_enable_edge = cycle_at(request_time) + 3;
-    start_edge = lock_enable_edge + longint'(lock_file[0]) - 2;
-    if (failed || aborted || cycle_at(request_time - 0.2) != cycle_at(request_time + 0.2)
-        || cycle_at($realtime) > start_edge) begin
-      error($sformatf("%s: the stream cannot start %0d edges after CTRL.demod_en", name, lock_file[0]));
+    start_delayed(name, DEMOD_EN, int'(lock_file[0]), lock_enable_edge, ok);
+    if (!ok)
       return;
-    end
-    while (cycle_at($realtime) < start_edge)
-      @(negedge clk);
-    u_adc.start();
 
     lock_reads = 0;
     while (u_adc.running)
