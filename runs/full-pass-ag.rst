@@ -1,0 +1,83 @@
+Full pass ag, the RTL of commit f5c1a7f
+=======================================
+
+Run ag takes the RTL frozen at commit f5c1a7f from an empty build folder through the whole flow,
+on a new machine of the same kind. The RTL differs from that of commit ea77af4, from which every
+earlier layout was made, by the mends of three faults:
+
+- a test-input LLR of -32 stopped a simulation on an assertion of the APP load, which held only
+  for words from the frame sync. The check now stands at the channel buffer's input from the frame
+  sync (run ``clipped`` ends with such a test frame).
+- clearing CTRL.test_input while the frame sync was in lock restarted the writer's count in the
+  middle of an air frame, so every later frame was words 76 to 230 of one air frame and 0 to 75 of
+  the next. The frame sync now marks each frame's first word, and after a discard the buffer takes
+  frame-sync words again only from a marked one (run ``stream``, second phase).
+- the code DLL correlated the whole baseband, in which the data channel carries 16 times the code's
+  power, with a loop about 8 kHz wide and a lock test that passed on data alone. It now has a
+  noise arm, a loop gain scaled down by the noise floor and a stricter lock count (run
+  ``turnaround``, four streams with and without the code).
+
+On the RTL of commit ea77af4 the new bench phases fail as follows (lines shortened):
+
+::
+
+  %Error: ldpc_load.sv:95: Assertion failed in walrus_mdm_tb.dut.u_decoder.u_load.range_checks[0].llr_range
+  ERROR stream_test_switch: frame ending at cycle 134389 after the test frame has tuser 0x11 and is
+        air frame -1, expected air frame 5 (623 bits differ from it)
+  range_tracking_0: tx_range_chip follows the received code at -7 to 17 edges, more than 1/25 chip from 4
+  range_absent_0: without a ranging code, STATUS.code_locked set after edge 42010 and tx_range_en
+        high for 6133 of 90040 edges from edge 41072
+
+On commit 884e013 (the RTL of f5c1a7f with the new bench), ``signoff run signoff/walrus_mdm.toml
+--only lock,design,bench,coverage,mutants -j 5`` passed: bench 16 of 16, coverage 3 of 3, mutants
+2 of 2 (three survivors of 30, in the schedule, a synchroniser without reset and an SRAM enable).
+``make xcheck`` passed. The bench's runs took 27.4 s together against 14.4 s before, most of the
+rise in the DLL streams of run ``turnaround``.
+
+Stage times
+-----------
+
+``make grt FLOW_THREADS=8`` from an empty build folder, then ``make route FLOW_THREADS=12
+ROUTE_THREADS=12``:
+
+=====================  =====================  =====================
+stage                  run ag                 run aa
+=====================  =====================  =====================
+synthesis              2.5 min                7 min
+floorplan              1 min                  1 min
+placement              14.5 min               8.5 min
+tree                   10 min                 5.3 min
+global route           8 min                  7.8 min
+=====================  =====================  =====================
+
+Placement, tree and global route
+--------------------------------
+
+Synthesis gave 133,301 cells, placement 85,430 (the ten macros aside), the tree 90,983 and the
+repair after global route 92,369, against run aa's 85,010 as placed. The 21 chains hold 939 or 940
+``clk`` registers and 99 ``pclk`` registers (run aa 933 and 934), because the DLL's integrator
+grew. ``make place-timing`` reads setup -0.041 ns and TNS -0.041 ns on the placed database (run
+aa -0.05 ns). ``make check-floorplan`` passes: the Q store and state regions at 63.3% and 61.7%.
+
+The tree's repair left its own report at -0.60 ns, on scan enable pins of the APB bridge's
+synchronisers (``u_bridge.u_acknowledge_sync.stage[0]``, SCE), which the flow times at the
+functional period and which sign-off does not (scan_en is held at 0 in mode func and shift runs at
+40 ns). Hold after the tree's repair reads +0.05 ns.
+
+Global route ended with no overflow and 11.46 m of wire (run aa 11.80 m), and the largest SRAM
+read data load is 15.8 fF against 64 fF:
+
+::
+
+  [INFO GRT-0018] Total wirelength: 11459505 um
+  [INFO FLW-2011] 576 DOUT nets, largest 15.8 fF on u_decoder.u_app0.u_macro/A_DOUT[19], 0 over 64 fF
+
+``make check-clocks`` on the tree database (placement parasitics) fails, as in run aa: clk skew
+0.636 ns and insertion 3.183 ns at the slow corner (run aa 0.619 and 3.099), 0.346 and 1.628 ns at
+the fast corner (run aa 0.280 and 1.632), and pclk skew 0.247 ns at the fast corner against 0.20.
+The SRAM clock pins come 0.313 to 0.476 ns before their read registers at the slow corner and
+0.111 to 0.223 ns at the fast corner, all inside the planned windows on this database.
+
+``signoff run signoff/walrus_mdm.toml --only size,structure,equiv,rtl,crossings -D stage=grt -j 3``
+passed size, structure, equiv (6 of 6), rtl (7 of 7, 2 of 60,206 compare points on 20,000 random
+cycles) and crossings (8 of 8) on the global route database.
