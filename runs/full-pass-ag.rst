@@ -29,8 +29,11 @@ On the RTL of commit ea77af4 the new bench phases fail as follows (lines shorten
         high for 6133 of 90040 edges from edge 41072
 
 On commit 884e013 (the RTL of f5c1a7f with the new bench), ``signoff run signoff/walrus_mdm.toml
---only lock,design,bench,coverage,mutants -j 5`` passed: bench 16 of 16, coverage 3 of 3, mutants
-2 of 2 (three survivors of 30, in the schedule, a synchroniser without reset and an SRAM enable).
+--only lock,design,bench,coverage,mutants -j 5`` passed: bench 16 of 16, coverage 98.7% of lines and 97.7% of branches, mutants 26 of 30 and 17 of
+20 in control logic (bars 26 and 14). The survivors are the schedule's ``reading`` stuck at 1 in
+its gap, the APB side's reset flag synchroniser and ``u_adc.sample_q`` without their reset, an APP
+macro's B_MEN stuck at 1, and three control mutants, among them ``carrier_locked`` held low after
+it was set; none has a better test yet.
 ``make xcheck`` passed. The bench's runs took 27.4 s together against 14.4 s before, most of the
 rise in the DLL streams of run ``turnaround``.
 
