@@ -703,3 +703,13 @@ clock gates                              120           120
 =======================================  ============  ============
 
 The synthesized count holds the buffers that ABC leaves, which the flow removes before placement.
+   * - ag
+     - 884e013 (RTL of f5c1a7f)
+     - from an empty build folder to global route, no overflow (11.46 m); route stage running
+     - -0.041 (placement)
+     - -0.041 (placement)
+     - +0.05 (after the tree's repair)
+     - 0
+     - -
+     - 3.15 (design area, 68% utilization)
+     - full-pass-ag
