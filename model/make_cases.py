@@ -271,24 +271,41 @@ def symbol_lock_case(directory, name, channel, seed, symbol_count, sample_count)
     return changes
 
 
-def range_case(directory, name, sample_count, channel, seed):
-    """Air frames with or without the ranging code, whose chip 0 starts at the sample that the
-    edge setting CTRL.demod_en takes; the settings line gives the start delay, whether the code is
-    present, and its taps and length."""
+def range_case(directory, name, sample_count, channel, seed, data=True, hold=0):
+    """Air frames with or without the ranging code, or the code alone, whose chip 0 starts at the
+    sample that the edge setting CTRL.demod_en takes. The settings lines give the start delay,
+    whether the code is present, its taps and length, the received chip period in units of
+    2^-16 samples, and the edges that the testbench keeps after the stream."""
     rng = np.random.default_rng(seed)
-    frame_count = int(np.ceil(sample_count / FRAME_SAMPLES))
-    bits = [signal_gen.air_frame(ldpc_model.encode("1/2", random_info("1/2", rng)))
-            for _ in range(frame_count)]
-    adc_i, adc_q = signal_gen.samples(signal_gen.qpsk(np.concatenate(bits)), channel, sample_count)
+    symbols = np.zeros(0, dtype=complex)
+    if data:
+        frame_count = int(np.ceil(sample_count / FRAME_SAMPLES))
+        bits = [signal_gen.air_frame(ldpc_model.encode("1/2", random_info("1/2", rng)))
+                for _ in range(frame_count)]
+        symbols = signal_gen.qpsk(np.concatenate(bits))
+    adc_i, adc_q = signal_gen.samples(symbols, channel, sample_count)
     lines = [f"{((int(i) & 0x3FF) << 10) | (int(q) & 0x3FF):05x}" for i, q in zip(adc_i, adc_q)]
     write(directory, f"{name}.adc", lines)
-    settings = [RANGE_START_DELAY, int(channel.code_level > 0), channel.pn_taps, channel.pn_length]
+    settings = [RANGE_START_DELAY, int(channel.code_level > 0), channel.pn_taps, channel.pn_length,
+                int(round(channel.chip_samples * 65536)), hold]
     write(directory, f"{name}.range", [f"{value:08x}" for value in settings])
 
 
+def code_alone(name, seed, ppm, noise_sigma, carrier_offset_hz, carrier_phase_rad):
+    """The ranging code without the data channel, its chip rate ppm off the nominal one, followed
+    by 44,000 edges without any signal."""
+    chip_samples = 64.0 / (1.0 + ppm * 1e-6)
+    channel = signal_gen.Channel(seed=seed, noise_sigma=noise_sigma,
+                                 carrier_offset_hz=carrier_offset_hz,
+                                 carrier_phase_rad=carrier_phase_rad, chip_samples=chip_samples,
+                                 code_offset_chips=-RANGE_START_DELAY / chip_samples)
+    return dict(name=name, samples=80000, seed=seed, channel=channel, data=False, hold=44000)
+
+
 def range_specs():
-    """Uplinks for the code DLL at its reset settings: the code with data and no noise, and data
-    without the code at noise sigma 0 to 60, each carrier within 2 kHz of CARRIER_FREQ."""
+    """Uplinks for the code DLL at its reset settings: the code with data and no noise, data
+    without the code at noise sigma 0 to 60, and the code alone 100 ppm fast and slow, each
+    carrier within 2 kHz of CARRIER_FREQ."""
     early = -RANGE_START_DELAY / 64.0
     return [
         dict(name="range_tracking_0", samples=80000, seed=40,
@@ -304,12 +321,15 @@ def range_specs():
         dict(name="range_absent_1", samples=90000, seed=43,
              channel=signal_gen.Channel(seed=43, noise_sigma=60.0, carrier_offset_hz=-1400.0,
                                         carrier_phase_rad=1.3, code_level=0.0)),
+        code_alone("range_fast", 44, 100.0, 20.0, 1200.0, 0.9),
+        code_alone("range_slow", 45, -100.0, 20.0, -700.0, 2.6),
     ]
 
 
 def range_cases(directory, summary):
     for spec in range_specs():
-        range_case(directory, spec["name"], spec["samples"], spec["channel"], spec["seed"])
+        range_case(directory, spec["name"], spec["samples"], spec["channel"], spec["seed"],
+                   spec.get("data", True), spec.get("hold", 0))
         summary.append((spec["name"], spec["samples"], spec["channel"].noise_sigma))
 
 

@@ -1082,12 +1082,13 @@ module walrus_mdm_tb;
     $display("workload: %0d air frames decoded and equal to the air frames", air_decoded);
   endtask
 
-  // ranging code streams at the register settings of reset: start delay, code present, taps and
-  // length. tx_range_chip and tx_range_en are kept at every edge from the one that sets
+  // ranging code streams at the register settings of reset: start delay, code present, taps,
+  // length, the received chip period in units of 2^-16 samples, and the edges kept after the
+  // stream. tx_range_chip and tx_range_en are kept at every edge from the one that sets
   // CTRL.demod_en, whose received sample is the first of chip 0.
   localparam int RANGE_DEPTH = 1 << 17;
 
-  logic [31:0] range_file [0:3];
+  logic [31:0] range_file [0:5];
   bit range_chip_trace [0:RANGE_DEPTH-1];
   bit range_enable_trace [0:RANGE_DEPTH-1];
   bit range_recording = 1'b0;
@@ -1105,8 +1106,8 @@ module walrus_mdm_tb;
     end
   end
 
-  // STATUS every 1,000 cycles, with the edge whose register state it returns
-  task automatic range_poll();
+  // STATUS every 1,000 cycles to the given edge, with the edge whose register state it returns
+  task automatic range_poll(input longint stop_edge);
     logic [31:0] value;
     bit failed;
     bit aborted;
@@ -1117,7 +1118,7 @@ module walrus_mdm_tb;
     range_read_edges.delete();
     range_read_locked.delete();
     next = range_enable_edge + 1000;
-    while (u_adc.running) begin
+    while (next < range_enable_edge + stop_edge) begin
       wait_until_cycle(next);
       u_apb.transfer(1'b0, STATUS, 32'h0, value, failed, aborted, setup_time, done_time);
       if (failed || aborted)
@@ -1126,6 +1127,7 @@ module walrus_mdm_tb;
       range_read_locked.push_back(value[1]);
       next += 1000;
     end
+    wait_until_cycle(range_enable_edge + stop_edge);
   endtask
 
   // With the code present, the DLL must lock within the first half of the stream and hold lock to
@@ -1135,11 +1137,18 @@ module walrus_mdm_tb;
   // nor STATUS.code_locked may ever be set.
   localparam int RANGE_LATENCY = 4;
 
+  // edge whose sample is the first of received chip b
+  function automatic longint chip_start(input longint b, input real period);
+    return longint'($ceil(real'(b) * period));
+  endfunction
+
   task automatic range_case(input string name);
     bit ok;
     bit present;
     int delay;
     int length;
+    real period;
+    int hold;
     longint last;
     longint lock_edge;
     longint loss_edge;
@@ -1162,17 +1171,20 @@ module walrus_mdm_tb;
 
     pulse_core_reset(3.0, 4);
     wait_pclk(30);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 6; i++)
       range_file[i] = 32'hFFFF_FFFF;
     $readmemh($sformatf("tests/cases/%s.range", name), range_file);
     u_adc.load($sformatf("tests/cases/%s.adc", name));
-    if (range_file[3] == 32'hFFFF_FFFF || range_file[3] > 4096 || u_adc.length < 10000) begin
-      error($sformatf("%s is missing or short", name));
+    if (range_file[5] == 32'hFFFF_FFFF || range_file[3] > 4096 || u_adc.length < 10000
+        || longint'(range_file[0]) + u_adc.length + longint'(range_file[5]) > RANGE_DEPTH) begin
+      error($sformatf("%s is missing, short or too long", name));
       return;
     end
     delay = int'(range_file[0]);
     present = range_file[1][0];
     length = int'(range_file[3]);
+    period = real'(range_file[4]) / 65536.0;
+    hold = int'(range_file[5]);
     make_range_code(range_file[2][23:0], length);
     for (int i = 0; i < RANGE_DEPTH; i++) begin
       range_chip_trace[i] = 1'b0;
@@ -1189,14 +1201,12 @@ module walrus_mdm_tb;
       range_recording = 1'b0;
       return;
     end
-    range_poll();
+    last = delay + u_adc.length;
+    range_poll(last + hold);
     range_recording = 1'b0;
     write(CTRL, 32'h0);
     u_adc.stop();
     u_sink.clear_received();
-    last = delay + u_adc.length;
-    if (last > RANGE_DEPTH)
-      last = RANGE_DEPTH;
 
     lock_edge = -1;
     loss_edge = -1;
@@ -1262,8 +1272,8 @@ module walrus_mdm_tb;
     for (longint e = lock_edge + 1; e < last; e++) begin
       if (range_chip_trace[e] == range_chip_trace[e - 1])
         continue;
-      boundary = (e - RANGE_LATENCY + 32) / 64;
-      offset = e - 64 * boundary;
+      boundary = longint'($floor(real'(e - RANGE_LATENCY) / period + 0.5));
+      offset = e - chip_start(boundary, period);
       chip = boundary % length;
       if (range_code[chip] == range_code[(chip + length - 1) % length] || range_chip_trace[e] != range_code[chip]) begin
         wrong++;
@@ -1280,12 +1290,12 @@ module walrus_mdm_tb;
     end
     missing = 0;
     first_missing = -1;
-    for (longint b = (lock_edge + 96) / 64; 64 * b + 32 < last; b++) begin
+    for (longint b = longint'($ceil(real'(lock_edge + 96) / period)); chip_start(b, period) + 32 < last; b++) begin
       chip = b % length;
       if (range_code[chip] != range_code[(chip + length - 1) % length] && !matched.exists(b)) begin
         missing++;
         if (first_missing < 0)
-          first_missing = 64 * b;
+          first_missing = chip_start(b, period);
       end
     end
     if (judged > 0)
@@ -1300,6 +1310,47 @@ module walrus_mdm_tb;
     if (judged > 0 && (2 * (highest - RANGE_LATENCY) > 5 || 2 * (RANGE_LATENCY - lowest) > 5))
       error($sformatf("%s: tx_range_chip follows the received code at %0d to %0d edges, more than 1/25 chip from %0d",
                       name, lowest, highest, RANGE_LATENCY));
+    if (hold > 0)
+      range_holdover(name, last, last + hold, period);
+  endtask
+
+  // When the received code stops, the arm powers and so the discriminator are 0, the proportional
+  // term drops to 0 at the next dump, and the integrator keeps the rate that it has learned. The
+  // local code then runs at that rate, which is judged from the drift of the transitions of
+  // tx_range_chip against the half-chip grid of CODE_RATE (half a chip is exactly 32 edges at
+  // reset). The learned rate must lie within half of the received code's offset from nominal,
+  // since after some 60 dumps the loop has settled to about that.
+  task automatic range_holdover(input string name, input longint stream_end, input longint hold_end,
+                                input real period);
+    longint first;
+    longint previous;
+    longint gap;
+    longint drift;
+    real received;
+    real learned;
+
+    first = -1;
+    previous = -1;
+    drift = 0;
+    for (longint e = stream_end + 3 * 1024; e < hold_end; e++) begin
+      if (range_chip_trace[e] == range_chip_trace[e - 1])
+        continue;
+      if (previous >= 0) begin
+        gap = e - previous;
+        drift += gap - 32 * ((gap + 16) / 32);
+      end else begin
+        first = e;
+      end
+      previous = e;
+    end
+    received = 64.0 / period - 1.0;
+    learned = previous > first ? -real'(drift) / real'(previous - first) : 0.0;
+    $display("%s: without the code the local code runs %0.1f ppm off CODE_RATE, %0d edges in %0d, the received code ran %0.1f ppm off",
+             name, learned * 1.0e6, drift, previous - first, received * 1.0e6);
+    if (previous - first < hold_end - stream_end - 6 * 1024 || learned * received <= 0.0
+        || (learned - received) * (learned - received) > 0.25 * received * received)
+      error($sformatf("%s: the code DLL keeps %0.1f ppm after the code stops, where the received code ran %0.1f ppm off",
+                      name, learned * 1.0e6, received * 1.0e6));
   endtask
 
   // turnaround: odd frequency words at a ratio of 1.5 lose half an LSB a cycle unless the whole
@@ -1314,6 +1365,8 @@ module walrus_mdm_tb;
     range_case("range_tracking_1");
     range_case("range_absent_0");
     range_case("range_absent_1");
+    range_case("range_fast");
+    range_case("range_slow");
   endtask
 
   // early_stop: in the last iteration of these frames every row reads with even parity, but a later
@@ -2452,7 +2505,7 @@ module walrus_mdm_tb;
   initial begin
     real limit_ns;
 
-    limit_ns = 4.0e6;
+    limit_ns = 6.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     error($sformatf("watchdog expired after %0.0f ns", limit_ns));
