@@ -1314,12 +1314,19 @@ module walrus_mdm_tb;
       range_holdover(name, last, last + hold, period);
   endtask
 
+  localparam longint RANGE_DUMP = 1024;
+
   // When the received code stops, the arm powers and so the discriminator are 0, the proportional
   // term drops to 0 at the next dump, and the integrator keeps the rate that it has learned. The
   // local code then runs at that rate, which is judged from the drift of the transitions of
   // tx_range_chip against the half-chip grid of CODE_RATE (half a chip is exactly 32 edges at
   // reset). The learned rate must lie within half of the received code's offset from nominal,
   // since after some 60 dumps the loop has settled to about that.
+  //
+  // Every dump without the code fails the lock test, so the count falls from 15 and tx_range_en
+  // with it at the end of the 15th such dump. From then on every eighth dump that fails at a count
+  // of 0 retards the local code by half a chip, which shows as a gap between two transitions of
+  // an odd number of half chips. Dumps are 1,024 edges at reset, one half chip longer for a slip.
   task automatic range_holdover(input string name, input longint stream_end, input longint hold_end,
                                 input real period);
     longint first;
@@ -1328,26 +1335,56 @@ module walrus_mdm_tb;
     longint drift;
     real received;
     real learned;
+    longint fall;
+    longint due;
+    int slips;
+    int expected;
+
+    fall = -1;
+    for (longint e = stream_end; e < hold_end && fall < 0; e++)
+      if (!range_enable_trace[e])
+        fall = e;
+    if (fall < stream_end + 15 * RANGE_DUMP || fall > stream_end + 17 * RANGE_DUMP + 64)
+      error($sformatf("%s: tx_range_en fell %0d edges after the code stopped, expected after the 15th dump without it",
+                      name, fall < 0 ? -1 : fall - stream_end));
+    if (fall < 0)
+      fall = hold_end;
 
     first = -1;
     previous = -1;
     drift = 0;
-    for (longint e = stream_end + 3 * 1024; e < hold_end; e++) begin
+    slips = 0;
+    for (longint e = stream_end + 3 * RANGE_DUMP; e < hold_end; e++) begin
       if (range_chip_trace[e] == range_chip_trace[e - 1])
         continue;
       if (previous >= 0) begin
         gap = e - previous;
         drift += gap - 32 * ((gap + 16) / 32);
+        if (((gap + 16) / 32) % 2 == 1) begin
+          slips++;
+          due = fall + 8 * slips * RANGE_DUMP + 32 * (slips - 1);
+          if (due > e || due + 128 < previous)
+            error($sformatf("%s: slip %0d of the local code between edges %0d and %0d, expected at edge %0d",
+                            name, slips, previous, e, due));
+        end
       end else begin
         first = e;
       end
       previous = e;
     end
+    expected = 0;
+    while (fall + 8 * (expected + 1) * RANGE_DUMP + 32 * expected + 2000 < hold_end)
+      expected++;
+    $display("%s: tx_range_en fell %0d edges after the code stopped, then %0d slips of half a chip",
+             name, fall - stream_end, slips);
+    if (slips < expected || slips > expected + 1)
+      error($sformatf("%s: %0d slips of half a chip in %0d edges after the loss of lock, expected %0d",
+                      name, slips, hold_end - fall, expected));
     received = 64.0 / period - 1.0;
     learned = previous > first ? -real'(drift) / real'(previous - first) : 0.0;
     $display("%s: without the code the local code runs %0.1f ppm off CODE_RATE, %0d edges in %0d, the received code ran %0.1f ppm off",
              name, learned * 1.0e6, drift, previous - first, received * 1.0e6);
-    if (previous - first < hold_end - stream_end - 6 * 1024 || learned * received <= 0.0
+    if (previous - first < hold_end - stream_end - 6 * RANGE_DUMP || learned * received <= 0.0
         || (learned - received) * (learned - received) > 0.25 * received * received)
       error($sformatf("%s: the code DLL keeps %0.1f ppm after the code stops, where the received code ran %0.1f ppm off",
                       name, learned * 1.0e6, received * 1.0e6));
