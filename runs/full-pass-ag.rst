@@ -41,7 +41,7 @@ Stage times
 -----------
 
 ``make grt FLOW_THREADS=8`` from an empty build folder, then ``make route FLOW_THREADS=12
-ROUTE_THREADS=12``:
+ROUTE_THREADS=12`` (its time to the routed checkpoint, before the antenna rounds):
 
 =====================  =====================  =====================
 stage                  run ag                 run aa
@@ -51,6 +51,7 @@ floorplan              1 min                  1 min
 placement              14.5 min               8.5 min
 tree                   10 min                 5.3 min
 global route           8 min                  7.8 min
+route stage            2 h 1 min (12)         1 h 47 min (12), with its two antenna rounds
 =====================  =====================  =====================
 
 Placement, tree and global route
@@ -84,3 +85,58 @@ The SRAM clock pins come 0.313 to 0.476 ns before their read registers at the sl
 ``signoff run signoff/walrus_mdm.toml --only size,structure,equiv,rtl,crossings -D stage=grt -j 3``
 passed size, structure, equiv (6 of 6), rtl (7 of 7, 2 of 60,206 compare points on 20,000 random
 cycles) and crossings (8 of 8) on the global route database.
+
+Route stage
+-----------
+
+The hook before detailed routing put repeaters on nine SRAM clock branches of 340 to 981 um and
+repaired setup on the scaled global route estimate from -1.863 ns to +0.056 ns before legalising
+(hold stopped at -0.166 ns on a Q store scan input); after the incremental global route of the
+3,858 changed nets the estimate read -1.67 ns and TNS -5.13 ns (run aa -0.67 and -4.36 ns). The
+antenna repair on the global routes found 507 nets and left 335. The router went from 98,693
+violations after its first iteration to none after its eighteenth, in 1 h 56 min on 12 threads,
+and wrote the routed checkpoint (``5_2_route_drt.odb``, 9.42 m of wire, 830,662 vias):
+
+::
+
+  98693  46234  43122  6240  1967  1140  741  607  350  148  106  104  94  67  62  62  11  ...  0
+
+The first antenna round after it found 217 nets; its reroute was still converging (4 violations
+left) when this was written, so the route stage has not written its database, and ``make final``,
+the ECO rounds, the views and the sign-off run have not been run on run ag.
+
+Sign-off items on the routed checkpoint
+---------------------------------------
+
+``signoff run signoff/walrus_mdm.toml --only slack,electrical,clocks,antenna -D stage=drt -j 3``
+on a copy of the checkpoint (before antenna repair, fill and ECO) gives the misses that the ECO
+rounds are there to mend, measured now against the pending rows of run ae, which are keyed by item:
+
+::
+
+  FAIL  antenna      217 nets break an antenna rule (worst ratio 272.5 against 200)
+  FAIL  electrical   7 of 19 items passed
+          slew/func/slow_1p08V_125C: 32 pins over; worst _201729_/B 3.069 ns (at most 2.507)
+          capacitance/func/slow_1p08V_125C: 51 pins over; worst u_decoder.u_app1.rdata[31] Q 473.5 fF
+          capacitance/func/typ_1p20V_25C: 22 pins over; slew at the typical and fast corners on the
+          APP macros' B_DIN inputs (0.55 ns against 0.476 ns); the same in shift mode
+  OPEN  slack        35 of 42 items passed
+          setup/func/slow_1p08V_125C: -1.5937 ns, u_decoder.u_qstore.load_select[6] to
+          u_decoder.u_qstore.load_data[8]; 260 of 38384 endpoints miss, by 50.93 ns in all
+          hold at every corner in both modes, worst -0.176 ns at the slow corner on
+          u_decoder.message_wr_data[56] to u_decoder.u_msg1_1.u_macro/B_DIN[24], 12 endpoints at fast
+  OPEN  clocks       14 of 16 items passed
+          slew/func/typ_1p20V_25C: 222.16 ps at u_regs.cfg_symbol_gain[10], 16 of 18889 pins over
+
+The verdict was SIGNOFF FAIL, because the slew and the typical and fast capacitance items are
+covered by no pending row. Run ab's route stage database, on the RTL of commit ea77af4, read setup
+-1.879 ns on 429 endpoints, hold -0.041 ns, 7 slew and 55 capacitance pins at the slow corner, and
+the two ECO rounds took that layout to run ae's figures.
+
+Not run on run ag
+-----------------
+
+The rest of the route stage, ``make final``, the ECO rounds and their metal-only stages, ``make
+views`` (with the new shift-mode views), the full sign-off run with drc, lvs and gatesim, and the
+project's scan shift, withdrawn-macro and clock checks on a routed database. The layout picture
+of the README is still run ae's.

@@ -705,11 +705,11 @@ clock gates                              120           120
 The synthesized count holds the buffers that ABC leaves, which the flow removes before placement.
    * - ag
      - 884e013 (RTL of f5c1a7f)
-     - from an empty build folder to global route, no overflow (11.46 m); route stage running
-     - -0.041 (placement)
-     - -0.041 (placement)
-     - +0.05 (after the tree's repair)
+     - from an empty build folder through detailed route, clean after 18 iterations; antenna rounds not ended
+     - -1.594 (sign-off, routed checkpoint before ECO)
+     - -50.93 (sign-off, 260 endpoints)
+     - -0.176 (sign-off, slow)
      - 0
-     - -
+     - 0 (router)
      - 3.15 (design area, 68% utilization)
      - full-pass-ag

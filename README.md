@@ -11,7 +11,7 @@ The picture is the routed database of run ae, on the RTL of commit ea77af4: the 
 
 **The design is not signed off.**
 The RTL is frozen at commit f5c1a7f. It mends three faults of the RTL of commit ea77af4, each shown by a bench phase that fails on that RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), and with the data channel present the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code (run `turnaround`).
-Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)) takes this RTL from an empty build folder. It has reached global route with no overflow, and its route stage is running; its ECO rounds, hand-off views and sign-off run have not been run.
+Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)) takes this RTL from an empty build folder. Its detailed route ended with no violation after eighteen iterations, and sign-off's slack, electrical, clocks and antenna checks on that routed checkpoint (before antenna repair, fill and ECO) read setup -1.594 ns on 260 endpoints, hold -0.176 ns, 32 slew and 51 capacitance pins at the slow corner, typical clock slew 222 ps on 16 pins and 217 antenna nets, the misses that the ECO rounds are there to mend. Its antenna rounds had not ended when this was written, and its ECO rounds, hand-off views, full sign-off run and the project's checks on a routed database have not been run.
 
 Every routed layout so far is of the RTL of commit ea77af4, so the figures of the routed design below are of that RTL, and none of those layouts is a hand-off of the present RTL.
 The best is run ae ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)), a second ECO round on run ad, which `signoff run signoff/walrus_mdm.toml -j 10 --record` judged SIGNOFF OPEN with 26 checks passed, drc, lvs, routing and antenna among them, and slack, electrical and clocks open; each open item stands in `signoff/pending` with its figure.
@@ -22,9 +22,9 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 
 | target | specification | run ag, RTL of commit f5c1a7f | routed layout, RTL of commit ea77af4 |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | placement -0.041 ns (TNS -0.041 ns); route stage not ended | WNS -0.298 ns, 8 of 38,152 endpoints, TNS -0.889 ns (run ae, listed miss); run ad -0.289 ns on 13 endpoints |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | placement -0.041 ns (TNS -0.041 ns); -1.594 ns on 260 endpoints, TNS -50.93 ns, on the routed checkpoint before ECO | WNS -0.298 ns, 8 of 38,152 endpoints, TNS -0.889 ns (run ae, listed miss); run ad -0.289 ns on 13 endpoints |
 | placement target | within 5% of the period (-0.42 ns) | met, -0.041 ns | met, -0.07 ns (run x) |
-| hold at fast corner | 50 ps uncertainty | +0.05 ns after the tree's repair (placement parasitics) | -0.062 ns on 6 scan inputs of Q store word 2, -0.037 ns typical, -0.013 ns slow (run ae, listed miss); met at every corner in both modes on run ad |
+| hold at fast corner | 50 ps uncertainty | +0.05 ns after the tree's repair; -0.176 ns at the slow corner and -0.080 ns at the fast on SRAM data inputs, on the routed checkpoint before ECO | -0.062 ns on 6 scan inputs of Q store word 2, -0.037 ns typical, -0.013 ns slow (run ae, listed miss); met at every corner in both modes on run ad |
 | APB clock | 20 ns, 600 ps uncertainty | +8.06 ns at placement | worst pclk path +8.28 ns (run v) |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the placed database (`signoff run --early`) | pass on the routed layout (run ae) |
 | outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | the same |
@@ -32,13 +32,13 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | macros | ten of the new release, none withdrawn | ten placed, none withdrawn (floorplan check) | no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes (run ae) |
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 of 939 to 940 on clk, 1 of 99 on pclk | 20 of 933 to 934 and 1 of 99; the shift simulation passes every chain on the routed netlist (run ae) |
 | clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.636 and 3.183 ns slow, 0.346 and 1.628 ns fast on the tree database (placement parasitics); pclk skew 0.247 ns fast | 0.824 and 2.737 ns slow, 0.409 and 1.242 ns fast (run ae, listed miss) |
-| clock slew | 150 ps at the typical corner (signoff clocks) | not measured | 264.83 ps on 12 of 18,773 register clock pins (run ae, listed miss) |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 222.16 ps on 16 of 18,889 register clock pins, on the routed checkpoint before ECO | 264.83 ps on 12 of 18,773 register clock pins (run ae, listed miss) |
 | SRAM early clock tap | 0.25 to 0.55 ns before the read registers at the slow corner, 0.10 to 0.40 at the fast (clock check) | every macro within the plan on the tree database (0.313 to 0.476 ns slow, 0.111 to 0.223 ns fast) | four macros at 0.208 to 0.247 ns slow, two at 0.070 ns fast (run ae, listed miss) |
 | Q store and state region density | at most 70% (floorplan check) | 63.3% and 61.7% | 63.2% and 61.8% (run x) |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.46 m) | signoff's routing check passes (run ae) |
-| detailed route | the router converges | running | clean after 14 iterations in 1 h 47 min on 12 threads (run aa) |
-| antenna | no violation | 507 nets on the global routes, 335 after their repair; route stage not ended | none (run ae) |
-| slew and capacitance | Liberty limits | not measured | no slew pin, 1 capacitance pin at the slow corner, 613.2 fF against 600 fF (run ae, listed miss) |
+| detailed route | the router converges | clean after 18 iterations, 1 h 56 min on 12 threads | clean after 14 iterations in 1 h 47 min on 12 threads (run aa) |
+| antenna | no violation | 507 nets on the global routes, 335 after their repair, 217 on the routed checkpoint; the route stage's antenna rounds not ended | none (run ae) |
+| slew and capacitance | Liberty limits | 32 slew and 51 capacitance pins at the slow corner on the routed checkpoint before ECO | no slew pin, 1 capacitance pin at the slow corner, 613.2 fF against 600 fF (run ae, listed miss) |
 | static IR drop | 3% per rail | not measured | ir passes; 0.06% on VDD and 0.07% on VSS on run v; power 107.18 mW on the bench's workload (run ae) |
 | DRC | the kit's deck finds nothing | not run | no marker in the main, front-end, well and extra rule sets (run ae) |
 | LVS | clean | not run | signoff's lvs check passes, 13 items, the SRAMs black boxes (run ae) |
@@ -53,7 +53,7 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | not run | 24 of 24 (run ae) |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6, rtl 7 of 7 (2 of 60,206 points on 20,000 random cycles) on the global route database | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
 
-Runs: `ag` is the flow of commit 884e013 (RTL of f5c1a7f) from an empty build folder, `make grt FLOW_THREADS=8` and `make route FLOW_THREADS=12 ROUTE_THREADS=12`, with `make place-timing`, `make check-floorplan`, `make check-clocks` on the tree database, `signoff run --early` on the placed database and `signoff run --only size,structure,equiv,rtl,crossings -D stage=grt` ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 5` on commit 884e013; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ad`, `aa`, `v`, `x` and `y` are earlier runs on the RTL of commit ea77af4, listed in [runs/runs.rst](runs/runs.rst) with their records.
+Runs: `ag` is the flow of commit 884e013 (RTL of f5c1a7f) from an empty build folder, `make grt FLOW_THREADS=8` and `make route FLOW_THREADS=12 ROUTE_THREADS=12`, with `make place-timing`, `make check-floorplan`, `make check-clocks` on the tree database, `signoff run --early` on the placed database, `signoff run --only size,structure,equiv,rtl,crossings -D stage=grt` and `signoff run --only slack,electrical,clocks,antenna -D stage=drt` on a copy of the route stage's routed checkpoint ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 5` on commit 884e013; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ad`, `aa`, `v`, `x` and `y` are earlier runs on the RTL of commit ea77af4, listed in [runs/runs.rst](runs/runs.rst) with their records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
