@@ -33,7 +33,13 @@ On commit 884e013 (the RTL of f5c1a7f with the new bench), ``signoff run signoff
 20 in control logic (bars 26 and 14). The survivors are the schedule's ``reading`` stuck at 1 in
 its gap, the APB side's reset flag synchroniser and ``u_adc.sample_q`` without their reset, an APP
 macro's B_MEN stuck at 1, and three control mutants, among them ``carrier_locked`` held low after
-it was set; none has a better test yet.
+it was set. Commits bd85040 and 4f44bf0 then add to run ``turnaround`` two streams of the code
+alone 100 ppm fast and slow, a check of the rate that the DLL keeps once the code stops (which
+needs its integrator) and a check of its loss of lock and half-chip slips after that, which catch
+the DLL's integral path held still (``step == 20`` stuck at 0) and its slip rule inverted. On a
+clean clone of commit 058a263 the step ``signoff_rtl`` of ``make ci`` reads mutants 26 of 30 and
+19 of 20 in control logic, coverage 98.7% of lines and 97.9% of branches; the other five survivors
+have no better test yet.
 ``make xcheck`` passed. The bench's runs took 27.4 s together against 14.4 s before, most of the
 rise in the DLL streams of run ``turnaround``.
 
