@@ -107,9 +107,10 @@ and wrote the routed checkpoint (``5_2_route_drt.odb``, 9.42 m of wire, 830,662 
 
   98693  46234  43122  6240  1967  1140  741  607  350  148  106  104  94  67  62  62  11  ...  0
 
-The first antenna round after it found 217 nets; its reroute was still converging (4 violations
-left) when this was written, so the route stage has not written its database, and ``make final``,
-the ECO rounds, the views and the sign-off run have not been run on run ag.
+The first antenna round after it found 217 nets, and its reroute ended with no violation after
+1 h 34 min, most of it spent on the last 4 violations. The second round found 19 nets and was
+rerouting when the session closed, so the route stage has not written its database, and ``make
+final``, the ECO rounds, the views and the sign-off run have not been run on run ag.
 
 Sign-off items on the routed checkpoint
 ---------------------------------------

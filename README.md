@@ -11,7 +11,7 @@ The picture is the routed database of run ae, on the RTL of commit ea77af4: the 
 
 **The design is not signed off.**
 The RTL is frozen at commit f5c1a7f. It mends three faults of the RTL of commit ea77af4, each shown by a bench phase that fails on that RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), and with the data channel present the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code (run `turnaround`).
-Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)) takes this RTL from an empty build folder. Its detailed route ended with no violation after eighteen iterations, and sign-off's slack, electrical, clocks and antenna checks on that routed checkpoint (before antenna repair, fill and ECO) read setup -1.594 ns on 260 endpoints, hold -0.176 ns, 32 slew and 51 capacitance pins at the slow corner, typical clock slew 222 ps on 16 pins and 217 antenna nets, the misses that the ECO rounds are there to mend. Its antenna rounds had not ended when this was written, and its ECO rounds, hand-off views, full sign-off run and the project's checks on a routed database have not been run.
+Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)) takes this RTL from an empty build folder. Its detailed route ended with no violation after eighteen iterations, and sign-off's slack, electrical, clocks and antenna checks on that routed checkpoint (before antenna repair, fill and ECO) read setup -1.594 ns on 260 endpoints, hold -0.176 ns, 32 slew and 51 capacitance pins at the slow corner, typical clock slew 222 ps on 16 pins and 217 antenna nets, the misses that the ECO rounds are there to mend. Its first antenna round took 217 nets to 19 and rerouted clean; the second had not ended when the session closed, and its ECO rounds, hand-off views, full sign-off run and the project's checks on a routed database have not been run.
 
 Every routed layout so far is of the RTL of commit ea77af4, so the figures of the routed design below are of that RTL, and none of those layouts is a hand-off of the present RTL.
 The best is run ae ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)), a second ECO round on run ad, which `signoff run signoff/walrus_mdm.toml -j 10 --record` judged SIGNOFF OPEN with 26 checks passed, drc, lvs, routing and antenna among them, and slack, electrical and clocks open; each open item stands in `signoff/pending` with its figure.
