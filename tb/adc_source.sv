@@ -17,6 +17,7 @@ module adc_source (
   logic [31:0] tone_phase = '0;
   logic [31:0] tone_step = '0;
   real tone_amplitude = 0.0;
+  bit muted = 1'b0;
 
   initial begin
     adc_i = '0;
@@ -49,6 +50,7 @@ module adc_source (
   task automatic stop();
     running = 1'b0;
     tone_on = 1'b0;
+    muted = 1'b0;
   endtask
 
   function automatic logic [9:0] rounded(input real value);
@@ -63,8 +65,8 @@ module adc_source (
       if (index == length)
         running = 1'b0;
     end else if (tone_on) begin
-      adc_i <= rounded(tone_amplitude * $cos(6.283185307179586 * real'(tone_phase) / 4294967296.0));
-      adc_q <= rounded(tone_amplitude * $sin(6.283185307179586 * real'(tone_phase) / 4294967296.0));
+      adc_i <= muted ? '0 : rounded(tone_amplitude * $cos(6.283185307179586 * real'(tone_phase) / 4294967296.0));
+      adc_q <= muted ? '0 : rounded(tone_amplitude * $sin(6.283185307179586 * real'(tone_phase) / 4294967296.0));
       tone_phase <= tone_phase + tone_step;
     end else begin
       adc_i <= '0;

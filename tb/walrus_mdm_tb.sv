@@ -870,6 +870,8 @@ module walrus_mdm_tb;
     int lowest;
     int highest;
     int reads;
+    longint gap_end;
+    int low_edges;
 
     write(CTRL, 32'h0);
     write(CARRIER_FREQ, frequency);
@@ -921,6 +923,24 @@ module walrus_mdm_tb;
     if (sum > TONE_TOLERANCE * reads || sum < -TONE_TOLERANCE * reads)
       error($sformatf("tone: CARRIER_NOW averages %0.1f away from the tone's frequency word 0x%08h",
                       real'(sum) / reads, frequency));
+
+    // the tone is silenced for 1,200 cycles while its phase runs on. A lock window wholly inside
+    // the gap sums d and a to 0, so it neither passes nor fails, and the next windows pass
+    // again, so the lock holds through the gap
+    gap_end = clk_cycles + 1200;
+    low_edges = 0;
+    u_adc.muted = 1'b1;
+    while (clk_cycles < gap_end + 3000) begin
+      @(posedge clk);
+      if (clk_cycles == gap_end)
+        u_adc.muted = 1'b0;
+      low_edges += int'(!tx_carrier_en);
+    end
+    read(STATUS, status);
+    $display("tone: tx_carrier_en low for %0d edges around a gap of 1,200 cycles", low_edges);
+    if (low_edges > 0 || !status[0])
+      error($sformatf("tone: carrier lock lost for %0d edges around a gap of 1,200 cycles without signal, STATUS 0x%08h",
+                      low_edges, status));
     u_adc.stop();
     write(CTRL, 32'h0);
     write(CARRIER_GAIN, 32'h0009_060E);
