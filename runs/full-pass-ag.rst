@@ -36,10 +36,15 @@ macro's B_MEN stuck at 1, and three control mutants, among them ``carrier_locked
 it was set. Commits bd85040 and 4f44bf0 then add to run ``turnaround`` two streams of the code
 alone 100 ppm fast and slow, a check of the rate that the DLL keeps once the code stops (which
 needs its integrator) and a check of its loss of lock and half-chip slips after that, which catch
-the DLL's integral path held still (``step == 20`` stuck at 0) and its slip rule inverted. On a
-clean clone of commit 058a263 the step ``signoff_rtl`` of ``make ci`` reads mutants 26 of 30 and
-19 of 20 in control logic, coverage 98.7% of lines and 97.9% of branches; the other five survivors
-have no better test yet.
+the DLL's integral path held still (``step == 20`` stuck at 0) and its slip rule inverted. Commit
+985e4d1 silences the workload run's tone for 1,200 cycles and requires ``tx_carrier_en`` to hold
+through the gap, which catches ``carrier_locked`` held low after it was set. On a clean clone of
+commit f9780e6 the step ``signoff_rtl`` of ``make ci`` reads mutants 26 of 30 and 20 of 20 in
+control logic, coverage 98.7% of lines and 97.9% of branches. The four survivors left show no
+difference at a port or register: the schedule's word count runs on while idle but is reset by
+every start, the reset flag synchroniser holds 1 at every reset release anyway, ``sample_q``
+feeds only logic that is in reset or flushed before CTRL.demod_en can be set, and the APP macro's
+idle writes land on words that are written again before they are read.
 ``make xcheck`` passed. The bench's runs took 27.4 s together against 14.4 s before, most of the
 rise in the DLL streams of run ``turnaround``.
 

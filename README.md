@@ -48,12 +48,12 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | frame cycles | at most 9,062 | 7,736 (bench) | 7,736 |
 | cells as placed | 32,000 planned (specification limit 64,000) | 85,430 (listed miss); 90,983 after the tree, 92,369 at global route | 85,010 (run x) |
 | RTL coverage | 90% of lines and branches | 98.7% of lines, 97.9% of branches (bench) | 98.7% and 97.7% |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 in control (bench) | 26 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 in control (bench) | 26 of 30, 18 of 20 |
 | clock domain crossings | every crossing listed with its scheme | 8 of 8 on the global route database | 8 of 8 (run ae) |
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | not run | 24 of 24 (run ae) |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6, rtl 7 of 7 (2 of 60,206 points on 20,000 random cycles) on the global route database | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
 
-Runs: `ag` is the flow of commit 884e013 (RTL of f5c1a7f) from an empty build folder, `make grt FLOW_THREADS=8` and `make route FLOW_THREADS=12 ROUTE_THREADS=12`, with `make place-timing`, `make check-floorplan`, `make check-clocks` on the tree database, `signoff run --early` on the placed database, `signoff run --only size,structure,equiv,rtl,crossings -D stage=grt` and `signoff run --only slack,electrical,clocks,antenna -D stage=drt` on a copy of the route stage's routed checkpoint ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit 058a263; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ad`, `aa`, `v`, `x` and `y` are earlier runs on the RTL of commit ea77af4, listed in [runs/runs.rst](runs/runs.rst) with their records.
+Runs: `ag` is the flow of commit 884e013 (RTL of f5c1a7f) from an empty build folder, `make grt FLOW_THREADS=8` and `make route FLOW_THREADS=12 ROUTE_THREADS=12`, with `make place-timing`, `make check-floorplan`, `make check-clocks` on the tree database, `signoff run --early` on the placed database, `signoff run --only size,structure,equiv,rtl,crossings -D stage=grt` and `signoff run --only slack,electrical,clocks,antenna -D stage=drt` on a copy of the route stage's routed checkpoint ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit f9780e6; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ad`, `aa`, `v`, `x` and `y` are earlier runs on the RTL of commit ea77af4, listed in [runs/runs.rst](runs/runs.rst) with their records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -78,7 +78,7 @@ Known weaknesses, none of them a failing check:
 
 - the carrier loop does not acquire at the reset gains below an Es/N0 of about 8 dB (noise sigma 250 at amplitude 200), far above where the code works
 - the code DLL keeps a transition of `tx_range_chip` within 1/25 chip of the received code from lock on only when the received code starts in step with the local code; with the data channel present a code that starts further off is pulled in at about one sample in 200,000 cycles and can lock before it is within the tolerance, and the bench's workload stream, which starts about 0.58 chip off, locks about 5 samples off after one slip (Walrus-MDM specification, section Code DLL)
-- the bench's checks of the DLL use two streams with the data channel and the code, two without the code and two of the code alone 100 ppm off its rate; five mutants survive with no better test yet: the schedule's `reading` stuck at 1 in its gap, the APB side's reset flag synchroniser and `u_adc.sample_q` without their reset, an APP macro's B_MEN stuck at 1, and `carrier_locked` held low after it was set
+- the bench's checks of the DLL use two streams with the data channel and the code, two without the code and two of the code alone 100 ppm off its rate; four mutants survive, for which no port or register shows a difference: the schedule's `reading` stuck at 1 in its gap, the APB side's reset flag synchroniser and `u_adc.sample_q` without their reset, and an APP macro's B_MEN stuck at 1 (its idle writes land on words that are written again before they are read)
 - the ranging code adds self-interference to the in-phase soft symbols
 - the APP load takes 402 cycles, not the planned 240, so a frame writer stretches it by up to 11 cycles instead of 7
 - the flow constrains `scan_en` at the functional period, so repair spends buffers on the scan-enable tree that shift mode at 40 ns does not need; run ag's tree report reads -0.60 ns on such pins
