@@ -32,15 +32,25 @@ LIBS_slow = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wildcard $
 LIBS_typ = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(wildcard $(FLOW_PLATFORM)/lib/RM_IHPSG13_*_typ_1p20V_25C.lib)
 LIBS_fast = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wildcard $(FLOW_PLATFORM)/lib/RM_IHPSG13_*_fast_1p32V_m55C.lib)
 
-# ORFS tracks the results of earlier stages but not the hooks, so a hook that is newer than its
-# stage's result removes that result.
-stale = for hook in $(2); do test $(FLOW_RESULTS)/$(1).odb -nt $(FLOW_DIR)/$$hook || rm -f $(FLOW_RESULTS)/$(1).odb; done
+# ORFS tracks the results of earlier stages but not the hooks, so a hook whose content changed
+# after its stage's result was written removes that result. Each flow script has a stamp in the
+# build whose date moves only when the script's content changes, so that a new checkout of
+# unchanged scripts redoes nothing.
+STAMPS := $(FLOW_BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum < $(FLOW_DIR)/$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+stamps = $(foreach file,$(1),$(STAMPS)/$(file).sha1)
+stale = for hook in $(2); do test $(FLOW_RESULTS)/$(1).odb -nt $(STAMPS)/$$hook.sha1 || rm -f $(FLOW_RESULTS)/$(1).odb; done
 
 .PHONY: cts grt route final eco views signoff check-clocks scan-shift check-withdrawn backend-cases
 .PHONY: do-cts do-grt do-route do-final
 
 # clock tree
-cts: place
+cts: place $(call stamps,cts.tcl post_cts.tcl)
 	$(call stale,4_1_cts,cts.tcl post_cts.tcl)
 	$(BACKEND_ORFS) cts
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_OUT)/cts.odb
@@ -50,7 +60,7 @@ do-cts:
 	$(BACKEND_ORFS) do-cts
 
 # global route, with the read data capacitance of every SRAM
-grt: cts
+grt: cts $(call stamps,route.tcl post_global_route.tcl)
 	$(call stale,5_1_grt,route.tcl post_global_route.tcl)
 	$(BACKEND_ORFS) grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_OUT)/grt.odb
@@ -64,7 +74,7 @@ do-grt:
 # The router runs on fourteen threads, the flow's other stages on FLOW_THREADS.
 ROUTE_THREADS ?= 14
 
-route: grt
+route: grt $(call stamps,pre_detail_route.tcl post_detail_route.tcl)
 	$(call stale,5_2_route,pre_detail_route.tcl post_detail_route.tcl)
 	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
@@ -95,7 +105,7 @@ eco: final
 # starts from, not that stage's GDS, which ORFS merges again at every call of its finish target
 # (through the phony check-klayout), so that every 'make eco' repeated the round.
 define eco_round
-$(RESULTS_ROOT)/$(1)/6_final.gds: $(2)/6_final.odb $(FLOW_DIR)/eco.tcl
+$(RESULTS_ROOT)/$(1)/6_final.gds: $(2)/6_final.odb $(STAMPS)/eco.tcl.sha1
 	mkdir -p $(RESULTS_ROOT)/$(1)
 	cp $(2)/6_final.odb $(RESULTS_ROOT)/$(1)/6_0_start.odb
 	cp $(2)/6_final.sdc $(RESULTS_ROOT)/$(1)/6_0_start.sdc
@@ -117,8 +127,8 @@ $(RESULTS_ROOT)/eco2/6_final.odb: | $(RESULTS_ROOT)/eco2/6_final.gds ;
 # the metal-only stage after round $(2), from that round's routed database and router report and
 # the database that the round started from; $(3) is 1 where nets are checked for detours by length
 define eco_fix_stage
-$(RESULTS_ROOT)/$(2)_fix/6_final.gds: $(RESULTS_ROOT)/$(2)/6_final.odb $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/detoured_nets.py \
-  $(FLOW_DIR)/rerouted_detours.py
+$(RESULTS_ROOT)/$(2)_fix/6_final.gds: $(RESULTS_ROOT)/$(2)/6_final.odb \
+  $(call stamps,eco_fix.tcl detoured_nets.py rerouted_detours.py)
 	mkdir -p $(RESULTS_ROOT)/$(2)_fix
 	cp $(RESULTS_ROOT)/$(2)/6_final.odb $(RESULTS_ROOT)/$(2)_fix/6_0_start.odb
 	cp $(RESULTS_ROOT)/$(2)/6_final.sdc $(RESULTS_ROOT)/$(2)_fix/6_0_start.sdc
