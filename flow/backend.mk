@@ -47,7 +47,7 @@ stamps = $(foreach file,$(1),$(STAMPS)/$(file).sha1)
 stale = for hook in $(2); do test $(FLOW_RESULTS)/$(1).odb -nt $(STAMPS)/$$hook.sha1 || rm -f $(FLOW_RESULTS)/$(1).odb; done
 
 .PHONY: cts grt route final eco views signoff check-clocks scan-shift check-withdrawn backend-cases
-.PHONY: do-cts do-grt do-route do-final
+.PHONY: do-cts do-grt do-route do-final route-resume
 
 # clock tree
 cts: place $(call stamps,cts.tcl post_cts.tcl)
@@ -80,6 +80,13 @@ route: grt $(call stamps,pre_detail_route.tcl post_detail_route.tcl)
 
 do-route:
 	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) do-route
+
+# The route stage's antenna rounds and fill again from its routed checkpoint, for a stage that was
+# stopped after detailed routing. It is left out of the targets above.
+route-resume:
+	test -s $(FLOW_RESULTS)/5_2_route_drt.odb
+	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_THREADS) RUN_SCRIPT=$(FLOW_DIR)/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume run
+	$(BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # extraction, reports and layout
 final: route

@@ -117,9 +117,11 @@ if {![info exists ::env(PRE_ROUTE_REPAIR)] || $::env(PRE_ROUTE_REPAIR)} {
 # 944 diodes in the first), because each round reruns the detailed router on the whole block.
 # Diodes put in here are routed with everything else; the rounds after detailed routing remain
 # for what the real wires show. The repair's incremental route may end with overflow, and its
-# congested guides would stop the detailed router, so they are written again unmarked.
+# congested guides would stop the detailed router, so they are written again unmarked. With one
+# pass at the rule's own ratio, run ag's detailed routes still broke it on 217 nets, so the repair
+# aims 20% under the ratio and takes up to three passes.
 source $::env(FLOW_DIR)/guides.tcl
-repair_antennas -iterations 1 -allow_congestion
+repair_antennas -iterations 3 -ratio_margin 20 -allow_congestion
 check_placement
 clear_congested_guides "antenna repair on global routes"
 
