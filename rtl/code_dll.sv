@@ -30,7 +30,6 @@ module code_dll (
   logic [31:0] code_phase;
   logic [31:0] code_step;
   logic [31:0] phase_next;
-  logic [31:0] phase_start;
   logic tick;
   logic slip_pending;
   logic taken;
@@ -38,7 +37,6 @@ module code_dll (
   logic full_chip;
   logic early_chip;
   logic prompt_chip;
-  logic late_chip;
   logic far_chip;
   logic noise_chip;
   logic [7:0] history;
@@ -47,14 +45,9 @@ module code_dll (
   assign taken = tick && !slip_pending;
   assign chip_end = taken && !full_chip;
 
-  // the phase starts two steps back, which makes up for the arm sums' pipeline, so a received
-  // code that starts at chip 0 at edge 0 is balanced between early and late from the start.
-  // the wrap two steps in is then a tick of its own, and full_chip starts high to leave the
-  // chip count unchanged by it
-  assign phase_start = -{cfg_code_rate[30:0], 1'b0};
-
-  // the noise arm runs eight chips behind the prompt, with its sign inverted in the second half
-  // of every chip, so the received code cancels in it within each chip
+  // the noise arm runs eight chips behind the tick chip, with its sign inverted in the second
+  // half of every chip, so the received code cancels in it but for the few samples by which the
+  // prompt tap lags the tick chip
   assign far_chip = history[7];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,15 +56,13 @@ module code_dll (
       tick <= 1'b0;
       full_chip <= 1'b0;
       prompt_chip <= 1'b1;
-      late_chip <= 1'b1;
       noise_chip <= 1'b1;
       history <= '1;
     end else if (!cfg_enable) begin
-      code_phase <= phase_start;
+      code_phase <= '0;
       tick <= 1'b0;
-      full_chip <= 1'b1;
+      full_chip <= 1'b0;
       prompt_chip <= 1'b1;
-      late_chip <= 1'b1;
       noise_chip <= 1'b1;
       history <= '1;
     end else begin
@@ -80,7 +71,6 @@ module code_dll (
       if (taken) begin
         full_chip <= !full_chip;
         prompt_chip <= early_chip;
-        late_chip <= prompt_chip;
         noise_chip <= far_chip;
       end
       if (chip_end)
@@ -98,42 +88,88 @@ module code_dll (
     .chip   (early_chip)
   );
 
+  // arm chips
+  // the tick chip runs through a delay line of one sample a stage. the centre tap, eight samples
+  // behind, is the prompt and the regenerated code, and early and late sit w samples either side
+  logic [15:0] chip_line;
+  logic [3:0] spacing;
+  logic centre_chip;
+  logic early_arm_chip;
+  logic late_arm_chip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      chip_line <= '1;
+    else if (!cfg_enable)
+      chip_line <= '1;
+    else
+      chip_line <= {chip_line[14:0], prompt_chip};
+  end
+
+  assign centre_chip = chip_line[7];
+
+  always_comb begin
+    case (spacing)
+      4'd8: begin
+        early_arm_chip = prompt_chip;
+        late_arm_chip = chip_line[15];
+      end
+      4'd4: begin
+        early_arm_chip = chip_line[3];
+        late_arm_chip = chip_line[11];
+      end
+      4'd2: begin
+        early_arm_chip = chip_line[5];
+        late_arm_chip = chip_line[9];
+      end
+      default: begin
+        early_arm_chip = chip_line[6];
+        late_arm_chip = chip_line[8];
+      end
+    endcase
+  end
+
   // half-chip sums
-  // the chips hold still between ticks, so each arm needs one addition a half chip, and all
-  // eight share one adder as the bank rotates. the sequence below needs 44 samples a chip or more
+  // early, prompt and late take the sample with their own sign in every cycle. the noise chip
+  // holds still between ticks, so the noise arm takes the plain sum and its sign at the tick
   logic signed [8:0] coarse_i;
   logic signed [8:0] coarse_q;
-  logic signed [17:0] running_i;
-  logic signed [17:0] running_q;
-  logic signed [17:0] running_next_i;
-  logic signed [17:0] running_next_q;
-  logic signed [17:0] held_i;
-  logic signed [17:0] held_q;
-  logic [3:0] held_chips;
+  logic signed [17:0] running [8];
+  logic signed [17:0] running_next [8];
+  logic signed [17:0] held [8];
+  logic noise_sign;
 
   assign coarse_i = 9'(base_i >>> 3);
   assign coarse_q = 9'(base_q >>> 3);
-  assign running_next_i = running_i + 18'(coarse_i);
-  assign running_next_q = running_q + 18'(coarse_q);
+
+  always_comb begin
+    running_next[0] = early_arm_chip ? running[0] - 18'(coarse_i) : running[0] + 18'(coarse_i);
+    running_next[1] = early_arm_chip ? running[1] - 18'(coarse_q) : running[1] + 18'(coarse_q);
+    running_next[2] = centre_chip ? running[2] - 18'(coarse_i) : running[2] + 18'(coarse_i);
+    running_next[3] = centre_chip ? running[3] - 18'(coarse_q) : running[3] + 18'(coarse_q);
+    running_next[4] = late_arm_chip ? running[4] - 18'(coarse_i) : running[4] + 18'(coarse_i);
+    running_next[5] = late_arm_chip ? running[5] - 18'(coarse_q) : running[5] + 18'(coarse_q);
+    running_next[6] = running[6] + 18'(coarse_i);
+    running_next[7] = running[7] + 18'(coarse_q);
+  end
 
   always_ff @(posedge clk) begin
-    if (!cfg_enable || taken) begin
-      running_i <= '0;
-      running_q <= '0;
-    end else begin
-      running_i <= running_next_i;
-      running_q <= running_next_q;
+    for (int k = 0; k < 8; k++) begin
+      if (!cfg_enable || taken)
+        running[k] <= '0;
+      else
+        running[k] <= running_next[k];
+      if (taken)
+        held[k] <= running_next[k];
     end
-    if (taken) begin
-      held_i <= running_next_i;
-      held_q <= running_next_q;
-      held_chips <= {early_chip, prompt_chip, late_chip, noise_chip ^ full_chip};
-    end
+    if (taken)
+      noise_sign <= noise_chip ^ full_chip;
   end
 
   // sequence after each tick: steps 1 to 8 add the half-chip sums into the bank,
   // and at the end of an integration steps 9 to 16 empty it through the squarer,
   // powers land in steps 11 to 18, step 19 takes the discriminator, and step 20 updates the loop.
+  // the sequence needs 44 samples a chip or more.
   // the bank enables are decoded one step ahead and registered, because they drive 192 flops,
   // and the bank clears itself by rotating zeros in while the unit is disabled
   logic [15:0] chip_count;
@@ -184,17 +220,17 @@ module code_dll (
   // arm sums, early, prompt, late and noise, i then q
   logic signed [23:0] bank [8];
   logic signed [17:0] addend;
-  logic arm_chip;
+  logic subtract;
 
-  assign addend = step[0] ? held_i : held_q;
-  assign arm_chip = held_chips[3 - 2'((step - 5'd1) >> 1)];
+  assign addend = held[3'(step - 5'd1)];
+  assign subtract = step >= 5'd7 && noise_sign;
 
   always_ff @(posedge clk) begin
     if (rotating) begin
       for (int k = 0; k < 7; k++)
         bank[k] <= bank[k + 1];
       if (adding)
-        bank[7] <= arm_chip ? bank[0] - 24'(addend) : bank[0] + 24'(addend);
+        bank[7] <= subtract ? bank[0] - 24'(addend) : bank[0] + 24'(addend);
       else
         bank[7] <= '0;
     end
@@ -246,7 +282,7 @@ module code_dll (
   // noise floor
   // the noise arm's power is averaged with four fraction bits. the first four updates weigh
   // 1, 1/2, 1/4 and 1/8, which starts the floor near the mean of its first dumps, and the later
-  // ones 1/16. the loop and the lock test wait for eight updates
+  // ones 1/16. the lock test waits for eight updates
   logic [22:0] noise_floor;
   logic [22:0] floor_next;
   logic signed [23:0] floor_error;
@@ -259,13 +295,44 @@ module code_dll (
   assign floor_next = 23'($signed({1'b0, noise_floor}) + (floor_error >>> floor_weight));
   assign floor_ready = floor_count[3];
 
+  // gears
+  // the loop pulls in at an early and late spacing of eight samples and narrows in steps to one
+  // sample, which keeps the data channel's share of the discriminator small once aligned.
+  // the gear follows the dumps since the enable or the last slip
+  logic [5:0] settle_count;
+  logic [1:0] gear_shift;
+  logic integrating;
+  logic settled;
+
+  assign settled = settle_count == 6'd34;
+
+  always_comb begin
+    if (settle_count < 6'd14) begin
+      spacing = 4'd8;
+      gear_shift = 2'd0;
+    end else if (settle_count < 6'd18) begin
+      spacing = 4'd8;
+      gear_shift = 2'd1;
+    end else if (settle_count < 6'd24) begin
+      spacing = 4'd4;
+      gear_shift = 2'd1;
+    end else if (settle_count < 6'd30) begin
+      spacing = 4'd2;
+      gear_shift = 2'd1;
+    end else if (!settled) begin
+      spacing = 4'd1;
+      gear_shift = 2'd1;
+    end else begin
+      spacing = 4'd1;
+      gear_shift = 2'd2;
+    end
+    integrating = settle_count >= 6'd30;
+  end
+
   // loop gain
-  // the discriminator is scaled down by one step for every doubling of the floor above 2^10
-  // (a noise power of 64 in an arm), at most seven steps, so the loop narrows as the signal to
-  // noise ratio falls and keeps its jitter. the integral path takes the square of that factor,
-  // which keeps the damping, and carries 14 fraction bits for it
+  // the proportional term takes 2^(p + 1 - k) and the integrator 2^(i - 2k) with k the gear shift,
+  // which keeps the damping. the integrator carries 14 fraction bits for it
   logic signed [19:0] discriminator;
-  logic [2:0] noise_shift;
   logic [5:0] proportional_amount;
   logic [5:0] integral_amount;
   logic [31:0] proportional_step;
@@ -275,19 +342,12 @@ module code_dll (
   logic [23:0] integrator_low;
   logic [31:0] correction;
 
-  always_comb begin
-    noise_shift = '0;
-    for (int k = 10; k < 17; k++)
-      if ((noise_floor >> k) != '0)
-        noise_shift = 3'(k - 9);
-  end
-
   always_ff @(posedge clk) begin
     discriminator <= 20'(power_early) - 20'(power_late);
-    proportional_amount <= {1'b0, proportional_shift} + 6'd7 - {3'd0, noise_shift};
-    integral_amount <= {1'b0, integral_shift} + 6'd14 - {2'd0, noise_shift, 1'b0};
+    proportional_amount <= {1'b0, proportional_shift} + 6'd8 - {4'd0, gear_shift};
+    integral_amount <= {1'b0, integral_shift} + 6'd14 - {3'd0, gear_shift, 1'b0};
     proportional_step <= 32'((64'(discriminator) <<< proportional_amount) >>> 7);
-    integral_step <= 46'(64'(discriminator) <<< integral_amount);
+    integral_step <= integrating ? 46'(64'(discriminator) <<< integral_amount) : '0;
   end
 
   // the integrator's lower half is added a cycle ahead, with its carry, to split the 46-bit carry
@@ -297,17 +357,16 @@ module code_dll (
 
   // lock test
   // a dump passes when the prompt power exceeds three times the floor. a pass counts up and a
-  // failure down, between 0 and 15. lock comes when the count reaches 8 and goes when it falls
-  // back to 0. while unlocked, eight dumps in a row that fail at a count of 0 or have more late
-  // than prompt power slip the code. the second case catches a code about half a chip late,
-  // which passes too often to fail eight times in a row
+  // failure down, between 0 and 15. lock comes with a pass at a count of 8 or more in the last
+  // gear, and goes when the count falls back to 0. while unlocked, eight dumps in a row that
+  // fail at a count of 0 slip the code and start the gears again
   logic dump_pass;
   logic slip_vote;
   logic [3:0] lock_count;
   logic [2:0] search_count;
 
   assign dump_pass = 25'({power_prompt, 4'd0}) > 25'({noise_floor, 1'b0}) + 25'(noise_floor);
-  assign slip_vote = !code_locked && (!dump_pass && lock_count == 4'd0 || power_late > power_prompt);
+  assign slip_vote = !code_locked && !dump_pass && lock_count == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -317,6 +376,7 @@ module code_dll (
       code_step <= '0;
       lock_count <= '0;
       search_count <= '0;
+      settle_count <= '0;
       code_locked <= 1'b0;
       slip_pending <= 1'b0;
       noise_floor <= '0;
@@ -328,24 +388,23 @@ module code_dll (
       code_step <= cfg_code_rate;
       lock_count <= '0;
       search_count <= '0;
+      settle_count <= '0;
       code_locked <= 1'b0;
       slip_pending <= 1'b0;
       noise_floor <= '0;
       floor_count <= '0;
     end else begin
       if (step == 5'd20) begin
-        if (floor_ready) begin
-          proportional <= proportional_step;
-          integrator[22:0] <= integrator_low[22:0];
-          integrator[45:23] <= integrator[45:23] + integral_step[45:23] + 23'(integrator_low[23]);
-        end
+        proportional <= proportional_step;
+        integrator[22:0] <= integrator_low[22:0];
+        integrator[45:23] <= integrator[45:23] + integral_step[45:23] + 23'(integrator_low[23]);
         noise_floor <= floor_next;
         if (!floor_ready)
           floor_count <= floor_count + 4'd1;
         if (floor_ready && dump_pass) begin
           if (lock_count != 4'd15)
             lock_count <= lock_count + 4'd1;
-          if (lock_count == 4'd7)
+          if (lock_count >= 4'd7 && settled)
             code_locked <= 1'b1;
         end else if (floor_ready) begin
           if (lock_count != 4'd0)
@@ -360,6 +419,10 @@ module code_dll (
         end else begin
           search_count <= '0;
         end
+        if (floor_ready && slip_vote && search_count == 3'd7)
+          settle_count <= '0;
+        else if (!settled)
+          settle_count <= settle_count + 6'd1;
       end else if (tick) begin
         slip_pending <= 1'b0;
       end
@@ -374,7 +437,7 @@ module code_dll (
       tx_range_chip <= 1'b0;
       tx_range_en <= 1'b0;
     end else begin
-      tx_range_chip <= prompt_chip;
+      tx_range_chip <= centre_chip;
       tx_range_en <= cfg_tx_range_en & code_locked;
     end
   end
