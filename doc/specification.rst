@@ -33,7 +33,7 @@ unit                     function
 ``adc_capture``          Registers ``adc_i`` and ``adc_q`` (10-bit two's complement) at the pins in every cycle. Outputs 0 in reset.
 ``carrier_loop``         Complex mixer driven by a 32-bit NCO, Costas detector and proportional-integral loop filter. Drives the transmit NCO.
 ``nco_sincos``           Sine and cosine table of the carrier NCO.
-``code_dll``             PN generator, 32-bit code NCO, early, prompt and late correlators at half-chip spacing, early-minus-late power discriminator and loop filter. Drives ``tx_range_chip``.
+``code_dll``             PN generator, 32-bit code NCO, early, prompt and late correlators at a spacing of 8 down to 1 sample, early-minus-late power discriminator and loop filter. Drives ``tx_range_chip``.
 ``pn_generator``         Ranging code LFSR of the code DLL.
 ``data_demod``           Half-band decimation by two, root-raised-cosine matched filter, cubic Farrow interpolator, Gardner detector with proportional-integral loop and symbol NCO. Gives 6-bit soft symbols.
 ``halfband_decimator``   Half-band filter and decimation by two of the data demodulator.
@@ -121,28 +121,43 @@ After chip CODE_LENGTH - 1 the state is reloaded.
 The chip rate is CODE_RATE x 118 MHz / 2^32.
 CODE_RATE must give at least 44 samples a chip (at most 0x05D1745D, 2.68 Mchip/s), because the arm sequence takes 20 cycles after each half-chip tick.
 2^integration x samples a chip must not exceed 32,768, or the arm sums wrap.
-The local code starts at chip 0 (state all ones) at edge 0, in step with a received code whose chip 0 starts with the sample of edge 0, and the received code must start within half a chip of it.
+The code NCO starts at phase 0 and the PN generator at chip 0 (state all ones) at edge 0, and the received code must start within half a chip of edge 0.
 
-The early, prompt and late arms correlate the baseband with the local code at half-chip spacing over a dump of 2^integration chips (16 at reset).
-A noise arm correlates it with the code eight chips behind the prompt, inverted in the second half of each chip, so the received code cancels in it.
+The NCO ticks every half chip, and at each tick the tick chip takes the PN generator's chip, so it changes at every second tick.
+The tick chip runs through a delay line of one sample a stage.
+The prompt chip is the tick chip eight samples later, and the early and late chips lie w samples ahead of and behind the prompt chip, where w is the spacing of the gear (8, 4, 2 or 1 samples).
+Each of the early, prompt and late arms adds the baseband (``base_i`` and ``base_q`` >> 3) in every cycle with the sign of its chip, over a dump of 2^integration chips (16 at reset).
+A noise arm correlates the baseband with the tick chip eight chips back, inverted in the second half of each chip, so the received code cancels in it except within eight samples of its transitions.
 The arm sums are scaled by 2^-(integration + 1), limited to -511 to +511, and each arm's power is the sum of the squares of its I and Q sums.
 The floor is the noise arm's power averaged with four fraction bits, with weights of 1, 1/2, 1/4 and 1/8 for the first four dumps and 1/16 after them.
-The loop and the lock test start after the eighth dump.
 
 The discriminator D is the early power less the late power.
-The floor scales the loop by 2^-k, where k is 0 while the floor is below 64 and grows by one for every doubling above, to at most 7, so the loop narrows as the signal to noise ratio falls.
-At the end of each dump the proportional term becomes D x 2^(P - k), the integrator (14 fraction bits) adds D x 2^(I - 2k), and the NCO step becomes CODE_RATE plus the proportional term and the integrator's integer part, with P and I the shift fields of CODE_GAIN.
+At the end of each dump the proportional term becomes D x 2^(P + 1 - k), the integrator (14 fraction bits) adds D x 2^(I - 2k) in the gears that integrate, and the NCO step becomes CODE_RATE plus the proportional term and the integrator's integer part.
+P and I are the shift fields of CODE_GAIN, and the spacing w, the gear shift k and the integrator follow the count of dumps since edge 0 or the last slip.
+
+==============  ===============  ==============  ==========
+dumps           spacing w        gear shift k    integrator
+==============  ===============  ==============  ==========
+0 to 13         8 samples        0               held
+14 to 17        8 samples        1               held
+18 to 23        4 samples        1               held
+24 to 29        2 samples        1               held
+30 to 33        1 sample         1               adds
+34 and later    1 sample         2               adds
+==============  ===============  ==============  ==========
+
+The narrow spacing of the later gears keeps the data channel out of the discriminator, because the data are smooth over a few samples while the code steps at its transitions.
+At the reset gains in the air format the first gear takes out about half of the code offset in each dump and the last gear about 15%.
 
 A dump passes the lock test when the prompt power exceeds three times the floor.
-A pass counts up and a failure down, between 0 and 15.
-``code_locked`` rises with the count reaching 8, so at the end of the 16th dump at the earliest (about 16,400 cycles at reset), and falls with the count reaching 0.
-While unlocked, eight dumps in a row that fail at a count of 0, or that have more late than prompt power, retard the local code by half a chip.
+From the ninth dump on, a pass counts up and a failure down, between 0 and 15.
+``code_locked`` rises with a pass at a count of 8 or more in the last gear, so at the end of the 35th dump at the earliest (about 35,800 cycles at reset), and falls with the count reaching 0.
+While unlocked, eight dumps in a row that fail at a count of 0 retard the local code by half a chip and start the gears again.
 ``tx_range_en`` is CTRL.tx_range_en while the code is locked.
 
 ``tx_range_chip`` is the prompt chip.
 A received chip that starts with the sample of edge n shows on ``tx_range_chip`` from edge n + 4, and every transition of ``tx_range_chip`` while the code is locked lies within 1/25 chip of that edge.
-This holds from lock at the reset settings when the received code starts at chip 0 at edge 0, in the air format and also for the code alone at up to 100 ppm off the nominal chip rate.
-A received code that starts further off is pulled in slowly when the data channel is present (about one sample in 200,000 cycles), because the floor that the data channel sets keeps the loop narrow, and it can lock before it is within the tolerance.
+At the reset settings this holds in the air format for a received code up to 50 ppm off the nominal chip rate, and for the code alone up to 100 ppm off it.
 
 Data demodulator
 ~~~~~~~~~~~~~~~~
