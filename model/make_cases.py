@@ -272,10 +272,12 @@ def symbol_lock_case(directory, name, channel, seed, symbol_count, sample_count)
 
 
 def range_case(directory, name, sample_count, channel, seed, data=True, hold=0):
-    """Air frames with or without the ranging code, or the code alone, whose chip 0 starts at the
-    sample that the edge setting CTRL.demod_en takes. The settings lines give the start delay,
-    whether the code is present, its taps and length, the received chip period in units of
-    2^-16 samples, and the edges that the testbench keeps after the stream."""
+    """Air frames with or without the ranging code, or the code alone. The settings lines give the
+    start delay, whether the code is present, its taps and length, the received chip period in
+    units of 2^-16 samples, and the edges that the testbench keeps after the stream. A seventh
+    line gives the start of chip 0 in units of 2^-16 samples after the sample that the edge
+    setting CTRL.demod_en takes, two's complement, and is left out where chip 0 starts with that
+    sample."""
     rng = np.random.default_rng(seed)
     symbols = np.zeros(0, dtype=complex)
     if data:
@@ -288,6 +290,9 @@ def range_case(directory, name, sample_count, channel, seed, data=True, hold=0):
     write(directory, f"{name}.adc", lines)
     settings = [RANGE_START_DELAY, int(channel.code_level > 0), channel.pn_taps, channel.pn_length,
                 int(round(channel.chip_samples * 65536)), hold]
+    start = int(round((channel.code_offset_chips * channel.chip_samples + RANGE_START_DELAY) * 65536))
+    if channel.code_level > 0 and start != 0:
+        settings.append(start & 0xFFFF_FFFF)
     write(directory, f"{name}.range", [f"{value:08x}" for value in settings])
 
 
@@ -303,18 +308,25 @@ def code_alone(name, seed, ppm, noise_sigma, carrier_offset_hz, carrier_phase_ra
 
 
 def range_specs():
-    """Uplinks for the code DLL at its reset settings: the code with data and no noise, data
-    without the code at noise sigma 0 to 60, and the code alone 100 ppm fast and slow, each
-    carrier within 2 kHz of CARRIER_FREQ."""
-    early = -RANGE_START_DELAY / 64.0
+    """Uplinks for the code DLL at its reset settings: the code with data and no noise, starting in
+    step, 0.3 chip late and 0.45 chip early, data without the code at noise sigma 0 to 60, and the
+    code alone 100 ppm fast and slow, each carrier within 2 kHz of CARRIER_FREQ."""
+    in_step = -RANGE_START_DELAY / 64.0
     return [
         dict(name="range_tracking_0", samples=80000, seed=40,
              channel=signal_gen.Channel(seed=40, noise_sigma=0.0, carrier_offset_hz=1500.0,
-                                        carrier_phase_rad=0.5, code_offset_chips=early)),
+                                        carrier_phase_rad=0.5, code_offset_chips=in_step)),
         dict(name="range_tracking_1", samples=80000, seed=41,
              channel=signal_gen.Channel(seed=41, noise_sigma=0.0, carrier_offset_hz=-1900.0,
                                         carrier_phase_rad=2.2, timing_offset=0.7,
-                                        code_offset_chips=early)),
+                                        code_offset_chips=in_step)),
+        dict(name="range_late", samples=130000, seed=46,
+             channel=signal_gen.Channel(seed=46, noise_sigma=0.0, carrier_offset_hz=1100.0,
+                                        carrier_phase_rad=1.7, code_offset_chips=in_step + 0.30)),
+        dict(name="range_early", samples=130000, seed=47,
+             channel=signal_gen.Channel(seed=47, noise_sigma=0.0, carrier_offset_hz=-1700.0,
+                                        carrier_phase_rad=0.2, timing_offset=0.55,
+                                        code_offset_chips=in_step - 0.45)),
         dict(name="range_absent_0", samples=90000, seed=42,
              channel=signal_gen.Channel(seed=42, noise_sigma=0.0, carrier_offset_hz=800.0,
                                         code_level=0.0)),
