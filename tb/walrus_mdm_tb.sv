@@ -1103,12 +1103,14 @@ module walrus_mdm_tb;
   endtask
 
   // ranging code streams at the register settings of reset: start delay, code present, taps,
-  // length, the received chip period in units of 2^-16 samples, and the edges kept after the
-  // stream. tx_range_chip and tx_range_en are kept at every edge from the one that sets
-  // CTRL.demod_en, whose received sample is the first of chip 0.
+  // length, the received chip period in units of 2^-16 samples, the edges kept after the stream,
+  // and where given the start of chip 0 after the sample of the edge that sets CTRL.demod_en, in
+  // units of 2^-16 samples. Without that line chip 0 starts with this sample. tx_range_chip and
+  // tx_range_en are kept at every edge from the one that sets CTRL.demod_en.
   localparam int RANGE_DEPTH = 1 << 17;
+  localparam logic [31:0] RANGE_NO_START = 32'h8000_0000;
 
-  logic [31:0] range_file [0:5];
+  logic [31:0] range_file [0:6];
   bit range_chip_trace [0:RANGE_DEPTH-1];
   bit range_enable_trace [0:RANGE_DEPTH-1];
   bit range_recording = 1'b0;
@@ -1157,9 +1159,14 @@ module walrus_mdm_tb;
   // nor STATUS.code_locked may ever be set.
   localparam int RANGE_LATENCY = 4;
 
-  // edge whose sample is the first of received chip b
-  function automatic longint chip_start(input longint b, input real period);
-    return longint'($ceil(real'(b) * period));
+  // edge whose sample is the first of received chip b, with b counted on across periods from the
+  // chip 0 that starts within half a chip of edge 0
+  function automatic longint chip_start(input longint b, input real period, input real start);
+    return longint'($ceil(real'(b) * period + start));
+  endfunction
+
+  function automatic longint code_chip(input longint b, input int length);
+    return ((b % length) + length) % length;
   endfunction
 
   task automatic range_case(input string name);
@@ -1168,6 +1175,7 @@ module walrus_mdm_tb;
     int delay;
     int length;
     real period;
+    real start;
     int hold;
     longint last;
     longint lock_edge;
@@ -1193,6 +1201,7 @@ module walrus_mdm_tb;
     wait_pclk(30);
     for (int i = 0; i < 6; i++)
       range_file[i] = 32'hFFFF_FFFF;
+    range_file[6] = RANGE_NO_START;
     $readmemh($sformatf("tests/cases/%s.range", name), range_file);
     u_adc.load($sformatf("tests/cases/%s.adc", name));
     if (range_file[5] == 32'hFFFF_FFFF || range_file[3] > 4096 || u_adc.length < 10000
@@ -1200,10 +1209,22 @@ module walrus_mdm_tb;
       error($sformatf("%s is missing, short or too long", name));
       return;
     end
+    if (range_file[6] == RANGE_NO_START)
+      range_file[6] = 32'h0;
+
+    // received code start, within half a chip and only with the code
+    if ((range_file[1] != 32'h1 && range_file[6] != 32'h0)
+        || 2 * longint'(signed'(range_file[6])) > longint'(range_file[4])
+        || -2 * longint'(signed'(range_file[6])) > longint'(range_file[4])) begin
+      error($sformatf("%s: received code start 0x%08h, beyond half a chip of period 0x%08h or without the code",
+                      name, range_file[6], range_file[4]));
+      return;
+    end
     delay = int'(range_file[0]);
     present = range_file[1][0];
     length = int'(range_file[3]);
     period = real'(range_file[4]) / 65536.0;
+    start = real'(signed'(range_file[6])) / 65536.0;
     hold = int'(range_file[5]);
     make_range_code(range_file[2][23:0], length);
     for (int i = 0; i < RANGE_DEPTH; i++) begin
@@ -1292,9 +1313,9 @@ module walrus_mdm_tb;
     for (longint e = lock_edge + 1; e < last; e++) begin
       if (range_chip_trace[e] == range_chip_trace[e - 1])
         continue;
-      boundary = longint'($floor(real'(e - RANGE_LATENCY) / period + 0.5));
-      offset = e - chip_start(boundary, period);
-      chip = boundary % length;
+      boundary = longint'($floor((real'(e - RANGE_LATENCY) - start) / period + 0.5));
+      offset = e - chip_start(boundary, period, start);
+      chip = code_chip(boundary, length);
       if (range_code[chip] == range_code[(chip + length - 1) % length] || range_chip_trace[e] != range_code[chip]) begin
         wrong++;
         if (first_wrong < 0)
@@ -1310,12 +1331,12 @@ module walrus_mdm_tb;
     end
     missing = 0;
     first_missing = -1;
-    for (longint b = longint'($ceil(real'(lock_edge + 96) / period)); chip_start(b, period) + 32 < last; b++) begin
-      chip = b % length;
+    for (longint b = longint'($ceil((real'(lock_edge + 96) - start) / period)); chip_start(b, period, start) + 32 < last; b++) begin
+      chip = code_chip(b, length);
       if (range_code[chip] != range_code[(chip + length - 1) % length] && !matched.exists(b)) begin
         missing++;
         if (first_missing < 0)
-          first_missing = chip_start(b, period);
+          first_missing = chip_start(b, period, start);
       end
     end
     if (judged > 0)
@@ -1412,7 +1433,7 @@ module walrus_mdm_tb;
 
   // turnaround: odd frequency words at a ratio of 1.5 lose half an LSB a cycle unless the whole
   // product is kept, and the others check the sign and an uneven ratio; then the code DLL on the
-  // air format with and without the ranging code
+  // air format with the ranging code in step, late and early, and without it
   task automatic run_turnaround();
     check_transmit_phase(32'h0016_3789, 32'h6000_0000, 32'h0, 4096);
     check_transmit_phase(32'hFFE9_C877, 32'h6000_0000, 32'h0, 4096);
@@ -1420,6 +1441,8 @@ module walrus_mdm_tb;
     check_transmit_phase(32'hFFE9_C879, 32'h457F_AF2A, 32'h0, 4096);
     range_case("range_tracking_0");
     range_case("range_tracking_1");
+    range_case("range_late");
+    range_case("range_early");
     range_case("range_absent_0");
     range_case("range_absent_1");
     range_case("range_fast");
@@ -2562,7 +2585,7 @@ module walrus_mdm_tb;
   initial begin
     real limit_ns;
 
-    limit_ns = 6.0e6;
+    limit_ns = 9.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     error($sformatf("watchdog expired after %0.0f ns", limit_ns));
