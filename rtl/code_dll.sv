@@ -298,40 +298,60 @@ module code_dll (
   // gears
   // the loop pulls in at an early and late spacing of eight samples and narrows in steps to one
   // sample, which keeps the data channel's share of the discriminator small once aligned.
-  // the gear follows the dumps since the enable or the last slip
-  logic [5:0] settle_count;
+  // the first gear runs at the full gain until the code is within two samples, and every gear
+  // then halves and quarters the gain before it narrows, so that the code enters the next gear
+  // inside its range. the gear follows measured alignment, not the dump count
+  logic [1:0] gear;
   logic [1:0] gear_shift;
+  logic [3:0] dwell;
+  logic pulled;
+  logic close;
+  logic aligned;
+  logic advance;
+  logic retreat;
   logic integrating;
   logic settled;
 
-  assign settled = settle_count == 6'd34;
-
   always_comb begin
-    if (settle_count < 6'd14) begin
-      spacing = 4'd8;
+    case (gear)
+      2'd0: spacing = 4'd8;
+      2'd1: spacing = 4'd4;
+      2'd2: spacing = 4'd2;
+      default: spacing = 4'd1;
+    endcase
+    if (gear == 2'd0 && !pulled)
       gear_shift = 2'd0;
-    end else if (settle_count < 6'd18) begin
-      spacing = 4'd8;
+    else if (dwell < (gear == 2'd3 ? 4'd6 : 4'd2))
       gear_shift = 2'd1;
-    end else if (settle_count < 6'd24) begin
-      spacing = 4'd4;
-      gear_shift = 2'd1;
-    end else if (settle_count < 6'd30) begin
-      spacing = 4'd2;
-      gear_shift = 2'd1;
-    end else if (!settled) begin
-      spacing = 4'd1;
-      gear_shift = 2'd1;
-    end else begin
-      spacing = 4'd1;
+    else
       gear_shift = 2'd2;
-    end
-    integrating = settle_count >= 6'd30;
+    advance = aligned && gear != 2'd3 && (gear == 2'd0 ? pulled && dwell >= 4'd5 : dwell >= 4'd3);
+    retreat = !aligned && dwell == 4'd8 && !code_locked;
+    integrating = gear == 2'd3;
+    settled = gear == 2'd3 && dwell >= 4'd6;
+  end
+
+  // alignment
+  // the discriminator and the prompt power are averaged from the start of each gear or its gains,
+  // over about four dumps and eight in the last gear. the code counts as aligned when the average
+  // discriminator is below the average prompt power times w/32, which is about half the spacing
+  // off, and as close when it is below the prompt power times 1/8, about two samples off
+  logic signed [23:0] drift_sum;
+  logic [22:0] power_sum;
+  logic [22:0] drift_size;
+  logic [1:0] average_shift;
+
+  assign average_shift = gear == 2'd3 ? 2'd3 : 2'd2;
+
+  always_ff @(posedge clk) begin
+    drift_size <= drift_sum[23] ? 23'(-drift_sum) : drift_sum[22:0];
+    aligned <= (28'(drift_size) << (3'd2 + {1'b0, gear})) < 28'(power_sum);
+    close <= (28'(drift_size) << 3) < 28'(power_sum);
   end
 
   // loop gain
-  // the proportional term takes 2^(p + 1 - k) and the integrator 2^(i - 2k) with k the gear shift,
-  // which keeps the damping. the integrator carries 14 fraction bits for it
+  // the proportional term takes 2^(p + 1 - k) and the integrator 2^(i - 1 - k) with k the gain
+  // shift. the integrator carries 14 fraction bits for it
   logic signed [19:0] discriminator;
   logic [5:0] proportional_amount;
   logic [5:0] integral_amount;
@@ -345,7 +365,7 @@ module code_dll (
   always_ff @(posedge clk) begin
     discriminator <= 20'(power_early) - 20'(power_late);
     proportional_amount <= {1'b0, proportional_shift} + 6'd8 - {4'd0, gear_shift};
-    integral_amount <= {1'b0, integral_shift} + 6'd14 - {3'd0, gear_shift, 1'b0};
+    integral_amount <= {1'b0, integral_shift} + 6'd13 - {4'd0, gear_shift};
     proportional_step <= 32'((64'(discriminator) <<< proportional_amount) >>> 7);
     integral_step <= integrating ? 46'(64'(discriminator) <<< integral_amount) : '0;
   end
@@ -357,16 +377,26 @@ module code_dll (
 
   // lock test
   // a dump passes when the prompt power exceeds three times the floor. a pass counts up and a
-  // failure down, between 0 and 15. lock comes with a pass at a count of 8 or more in the last
-  // gear, and goes when the count falls back to 0. while unlocked, eight dumps in a row that
-  // fail at a count of 0 slip the code and start the gears again
+  // failure down, between 0 and 15, and lock goes when the count falls back to 0. in the last
+  // gear, from its seventh dump, an aligned dump counts up and another one down in the same way,
+  // and lock comes with a pass and an aligned dump at counts of 8 and 3 or more. while unlocked,
+  // eight dumps in a row that fail at a count of 0 slip the code and start the gears again.
+  // a gear that stays unaligned for eight dumps while unlocked goes back one gear, and the first
+  // and the last gear start their gains again instead
   logic dump_pass;
   logic slip_vote;
+  logic slip;
   logic [3:0] lock_count;
+  logic [3:0] align_count;
   logic [2:0] search_count;
 
-  assign dump_pass = 25'({power_prompt, 4'd0}) > 25'({noise_floor, 1'b0}) + 25'(noise_floor);
   assign slip_vote = !code_locked && !dump_pass && lock_count == 4'd0;
+  assign slip = floor_ready && slip_vote && search_count == 3'd7;
+
+  // the presence compare is registered, so that the update at step 20 starts from a flop.
+  // power_prompt and the floor hold still from step 19 to the update
+  always_ff @(posedge clk)
+    dump_pass <= 25'({power_prompt, 4'd0}) > 25'({noise_floor, 1'b0}) + 25'(noise_floor);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,8 +405,13 @@ module code_dll (
       correction <= '0;
       code_step <= '0;
       lock_count <= '0;
+      align_count <= '0;
       search_count <= '0;
-      settle_count <= '0;
+      gear <= '0;
+      dwell <= '0;
+      pulled <= 1'b0;
+      drift_sum <= '0;
+      power_sum <= '0;
       code_locked <= 1'b0;
       slip_pending <= 1'b0;
       noise_floor <= '0;
@@ -387,8 +422,13 @@ module code_dll (
       correction <= '0;
       code_step <= cfg_code_rate;
       lock_count <= '0;
+      align_count <= '0;
       search_count <= '0;
-      settle_count <= '0;
+      gear <= '0;
+      dwell <= '0;
+      pulled <= 1'b0;
+      drift_sum <= '0;
+      power_sum <= '0;
       code_locked <= 1'b0;
       slip_pending <= 1'b0;
       noise_floor <= '0;
@@ -401,17 +441,27 @@ module code_dll (
         noise_floor <= floor_next;
         if (!floor_ready)
           floor_count <= floor_count + 4'd1;
+
         if (floor_ready && dump_pass) begin
           if (lock_count != 4'd15)
             lock_count <= lock_count + 4'd1;
-          if (lock_count >= 4'd7 && settled)
-            code_locked <= 1'b1;
         end else if (floor_ready) begin
           if (lock_count != 4'd0)
             lock_count <= lock_count - 4'd1;
-          if (lock_count == 4'd1)
-            code_locked <= 1'b0;
         end
+
+        if (!settled)
+          align_count <= '0;
+        else if (aligned && align_count != 4'd15)
+          align_count <= align_count + 4'd1;
+        else if (!aligned && align_count != 4'd0)
+          align_count <= align_count - 4'd1;
+
+        if (settled && aligned && floor_ready && dump_pass && lock_count >= 4'd7 && align_count >= 4'd2)
+          code_locked <= 1'b1;
+        else if (floor_ready && !dump_pass && lock_count == 4'd1)
+          code_locked <= 1'b0;
+
         if (floor_ready && slip_vote) begin
           search_count <= search_count + 3'd1;
           if (search_count == 3'd7)
@@ -419,10 +469,27 @@ module code_dll (
         end else begin
           search_count <= '0;
         end
-        if (floor_ready && slip_vote && search_count == 3'd7)
-          settle_count <= '0;
-        else if (!settled)
-          settle_count <= settle_count + 6'd1;
+
+        if (slip || retreat || advance || gear == 2'd0 && !pulled && close && dwell >= 4'd3) begin
+          if (slip)
+            gear <= 2'd0;
+          else if (advance)
+            gear <= gear + 2'd1;
+          else if (retreat && gear != 2'd0 && gear != 2'd3)
+            gear <= gear - 2'd1;
+          if (slip)
+            pulled <= 1'b0;
+          else if (gear == 2'd0 && close && dwell >= 4'd3)
+            pulled <= 1'b1;
+          dwell <= '0;
+          drift_sum <= '0;
+          power_sum <= '0;
+        end else begin
+          if (dwell != 4'd15)
+            dwell <= dwell + 4'd1;
+          drift_sum <= drift_sum + 24'(discriminator) - (drift_sum >>> average_shift);
+          power_sum <= power_sum + 23'(power_prompt) - (power_sum >> average_shift);
+        end
       end else if (tick) begin
         slip_pending <= 1'b0;
       end
