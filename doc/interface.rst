@@ -232,7 +232,7 @@ CODE_POLY         taps                [23:0]     0x000204    bit k - 1 set for t
 CODE_LENGTH       length              [23:0]     0x0003FF    code period in chips (1,023)
 CODE_RATE         step                [31:0]     0x04000000  chip rate = step x 118 MHz / 2^32
 CODE_GAIN         proportional_shift  [4:0]      3           NCO step gets the discriminator times 2^(n + 1 - k)
-CODE_GAIN         integral_shift      [12:8]     0           integrator gets the discriminator times 2^(n - 2k) a dump
+CODE_GAIN         integral_shift      [12:8]     0           integrator gets the discriminator times 2^(n - 1 - k) a dump
 CODE_GAIN         integration         [19:16]    4           correlators dump every 2^n chips
 SYMBOL_RATE       spacing             [31:0]     0x01F77777  half-symbol interpolant spacing, unsigned 8.24
 SYMBOL_GAIN       proportional_shift  [4:0]      5           timing loop proportional gain
@@ -242,7 +242,7 @@ SYMBOL_GAIN       lock_window         [19:16]    6           lock test every 2^n
 
 The reset of CODE_POLY gives 1 + x^3 + x^10, and that of CODE_RATE gives 1.84375 Mchip/s, which is 64 samples a chip.
 CODE_RATE must give at least 44 samples a chip (at most 0x05D1745D, 2.68 Mchip/s), and 2^integration x samples a chip must not exceed 32,768.
-The k of the CODE_GAIN rows is the gear shift of the code DLL, 0 to 2, and the integrator adds only in the last two gears (Walrus-MDM specification, section Code DLL).
+The k of the CODE_GAIN rows is the gain shift of the code DLL, 0 to 2, and the integrator adds only in the last gear (Walrus-MDM specification, section Code DLL).
 The reset of SYMBOL_RATE is a spacing of 1.96667 samples at the decimator's 59 MHz output, half of a 15 Msym/s symbol.
 
 Frame sync

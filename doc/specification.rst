@@ -132,27 +132,35 @@ The arm sums are scaled by 2^-(integration + 1), limited to -511 to +511, and ea
 The floor is the noise arm's power averaged with four fraction bits, with weights of 1, 1/2, 1/4 and 1/8 for the first four dumps and 1/16 after them.
 
 The discriminator D is the early power less the late power.
-At the end of each dump the proportional term becomes D x 2^(P + 1 - k), the integrator (14 fraction bits) adds D x 2^(I - 2k) in the gears that integrate, and the NCO step becomes CODE_RATE plus the proportional term and the integrator's integer part.
-P and I are the shift fields of CODE_GAIN, and the spacing w, the gear shift k and the integrator follow the count of dumps since edge 0 or the last slip.
+At the end of each dump the proportional term becomes D x 2^(P + 1 - k), the integrator (14 fraction bits) adds D x 2^(I - 1 - k) in the last gear, and the NCO step becomes CODE_RATE plus the proportional term and the integrator's integer part.
+P and I are the shift fields of CODE_GAIN, and k is the gain shift, 0 for the full gain, 1 for half and 2 for a quarter of it.
+At the reset gains in the air format the full gain takes out about half of the code offset in each dump and a quarter of it about 15%.
 
-==============  ===============  ==============  ==========
-dumps           spacing w        gear shift k    integrator
-==============  ===============  ==============  ==========
-0 to 13         8 samples        0               held
-14 to 17        8 samples        1               held
-18 to 23        4 samples        1               held
-24 to 29        2 samples        1               held
-30 to 33        1 sample         1               adds
-34 and later    1 sample         2               adds
-==============  ===============  ==============  ==========
+The gears advance on measured alignment.
+D and the prompt power are each averaged in a sum that adds the dump's value and drops a quarter of the sum (an eighth in the last gear), and both sums are cleared when a gear or its sequence of gains starts.
+The code is aligned when the size of the D sum is below the prompt sum times w/32, which is about half the spacing off, and close when it is below the prompt sum times 1/8, about two samples off.
+The decisions at the end of a dump use the sums up to the dump before, and the dumps of a gear are counted from 0.
 
+====  =========  =========================================================  ===========================================
+gear  spacing w  gain shift k                                               narrows to the next gear
+====  =========  =========================================================  ===========================================
+0     8 samples  0 until close at dump 3 or later, then 1 for two dumps,    when aligned at dump 5 or later after the
+                 then 2                                                     change from the full gain
+1     4 samples  1 for two dumps, then 2                                    when aligned at dump 3 or later
+2     2 samples  1 for two dumps, then 2                                    when aligned at dump 3 or later
+3     1 sample   1 for six dumps, then 2                                    last gear
+====  =========  =========================================================  ===========================================
+
+While the code is unlocked, gear 1 or 2 goes back one gear when it is not aligned at its dump 8, and gears 0 and 3 then start their sequence of gains again instead, gear 0 at the half gain once the code has been close.
 The narrow spacing of the later gears keeps the data channel out of the discriminator, because the data are smooth over a few samples while the code steps at its transitions.
-At the reset gains in the air format the first gear takes out about half of the code offset in each dump and the last gear about 15%.
+Because the discriminator of the next gear saturates beyond its spacing, the quarter gain and the alignment test before each narrowing keep the code inside its range.
 
 A dump passes the lock test when the prompt power exceeds three times the floor.
 From the ninth dump on, a pass counts up and a failure down, between 0 and 15.
-``code_locked`` rises with a pass at a count of 8 or more in the last gear, so at the end of the 35th dump at the earliest (about 35,800 cycles at reset), and falls with the count reaching 0.
-While unlocked, eight dumps in a row that fail at a count of 0 retard the local code by half a chip and start the gears again.
+In gear 3 from its dump 6, an aligned dump counts up and another one down in a second count, between 0 and 15, which is cleared elsewhere.
+``code_locked`` rises with a dump that passes and is aligned at counts of 8 and 3 or more, and falls with the first count reaching 0.
+Lock comes at the end of the 27th dump at the earliest, and in the air format at the reset settings for a start within half a chip within about 66 dumps (68,000 cycles).
+While unlocked, eight dumps in a row that fail at a count of 0 retard the local code by half a chip and start the gears again from gear 0.
 ``tx_range_en`` is CTRL.tx_range_en while the code is locked.
 
 ``tx_range_chip`` is the prompt chip.
