@@ -25,11 +25,14 @@ module code_dll (
   assign integral_shift = cfg_code_gain[12:8];
   assign integration = cfg_code_gain[19:16];
 
-  // code nco, one tick every half chip, registered to keep the 32-bit carry off the arm logic
-  // a slip swallows one tick and so retards the local code by half a chip
+  // code nco, one tick every half chip
+  // the tick compares the top bit with its copy from the edge before, so the 32-bit carry ends at
+  // a flop and only one gate lies between it and the arm logic. a slip swallows one tick and so
+  // retards the local code by half a chip
   logic [31:0] code_phase;
   logic [31:0] code_step;
   logic [31:0] phase_next;
+  logic top_before;
   logic tick;
   logic slip_pending;
   logic taken;
@@ -42,6 +45,7 @@ module code_dll (
   logic [7:0] history;
 
   assign phase_next = code_phase + code_step;
+  assign tick = code_phase[31] != top_before;
   assign taken = tick && !slip_pending;
   assign chip_end = taken && !full_chip;
 
@@ -53,21 +57,21 @@ module code_dll (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_phase <= '0;
-      tick <= 1'b0;
+      top_before <= 1'b0;
       full_chip <= 1'b0;
       prompt_chip <= 1'b1;
       noise_chip <= 1'b1;
       history <= '1;
     end else if (!cfg_enable) begin
       code_phase <= '0;
-      tick <= 1'b0;
+      top_before <= 1'b0;
       full_chip <= 1'b0;
       prompt_chip <= 1'b1;
       noise_chip <= 1'b1;
       history <= '1;
     end else begin
       code_phase <= phase_next;
-      tick <= phase_next[31] != code_phase[31];
+      top_before <= code_phase[31];
       if (taken) begin
         full_chip <= !full_chip;
         prompt_chip <= early_chip;
