@@ -277,7 +277,8 @@ def range_case(directory, name, sample_count, channel, seed, data=True, hold=0):
     units of 2^-16 samples, and the edges that the testbench keeps after the stream. A seventh
     line gives the start of chip 0 in units of 2^-16 samples after the sample that the edge
     setting CTRL.demod_en takes, two's complement, and is left out where chip 0 starts with that
-    sample."""
+    sample. Where the received code moves, an eighth and a ninth line give the edge from whose
+    sample on it moves and its delay in units of 2^-16 samples."""
     rng = np.random.default_rng(seed)
     symbols = np.zeros(0, dtype=complex)
     if data:
@@ -291,8 +292,11 @@ def range_case(directory, name, sample_count, channel, seed, data=True, hold=0):
     settings = [RANGE_START_DELAY, int(channel.code_level > 0), channel.pn_taps, channel.pn_length,
                 int(round(channel.chip_samples * 65536)), hold]
     start = int(round((channel.code_offset_chips * channel.chip_samples + RANGE_START_DELAY) * 65536))
-    if channel.code_level > 0 and start != 0:
+    if channel.code_level > 0 and (start != 0 or channel.code_steps):
         settings.append(start & 0xFFFF_FFFF)
+    for sample, chips in channel.code_steps:
+        delay = int(round(chips * channel.chip_samples * 65536))
+        settings += [sample + RANGE_START_DELAY, delay & 0xFFFF_FFFF]
     write(directory, f"{name}.range", [f"{value:08x}" for value in settings])
 
 
@@ -309,8 +313,9 @@ def code_alone(name, seed, ppm, noise_sigma, carrier_offset_hz, carrier_phase_ra
 
 def range_specs():
     """Uplinks for the code DLL at its reset settings: the code with data and no noise, starting in
-    step, 0.3 chip late and 0.45 chip early, data without the code at noise sigma 0 to 60, and the
-    code alone 100 ppm fast and slow, each carrier within 2 kHz of CARRIER_FREQ."""
+    step, 0.3 chip late and 0.45 chip early, or moving 9 samples late before lock, data without the
+    code at noise sigma 0 to 60, and the code alone 100 ppm fast and slow, each carrier within
+    2 kHz of CARRIER_FREQ."""
     in_step = -RANGE_START_DELAY / 64.0
     return [
         dict(name="range_tracking_0", samples=80000, seed=40,
@@ -327,6 +332,12 @@ def range_specs():
              channel=signal_gen.Channel(seed=47, noise_sigma=0.0, carrier_offset_hz=-1700.0,
                                         carrier_phase_rad=0.2, timing_offset=0.55,
                                         code_offset_chips=in_step - 0.45)),
+        # the stream of range_tracking_0, in which gear 1 narrows at about edge 20,460. A move
+        # just before it starts gear 2 beyond its spacing, so gear 2 is not aligned at its dump 8
+        dict(name="range_moved", samples=125000, seed=40,
+             channel=signal_gen.Channel(seed=40, noise_sigma=0.0, carrier_offset_hz=1500.0,
+                                        carrier_phase_rad=0.5, code_offset_chips=in_step,
+                                        code_steps=[(19800 - RANGE_START_DELAY, 9 / 64.0)])),
         dict(name="range_absent_0", samples=90000, seed=42,
              channel=signal_gen.Channel(seed=42, noise_sigma=0.0, carrier_offset_hz=800.0,
                                         code_level=0.0)),

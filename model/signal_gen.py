@@ -89,6 +89,7 @@ class Channel:
     chip_samples: float = 64.0
     code_offset_chips: float = 0.3
     code_level: float = 0.25
+    code_steps: list = field(default_factory=list)
     dropouts: list = field(default_factory=list)
     seed: int = 1
 
@@ -116,9 +117,13 @@ def samples(symbols, channel, total_samples=None):
     baseband *= channel.amplitude
 
     # ranging code on the in-phase component, late by the code offset
+    # and each code step (sample, chips) delays it further from that sample on
     chips = pn_sequence(channel.pn_taps, channel.pn_length)
+    code_offset = np.full(total_samples, channel.code_offset_chips)
+    for start, delay in channel.code_steps:
+        code_offset[start:] += delay
     chip_index = np.floor(np.arange(total_samples) / channel.chip_samples
-                          - channel.code_offset_chips).astype(np.int64) % channel.pn_length
+                          - code_offset).astype(np.int64) % channel.pn_length
     baseband += channel.code_level * channel.amplitude * (1 - 2.0 * chips[chip_index])
 
     # carrier offset and phase
