@@ -1105,12 +1105,14 @@ module walrus_mdm_tb;
   // ranging code streams at the register settings of reset: start delay, code present, taps,
   // length, the received chip period in units of 2^-16 samples, the edges kept after the stream,
   // and where given the start of chip 0 after the sample of the edge that sets CTRL.demod_en, in
-  // units of 2^-16 samples. Without that line chip 0 starts with this sample. tx_range_chip and
+  // units of 2^-16 samples. Without that line chip 0 starts with this sample. Two more lines can
+  // give an edge after the one that sets CTRL.demod_en and the delay, in units of 2^-16 samples,
+  // by which the received code moves from the sample of that edge on. tx_range_chip and
   // tx_range_en are kept at every edge from the one that sets CTRL.demod_en.
   localparam int RANGE_DEPTH = 1 << 17;
   localparam logic [31:0] RANGE_NO_START = 32'h8000_0000;
 
-  logic [31:0] range_file [0:6];
+  logic [31:0] range_file [0:8];
   bit range_chip_trace [0:RANGE_DEPTH-1];
   bit range_enable_trace [0:RANGE_DEPTH-1];
   bit range_recording = 1'b0;
@@ -1156,8 +1158,11 @@ module walrus_mdm_tb;
   // its end. While locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a
   // transition of the received code into the same chip, within 1/25 chip (2.5 samples at 64 a
   // chip), and no received transition may go without one. Without the code, neither tx_range_en
-  // nor STATUS.code_locked may ever be set.
+  // nor STATUS.code_locked may ever be set. A move of the received code must come before the 26th
+  // dump, so that lock, which comes at the end of the 27th dump at the earliest, is judged on the
+  // code as moved.
   localparam int RANGE_LATENCY = 4;
+  localparam longint RANGE_DUMP = 1024;
 
   // edge whose sample is the first of received chip b, with b counted on across periods from the
   // chip 0 that starts within half a chip of edge 0
@@ -1196,12 +1201,15 @@ module walrus_mdm_tb;
     longint first_missing;
     bit matched [longint];
     bit steady;
+    real moved;
 
     pulse_core_reset(3.0, 4);
     wait_pclk(30);
     for (int i = 0; i < 6; i++)
       range_file[i] = 32'hFFFF_FFFF;
     range_file[6] = RANGE_NO_START;
+    range_file[7] = 32'h0;
+    range_file[8] = 32'h0;
     $readmemh($sformatf("tests/cases/%s.range", name), range_file);
     u_adc.load($sformatf("tests/cases/%s.adc", name));
     if (range_file[5] == 32'hFFFF_FFFF || range_file[3] > 4096 || u_adc.length < 10000
@@ -1215,9 +1223,11 @@ module walrus_mdm_tb;
     // received code start, within half a chip and only with the code
     if ((range_file[1] != 32'h1 && range_file[6] != 32'h0)
         || 2 * longint'(signed'(range_file[6])) > longint'(range_file[4])
-        || -2 * longint'(signed'(range_file[6])) > longint'(range_file[4])) begin
-      error($sformatf("%s: received code start 0x%08h, beyond half a chip of period 0x%08h or without the code",
-                      name, range_file[6], range_file[4]));
+        || -2 * longint'(signed'(range_file[6])) > longint'(range_file[4])
+        || longint'(range_file[7]) >= 26 * RANGE_DUMP
+        || (range_file[1] != 32'h1 && range_file[8] != 32'h0)) begin
+      error($sformatf("%s: received code start 0x%08h, beyond half a chip of period 0x%08h, or moved by 0x%08h at edge %0d",
+                      name, range_file[6], range_file[4], range_file[8], range_file[7]));
       return;
     end
     delay = int'(range_file[0]);
@@ -1225,6 +1235,7 @@ module walrus_mdm_tb;
     length = int'(range_file[3]);
     period = real'(range_file[4]) / 65536.0;
     start = real'(signed'(range_file[6])) / 65536.0;
+    moved = real'(signed'(range_file[8])) / 65536.0;
     hold = int'(range_file[5]);
     make_range_code(range_file[2][23:0], length);
     for (int i = 0; i < RANGE_DEPTH; i++) begin
@@ -1304,6 +1315,7 @@ module walrus_mdm_tb;
                       name, loss_edge, lock_edge, locked_edges, last));
       last = loss_edge;
     end
+    start += moved;
 
     lowest = 1 << 30;
     highest = -(1 << 30);
@@ -1354,8 +1366,6 @@ module walrus_mdm_tb;
     if (hold > 0)
       range_holdover(name, last, last + hold, period);
   endtask
-
-  localparam longint RANGE_DUMP = 1024;
 
   // When the received code stops, the arm powers and so the discriminator are 0, the proportional
   // term drops to 0 at the next dump, and the integrator keeps the rate that it has learned. The
@@ -1433,7 +1443,7 @@ module walrus_mdm_tb;
 
   // turnaround: odd frequency words at a ratio of 1.5 lose half an LSB a cycle unless the whole
   // product is kept, and the others check the sign and an uneven ratio; then the code DLL on the
-  // air format with the ranging code in step, late and early, and without it
+  // air format with the ranging code in step, late, early and moving before lock, and without it
   task automatic run_turnaround();
     check_transmit_phase(32'h0016_3789, 32'h6000_0000, 32'h0, 4096);
     check_transmit_phase(32'hFFE9_C877, 32'h6000_0000, 32'h0, 4096);
@@ -1443,6 +1453,7 @@ module walrus_mdm_tb;
     range_case("range_tracking_1");
     range_case("range_late");
     range_case("range_early");
+    range_case("range_moved");
     range_case("range_absent_0");
     range_case("range_absent_1");
     range_case("range_fast");
