@@ -166,6 +166,8 @@ While unlocked, eight dumps in a row that fail at a count of 0 retard the local 
 ``tx_range_chip`` is the prompt chip.
 A received chip that starts with the sample of edge n shows on ``tx_range_chip`` from edge n + 4, and every transition of ``tx_range_chip`` while the code is locked lies within 1/25 chip of that edge.
 At the reset settings this holds in the air format for a received code up to 50 ppm off the nominal chip rate, and for the code alone up to 100 ppm off it.
+It holds for a received code that keeps its phase until lock.
+A code whose phase steps by 6 to 16 samples before lock can lock with transitions up to 10 samples off.
 
 Data demodulator
 ~~~~~~~~~~~~~~~~
