@@ -668,11 +668,31 @@ A dash marks a figure that the stage does not give.
      - 0 (router)
      - 3.16 (design area)
      - full-pass-ae
+   * - ag
+     - 884e013 (RTL of f5c1a7f)
+     - from an empty build folder through detailed route, clean after 18 iterations, and the route stage's two antenna rounds (3 nets left); make final and the ECO rounds with the flow of commit 986f1a3
+     - -1.594 (sign-off, routed checkpoint before ECO)
+     - -50.93 (sign-off, 260 endpoints)
+     - -0.176 (sign-off, slow)
+     - 0
+     - 0 (router)
+     - 3.15 (design area, 68% utilization)
+     - full-pass-ag
+   * - ah
+     - 6bf8e63
+     - from an empty build folder through global route (no overflow, 11.87 m); detailed routing running at the close of the session
+     - +0.009 (placement); -1.34 (global route estimate after the pre-route repair)
+     - 0 (placement); -1.62
+     - -
+     - 0
+     - -
+     - 3.18 (design area at global route, 68% utilization)
+     - full-pass-ah
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
 
-Run g is the reference for the README; before it, run m was, and before that run place-j.
+The README gives the figures of runs ah and ae; runs g, m and place-j held that place before.
 Its placement figures, from ``make place`` and ``make check-floorplan``, are those of place-d below except for the region density (75.2% and 76.8%, reported as open), 79,960 cells and a WNS of -0.00 ns.
 The figures of run place-d follow.
 Its figures, from ``make place``, ``make place-timing`` and ``make check-floorplan``:
@@ -703,13 +723,3 @@ clock gates                              120           120
 =======================================  ============  ============
 
 The synthesized count holds the buffers that ABC leaves, which the flow removes before placement.
-   * - ag
-     - 884e013 (RTL of f5c1a7f)
-     - from an empty build folder through detailed route, clean after 18 iterations; antenna rounds not ended
-     - -1.594 (sign-off, routed checkpoint before ECO)
-     - -50.93 (sign-off, 260 endpoints)
-     - -0.176 (sign-off, slow)
-     - 0
-     - 0 (router)
-     - 3.15 (design area, 68% utilization)
-     - full-pass-ag
