@@ -145,10 +145,31 @@ covered by no pending row. Run ab's route stage database, on the RTL of commit e
 -1.879 ns on 429 endpoints, hold -0.041 ns, 7 slew and 55 capacitance pins at the slow corner, and
 the two ECO rounds took that layout to run ae's figures.
 
-Not run on run ag
------------------
+End of the route stage, final and ECO rounds
+--------------------------------------------
 
-The rest of the route stage, ``make final``, the ECO rounds and their metal-only stages, ``make
-views`` (with the new shift-mode views), the full sign-off run with drc, lvs and gatesim, and the
-project's scan shift, withdrawn-macro and clock checks on a routed database. The layout picture
-of the README is still run ae's.
+The second antenna round took 19 nets with 41 diodes and left 3; the route stage took 3 h 50 min
+in all (1 h 56 min to the routed checkpoint, 1 h 34 min for the first round's reroute). Its
+database came through ``make do-final FLOW_THREADS=8`` in 6 minutes, with a final report of setup
+-0.90 ns and TNS -5.77 ns. The RTL of run ag was superseded by the code DLL change of run ah
+before its ECO rounds, so they ran on it to carry the scripts of commit 986f1a3 through this
+flow (8 threads, at low priority beside run ah):
+
+==========================  =========================================================
+stage                       result
+==========================  =========================================================
+round 1, measured at start  setup -1.479 ns, hold -0.178 ns, 29 slew and 53 capacitance
+                            pins (scaled extraction, slow corner)
+round 1, before rerouting   setup -0.062 ns, hold +0.050 ns, 4 slew pins
+round 1, after rerouting    1,082 nets rerouted; 1 net over the antenna ratio after two
+                            rounds; final report setup -2.86 ns, TNS -7.56 ns
+metal-only stage 1          17 detoured nets rerouted; final report -1.56 ns, TNS -2.03 ns
+round 2, measured at start  setup -2.464 ns, hold +0.045 ns, 6 slew pins
+round 2, before rerouting   setup -0.039 ns, hold +0.050 ns, 4 slew pins
+round 2, after rerouting    193 nets rerouted; final report -0.44 ns, TNS -0.45 ns
+metal-only stage 2          35 nets; not ended when this was written
+==========================  =========================================================
+
+The first round's reroute lost 2.4 ns on its own estimate, as it did on run ac, and the rounds
+after it recover most of it. No views, sign-off run or project check was run on run ag's ECO
+result, which is not a hand-off.

@@ -85,3 +85,53 @@ state regions at 63.5% and 61.5% and 21 chains of 955 or 956 ``clk`` registers a
 registers. The tree's report reads -4.17 ns (run ag -2.68 ns), on the scan enable of a Q store clock gate, which the
 flow times at the functional period and sign-off does not. The largest SRAM read data load after
 global route is 14.6 fF against 64 fF.
+
+``make check-clocks`` on the tree database (placement parasitics, ``CLOCKS_SPEF`` empty) fails, as
+for run ag: clk skew 0.668 ns and insertion 3.438 ns at the slow corner (run ag 0.636 and 3.183),
+0.641 and 1.778 ns at the fast corner (run ag 0.346 and 1.628), pclk skew 0.319 ns slow and 0.203
+ns fast. The SRAM clock pins come 0.281 to 0.409 ns before their read registers at the slow corner
+and 0.116 to 0.235 ns at the fast corner, all inside the planned windows on this database.
+
+``signoff run signoff/walrus_mdm.toml --only size,structure,equiv,rtl,crossings -D stage=grt -j 3``
+on the global route database passed size, structure, equiv (6 of 6) and crossings (8 of 8), and
+failed rtl, 4 of 6 items:
+
+::
+
+  FAIL  rtl  registers: 3002 of 19307 registers' next states differ from the RTL: u_bridge.state,
+             u_decoder.read_group_d[3], u_decoder.u_state.update_select, ...
+             macros: 42 of 2824 macro inputs differ: u_decoder.u_msg1_2.u_macro/A_ADDR[0], ...
+        note: 205 registers of the RTL have no partner: u_sync.state[1], u_sync.miss_count[0], ...
+        note: 24 registers of the final netlist have no partner: u_decoder.read_group_d[3][0], ...
+
+The same check on run ag's global route database, run again now with the same sign-off version,
+passes 7 of 7. In run ag's netlist the first stage of the decoder's read group pipeline
+(``read_group_d[1]``) stands as flops, in run ah's the last (``read_group_d[3]``), so synthesis
+kept a different register of a set that it merged, and the check pairs the netlist's registers
+with the RTL's by name. Of the 3,002 registers, 2,999 are unmatched, that is, unproved because
+they depend on unpaired ones, and three are reported as differing. The equivalence of the
+synthesized and global route netlists holds, and the bench has not been run on the gate-level
+netlist of this run. Whether the three differences are real or follow from the pairing is not
+settled; it is open for the next session, ahead of sign-off.
+
+Route stage
+-----------
+
+The hook before detailed routing put repeaters on nine SRAM clock branches of 295 to 984 um and
+repaired setup on the scaled global route estimate from -4.81 ns (TNS -77.33 ns, most of it on the
+scan enables of clock gates, which sign-off holds by case analysis) to -1.34 ns and TNS -1.62 ns;
+hold repair stopped short of its margin (RSZ-0064). The antenna repair on the global routes, now
+aiming 20% under the ratio in up to three passes, found 345 nets and left none (595 diodes). The
+router went from 97,223 violations after its first iteration to none after its tenth, and wrote
+the routed checkpoint about 55 minutes after the stage began, on 10 threads:
+
+::
+
+  97223  45083  41858  5088  823  86  31  19  19  0
+
+The detailed routes still broke the antenna rule on 197 nets; the first round after routing put
+in 344 diodes and rerouted clean, the second took 13 nets with 20 diodes, and none were left. The
+stage took 95.6 minutes against run ag's 3 h 50 min, and wrote 9.73 m of wire and 860,040 vias at
+68% utilization. ``make final`` and the two ECO rounds were started next and had not ended when
+this was written; the hand-off views, the sign-off run and the project's checks on the routed
+database are not run.

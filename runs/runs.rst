@@ -680,12 +680,12 @@ A dash marks a figure that the stage does not give.
      - full-pass-ag
    * - ah
      - 6bf8e63
-     - from an empty build folder through global route (no overflow, 11.87 m); detailed routing running at the close of the session
+     - from an empty build folder through the route stage: global route with no overflow (11.87 m), detailed route clean after 10 iterations, two antenna rounds, none left; final and ECO rounds running at the close of the session
      - +0.009 (placement); -1.34 (global route estimate after the pre-route repair)
      - 0 (placement); -1.62
      - -
      - 0
-     - -
+     - 0 (router)
      - 3.18 (design area at global route, 68% utilization)
      - full-pass-ah
 

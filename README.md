@@ -13,7 +13,7 @@ The picture is the routed database of run ae, on the RTL of commit ea77af4: the 
 The RTL is frozen at commit 6bf8e63. Against the RTL of commit ea77af4, from which every routed layout so far was made, it mends four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
 The code NCO's tick was also taken off a 32-bit carry path, with the same output at every edge.
 
-Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder. It reached global route with no overflow and was in detailed routing when this was written; its antenna rounds, ECO rounds, hand-off views, sign-off run and the project's checks on a routed database follow in the next session, which can restart the route stage's antenna rounds from its routed checkpoint (`make route-resume`).
+Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder. Its route stage ended clean in 95.6 minutes, with no antenna violation left after two rounds; `make final` and the ECO rounds were running when this was written, and the hand-off views, the sign-off run and the project's checks on its routed database follow in the next session. Sign-off's rtl check fails on its global route database, which it passed on run ag's: the registers that synthesis kept from merged sets are others than in run ag, so 205 RTL registers find no partner by name, and three registers are reported as differing; this is open ahead of sign-off ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
 Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)), the layout of the RTL of commit f5c1a7f, which the DLL change superseded, carried the flow of this commit's scripts through the route stage, `make final` and the ECO rounds, which last ran before at commit 8ba5081; its figures are in its record and are not a hand-off.
 
 The figures of the routed design below are of the RTL of commit ea77af4, and none of those layouts is a hand-off of the present RTL.
@@ -33,13 +33,13 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | starting utilization | 56% | 56.1%; 65% after placement, 69% after the tree, 68% at global route | 69% routed (run v) |
 | macros | ten of the new release, none withdrawn | ten placed, none withdrawn (floorplan check) | no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes (run ae) |
 | scan | chains of one domain, at most 1,000 flops | 21 chains: 20 of 955 to 956 on clk, 1 of 99 on pclk | 20 of 933 to 934 and 1 of 99; the shift simulation passes every chain on the routed netlist (run ae) |
-| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | not yet measured | 0.824 and 2.737 ns slow, 0.409 and 1.242 ns fast (run ae, listed miss) |
+| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.668 and 3.438 ns slow, 0.641 and 1.778 ns fast on the tree database (placement parasitics); pclk skew 0.319 ns slow, 0.203 ns fast | 0.824 and 2.737 ns slow, 0.409 and 1.242 ns fast (run ae, listed miss) |
 | clock slew | 150 ps at the typical corner (signoff clocks) | not yet measured | 264.83 ps on 12 of 18,773 register clock pins (run ae, listed miss) |
-| SRAM early clock tap | 0.25 to 0.55 ns before the read registers at the slow corner, 0.10 to 0.40 at the fast (clock check) | not yet measured | four macros at 0.208 to 0.247 ns slow, two at 0.070 ns fast (run ae, listed miss) |
+| SRAM early clock tap | 0.25 to 0.55 ns before the read registers at the slow corner, 0.10 to 0.40 at the fast (clock check) | every macro within the plan on the tree database (0.281 to 0.409 ns slow, 0.116 to 0.235 ns fast) | four macros at 0.208 to 0.247 ns slow, two at 0.070 ns fast (run ae, listed miss) |
 | Q store and state region density | at most 70% (floorplan check) | 63.5% and 61.5% | 63.2% and 61.8% (run x) |
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.87 m) | signoff's routing check passes (run ae) |
-| detailed route | the router converges | running when this was written: 97,223 violations after the first iteration and 45,083 after the second, on 10 threads | clean after 14 iterations in 1 h 47 min on 12 threads (run aa) |
-| antenna | no violation | 345 nets on the global routes, none after their repair (595 diodes); the rounds after detailed routing not reached | none (run ae) |
+| detailed route | the router converges | clean after 10 iterations, about 55 min on 10 threads; the route stage with its two antenna rounds 95.6 min | clean after 14 iterations in 1 h 47 min on 12 threads (run aa) |
+| antenna | no violation | 345 nets on the global routes, none after their repair; 197 on the detailed routes, 13 after the first round, none after the second | none (run ae) |
 | slew and capacitance | Liberty limits | not yet measured | no slew pin, 1 capacitance pin at the slow corner, 613.2 fF against 600 fF (run ae, listed miss) |
 | static IR drop | 3% per rail | not measured | ir passes; 0.06% on VDD and 0.07% on VSS on run v; power 107.18 mW on the bench's workload (run ae) |
 | DRC | the kit's deck finds nothing | not run | no marker in the main, front-end, well and extra rule sets (run ae) |
@@ -51,11 +51,11 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | cells as placed | 32,000 planned (specification limit 64,000) | 88,308 (listed miss); 95,086 after the tree | 85,010 (run x) |
 | RTL coverage | 90% of lines and branches | 98.7% of lines, 97.9% of branches (bench) | 98.7% and 97.7% |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 in control (bench) | 26 of 30, 18 of 20 |
-| clock domain crossings | every crossing listed with its scheme | not yet run | 8 of 8 (run ae) |
+| clock domain crossings | every crossing listed with its scheme | 8 of 8 on the global route database | 8 of 8 (run ae) |
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | not run | 24 of 24 (run ae) |
-| equivalence with the synthesized netlist and with the RTL | proved | not yet run | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
+| equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl fails on the global route database (3,002 of 19,307 registers unproved or differing, 205 RTL registers unpaired), open | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
 
-Runs: `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, with `make place-timing` and `make check-floorplan` on the placed database ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
+Runs: `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, with `make place-timing` and `make check-floorplan` on the placed database, `make check-clocks` on the tree database and `signoff run --only size,structure,equiv,rtl,crossings -D stage=grt` ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -70,7 +70,8 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- run ah, the layout of the present RTL: the rest of its route stage, `make final`, the ECO rounds, hand-off views, sign-off run and the project's checks on its routed database; on this machine the stages after global route take longer than one session (run ag's route stage 3 h 50 min with two antenna rounds, the two ECO rounds with their metal-only stages about 3 hours, a full sign-off run about 2 h 35 min, most of it drc)
+- the rtl check on run ah's netlist (three registers reported as differing and 2,999 unproved behind 205 unpaired RTL registers), to be settled before its sign-off run
+- run ah, the layout of the present RTL: `make final` and the ECO rounds (running when this was written), hand-off views, sign-off run and the project's checks on its routed database; on this machine the stages after global route take longer than one session (run ag's route stage 3 h 50 min with two antenna rounds, the two ECO rounds with their metal-only stages about 3 hours, a full sign-off run about 2 h 35 min, most of it drc)
 - setup, hold, slew, capacitance and clock slew on the routed layout, which run ae misses by the figures above, each listed in `signoff/pending`
 - `make views` writes a shift-mode SDC and shift-mode Liberty at each corner since commit 5388cf0, which so far ran only on a placed database in a scratch build; the views of runs eco2-x, eco3-x and ac were the functional ones alone
 - `make signoff` from a clean checkout has not run as one command, because it takes more than one session
