@@ -132,6 +132,8 @@ the routed checkpoint about 55 minutes after the stage began, on 10 threads:
 The detailed routes still broke the antenna rule on 197 nets; the first round after routing put
 in 344 diodes and rerouted clean, the second took 13 nets with 20 diodes, and none were left. The
 stage took 95.6 minutes against run ag's 3 h 50 min, and wrote 9.73 m of wire and 860,040 vias at
-68% utilization. ``make final`` and the two ECO rounds were started next and had not ended when
-this was written; the hand-off views, the sign-off run and the project's checks on the routed
+68% utilization. ``make do-final FLOW_THREADS=12`` took 8 minutes, and its report reads setup
+-0.55 ns and TNS -0.55 ns (run ag -0.90 and -5.77 ns), on the APB side's read data from the
+reset synchroniser, with -0.09 ns next into the Q store. The two ECO rounds were started next on 12
+threads and had not ended when this was written; the hand-off views, the sign-off run and the project's checks on the routed
 database are not run.

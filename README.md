@@ -5,15 +5,15 @@ It tracks the uplink carrier with a Costas loop and a 32-bit NCO, steers the tra
 Decoded bits leave on a 32-bit AXI4-Stream port, and the block is controlled over APB.
 It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macros of the kit's new release.
 
-![routed layout, run ae](runs/routed-ae.png)
+![routed layout, run ah](runs/routed-ah.png)
 
-The picture is the routed database of run ae, on the RTL of commit ea77af4: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; the picture is the flow's own routing view of the final report.
+The picture is the route stage's database of run ah, on the RTL of commit 6bf8e63, before its ECO rounds: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; it is the flow's own routing view of the final report.
 
 **The design is not signed off.**
 The RTL is frozen at commit 6bf8e63. Against the RTL of commit ea77af4, from which every routed layout so far was made, it mends four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
 The code NCO's tick was also taken off a 32-bit carry path, with the same output at every edge.
 
-Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder. Its route stage ended clean in 95.6 minutes, with no antenna violation left after two rounds; `make final` and the ECO rounds were running when this was written, and the hand-off views, the sign-off run and the project's checks on its routed database follow in the next session. Sign-off's rtl check fails on its global route database, which it passed on run ag's: the registers that synthesis kept from merged sets are others than in run ag, so 205 RTL registers find no partner by name, and three registers are reported as differing; this is open ahead of sign-off ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
+Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder. Its route stage ended clean in 95.6 minutes, with no antenna violation left after two rounds, and `make final` read setup -0.55 ns on one endpoint; the ECO rounds were running when this was written, and the hand-off views, the sign-off run and the project's checks on its routed database follow in the next session. Sign-off's rtl check fails on its global route database, which it passed on run ag's: the registers that synthesis kept from merged sets are others than in run ag, so 205 RTL registers find no partner by name, and three registers are reported as differing; this is open ahead of sign-off ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
 Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)), the layout of the RTL of commit f5c1a7f, which the DLL change superseded, carried the flow of this commit's scripts through the route stage, `make final` and the ECO rounds, which last ran before at commit 8ba5081; its figures are in its record and are not a hand-off.
 
 The figures of the routed design below are of the RTL of commit ea77af4, and none of those layouts is a hand-off of the present RTL.
@@ -24,7 +24,7 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 
 | target | specification | run ah, RTL of commit 6bf8e63 | routed layout, RTL of commit ea77af4 |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | placement +0.009 ns (TNS 0); -1.34 ns and TNS -1.62 ns on the global route estimate after the route stage's repair before detailed routing | WNS -0.298 ns, 8 of 38,152 endpoints, TNS -0.889 ns (run ae, listed miss); run ad -0.289 ns on 13 endpoints |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | placement +0.009 ns (TNS 0); -1.34 ns and TNS -1.62 ns on the global route estimate after the route stage's repair; -0.55 ns on one endpoint in the final report of the route stage's database (`make final`, before ECO) | WNS -0.298 ns, 8 of 38,152 endpoints, TNS -0.889 ns (run ae, listed miss); run ad -0.289 ns on 13 endpoints |
 | placement target | within 5% of the period (-0.42 ns) | met, +0.009 ns | met, -0.07 ns (run x) |
 | hold at fast corner | 50 ps uncertainty | not yet measured on a routed database | -0.062 ns on 6 scan inputs of Q store word 2, -0.037 ns typical, -0.013 ns slow (run ae, listed miss); met at every corner in both modes on run ad |
 | APB clock | 20 ns, 600 ps uncertainty | +8.82 ns at placement | worst pclk path +8.28 ns (run v) |
@@ -71,7 +71,7 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 Open:
 
 - the rtl check on run ah's netlist (three registers reported as differing and 2,999 unproved behind 205 unpaired RTL registers), to be settled before its sign-off run
-- run ah, the layout of the present RTL: `make final` and the ECO rounds (running when this was written), hand-off views, sign-off run and the project's checks on its routed database; on this machine the stages after global route take longer than one session (run ag's route stage 3 h 50 min with two antenna rounds, the two ECO rounds with their metal-only stages about 3 hours, a full sign-off run about 2 h 35 min, most of it drc)
+- run ah, the layout of the present RTL: the ECO rounds (running when this was written), hand-off views, sign-off run and the project's checks on its routed database; on this machine the stages after global route take longer than one session (run ag's route stage 3 h 50 min with two antenna rounds, the two ECO rounds with their metal-only stages about 3 hours, a full sign-off run about 2 h 35 min, most of it drc)
 - setup, hold, slew, capacitance and clock slew on the routed layout, which run ae misses by the figures above, each listed in `signoff/pending`
 - `make views` writes a shift-mode SDC and shift-mode Liberty at each corner since commit 5388cf0, which so far ran only on a placed database in a scratch build; the views of runs eco2-x, eco3-x and ac were the functional ones alone
 - `make signoff` from a clean checkout has not run as one command, because it takes more than one session
