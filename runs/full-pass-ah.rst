@@ -110,9 +110,12 @@ passes 7 of 7. In run ag's netlist the first stage of the decoder's read group p
 kept a different register of a set that it merged, and the check pairs the netlist's registers
 with the RTL's by name. Of the 3,002 registers, 2,999 are unmatched, that is, unproved because
 they depend on unpaired ones, and three are reported as differing. The equivalence of the
-synthesized and global route netlists holds, and the bench has not been run on the gate-level
-netlist of this run. Whether the three differences are real or follow from the pairing is not
-settled; it is open for the next session, ahead of sign-off.
+synthesized and global route netlists holds. The APB bridge's state register, 3 bits in the RTL, stands as 5 flops in run
+ag's netlist and as 4 in run ah's, so synthesis also encoded that machine differently. ``signoff
+run signoff/walrus_mdm.toml --only gatesim -D stage=grt -j 3`` passed 24 of 24 (the bench's twelve
+runs on the synthesized and the global route netlists, from random starts and all ones), which
+finds no difference at the ports but proves none. Whether the three differences are real or follow
+from the pairing is not settled; it is open for the next session, ahead of sign-off.
 
 Route stage
 -----------

@@ -13,7 +13,7 @@ The picture is the route stage's database of run ah, on the RTL of commit 6bf8e6
 The RTL is frozen at commit 6bf8e63. Against the RTL of commit ea77af4, from which every routed layout so far was made, it mends four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
 The code NCO's tick was also taken off a 32-bit carry path, with the same output at every edge.
 
-Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder. Its route stage ended clean in 95.6 minutes, with no antenna violation left after two rounds, and `make final` read setup -0.55 ns on one endpoint; the ECO rounds were running when this was written, and the hand-off views, the sign-off run and the project's checks on its routed database follow in the next session. Sign-off's rtl check fails on its global route database, which it passed on run ag's: the registers that synthesis kept from merged sets are others than in run ag, so 205 RTL registers find no partner by name, and three registers are reported as differing; this is open ahead of sign-off ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
+Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder. Its route stage ended clean in 95.6 minutes, with no antenna violation left after two rounds, and `make final` read setup -0.55 ns on one endpoint; the ECO rounds were running when this was written, and the hand-off views, the sign-off run and the project's checks on its routed database follow in the next session. Sign-off's rtl check fails on its global route database, which it passed on run ag's: the registers that synthesis kept from merged sets are others than in run ag, so 205 RTL registers find no partner by name, and three registers are reported as differing, while gatesim passes 24 of 24 on the synthesized and global route netlists; this is open ahead of sign-off ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
 Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)), the layout of the RTL of commit f5c1a7f, which the DLL change superseded, carried the flow of this commit's scripts through the route stage, `make final` and the ECO rounds, which last ran before at commit 8ba5081; its figures are in its record and are not a hand-off.
 
 The figures of the routed design below are of the RTL of commit ea77af4, and none of those layouts is a hand-off of the present RTL.
@@ -52,7 +52,7 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | RTL coverage | 90% of lines and branches | 98.7% of lines, 97.9% of branches (bench) | 98.7% and 97.7% |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 in control (bench) | 26 of 30, 18 of 20 |
 | clock domain crossings | every crossing listed with its scheme | 8 of 8 on the global route database | 8 of 8 (run ae) |
-| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | not run | 24 of 24 (run ae) |
+| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 on the synthesized and global route netlists | 24 of 24 (run ae) |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl fails on the global route database (3,002 of 19,307 registers unproved or differing, 205 RTL registers unpaired), open | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
 
 Runs: `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, with `make place-timing` and `make check-floorplan` on the placed database, `make check-clocks` on the tree database and `signoff run --only size,structure,equiv,rtl,crossings -D stage=grt` ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
