@@ -138,5 +138,8 @@ stage took 95.6 minutes against run ag's 3 h 50 min, and wrote 9.73 m of wire an
 68% utilization. ``make do-final FLOW_THREADS=12`` took 8 minutes, and its report reads setup
 -0.55 ns and TNS -0.55 ns (run ag -0.90 and -5.77 ns), on the APB side's read data from the
 reset synchroniser, with -0.09 ns next into the Q store. The two ECO rounds were started next on 12
-threads and had not ended when this was written; the hand-off views, the sign-off run and the project's checks on the routed
+threads. The first measured the route stage's database, with the capacitance scaled as sign-off
+scales it, at setup -0.871 ns, hold -0.091 ns, 30 slew and 87 capacitance pins at the slow corner
+(run ag -1.479 ns, -0.178 ns, 29 and 53), repaired it to -0.058 ns and +0.050 ns before routing,
+and was rerouting 885 nets; the rounds had not ended when this was written; the hand-off views, the sign-off run and the project's checks on the routed
 database are not run.

@@ -26,7 +26,7 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 |---|---|---|---|
 | core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | placement +0.009 ns (TNS 0); -1.34 ns and TNS -1.62 ns on the global route estimate after the route stage's repair; -0.55 ns on one endpoint in the final report of the route stage's database (`make final`, before ECO) | WNS -0.298 ns, 8 of 38,152 endpoints, TNS -0.889 ns (run ae, listed miss); run ad -0.289 ns on 13 endpoints |
 | placement target | within 5% of the period (-0.42 ns) | met, +0.009 ns | met, -0.07 ns (run x) |
-| hold at fast corner | 50 ps uncertainty | not yet measured on a routed database | -0.062 ns on 6 scan inputs of Q store word 2, -0.037 ns typical, -0.013 ns slow (run ae, listed miss); met at every corner in both modes on run ad |
+| hold at fast corner | 50 ps uncertainty | -0.091 ns, with setup -0.871 ns, 30 slew and 87 capacitance pins at the slow corner, on the route stage's database as the first ECO round measured it (capacitance scaled as sign-off scales it) | -0.062 ns on 6 scan inputs of Q store word 2, -0.037 ns typical, -0.013 ns slow (run ae, listed miss); met at every corner in both modes on run ad |
 | APB clock | 20 ns, 600 ps uncertainty | +8.82 ns at placement | worst pclk path +8.28 ns (run v) |
 | port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the global placement of the same RTL (`make ci`) | pass on the routed layout (run ae) |
 | outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | the same |
@@ -40,7 +40,7 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.87 m) | signoff's routing check passes (run ae) |
 | detailed route | the router converges | clean after 10 iterations, about 55 min on 10 threads; the route stage with its two antenna rounds 95.6 min | clean after 14 iterations in 1 h 47 min on 12 threads (run aa) |
 | antenna | no violation | 345 nets on the global routes, none after their repair; 197 on the detailed routes, 13 after the first round, none after the second | none (run ae) |
-| slew and capacitance | Liberty limits | not yet measured | no slew pin, 1 capacitance pin at the slow corner, 613.2 fF against 600 fF (run ae, listed miss) |
+| slew and capacitance | Liberty limits | 30 slew and 87 capacitance pins at the slow corner on the route stage's database, before ECO | no slew pin, 1 capacitance pin at the slow corner, 613.2 fF against 600 fF (run ae, listed miss) |
 | static IR drop | 3% per rail | not measured | ir passes; 0.06% on VDD and 0.07% on VSS on run v; power 107.18 mW on the bench's workload (run ae) |
 | DRC | the kit's deck finds nothing | not run | no marker in the main, front-end, well and extra rule sets (run ae) |
 | LVS | clean | not run | signoff's lvs check passes, 13 items, the SRAMs black boxes (run ae) |
