@@ -14,9 +14,9 @@ The RTL is frozen at commit 6bf8e63. Against the RTL of commit ea77af4, from whi
 The code NCO's tick was also taken off a 32-bit carry path, with the same output at every edge.
 
 Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder. Its route stage ended clean in 95.6 minutes, with no antenna violation left after two rounds, and `make final` read setup -0.55 ns on one endpoint; the ECO rounds were running when this was written, and the hand-off views, the sign-off run and the project's checks on its routed database follow in the next session. Sign-off's rtl check fails on its global route database, which it passed on run ag's: the registers that synthesis kept from merged sets are others than in run ag, so 205 RTL registers find no partner by name, and three registers are reported as differing, while gatesim passes 24 of 24 on the synthesized and global route netlists; this is open ahead of sign-off ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
-Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)), the layout of the RTL of commit f5c1a7f, which the DLL change superseded, carried the flow of this commit's scripts through the route stage, `make final` and the ECO rounds, which last ran before at commit 8ba5081; its figures are in its record and are not a hand-off.
+Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)), the layout of the RTL of commit f5c1a7f, which the DLL change superseded, carried the flow scripts of commit 986f1a3 through the route stage, `make final` and the ECO rounds, which last ran before at commit 8ba5081; its figures are in its record and are not a hand-off.
 
-The figures of the routed design below are of the RTL of commit ea77af4, and none of those layouts is a hand-off of the present RTL.
+The last column of the table below gives the routed layouts of the RTL of commit ea77af4, none of which is a hand-off of the present RTL.
 The best is run ae ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)), a second ECO round on run ad, which `signoff run signoff/walrus_mdm.toml -j 10 --record` judged SIGNOFF OPEN with 26 checks passed, drc, lvs, routing and antenna among them, and slack, electrical and clocks open; each open item stands in `signoff/pending` with its figure.
 The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their commits and records.
 
