@@ -41,6 +41,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# RTL registers that the netlist does not hold one to one. Synthesis merged the third read group
+# stage with the equal low bits of the third read slot stage, naming two of the three merged flops
+# after the one and the third after the other, and encoded the APB bridge's five-state machine in
+# four flops. Paired by name, the rtl check reads these two registers as differing and leaves the
+# registers that they feed unproved; listed here, their next states and what they feed rest on the
+# check's random runs.
+[[retimed]]
+registers = ["u_bridge.state", "u_decoder.read_group_d"]
+reason = "synthesis merged the third read group stage with the equal low bits of the third read slot stage under mixed flop names, and encoded the bridge state machine in four flops"
+
 [power]
 workload = "test=workload"
 from_ns = "air_start_ns"
