@@ -10,7 +10,10 @@ RESULTS_ROOT := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/walrus_mdm
 # misses. A second round of the ECO of commits before 7a31140, which had no metal-only stage, made
 # things worse (run eco3-x: setup from -0.628 ns to -1.114 ns, on detoured nets).
 ECO_ROUNDS ?= eco eco2
-ECO_LAST := $(lastword $(ECO_ROUNDS))_fix
+ECO_ROUNDS_LAST := $(lastword $(ECO_ROUNDS))_fix
+# After the rounds, a stage takes out the rebuffer chains that the route stage left
+# (flow/eco_chains.tcl), and its database is the layout that is handed over.
+ECO_LAST := chains
 ECO_RESULTS := $(RESULTS_ROOT)/$(ECO_LAST)
 REPORTS_ROOT := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/walrus_mdm
 FLOW_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/walrus_mdm/base
@@ -152,6 +155,16 @@ endef
 # routed again are checked for detours by length as well (ECO_FIX_LONG_NETS in flow/eco_fix.tcl).
 $(eval $(call eco_fix_stage,,eco,0))
 $(eval $(call eco_fix_stage,,eco2,1))
+
+# the chain stage, on the last round's metal-only stage
+$(RESULTS_ROOT)/chains/6_final.gds: $(RESULTS_ROOT)/$(ECO_ROUNDS_LAST)/6_final.odb $(call stamps,eco_chains.tcl)
+	mkdir -p $(RESULTS_ROOT)/chains
+	cp $(RESULTS_ROOT)/$(ECO_ROUNDS_LAST)/6_final.odb $(RESULTS_ROOT)/chains/6_0_start.odb
+	cp $(RESULTS_ROOT)/$(ECO_ROUNDS_LAST)/6_final.sdc $(RESULTS_ROOT)/chains/6_0_start.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=chains RUN_SCRIPT=$(FLOW_DIR)/eco_chains.tcl RUN_LOG_NAME_STEM=6_0_eco_chains run
+	cp $(RESULTS_ROOT)/chains/6_1_fill.sdc $(RESULTS_ROOT)/chains/6_final.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=chains do-6_report do-gds
+$(RESULTS_ROOT)/eco2_fix/6_final.odb: | $(RESULTS_ROOT)/eco2_fix/6_final.gds ;
 
 # hand-off views, one corner and mode a session
 # Each shift mode model reads the SPEF that its corner's functional step wrote.

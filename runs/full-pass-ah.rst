@@ -104,18 +104,30 @@ failed rtl, 4 of 6 items:
         note: 205 registers of the RTL have no partner: u_sync.state[1], u_sync.miss_count[0], ...
         note: 24 registers of the final netlist have no partner: u_decoder.read_group_d[3][0], ...
 
-The same check on run ag's global route database, run again now with the same sign-off version,
-passes 7 of 7. In run ag's netlist the first stage of the decoder's read group pipeline
-(``read_group_d[1]``) stands as flops, in run ah's the last (``read_group_d[3]``), so synthesis
-kept a different register of a set that it merged, and the check pairs the netlist's registers
-with the RTL's by name. Of the 3,002 registers, 2,999 are unmatched, that is, unproved because
-they depend on unpaired ones, and three are reported as differing. The equivalence of the
-synthesized and global route netlists holds. The APB bridge's state register, 3 bits in the RTL, stands as 5 flops in run
-ag's netlist and as 4 in run ah's, so synthesis also encoded that machine differently. ``signoff
-run signoff/walrus_mdm.toml --only gatesim -D stage=grt -j 3`` passed 24 of 24 (the bench's twelve
-runs on the synthesized and the global route netlists, from random starts and all ones), which
-finds no difference at the ports but proves none. Whether the three differences are real or follow
-from the pairing is not settled; it is open for the next session, ahead of sign-off.
+The same check on run ag's global route database, run again with the same sign-off version,
+passes 7 of 7. The two netlists differ in how synthesis named and encoded two registers, not in
+what they compute:
+
+- ``read_group_d[3]`` equals the low three bits of ``read_slot_d[3]``, and synthesis merged the
+  two in both runs. Run ag named all three merged flops after ``read_slot_d[3]``; run ah named two
+  after ``read_group_d[3][0]`` and ``[1]`` and the third after ``read_slot_d[3][2]``. The check,
+  which pairs by instance or output net name, then read ``read_group_d[3]`` and the
+  ``update_select`` register that it feeds as differing.
+- The APB bridge's five-state machine, a 3-bit enumeration in the RTL, stands as five flops in
+  run ag's netlist and as four in run ah's.
+
+Of the 3,002 registers, 2,999 were unmatched, that is, left unproved behind the unpaired ones.
+``signoff run --only rtl -D stage=grt`` with a configuration that adds ``u_bridge.state`` and
+``u_decoder.read_group_d`` under ``[[retimed]]`` passed 7 of 7 in 1,034 s on the same database:
+every other register's next state, the 112 outputs and the 2,824 macro inputs proved, three
+compare points of the frame sync on random cycles as in run ag, and 0 differences in 64 random
+runs of 20,000 cycles, on which the two listed registers and what they feed rest. With
+``update_select`` listed as well it passed the same way in 666 s. Commit 9eea7d9 adds the two
+registers to ``signoff/walrus_mdm.toml`` with that reason. ``signoff run --only gatesim -D
+stage=grt -j 3`` had passed 24 of 24 (the bench's twelve runs on the synthesized and the global
+route netlists, from random starts and all ones). A synthesis that keeps the flops' RTL names
+(``splitnets`` and ``rename -wire`` on the flops before ``dfflibmap``) would let the check pair
+them by proof; it needs a new synthesis and layout and is not done.
 
 Route stage
 -----------
