@@ -149,9 +149,105 @@ in 344 diodes and rerouted clean, the second took 13 nets with 20 diodes, and no
 stage took 95.6 minutes against run ag's 3 h 50 min, and wrote 9.73 m of wire and 860,040 vias at
 68% utilization. ``make do-final FLOW_THREADS=12`` took 8 minutes, and its report reads setup
 -0.55 ns and TNS -0.55 ns (run ag -0.90 and -5.77 ns), on the APB side's read data from the
-reset synchroniser, with -0.09 ns next into the Q store. The two ECO rounds were started next on 12
-threads. The first measured the route stage's database, with the capacitance scaled as sign-off
-scales it, at setup -0.871 ns, hold -0.091 ns, 30 slew and 87 capacitance pins at the slow corner
-(run ag -1.479 ns, -0.178 ns, 29 and 53), repaired it to -0.058 ns and +0.050 ns before routing,
-and was rerouting 885 nets; the rounds had not ended when this was written; the hand-off views, the sign-off run and the project's checks on the routed
-database are not run.
+reset synchroniser, with -0.09 ns next into the Q store. The ECO rounds followed.
+
+ECO rounds
+----------
+
+``make -o flow/eco.tcl -o flow/eco_fix.tcl -o flow/rerouted_detours.py -o flow/detoured_nets.py
+<results>/eco2_fix/6_final.gds BUILD=... FLOW_THREADS=12 ROUTE_THREADS=12`` ran the two rounds and
+their metal-only stages with the ECO scripts of commit 652817a (unchanged since commit 8ba5081) in
+99 minutes. Figures are the rounds'
+own measures at the slow corner (capacitance scaled as sign-off scales it) and the final report of
+each stage:
+
+=====================  ==============================================  ==================
+stage                  measure                                         final report
+=====================  ==============================================  ==================
+round 1                routed: setup -0.871 ns, hold -0.091 ns, 30     -0.34 ns, TNS
+                       slew and 87 capacitance pins; repaired before   -0.67 ns
+                       routing: -0.058 ns, +0.050 ns, 4 and 2; 885
+                       nets rerouted
+metal-only stage 1     4 nets rerouted that the round had detoured     -0.06 ns
+round 2                routed: -0.267 ns, +0.026 ns, 2 and 6;          -0.09 ns
+                       repaired: +0.004 ns, +0.050 ns, 0 and 2; 123
+                       nets rerouted
+metal-only stage 2     10 detoured nets and 7 long ones rerouted,      -0.08 ns
+                       0 markers
+=====================  ==============================================  ==================
+
+``make views`` wrote the functional and shift-mode SDC and, at each corner in a session of its
+own, the functional and shift-mode Liberty, on this database.
+
+Sign-off of the second round
+----------------------------
+
+``signoff run signoff/walrus_mdm.toml -j 10 --record`` on the second round's metal-only stage
+(commit 9eea7d9, 1 h 42 min, most of it drc) ended SIGNOFF FAIL with 25 checks passed, drc, lvs,
+routing, antenna, rtl (7 of 7), equiv, gatesim (24 of 24), crossings, ir and power among them. The
+slack check failed only because hold passed at every corner in both modes, so that the pending
+row for hold had nothing under it; the other misses stood under their rows:
+
+::
+
+  setup/func/slow   -0.2559 ns, u_regs.cfg_carrier_gain[8] to u_carrier.carrier_freq_now[1];
+                    3 of 39009 endpoints miss, by 0.3645 ns in all
+  capacitance/slow  1 pin, u_decoder.u_msg1_1.rdata[26]/Q 301.4 fF (at most 300), both modes
+  clock slew/typ    186.02 ps (at most 150) at u_regs.cfg_carrier_gain[17]/CLK, 7 of 19202 pins
+  hold              +0.056 ns slow, +0.058 ns typical, +0.006 ns fast, both modes
+
+The worst path ran through 43 ``rebuffer`` cells, 4.6 ns of buffers within 50 um of the xnor2 that
+drove them and the a21oi that they fed. They were not in the global route database and were in the
+route stage's: the setup repair of the hook before detailed routing strung them, and nothing after
+it takes buffers out (the ECO rounds remove none, because remove_buffers inside the incremental
+global route stopped OpenROAD in run v). The route stage left two such chains, of 43 and 2 cells.
+
+Chain stage
+-----------
+
+``flow/eco_chains.tcl`` (commit 3beabf7), a stage after the rounds that ``make eco`` now hands
+over, cuts each chain to its first cell in the database, moves the last cell's loads to the first
+cell's output and routes that net again in detail within its old guides and a box over its pins.
+It took 19 minutes on 4 threads, with no router violation and no antenna violation. A first trial
+took out whole chains: ``signoff run --only slack,electrical,clocks,antenna,routing,structure,equiv
+-D stage=chains`` then read -0.101 ns from ``u_demod.middle_sum[1]`` to ``u_demod.symbol_locked``
+(the round had read -0.056 ns there), because the pair of sg13g2_buf_1 had kept an xnor2 load off
+a net of that path. With the first cell kept, the same checks read setup -0.056 ns on 2 endpoints
+(0.1085 ns in all), and the capacitance and clock slew misses as before. ``make views`` was run
+again on this stage.
+
+Sign-off of the chain stage
+---------------------------
+
+The chain stage's database was copied to ``routed.*`` as ``make eco`` copies it, ``make views``
+was run on it, and ``signoff run signoff/walrus_mdm.toml -j 10 --record`` (commit 3beabf7, about an
+hour, most of it drc) ended SIGNOFF OPEN, with 25 checks passed and slack, electrical and clocks
+open, every failing item under its row of ``signoff/pending``:
+
+::
+
+  setup/func/slow   -0.0564 ns, u_demod.middle_sum[1] to u_demod.symbol_locked, and -0.0521 ns to
+                    u_demod.previous_fail; 2 of 39009 endpoints miss, by 0.1085 ns in all
+  capacitance/slow  1 pin, u_decoder.u_msg1_1.rdata[26]/Q 301.4 fF (at most 300), both modes
+  clock slew/typ    186.02 ps (at most 150) at u_regs.cfg_carrier_gain[17]/CLK, 7 of 19202 pins
+  hold              +0.056 ns slow, +0.058 ns typical, +0.006 ns fast, both modes
+  setup, others     +1.51 ns typical; shift mode +23.69 ns slow
+
+drc ran the kit's 862 rules with no marker, lvs passed 13 items with the SRAMs as black boxes, rtl
+passed 7 of 7 with the two registers of ``[[retimed]]``, and gatesim 24 of 24. The run's figures:
+97,654 cells, 68.3% utilization, 9.74 m of wire and 862,738 vias, 107.85 mW on the bench's
+workload and 0.10% static drop. ``runs/signoff.csv`` holds them.
+
+The project's checks on the same database: ``make scan-shift`` passes every one of the 21 chains
+on the routed netlist, ``make check-withdrawn`` finds no withdrawn macro in the netlist, database
+or GDS, ``make xcheck`` passes, and ``make check-clocks`` fails at both corners:
+
+::
+
+  slow  clk skew 0.892 ns, insertion 3.157 ns (plan 0.30, 2.00); pclk skew 0.443 ns
+        u_app0 taps 0.197 ns and u_msg1_1 0.153 ns before their read registers (plan 0.25 to 0.55)
+  fast  clk skew 0.393 ns, insertion 1.422 ns (plan 0.20, 1.20); pclk skew 0.229 ns
+        u_app0 0.097 ns and u_msg1_1 0.068 ns (plan 0.10 to 0.40)
+
+Not run: ``make signoff`` as one command from a clean checkout, and a floorplan check on the
+routed database (it ran on the placed one).

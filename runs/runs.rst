@@ -680,13 +680,13 @@ A dash marks a figure that the stage does not give.
      - full-pass-ag
    * - ah
      - 6bf8e63
-     - from an empty build folder through the route stage: global route with no overflow (11.87 m), detailed route clean after 10 iterations, two antenna rounds, none left; final and ECO rounds running at the close of the session
-     - +0.009 (placement); -1.34 (global route estimate after the pre-route repair)
-     - 0 (placement); -1.62
-     - -
+     - from an empty build folder through the route stage, two ECO rounds with their metal-only stages and the chain stage of commit 3beabf7; SIGNOFF OPEN with 25 checks passed, slack, electrical and clocks open
+     - -0.056 (sign-off, 2 endpoints); -0.256 after the second ECO round
+     - -0.109 (sign-off)
+     - +0.006 (sign-off, fast)
      - 0
-     - 0 (router)
-     - 3.18 (design area at global route, 68% utilization)
+     - 0 (sign-off's drc)
+     - 2.00 (cell area, 68.3% utilization)
      - full-pass-ah
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.

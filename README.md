@@ -7,13 +7,13 @@ It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macro
 
 ![routed layout, run ah](runs/routed-ah.png)
 
-The picture is the route stage's database of run ah, on the RTL of commit 6bf8e63, before its ECO rounds: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; it is the flow's own routing view of the final report.
+The picture is run ah's routed layout as handed over (the chain stage after its two ECO rounds), on the RTL of commit 6bf8e63: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; it is the flow's own routing view of the chain stage's final report.
 
 **The design is not signed off.**
-The RTL is frozen at commit 6bf8e63. Against the RTL of commit ea77af4, from which every routed layout so far was made, it mends four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
+The RTL is frozen at commit 6bf8e63. Against the RTL of commit ea77af4, from which the routed layouts up to run ae were made, it mends four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
 The code NCO's tick was also taken off a 32-bit carry path, with the same output at every edge.
 
-Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder. Its route stage ended clean in 95.6 minutes, with no antenna violation left after two rounds, and `make final` read setup -0.55 ns on one endpoint; the ECO rounds were running when this was written, and the hand-off views, the sign-off run and the project's checks on its routed database follow in the next session. Sign-off's rtl check fails on its global route database, which it passed on run ag's: the registers that synthesis kept from merged sets are others than in run ag, so 205 RTL registers find no partner by name, and three registers are reported as differing, while gatesim passes 24 of 24 on the synthesized and global route netlists; this is open ahead of sign-off ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
+Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder to the layout that `make eco` hands over: the route stage (clean in 95.6 minutes, no antenna violation left), two ECO rounds with their metal-only stages, and a chain stage (`flow/eco_chains.tcl`) that cuts to its first cell each chain of rebuffer cells that the route stage's pre-route repair left; one such chain of 43 cells had cost a carrier loop path 4.6 ns. `signoff run signoff/walrus_mdm.toml -j 10 --record` on the chain stage (commit 3beabf7) ended SIGNOFF OPEN: 25 checks passed, drc, lvs, routing, antenna, ir, rtl, equiv and gatesim among them, and slack, electrical and clocks open, with every failing item under a row of `signoff/pending`. The open items are setup at the slow corner in functional mode, -0.056 ns on 2 of 39,009 endpoints, 0.109 ns in all, from u_demod.middle_sum[1] to u_demod.symbol_locked, one capacitance pin at 301.4 fF against 300 fF, and register clock slew at the typical corner, 186.02 ps against 150 ps on 7 of 19,202 pins; each stands in `signoff/pending` with its figure. The project's clock check on the same database fails on skew and insertion delay as planned and on two macros' early clock taps, each listed too. Sign-off's rtl check passes there with two RTL registers listed under `[[retimed]]`, since synthesis merged or re-encoded them under other flop names ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
 Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)), the layout of the RTL of commit f5c1a7f, which the DLL change superseded, carried the flow scripts of commit 986f1a3 through the route stage, `make final` and the ECO rounds, which last ran before at commit 8ba5081; its figures are in its record and are not a hand-off.
 
 The last column of the table below gives the routed layouts of the RTL of commit ea77af4, none of which is a hand-off of the present RTL.
@@ -24,38 +24,38 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 
 | target | specification | run ah, RTL of commit 6bf8e63 | routed layout, RTL of commit ea77af4 |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | placement +0.009 ns (TNS 0); -1.34 ns and TNS -1.62 ns on the global route estimate after the route stage's repair; -0.55 ns on one endpoint in the final report of the route stage's database (`make final`, before ECO) | WNS -0.298 ns, 8 of 38,152 endpoints, TNS -0.889 ns (run ae, listed miss); run ad -0.289 ns on 13 endpoints |
+| core clock, setup at slow corner | 8.474 ns (118 MHz), 250 ps uncertainty | -0.056 ns on 2 of 39,009 endpoints, 0.109 ns in all, from u_demod.middle_sum[1] to u_demod.symbol_locked on the routed layout (chain stage, sign-off); -0.256 ns on 3 endpoints after the second ECO round, before the chain stage; placement +0.009 ns | WNS -0.298 ns, 8 of 38,152 endpoints, TNS -0.889 ns (run ae, listed miss); run ad -0.289 ns on 13 endpoints |
 | placement target | within 5% of the period (-0.42 ns) | met, +0.009 ns | met, -0.07 ns (run x) |
-| hold at fast corner | 50 ps uncertainty | -0.091 ns, with setup -0.871 ns, 30 slew and 87 capacitance pins at the slow corner, on the route stage's database as the first ECO round measured it (capacitance scaled as sign-off scales it) | -0.062 ns on 6 scan inputs of Q store word 2, -0.037 ns typical, -0.013 ns slow (run ae, listed miss); met at every corner in both modes on run ad |
-| APB clock | 20 ns, 600 ps uncertainty | +8.82 ns at placement | worst pclk path +8.28 ns (run v) |
-| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the global placement of the same RTL (`make ci`) | pass on the routed layout (run ae) |
+| hold at fast corner | 50 ps uncertainty | +0.006 ns at the fast corner, met at every corner in both modes (chain stage, sign-off) | -0.062 ns on 6 scan inputs of Q store word 2, -0.037 ns typical, -0.013 ns slow (run ae, listed miss); met at every corner in both modes on run ad |
+| APB clock | 20 ns, 600 ps uncertainty | met (sign-off, chain stage) | worst pclk path +8.28 ns (run v) |
+| port budgets, modes func and shift | west 3.4 ns, east 4.6 ns, north 9 ns, scan 25% | sdc, constrained and exceptions pass on the routed layout (chain stage) | pass on the routed layout (run ae) |
 | outline | 1.5:1, long side east-west | 2635.7 x 1753.9 um core, 1.503:1 | the same |
-| starting utilization | 56% | 56.1%; 65% after placement, 69% after the tree, 68% at global route | 69% routed (run v) |
-| macros | ten of the new release, none withdrawn | ten placed, none withdrawn (floorplan check) | no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes (run ae) |
-| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 of 955 to 956 on clk, 1 of 99 on pclk | 20 of 933 to 934 and 1 of 99; the shift simulation passes every chain on the routed netlist (run ae) |
-| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.668 and 3.438 ns slow, 0.641 and 1.778 ns fast on the tree database (placement parasitics); pclk skew 0.319 ns slow, 0.203 ns fast | 0.824 and 2.737 ns slow, 0.409 and 1.242 ns fast (run ae, listed miss) |
-| clock slew | 150 ps at the typical corner (signoff clocks) | not yet measured | 264.83 ps on 12 of 18,773 register clock pins (run ae, listed miss) |
-| SRAM early clock tap | 0.25 to 0.55 ns before the read registers at the slow corner, 0.10 to 0.40 at the fast (clock check) | every macro within the plan on the tree database (0.281 to 0.409 ns slow, 0.116 to 0.235 ns fast) | four macros at 0.208 to 0.247 ns slow, two at 0.070 ns fast (run ae, listed miss) |
+| starting utilization | 56% | 56.1%; 65% after placement, 69% after the tree, 68% routed (sign-off's utilisation figure 68.3%) | 69% routed (run v) |
+| macros | ten of the new release, none withdrawn | ten placed, none withdrawn: the withdrawn-macro check passes on the routed netlist, database and GDS, and signoff's macros check passes | no RM_IHPSG13_2P_1024x32 in the netlist, database or GDS; signoff's macros check passes (run ae) |
+| scan | chains of one domain, at most 1,000 flops | 21 chains: 20 of 955 to 956 on clk, 1 of 99 on pclk; the shift simulation passes every chain on the routed netlist | 20 of 933 to 934 and 1 of 99; the shift simulation passes every chain on the routed netlist (run ae) |
+| clock skew and insertion, clk | 0.3 ns and 2.0 ns at the slow corner, 0.2 and 1.2 at the fast (clock check) | 0.892 and 3.157 ns slow, 0.393 and 1.422 ns fast on the routed layout (clock check, listed miss); pclk skew 0.443 ns slow, 0.229 ns fast | 0.824 and 2.737 ns slow, 0.409 and 1.242 ns fast (run ae, listed miss) |
+| clock slew | 150 ps at the typical corner (signoff clocks) | 186.02 ps on 7 of 19,202 register clock pins (listed miss) | 264.83 ps on 12 of 18,773 register clock pins (run ae, listed miss) |
+| SRAM early clock tap | 0.25 to 0.55 ns before the read registers at the slow corner, 0.10 to 0.40 at the fast (clock check) | u_app0 0.197 ns and u_msg1_1 0.153 ns slow, 0.097 and 0.068 ns fast; the other eight within the plan (clock check, listed miss) | four macros at 0.208 to 0.247 ns slow, two at 0.070 ns fast (run ae, listed miss) |
 | Q store and state region density | at most 70% (floorplan check) | 63.5% and 61.5% | 63.2% and 61.8% (run x) |
-| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, no overflow at global route (11.87 m) | signoff's routing check passes (run ae) |
-| detailed route | the router converges | clean after 10 iterations, about 55 min on 10 threads; the route stage with its two antenna rounds 95.6 min | clean after 14 iterations in 1 h 47 min on 12 threads (run aa) |
-| antenna | no violation | 345 nets on the global routes, none after their repair; 197 on the detailed routes, 13 after the first round, none after the second | none (run ae) |
-| slew and capacitance | Liberty limits | 30 slew and 87 capacitance pins at the slow corner on the route stage's database, before ECO | no slew pin, 1 capacitance pin at the slow corner, 613.2 fF against 600 fF (run ae, listed miss) |
-| static IR drop | 3% per rail | not measured | ir passes; 0.06% on VDD and 0.07% on VSS on run v; power 107.18 mW on the bench's workload (run ae) |
-| DRC | the kit's deck finds nothing | not run | no marker in the main, front-end, well and extra rule sets (run ae) |
-| LVS | clean | not run | signoff's lvs check passes, 13 items, the SRAMs black boxes (run ae) |
+| routing layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5; signoff's routing check passes | signoff's routing check passes (run ae) |
+| detailed route | the router converges | clean after 10 iterations, about 55 min on 10 threads; the route stage with its two antenna rounds 95.6 min; the ECO rounds and chain stage left no router violation | clean after 14 iterations in 1 h 47 min on 12 threads (run aa) |
+| antenna | no violation | none (signoff's antenna check, routed layout) | none (run ae) |
+| slew and capacitance | Liberty limits | no slew pin; 1 capacitance pin, u_decoder.u_msg1_1.rdata[26] at 301.4 fF against 300 fF (listed miss) | no slew pin, 1 capacitance pin at the slow corner, 613.2 fF against 600 fF (run ae, listed miss) |
+| static IR drop | 3% per rail | ir passes, 0.10% (power 107.85 mW on the bench's workload) | ir passes; 0.06% on VDD and 0.07% on VSS on run v; power 107.18 mW on the bench's workload (run ae) |
+| DRC | the kit's deck finds nothing | no marker from the kit's deck (862 rules) on the routed GDS; the GDS holds every shape and cell of the database | no marker in the main, front-end, well and extra rule sets (run ae) |
+| LVS | clean | signoff's lvs check passes, 13 items, the SRAMs black boxes | signoff's lvs check passes, 13 items, the SRAMs black boxes (run ae) |
 | SRAM DOUT load after global route | at most 64 fF | 14.6 fF at most over the 576 nets | 16.2 fF (run y) |
 | cycles per iteration, rate 1/2 | exactly 704 | 704 (bench) | 704 |
 | cycles per iteration, rate 2/3 | exactly 704 | 704 (bench) | 704 |
 | frame cycles | at most 9,062 | 7,736 (bench) | 7,736 |
-| cells as placed | 32,000 planned (specification limit 64,000) | 88,308 (listed miss); 95,086 after the tree | 85,010 (run x) |
+| cells as placed | 32,000 planned (specification limit 64,000) | 88,308 (listed miss); 95,086 after the tree; 97,654 in the routed layout (sign-off's count) | 85,010 (run x) |
 | RTL coverage | 90% of lines and branches | 98.7% of lines, 97.9% of branches (bench) | 98.7% and 97.7% |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 in control (bench) | 26 of 30, 18 of 20 |
-| clock domain crossings | every crossing listed with its scheme | 8 of 8 on the global route database | 8 of 8 (run ae) |
-| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 on the synthesized and global route netlists | 24 of 24 (run ae) |
-| equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl fails on the global route database (3,002 of 19,307 registers unproved or differing, 205 RTL registers unpaired), open | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
+| clock domain crossings | every crossing listed with its scheme | 8 of 8 on the routed layout | 8 of 8 (run ae) |
+| gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 on the synthesized and routed netlists | 24 of 24 (run ae) |
+| equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, with u_bridge.state and u_decoder.read_group_d compared over its random runs (`[[retimed]]`) | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
 
-Runs: `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, with `make place-timing` and `make check-floorplan` on the placed database, `make check-clocks` on the tree database and `signoff run --only size,structure,equiv,rtl,crossings -D stage=grt` ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
+Runs: `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, then the two ECO rounds with the scripts of commit 652817a on 12 threads and the chain stage of commit 3beabf7 on 4 threads, then `make views`, `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro and four-state checks on the chain stage's database; `make place-timing` and `make check-floorplan` ran on its placed database ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -63,18 +63,17 @@ The specification's size table carries the measured counts.
 
 ## Status
 
-The RTL was first frozen at commit 557742c, again at commit ea77af4 for the five findings R11 to R15 of the review table in `doc/design_review.rst`, again at commit f5c1a7f for the first three faults above, and again at commit 6bf8e63 for the code DLL's lock off the received code.
+The RTL was first frozen at commit 557742c, again at commit ea77af4 for the five findings R11 to R15 of the design review's table of findings, again at commit f5c1a7f for the first three faults above, and again at commit 6bf8e63 for the code DLL's lock off the received code.
 A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
-Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree, pre-route, antenna and ECO scripts, the scan shift simulation of every chain, and `signoff` runs on routed layouts of the RTL of commit ea77af4 in both modes, the last of which (run ae) passes drc, lvs, routing and antenna.
+Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree, pre-route, antenna and ECO scripts, the scan shift simulation of every chain, the hand-off views in both modes at every corner on run ah's routed layout, and a full `signoff` run in both modes on that layout of the present RTL (run ah), which passes drc, lvs, routing, antenna, rtl, equiv and gatesim.
 
 Open:
 
-- the rtl check on run ah's netlist (three registers reported as differing and 2,999 unproved behind 205 unpaired RTL registers), to be settled before its sign-off run
-- run ah, the layout of the present RTL: the ECO rounds (running when this was written), hand-off views, sign-off run and the project's checks on its routed database; on this machine the stages after global route take longer than one session (run ag's route stage 3 h 50 min with two antenna rounds, the two ECO rounds with their metal-only stages about 3 hours, a full sign-off run about 2 h 35 min, most of it drc)
-- setup, hold, slew, capacitance and clock slew on the routed layout, which run ae misses by the figures above, each listed in `signoff/pending`
-- `make views` writes a shift-mode SDC and shift-mode Liberty at each corner since commit 5388cf0, which so far ran only on a placed database in a scratch build; the views of runs eco2-x, eco3-x and ac were the functional ones alone
-- `make signoff` from a clean checkout has not run as one command, because it takes more than one session
+- setup at the slow corner in functional mode (-0.056 ns on 2 of 39,009 endpoints, 0.109 ns in all, from u_demod.middle_sum[1] to u_demod.symbol_locked), one capacitance pin at 301.4 fF against 300 fF, and register clock slew at the typical corner (186.02 ps on 7 pins) on run ah's routed layout, each listed in `signoff/pending`; a further ECO round from the chain stage, or a route stage whose pre-route repair leaves no rebuffer chain, is next
+- the pre-route hook's setup repair (`flow/pre_detail_route.tcl`) still strings rebuffer chains, which the chain stage cuts after the ECO rounds; taking them out in the hook itself needs a new route stage and has not run
+- `make signoff` from a clean checkout has not run as one command, because it takes more than one session (on this machine run ah's route stage took 95.6 minutes, the ECO rounds 99, the chain stage 19, a full sign-off run one to one and three quarter hours, most of it drc)
+- the rtl check pairs two RTL registers with no netlist flop by name (the third read group stage, merged with the read slot stage, and the APB bridge's state, in four flops), so they rest on its random runs, not on proof; a synthesis that keeps the flops' RTL names would let them be proved, and needs a new layout
 - clock skew and insertion delay against the plan, the early SRAM clock taps and the cell count (each listed in `signoff/pending` with its figure)
 
 Known weaknesses, none of them a failing check:
