@@ -125,49 +125,59 @@ The code NCO starts at phase 0 and the PN generator at chip 0 (state all ones) a
 
 The NCO ticks every half chip, and at each tick the tick chip takes the PN generator's chip, so it changes at every second tick.
 The tick chip runs through a delay line of one sample a stage.
-The prompt chip is the tick chip eight samples later, and the early and late chips lie w samples ahead of and behind the prompt chip, where w is the spacing of the gear (8, 4, 2 or 1 samples).
+The prompt chip is the tick chip eight samples later.
+In gear 0 the early and late chips lie eight samples ahead of and behind the prompt chip, and in gears 1 to 3 both take the prompt chip.
 Each of the early, prompt and late arms adds the baseband (``base_i`` and ``base_q`` >> 3) in every cycle with the sign of its chip, over a dump of 2^integration chips (16 at reset).
+In gears 1 to 3 the early and late arms also add transition taps.
+A tap adds the baseband sample at a given offset from a transition of the prompt chip, with the sign of the new chip and a weight.
+The early arm's taps weigh the samples one before and at each transition by +4, and the samples r + 1 before and r after it by -4, where the reach r is 6, 3 and 2 samples in gears 1, 2 and 3.
+The late arm's taps weigh the sample two after each transition by +8 and the sample three before it by -8 in gears 1 and 2, and in gear 3 the sample at the transition by +8 and the sample one before it by -8.
 A noise arm correlates the baseband with the tick chip eight chips back, inverted in the second half of each chip, so the received code cancels in it except within eight samples of its transitions.
 The arm sums are scaled by 2^-(integration + 1), limited to -511 to +511, and each arm's power is the sum of the squares of its I and Q sums.
 The floor is the noise arm's power averaged with four fraction bits, with weights of 1, 1/2, 1/4 and 1/8 for the first four dumps and 1/16 after them.
 
-The discriminator D is the early power less the late power.
-At the end of each dump the proportional term becomes D x 2^(P + 1 - k), the integrator (14 fraction bits) adds D x 2^(I - 1 - k) in the last gear, and the NCO step becomes CODE_RATE plus the proportional term and the integrator's integer part.
+The discriminator D is the early power less the late power in gear 0, and the early power less the prompt power in gears 1 to 3.
+The transition measure M is the late power less the prompt power.
+For a received transition that comes k samples after a transition of the prompt chip, the early taps make D positive for k from -r to -1, zero for k = 0 and negative for k from 1 to r, and add nothing to it beyond the reach.
+At the reset settings and 64 samples a chip, M is about a quarter of the prompt power for a received code in step, and about zero for a received code more than two samples off in gears 1 and 2, or off by one sample or more in gear 3.
+The taps combine samples so that a signal that is smooth over a few samples, as the data channel is, adds little to D and M, while the code steps at its transitions.
+At the end of each dump the proportional term becomes D x 2^(P + 1 - k), the integrator (14 fraction bits) adds D x 2^(I - 1 - k) in gear 3 from its dump 6, and the NCO step becomes CODE_RATE plus the proportional term and the integrator's integer part.
 P and I are the shift fields of CODE_GAIN, and k is the gain shift, 0 for the full gain, 1 for half and 2 for a quarter of it.
-At the reset gains in the air format the full gain takes out about half of the code offset in each dump and a quarter of it about 15%.
+At the reset gains in the air format the full gain takes out about half of the code offset in each dump in gear 0 and a quarter of it about 15%.
 
 The gears advance on measured alignment.
-D and the prompt power are each averaged in a sum that adds the dump's value and drops a quarter of the sum (an eighth in the last gear), and both sums are cleared when a gear or its sequence of gains starts.
-The code is aligned when the size of the D sum is below the prompt sum times w/32, which is about half the spacing off, and close when it is below the prompt sum times 1/8, about two samples off.
-The decisions at the end of a dump use the sums up to the dump before, and the dumps of a gear are counted from 0.
+In gears 0 to 2, D (gear 0) or M (gears 1 and 2) and the prompt power are each averaged in a sum that adds the dump's value and drops a quarter of the sum, and both sums are cleared when a gear or its sequence of gains starts.
+In gear 0 the code is aligned when the size of the D sum is below the prompt sum times 1/4, which is about four samples off, and close when it is below the prompt sum times 1/8, about two samples off.
+In gears 1 and 2 the code is aligned when the M sum exceeds the prompt sum times 1/8.
+Gear 3 judges each dump alone, and the code is aligned when the dump's M exceeds its prompt power times 1/16.
+The decisions at the end of a dump use the values up to the dump before, and the dumps of a gear are counted from 0.
 
-====  =========  =========================================================  ===========================================
-gear  spacing w  gain shift k                                               narrows to the next gear
-====  =========  =========================================================  ===========================================
-0     8 samples  0 until close at dump 3 or later, then 1 for two dumps,    when aligned at dump 5 or later after the
-                 then 2                                                     change from the full gain
-1     4 samples  1 for two dumps, then 2                                    when aligned at dump 3 or later
-2     2 samples  1 for two dumps, then 2                                    when aligned at dump 3 or later
-3     1 sample   1 for six dumps, then 2                                    last gear
-====  =========  =========================================================  ===========================================
+====  =============================  =========================================================  ===========================================
+gear  discriminator                  gain shift k                                               narrows to the next gear
+====  =============================  =========================================================  ===========================================
+0     early and late 8 samples off   0 until close at dump 3 or later, then 1 for two dumps,    when aligned at dump 5 or later after the
+                                     then 2                                                     change from the full gain
+1     transition taps, reach 6       1 for two dumps, then 2                                    when aligned at dump 3 or later
+2     transition taps, reach 3       1 for two dumps, then 2                                    when aligned at dump 3 or later
+3     transition taps, reach 2       1 for six dumps, then 2                                    last gear
+====  =============================  =========================================================  ===========================================
 
-While the code is unlocked, gear 1 or 2 goes back one gear when it is not aligned at its dump 8, and gears 0 and 3 then start their sequence of gains again instead, gear 0 at the half gain once the code has been close.
-The narrow spacing of the later gears keeps the data channel out of the discriminator, because the data are smooth over a few samples while the code steps at its transitions.
-Because the discriminator of the next gear saturates beyond its spacing, the quarter gain and the alignment test before each narrowing keep the code inside its range.
+A gear of 0 to 2 that is not aligned at its dump 8 starts again from gear 0 with its sequence of gains at the full gain.
+Because the taps of gears 1 to 3 are blind beyond their reach, each narrowing waits for the alignment test, and a code that moves out of reach is found by the test and starts again from gear 0.
 
 A dump passes the lock test when the prompt power exceeds three times the floor.
 From the ninth dump on, a pass counts up and a failure down, between 0 and 15.
-In gear 3 from its dump 6, an aligned dump counts up and another one down in a second count, between 0 and 15, which is cleared elsewhere.
-``code_locked`` rises with a dump that passes and is aligned at counts of 8 and 3 or more, and falls with the first count reaching 0.
-Lock comes at the end of the 27th dump at the earliest, and in the air format at the reset settings for a start within half a chip within about 66 dumps (68,000 cycles).
+In gear 3 from its dump 3, an aligned dump counts up and another one down in a second count, between 0 and 15, which is cleared elsewhere.
+``code_locked`` rises with a dump that passes and is aligned at counts of 8 and 5 or more, and falls with the first count reaching 0.
+In gear 3 from its dump 6, locked or not, a dump that is not aligned at a second count of 0 clears ``code_locked`` and starts the gears again from gear 0 at the full gain.
+The integrator keeps its value through every start of the gears.
+Lock comes at the end of the 26th dump at the earliest, and in the air format at the reset settings within about 100 dumps (102,000 cycles), for a start within half a chip and for a received code whose phase steps before lock.
 While unlocked, eight dumps in a row that fail at a count of 0 retard the local code by half a chip and start the gears again from gear 0.
 ``tx_range_en`` is CTRL.tx_range_en while the code is locked.
 
 ``tx_range_chip`` is the prompt chip.
 A received chip that starts with the sample of edge n shows on ``tx_range_chip`` from edge n + 4, and every transition of ``tx_range_chip`` while the code is locked lies within 1/25 chip of that edge.
 At the reset settings this holds in the air format for a received code up to 50 ppm off the nominal chip rate, and for the code alone up to 100 ppm off it.
-It holds for a received code that keeps its phase until lock.
-A code whose phase steps by 6 to 16 samples before lock can lock with transitions up to 10 samples off.
 
 Data demodulator
 ~~~~~~~~~~~~~~~~

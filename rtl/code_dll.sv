@@ -94,9 +94,10 @@ module code_dll (
 
   // arm chips
   // the tick chip runs through a delay line of one sample a stage. the centre tap, eight samples
-  // behind, is the prompt and the regenerated code, and early and late sit w samples either side
+  // behind, is the prompt and the regenerated code. in gear 0 early and late sit eight samples
+  // either side, and in the later gears both follow the prompt and add weighted transition taps
   logic [15:0] chip_line;
-  logic [3:0] spacing;
+  logic fine;
   logic centre_chip;
   logic early_arm_chip;
   logic late_arm_chip;
@@ -111,31 +112,89 @@ module code_dll (
   end
 
   assign centre_chip = chip_line[7];
+  assign early_arm_chip = fine ? centre_chip : prompt_chip;
+  assign late_arm_chip = fine ? centre_chip : chip_line[15];
+
+  // transition taps
+  // the early arm adds four times the samples one before and at each prompt transition, with the
+  // sign of the new chip, and takes away the sample r + 1 before and the sample r after it. this
+  // is zero for a received transition at the same sample, four times the chip step one to r
+  // samples either side, and zero beyond, and it barely responds to the data channel, which is
+  // smooth over a few samples. r is 6, 3 and 2 in gears 1, 2 and 3. the late arm adds eight
+  // times the sample two after and takes away the sample three before, which measures the
+  // received transitions within two samples, and in gear 3 it takes the sample at the
+  // transition less the one before it, which measures a received transition at the same sample
+  logic transition_ahead3;
+  logic transition_ahead1;
+  logic transition_here;
+  logic transition_behind2;
+  logic transition_ahead_far;
+  logic transition_behind_far;
+  logic ahead_far_chip;
+  logic behind_far_chip;
+  logic fine_tap;
+  logic fine_negative;
+  logic window_tap;
+  logic window_negative;
+
+  assign transition_ahead3 = chip_line[4] != chip_line[5];
+  assign transition_ahead1 = chip_line[6] != chip_line[7];
+  assign transition_here = chip_line[7] != chip_line[8];
+  assign transition_behind2 = chip_line[9] != chip_line[10];
 
   always_comb begin
-    case (spacing)
-      4'd8: begin
-        early_arm_chip = prompt_chip;
-        late_arm_chip = chip_line[15];
+    case (gear)
+      2'd1: begin
+        ahead_far_chip = chip_line[0];
+        behind_far_chip = chip_line[13];
       end
-      4'd4: begin
-        early_arm_chip = chip_line[3];
-        late_arm_chip = chip_line[11];
-      end
-      4'd2: begin
-        early_arm_chip = chip_line[5];
-        late_arm_chip = chip_line[9];
+      2'd2: begin
+        ahead_far_chip = chip_line[3];
+        behind_far_chip = chip_line[10];
       end
       default: begin
-        early_arm_chip = chip_line[6];
-        late_arm_chip = chip_line[8];
+        ahead_far_chip = chip_line[4];
+        behind_far_chip = chip_line[9];
+      end
+    endcase
+    case (gear)
+      2'd1: begin
+        transition_ahead_far = chip_line[0] != chip_line[1];
+        transition_behind_far = chip_line[13] != chip_line[14];
+      end
+      2'd2: begin
+        transition_ahead_far = chip_line[3] != chip_line[4];
+        transition_behind_far = chip_line[10] != chip_line[11];
+      end
+      default: begin
+        transition_ahead_far = transition_ahead3;
+        transition_behind_far = transition_behind2;
       end
     endcase
   end
 
+  assign fine_tap = fine && (transition_ahead_far || transition_ahead1 || transition_here || transition_behind_far);
+  assign window_tap = fine && (gear == 2'd3 ? transition_ahead1 || transition_here : transition_ahead3 || transition_behind2);
+
+  always_comb begin
+    if (transition_ahead1)
+      fine_negative = chip_line[6];
+    else if (transition_here)
+      fine_negative = chip_line[7];
+    else if (transition_ahead_far)
+      fine_negative = !ahead_far_chip;
+    else
+      fine_negative = !behind_far_chip;
+    if (gear == 2'd3)
+      window_negative = transition_here ? chip_line[7] : !chip_line[6];
+    else
+      window_negative = transition_behind2 ? chip_line[9] : !chip_line[4];
+  end
+
   // half-chip sums
-  // early, prompt and late take the sample with their own sign in every cycle. the noise chip
-  // holds still between ticks, so the noise arm takes the plain sum and its sign at the tick
+  // early, prompt and late take the sample with their own sign in every cycle, and early and late
+  // their taps on top. the noise chip holds still between ticks, so the noise arm takes the plain
+  // sum and its sign at the tick
   logic signed [8:0] coarse_i;
   logic signed [8:0] coarse_q;
   logic signed [17:0] running [8];
@@ -146,13 +205,34 @@ module code_dll (
   assign coarse_i = 9'(base_i >>> 3);
   assign coarse_q = 9'(base_q >>> 3);
 
+  logic signed [17:0] fine_i;
+  logic signed [17:0] fine_q;
+  logic signed [17:0] window_i;
+  logic signed [17:0] window_q;
+
+
   always_comb begin
-    running_next[0] = early_arm_chip ? running[0] - 18'(coarse_i) : running[0] + 18'(coarse_i);
-    running_next[1] = early_arm_chip ? running[1] - 18'(coarse_q) : running[1] + 18'(coarse_q);
+    fine_i = '0;
+    fine_q = '0;
+    window_i = '0;
+    window_q = '0;
+    if (fine_tap) begin
+      fine_i = fine_negative ? -(18'(coarse_i) <<< 2) : 18'(coarse_i) <<< 2;
+      fine_q = fine_negative ? -(18'(coarse_q) <<< 2) : 18'(coarse_q) <<< 2;
+    end
+    if (window_tap) begin
+      window_i = window_negative ? -(18'(coarse_i) <<< 3) : 18'(coarse_i) <<< 3;
+      window_q = window_negative ? -(18'(coarse_q) <<< 3) : 18'(coarse_q) <<< 3;
+    end
+  end
+
+  always_comb begin
+    running_next[0] = (early_arm_chip ? running[0] - 18'(coarse_i) : running[0] + 18'(coarse_i)) + fine_i;
+    running_next[1] = (early_arm_chip ? running[1] - 18'(coarse_q) : running[1] + 18'(coarse_q)) + fine_q;
     running_next[2] = centre_chip ? running[2] - 18'(coarse_i) : running[2] + 18'(coarse_i);
     running_next[3] = centre_chip ? running[3] - 18'(coarse_q) : running[3] + 18'(coarse_q);
-    running_next[4] = late_arm_chip ? running[4] - 18'(coarse_i) : running[4] + 18'(coarse_i);
-    running_next[5] = late_arm_chip ? running[5] - 18'(coarse_q) : running[5] + 18'(coarse_q);
+    running_next[4] = (late_arm_chip ? running[4] - 18'(coarse_i) : running[4] + 18'(coarse_i)) + window_i;
+    running_next[5] = (late_arm_chip ? running[5] - 18'(coarse_q) : running[5] + 18'(coarse_q)) + window_q;
     running_next[6] = running[6] + 18'(coarse_i);
     running_next[7] = running[7] + 18'(coarse_q);
   end
@@ -300,11 +380,11 @@ module code_dll (
   assign floor_ready = floor_count[3];
 
   // gears
-  // the loop pulls in at an early and late spacing of eight samples and narrows in steps to one
-  // sample, which keeps the data channel's share of the discriminator small once aligned.
-  // the first gear runs at the full gain until the code is within two samples, and every gear
-  // then halves and quarters the gain before it narrows, so that the code enters the next gear
-  // inside its range. the gear follows measured alignment, not the dump count
+  // gear 0 pulls in with early and late eight samples either side of the prompt, at the full gain
+  // until the code is within two samples, then at half and a quarter of it. gears 1 to 3 steer on
+  // the transition taps, whose reach narrows from 6 to 3 to 2 samples, and each gear halves and
+  // quarters the gain. the taps are blind beyond their reach, so a gear that does not find the
+  // code starts again from gear 0 at the full gain
   logic [1:0] gear;
   logic [1:0] gear_shift;
   logic [3:0] dwell;
@@ -313,50 +393,56 @@ module code_dll (
   logic aligned;
   logic advance;
   logic retreat;
+  logic restart;
   logic integrating;
   logic settled;
 
   always_comb begin
-    case (gear)
-      2'd0: spacing = 4'd8;
-      2'd1: spacing = 4'd4;
-      2'd2: spacing = 4'd2;
-      default: spacing = 4'd1;
-    endcase
     if (gear == 2'd0 && !pulled)
       gear_shift = 2'd0;
     else if (dwell < (gear == 2'd3 ? 4'd6 : 4'd2))
       gear_shift = 2'd1;
     else
       gear_shift = 2'd2;
+    fine = gear != 2'd0;
     advance = aligned && gear != 2'd3 && (gear == 2'd0 ? pulled && dwell >= 4'd5 : dwell >= 4'd3);
-    retreat = !aligned && dwell == 4'd8 && !code_locked;
-    integrating = gear == 2'd3;
-    settled = gear == 2'd3 && dwell >= 4'd6;
+    retreat = !aligned && dwell == 4'd8 && gear != 2'd3;
+    settled = gear == 2'd3 && dwell >= 4'd3;
+    integrating = gear == 2'd3 && dwell >= 4'd6;
+    restart = integrating && !aligned && align_count == 4'd0;
   end
 
   // alignment
   // the discriminator and the prompt power are averaged from the start of each gear or its gains,
-  // over about four dumps and eight in the last gear. the code counts as aligned when the average
-  // discriminator is below the average prompt power times w/32, which is about half the spacing
-  // off, and as close when it is below the prompt power times 1/8, about two samples off
+  // over about four dumps. in gear 0 the code counts as aligned when the average discriminator is
+  // below the average prompt power times 1/4, which is about four samples off, and as close below
+  // 1/8, about two samples off. in gears 1 and 2 it counts as aligned when the average transition
+  // measure of the late arm exceeds the average prompt power times 1/8, half its value in step.
+  // gear 3 judges every dump alone, aligned when the late arm's measure of that dump exceeds its
+  // prompt power times 1/16, a quarter of its value in step
   logic signed [23:0] drift_sum;
   logic [22:0] power_sum;
   logic [22:0] drift_size;
-  logic [1:0] average_shift;
-
-  assign average_shift = gear == 2'd3 ? 2'd3 : 2'd2;
+  logic drift_negative;
 
   always_ff @(posedge clk) begin
     drift_size <= drift_sum[23] ? 23'(-drift_sum) : drift_sum[22:0];
-    aligned <= (28'(drift_size) << (3'd2 + {1'b0, gear})) < 28'(power_sum);
+    drift_negative <= drift_sum[23];
+    if (gear == 2'd3)
+      aligned <= !presence[19] && (24'(presence) << 4) > 24'(power_prompt);
+    else if (fine)
+      aligned <= !drift_negative && (28'(drift_size) << 3) > 28'(power_sum);
+    else
+      aligned <= (28'(drift_size) << 2) < 28'(power_sum);
     close <= (28'(drift_size) << 3) < 28'(power_sum);
   end
 
   // loop gain
-  // the proportional term takes 2^(p + 1 - k) and the integrator 2^(i - 1 - k) with k the gain
-  // shift. the integrator carries 14 fraction bits for it
+  // the discriminator is the early power less the late power in gear 0 and less the prompt power
+  // in the later gears. the proportional term takes 2^(p + 1 - k) and the integrator 2^(i - 1 - k)
+  // with k the gain shift. the integrator carries 14 fraction bits for it
   logic signed [19:0] discriminator;
+  logic signed [19:0] presence;
   logic [5:0] proportional_amount;
   logic [5:0] integral_amount;
   logic [31:0] proportional_step;
@@ -367,7 +453,8 @@ module code_dll (
   logic [31:0] correction;
 
   always_ff @(posedge clk) begin
-    discriminator <= 20'(power_early) - 20'(power_late);
+    discriminator <= 20'(power_early) - (fine ? 20'(power_prompt) : 20'(power_late));
+    presence <= 20'(power_late) - 20'(power_prompt);
     proportional_amount <= {1'b0, proportional_shift} + 6'd8 - {4'd0, gear_shift};
     integral_amount <= {1'b0, integral_shift} + 6'd13 - {4'd0, gear_shift};
     proportional_step <= 32'((64'(discriminator) <<< proportional_amount) >>> 7);
@@ -381,12 +468,11 @@ module code_dll (
 
   // lock test
   // a dump passes when the prompt power exceeds three times the floor. a pass counts up and a
-  // failure down, between 0 and 15, and lock goes when the count falls back to 0. in the last
-  // gear, from its seventh dump, an aligned dump counts up and another one down in the same way,
-  // and lock comes with a pass and an aligned dump at counts of 8 and 3 or more. while unlocked,
-  // eight dumps in a row that fail at a count of 0 slip the code and start the gears again.
-  // a gear that stays unaligned for eight dumps while unlocked goes back one gear, and the first
-  // and the last gear start their gains again instead
+  // failure down, between 0 and 15, and lock goes when the count falls back to 0. in gear 3 from
+  // its dump 3, an aligned dump counts up and another one down in a second count, and lock comes
+  // with a pass and an aligned dump at counts of 8 and 5 or more. from dump 6 of gear 3 an
+  // unaligned dump at a second count of 0 drops lock and starts again from gear 0. while unlocked,
+  // eight dumps in a row that fail at a count of 0 slip the code and start the gears again
   logic dump_pass;
   logic slip_vote;
   logic slip;
@@ -461,9 +547,9 @@ module code_dll (
         else if (!aligned && align_count != 4'd0)
           align_count <= align_count - 4'd1;
 
-        if (settled && aligned && floor_ready && dump_pass && lock_count >= 4'd7 && align_count >= 4'd2)
+        if (settled && aligned && floor_ready && dump_pass && lock_count >= 4'd7 && align_count >= 4'd4)
           code_locked <= 1'b1;
-        else if (floor_ready && !dump_pass && lock_count == 4'd1)
+        else if (floor_ready && !dump_pass && lock_count == 4'd1 || restart)
           code_locked <= 1'b0;
 
         if (floor_ready && slip_vote) begin
@@ -474,14 +560,14 @@ module code_dll (
           search_count <= '0;
         end
 
-        if (slip || retreat || advance || gear == 2'd0 && !pulled && close && dwell >= 4'd3) begin
-          if (slip)
+        if (slip || restart || retreat || advance || gear == 2'd0 && !pulled && close && dwell >= 4'd3) begin
+          if (slip || restart)
             gear <= 2'd0;
           else if (advance)
             gear <= gear + 2'd1;
-          else if (retreat && gear != 2'd0 && gear != 2'd3)
-            gear <= gear - 2'd1;
-          if (slip)
+          else if (retreat)
+            gear <= 2'd0;
+          if (slip || restart || retreat)
             pulled <= 1'b0;
           else if (gear == 2'd0 && close && dwell >= 4'd3)
             pulled <= 1'b1;
@@ -491,8 +577,8 @@ module code_dll (
         end else begin
           if (dwell != 4'd15)
             dwell <= dwell + 4'd1;
-          drift_sum <= drift_sum + 24'(discriminator) - (drift_sum >>> average_shift);
-          power_sum <= power_sum + 23'(power_prompt) - (power_sum >> average_shift);
+          drift_sum <= drift_sum + 24'(fine ? presence : discriminator) - (drift_sum >>> 2);
+          power_sum <= power_sum + 23'(power_prompt) - (power_sum >> 2);
         end
       end else if (tick) begin
         slip_pending <= 1'b0;
