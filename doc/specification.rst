@@ -171,7 +171,7 @@ In gear 3 from its dump 3, an aligned dump counts up and another one down in a s
 ``code_locked`` rises with a dump that passes and is aligned at counts of 8 and 5 or more, and falls with the first count reaching 0.
 In gear 3 from its dump 6, locked or not, a dump that is not aligned at a second count of 0 clears ``code_locked`` and starts the gears again from gear 0 at the full gain.
 The integrator keeps its value through every start of the gears.
-Lock comes at the end of the 26th dump at the earliest, and in the air format at the reset settings within about 100 dumps (102,000 cycles), for a start within half a chip and for a received code whose phase steps before lock.
+Lock comes at the end of the 26th dump at the earliest, and in the air format at the reset settings within 120 dumps (123,000 cycles), for a start within half a chip and for a received code whose phase steps before lock.
 While unlocked, eight dumps in a row that fail at a count of 0 retard the local code by half a chip and start the gears again from gear 0.
 ``tx_range_en`` is CTRL.tx_range_en while the code is locked.
 
