@@ -46,6 +46,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 # Routability-driven placement took 1,710 iterations against 375 for the same global route overflow
 # and worse setup (runs place-i and place-j), so the placement is timing-driven only.
 export GPL_ROUTABILITY_DRIVEN = 0
+# The density penalty grows by at most 3% an iteration, against the default 5%. At 5% the
+# placement of RTL a7df61f blew up at overflow 0.23, just after the timing-driven buffers went in,
+# and had not recovered by the iteration limit (overflow 0.32, 22 m of HPWL against 7.3 m).
+export MAX_PLACE_STEP_COEF = 1.03
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
