@@ -313,9 +313,9 @@ def code_alone(name, seed, ppm, noise_sigma, carrier_offset_hz, carrier_phase_ra
 
 def range_specs():
     """Uplinks for the code DLL at its reset settings: the code with data and no noise, starting in
-    step, 0.3 chip late and 0.45 chip early, or moving 9 samples late before lock, data without the
-    code at noise sigma 0 to 60, and the code alone 100 ppm fast and slow, each carrier within
-    2 kHz of CARRIER_FREQ."""
+    step, 0.3 chip late and 0.23 or 0.45 chip early, or moving before lock by 9, 15 or 16 samples
+    late or 11 samples early, data without the code at noise sigma 0 to 60, and the code alone
+    100 ppm fast and slow, each carrier within 2 kHz of CARRIER_FREQ."""
     in_step = -RANGE_START_DELAY / 64.0
     return [
         dict(name="range_tracking_0", samples=80000, seed=40,
@@ -346,6 +346,28 @@ def range_specs():
                                         carrier_phase_rad=1.3, code_level=0.0)),
         code_alone("range_fast", 44, 100.0, 20.0, 1200.0, 0.9),
         code_alone("range_slow", 45, -100.0, 20.0, -700.0, 2.6),
+
+        # a start 0.23 chip early, and steps of the code before the 26th dump. These streams
+        # run to 136,000 samples, so that a lock at edge 68,000 still falls in their first half
+        dict(name="range_start_early", samples=136000, seed=54,
+             channel=signal_gen.Channel(seed=54, noise_sigma=0.0, carrier_offset_hz=-1200.0,
+                                        carrier_phase_rad=2.9, timing_offset=0.45,
+                                        code_offset_chips=in_step - 0.23)),
+        dict(name="range_step_late", samples=136000, seed=61,
+             channel=signal_gen.Channel(seed=61, noise_sigma=0.0, carrier_offset_hz=-1800.0,
+                                        carrier_phase_rad=1.4, timing_offset=0.4,
+                                        code_offset_chips=in_step,
+                                        code_steps=[(21222 - RANGE_START_DELAY, 15 / 64.0)])),
+        dict(name="range_step_early", samples=136000, seed=56,
+             channel=signal_gen.Channel(seed=56, noise_sigma=0.0, carrier_offset_hz=-600.0,
+                                        carrier_phase_rad=0.8, timing_offset=0.65,
+                                        code_offset_chips=in_step,
+                                        code_steps=[(19243 - RANGE_START_DELAY, -11 / 64.0)])),
+        dict(name="range_step_later", samples=136000, seed=60,
+             channel=signal_gen.Channel(seed=60, noise_sigma=0.0, carrier_offset_hz=400.0,
+                                        carrier_phase_rad=3.0, timing_offset=0.15,
+                                        code_offset_chips=in_step,
+                                        code_steps=[(17141 - RANGE_START_DELAY, 16 / 64.0)])),
     ]
 
 
