@@ -4,7 +4,7 @@ module adc_source (
   output logic [9:0] adc_q
 );
 
-  localparam int DEPTH = 1 << 17;
+  localparam int DEPTH = 1 << 18;
 
   // bit 20 marks a line that the file did not fill
   logic [20:0] samples [0:DEPTH-1];

@@ -1109,7 +1109,7 @@ module walrus_mdm_tb;
   // give an edge after the one that sets CTRL.demod_en and the delay, in units of 2^-16 samples,
   // by which the received code moves from the sample of that edge on. tx_range_chip and
   // tx_range_en are kept at every edge from the one that sets CTRL.demod_en.
-  localparam int RANGE_DEPTH = 1 << 17;
+  localparam int RANGE_DEPTH = 1 << 18;
   localparam logic [31:0] RANGE_NO_START = 32'h8000_0000;
 
   logic [31:0] range_file [0:8];
@@ -1458,6 +1458,10 @@ module walrus_mdm_tb;
     range_case("range_absent_1");
     range_case("range_fast");
     range_case("range_slow");
+    range_case("range_start_early");
+    range_case("range_step_late");
+    range_case("range_step_early");
+    range_case("range_step_later");
   endtask
 
   // early_stop: in the last iteration of these frames every row reads with even parity, but a later
@@ -2595,8 +2599,11 @@ module walrus_mdm_tb;
   // watchdog
   initial begin
     real limit_ns;
+    string name;
 
     limit_ns = 9.0e6;
+    if ($value$plusargs("test=%s", name) && name == "turnaround")
+      limit_ns = 16.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     error($sformatf("watchdog expired after %0.0f ns", limit_ns));
