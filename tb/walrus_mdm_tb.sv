@@ -1154,15 +1154,19 @@ module walrus_mdm_tb;
     wait_until_cycle(range_enable_edge + stop_edge);
   endtask
 
-  // With the code present, the DLL must lock within the first half of the stream and hold lock to
-  // its end. While locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a
-  // transition of the received code into the same chip, within 1/25 chip (2.5 samples at 64 a
-  // chip), and no received transition may go without one. Without the code, neither tx_range_en
-  // nor STATUS.code_locked may ever be set. A move of the received code must come before the 26th
-  // dump, so that lock, which comes at the end of the 27th dump at the earliest, is judged on the
-  // code as moved.
+  // With the code present, tx_range_en and STATUS.code_locked must rise by edge RANGE_LOCK_TIME
+  // and hold to the end of the stream. The code alone is held to the same edge, although the
+  // specification states it for the air format only. A lock less than RANGE_TAIL before the end
+  // leaves too little of the stream to judge, which is reported as a fault of the stream. While
+  // locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a transition of
+  // the received code into the same chip, within 1/25 chip (2.5 samples at 64 a chip), and no
+  // received transition may go without one. Without the code, neither tx_range_en nor
+  // STATUS.code_locked may ever be set. A move of the received code must come before the end of
+  // the 26th dump, the earliest lock, so that lock is judged on the code as moved.
   localparam int RANGE_LATENCY = 4;
   localparam longint RANGE_DUMP = 1024;
+  localparam longint RANGE_LOCK_TIME = 123000;  // lock time of the specification
+  localparam longint RANGE_TAIL = 16 * RANGE_DUMP;
 
   // edge whose sample is the first of received chip b, with b counted on across periods from the
   // chip 0 that starts within half a chip of edge 0
@@ -1305,9 +1309,19 @@ module walrus_mdm_tb;
     if (unlocked_reads > 0)
       error($sformatf("%s: STATUS.code_locked clear at %0d reads from edge %0d on, once set after edge %0d",
                       name, unlocked_reads, first_unlocked_read, first_locked_read));
-    if (lock_edge < 0 || lock_edge > last / 2 || first_locked_read < 0) begin
-      error($sformatf("%s: tx_range_en high from edge %0d and STATUS.code_locked from edge %0d, expected both within %0d edges",
-                      name, lock_edge, first_locked_read, last / 2));
+    if (lock_edge > RANGE_LOCK_TIME || lock_edge < 0 && last >= RANGE_LOCK_TIME) begin
+      error($sformatf("%s: tx_range_en high from edge %0d and STATUS.code_locked from edge %0d, expected both by edge %0d",
+                      name, lock_edge, first_locked_read, RANGE_LOCK_TIME));
+      return;
+    end
+    if (lock_edge < 0 || lock_edge + RANGE_TAIL > last) begin
+      error($sformatf("%s: the stream is too short, it ends at edge %0d and the lock from edge %0d needs %0d edges after it",
+                      name, last, lock_edge, RANGE_TAIL));
+      return;
+    end
+    if (first_locked_read < 0) begin
+      error($sformatf("%s: tx_range_en high from edge %0d and STATUS.code_locked never set",
+                      name, lock_edge));
       return;
     end
     if (loss_edge >= 0) begin
