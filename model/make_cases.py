@@ -348,7 +348,7 @@ def range_specs():
         code_alone("range_slow", 45, -100.0, 20.0, -700.0, 2.6),
 
         # a start 0.23 chip early, and steps of the code before the 26th dump. These streams
-        # run to 136,000 samples, so that a lock at edge 68,000 still falls in their first half
+        # run to 136,000 samples, so that a lock by edge 119,600 leaves 16 dumps to judge
         dict(name="range_start_early", samples=136000, seed=54,
              channel=signal_gen.Channel(seed=54, noise_sigma=0.0, carrier_offset_hz=-1200.0,
                                         carrier_phase_rad=2.9, timing_offset=0.45,

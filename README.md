@@ -79,9 +79,8 @@ Open:
 Known weaknesses, none of them a failing check:
 
 - the carrier loop does not acquire at the reset gains below an Es/N0 of about 8 dB (noise sigma 250 at amplitude 200), far above where the code works
-- the code DLL locks 27 to 66 dumps (about 28,000 to 68,000 cycles) after the enable in the air format; the bench asks lock within the first half of each stream, which its fixed streams meet, but 2 of 10 harness draws with the code in step locked later than 40,000 cycles (at most 52,208), so a new stream of 80,000 samples can fail on lock time alone; the harness sweep drew 10 streams for each start, so misses rarer than a few in a hundred would not have shown
-- a received code whose phase steps by 6 to 16 samples before lock can lock with transitions up to 10 samples off (scratch runs of the `range_moved` stream with other steps); no bench stream holds such a step, since it would fail, and the specification states the condition
-- the bench's checks of the DLL use five streams with the data channel and the code (two in step, one 0.3 chip late, one 0.45 chip early, one that moves 9 samples late before lock), two without the code and two of the code alone 100 ppm off its rate; four mutants survive, for which no port or register shows a difference: the schedule's `reading` stuck at 1 in its gap, the APB side's reset flag synchroniser and `u_adc.sample_q` without their reset, and an APP macro's B_MEN stuck at 1 (its idle writes land on words that are written again before they are read)
+- on the bench's streams the code DLL locks 28,654 to 112,613 cycles after the enable, the slowest being `range_step_early`, whose code steps 11 samples early before lock, against the specification's 123,000; the bench asks lock by edge 123,000 with 16 dumps of the stream after it, and no stream is long enough (about 139,400 samples) for every lock that the specification allows, so a lock later than 16 dumps before a stream's end fails as a stream too short; `range_step_early` leaves 23,427 edges
+- the bench's checks of the DLL use nine streams with the data channel and the code (two in step, one 0.3 chip late, one 0.45 chip early, one 0.23 chip early, and four whose code moves before lock by 9, 15 and 16 samples late and 11 early), two without the code and two of the code alone 100 ppm off its rate; four mutants survive, for which no port or register shows a difference: the schedule's `reading` stuck at 1 in its gap, the core's synchroniser of the reset flag and `u_adc.sample_q` without their reset, and an APP macro's B_MEN stuck at 1 (its idle writes land on words that are written again before they are read)
 - the ranging code adds self-interference to the in-phase soft symbols
 - the APP load takes 402 cycles, not the planned 240, so a frame writer stretches it by up to 11 cycles instead of 7
 - the flow constrains `scan_en` at the functional period, so repair spends buffers on the scan-enable tree that shift mode at 40 ns does not need; run ah's tree report reads -4.17 ns on the scan enable of a Q store clock gate (run ag -2.68 ns)
