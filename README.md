@@ -80,7 +80,8 @@ Known weaknesses, none of them a failing check:
 
 - the carrier loop does not acquire at the reset gains below an Es/N0 of about 8 dB (noise sigma 250 at amplitude 200), far above where the code works
 - the code DLL's lock time in the air format spreads widely, from 26 to about 110 dumps, mostly because gear 0's full gain turns the data channel's share of its discriminator into steps of several samples a dump; in the scratch harness of [runs/code-dll-taps.rst](runs/code-dll-taps.rst) the median was 37,852 cycles for 54 starts and 58,343 for 72 phase steps, and the bench's `range_step_early` locks at about 112,600, close to the specification's 123,000; the harness drew 126 streams with the code, so misses rarer than about one in a hundred would not have shown, and it ran no noise
-- the bench's checks of the DLL use five streams with the data channel and the code (two in step, one 0.3 chip late, one 0.45 chip early, one that moves 9 samples late before lock), two without the code and two of the code alone 100 ppm off its rate; four mutants survive, for which no port or register shows a difference: the schedule's `reading` stuck at 1 in its gap, the APB side's reset flag synchroniser and `u_adc.sample_q` without their reset, and an APP macro's B_MEN stuck at 1 (its idle writes land on words that are written again before they are read)
+- on the bench's streams the code DLL locks 28,654 to 112,613 cycles after the enable, the slowest being `range_step_early`, whose code steps 11 samples early before lock, against the specification's 123,000; the bench asks lock by edge 123,000 with 16 dumps of the stream after it, and no stream is long enough (about 139,400 samples) for every lock that the specification allows, so a lock later than 16 dumps before a stream's end fails as a stream too short; `range_step_early` leaves 23,427 edges
+- the bench's checks of the DLL use nine streams with the data channel and the code (two in step, one 0.3 chip late, one 0.45 chip early, one 0.23 chip early, and four whose code moves before lock by 9, 15 and 16 samples late and 11 early), two without the code and two of the code alone 100 ppm off its rate; four mutants survive, for which no port or register shows a difference: the schedule's `reading` stuck at 1 in its gap, the core's synchroniser of the reset flag and `u_adc.sample_q` without their reset, and an APP macro's B_MEN stuck at 1 (its idle writes land on words that are written again before they are read)
 - the ranging code adds self-interference to the in-phase soft symbols
 - the APP load takes 402 cycles, not the planned 240, so a frame writer stretches it by up to 11 cycles instead of 7
 - the flow constrains `scan_en` at the functional period, so repair spends buffers on the scan-enable tree that shift mode at 40 ns does not need; run ah's tree report reads -4.17 ns on the scan enable of a Q store clock gate (run ag -2.68 ns)
