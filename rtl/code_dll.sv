@@ -98,6 +98,7 @@ module code_dll (
   // either side, and in the later gears both follow the prompt and add weighted transition taps
   logic [15:0] chip_line;
   logic fine;
+  logic [1:0] gear;
   logic centre_chip;
   logic early_arm_chip;
   logic late_arm_chip;
@@ -385,7 +386,6 @@ module code_dll (
   // the transition taps, whose reach narrows from 6 to 3 to 2 samples, and each gear halves and
   // quarters the gain. the taps are blind beyond their reach, so a gear that does not find the
   // code starts again from gear 0 at the full gain
-  logic [1:0] gear;
   logic [1:0] gear_shift;
   logic [3:0] dwell;
   logic pulled;
@@ -396,6 +396,7 @@ module code_dll (
   logic restart;
   logic integrating;
   logic settled;
+  logic [3:0] align_count;
 
   always_comb begin
     if (gear == 2'd0 && !pulled)
@@ -424,6 +425,7 @@ module code_dll (
   logic [22:0] power_sum;
   logic [22:0] drift_size;
   logic drift_negative;
+  logic signed [19:0] presence;
 
   always_ff @(posedge clk) begin
     drift_size <= drift_sum[23] ? 23'(-drift_sum) : drift_sum[22:0];
@@ -442,7 +444,6 @@ module code_dll (
   // in the later gears. the proportional term takes 2^(p + 1 - k) and the integrator 2^(i - 1 - k)
   // with k the gain shift. the integrator carries 14 fraction bits for it
   logic signed [19:0] discriminator;
-  logic signed [19:0] presence;
   logic [5:0] proportional_amount;
   logic [5:0] integral_amount;
   logic [31:0] proportional_step;
@@ -477,7 +478,6 @@ module code_dll (
   logic slip_vote;
   logic slip;
   logic [3:0] lock_count;
-  logic [3:0] align_count;
   logic [2:0] search_count;
 
   assign slip_vote = !code_locked && !dump_pass && lock_count == 4'd0;
