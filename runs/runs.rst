@@ -688,11 +688,21 @@ A dash marks a figure that the stage does not give.
      - 0 (sign-off's drc)
      - 2.00 (cell area, 68.3% utilization)
      - full-pass-ah
+   * - ai
+     - 37266b6
+     - from an empty build folder through the route stage (router clean, 21 Metal4 shorts left by the antenna reroute) and the first ECO round (final report -0.10 ns, 181 router violations for its metal-only stage, which was stopped at 55); not signed off
+     - -1.057 (sign-off, route stage before ECO)
+     - -14.76 (sign-off, 74 endpoints)
+     - -0.070 (sign-off, fast)
+     - 0
+     - 23 shorts (sign-off's routing check)
+     - 3.21 (design area, 68% utilization)
+     - full-pass-ai
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
 
-The README gives the figures of runs ah and ae; runs g, m and place-j held that place before.
+The README gives the figures of runs ah and ae, and run ai's state; runs g, m and place-j held that place before.
 Its placement figures, from ``make place`` and ``make check-floorplan``, are those of place-d below except for the region density (75.2% and 76.8%, reported as open), 79,960 cells and a WNS of -0.00 ns.
 The figures of run place-d follow.
 Its figures, from ``make place``, ``make place-timing`` and ``make check-floorplan``:

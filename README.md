@@ -10,10 +10,15 @@ It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macro
 The picture is run ah's routed layout as handed over (the chain stage after its two ECO rounds), on the RTL of commit 6bf8e63: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; it is the flow's own routing view of the chain stage's final report.
 
 **The design is not signed off.**
-The RTL is frozen at commit 6bf8e63. Against the RTL of commit ea77af4, from which the routed layouts up to run ae were made, it mends four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
+The RTL is frozen at commit 37266b6. Against the RTL of commit 6bf8e63, from which run ah's layout was made, it changes the code DLL alone: gears 1 to 3 steer on transition taps, which the data channel barely reaches, and gear 3 judges alignment on every dump and starts the gears again when the code leaves it. With the data channel present the older DLL could lock 3 to 14 samples off the received code after a phase step before lock; bench run `turnaround` shows this with the streams `range_step_late`, `range_step_early` and `range_step_later`, which fail on the older RTL and pass on this one ([runs/code-dll-taps.rst](runs/code-dll-taps.rst)).
+The layout of this RTL, run ai ([runs/full-pass-ai.rst](runs/full-pass-ai.rst)), went from an empty build folder through the route stage in 93.5 minutes, then its first ECO round, which repaired the database to +0.002 ns of setup and +0.050 ns of hold before its reroute and left the flow's final report at -0.10 ns, with 181 router violations and 4 antenna nets for the round's metal-only stage; that stage was still converging, at 55 violations, when the run was stopped.
+Its chain stage, views and sign-off have not run, so the picture, the table and the rows of `signoff/pending` below remain those of run ah, on the RTL of commit 6bf8e63, which differs from the present RTL in the code DLL alone.
+On run ai's route stage database, before any ECO, `signoff run -D stage=final --only slack,electrical,clocks,routing,antenna,macros` read setup -1.057 ns on 74 endpoints, hold -0.070 ns at the fast corner, 33 capacitance and 4 slew pins, 23 Metal4 shorts between the supply and one net that the route stage's antenna reroute left, and one antenna violation; rtl, equiv and gatesim passed on its global route netlist.
+
+The RTL of commit 6bf8e63, against that of commit ea77af4, from which the routed layouts up to run ae were made, mended four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
 The code NCO's tick was also taken off a 32-bit carry path, with the same output at every edge.
 
-Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes this RTL from an empty build folder to the layout that `make eco` hands over: the route stage (clean in 95.6 minutes, no antenna violation left), two ECO rounds with their metal-only stages, and a chain stage (`flow/eco_chains.tcl`) that cuts to its first cell each chain of rebuffer cells that the route stage's pre-route repair left; one such chain of 43 cells had cost a carrier loop path 4.6 ns. `signoff run signoff/walrus_mdm.toml -j 10 --record` on the chain stage (commit 3beabf7) ended SIGNOFF OPEN: 25 checks passed, drc, lvs, routing, antenna, ir, rtl, equiv and gatesim among them, and slack, electrical and clocks open, with every failing item under a row of `signoff/pending`. The open items are setup at the slow corner in functional mode, -0.056 ns on 2 of 39,009 endpoints, 0.109 ns in all, from u_demod.middle_sum[1] to u_demod.symbol_locked, one capacitance pin at 301.4 fF against 300 fF, and register clock slew at the typical corner, 186.02 ps against 150 ps on 7 of 19,202 pins; each stands in `signoff/pending` with its figure. The project's clock check on the same database fails on skew and insertion delay as planned and on two macros' early clock taps, each listed too. Sign-off's rtl check passes there with two RTL registers listed under `[[retimed]]`, since synthesis merged or re-encoded them under other flop names ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
+Run ah ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)) takes the RTL of commit 6bf8e63 from an empty build folder to the layout that `make eco` hands over: the route stage (clean in 95.6 minutes, no antenna violation left), two ECO rounds with their metal-only stages, and a chain stage (`flow/eco_chains.tcl`) that cuts to its first cell each chain of rebuffer cells that the route stage's pre-route repair left; one such chain of 43 cells had cost a carrier loop path 4.6 ns. `signoff run signoff/walrus_mdm.toml -j 10 --record` on the chain stage (commit 3beabf7) ended SIGNOFF OPEN: 25 checks passed, drc, lvs, routing, antenna, ir, rtl, equiv and gatesim among them, and slack, electrical and clocks open, with every failing item under a row of `signoff/pending`. The open items are setup at the slow corner in functional mode, -0.056 ns on 2 of 39,009 endpoints, 0.109 ns in all, from u_demod.middle_sum[1] to u_demod.symbol_locked, one capacitance pin at 301.4 fF against 300 fF, and register clock slew at the typical corner, 186.02 ps against 150 ps on 7 of 19,202 pins; each stands in `signoff/pending` with its figure. The project's clock check on the same database fails on skew and insertion delay as planned and on two macros' early clock taps, each listed too. Sign-off's rtl check passes there with two RTL registers listed under `[[retimed]]`, since synthesis merged or re-encoded them under other flop names ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)).
 Run ag ([runs/full-pass-ag.rst](runs/full-pass-ag.rst)), the layout of the RTL of commit f5c1a7f, which the DLL change superseded, carried the flow scripts of commit 986f1a3 through the route stage, `make final` and the ECO rounds, which last ran before at commit 8ba5081; its figures are in its record and are not a hand-off.
 
 The last column of the table below gives the routed layouts of the RTL of commit ea77af4, none of which is a hand-off of the present RTL.
@@ -55,7 +60,7 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 on the synthesized and routed netlists | 24 of 24 (run ae) |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, with u_bridge.state and u_decoder.read_group_d compared over its random runs (`[[retimed]]`) | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
 
-Runs: `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, then the two ECO rounds with the scripts of commit 652817a on 12 threads and the chain stage of commit 3beabf7 on 4 threads, then `make views`, `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro and four-state checks on the chain stage's database; `make place-timing` and `make check-floorplan` ran on its placed database ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
+Runs: `ai` is the flow of commit 37266b6 from an empty build folder, recorded in [runs/full-pass-ai.rst](runs/full-pass-ai.rst) and not yet through sign-off; `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, then the two ECO rounds with the scripts of commit 652817a on 12 threads and the chain stage of commit 3beabf7 on 4 threads, then `make views`, `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro and four-state checks on the chain stage's database; `make place-timing` and `make check-floorplan` ran on its placed database ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
@@ -63,13 +68,14 @@ The specification's size table carries the measured counts.
 
 ## Status
 
-The RTL was first frozen at commit 557742c, again at commit ea77af4 for the five findings R11 to R15 of the design review's table of findings, again at commit f5c1a7f for the first three faults above, and again at commit 6bf8e63 for the code DLL's lock off the received code.
+The RTL was first frozen at commit 557742c, again at commit ea77af4 for the five findings R11 to R15 of the design review's table of findings, again at commit f5c1a7f for the first three faults above, again at commit 6bf8e63 for the code DLL's lock off the received code, and again at commit 37266b6 for the code DLL's lock off the received code after a phase step before lock (commit a7df61f holds the same logic with three declarations after their first use, which the four-state Icarus run cannot elaborate).
 A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
-Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree, pre-route, antenna and ECO scripts, the scan shift simulation of every chain, the hand-off views in both modes at every corner on run ah's routed layout, and a full `signoff` run in both modes on that layout of the present RTL (run ah), which passes drc, lvs, routing, antenna, rtl, equiv and gatesim.
+Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree, pre-route, antenna and ECO scripts, the scan shift simulation of every chain, the hand-off views in both modes at every corner on run ah's routed layout, and a full `signoff` run in both modes on that layout (run ah, RTL of commit 6bf8e63), which passes drc, lvs, routing, antenna, rtl, equiv and gatesim.
 
 Open:
 
+- the layout of the present RTL: run ai's ECO rounds, chain stage, `make views`, the full sign-off run and the project's scan shift, clock, withdrawn-macro and four-state checks on it have not run to their end; until they have, the table's figures are those of run ah, whose code DLL can lock off the received code after a phase step before lock
 - setup at the slow corner in functional mode (-0.056 ns on 2 of 39,009 endpoints, 0.109 ns in all, from u_demod.middle_sum[1] to u_demod.symbol_locked), one capacitance pin at 301.4 fF against 300 fF, and register clock slew at the typical corner (186.02 ps on 7 pins) on run ah's routed layout, each listed in `signoff/pending`; a further ECO round from the chain stage, or a route stage whose pre-route repair leaves no rebuffer chain, is next
 - the pre-route hook's setup repair (`flow/pre_detail_route.tcl`) still strings rebuffer chains, which the chain stage cuts after the ECO rounds; taking them out in the hook itself needs a new route stage and has not run
 - `make signoff` from a clean checkout has not run as one command, because it takes more than one session (on this machine run ah's route stage took 95.6 minutes, the ECO rounds 99, the chain stage 19, a full sign-off run one to one and three quarter hours, most of it drc)
@@ -89,7 +95,7 @@ Known weaknesses, none of them a failing check:
 - the RTL assertions of the decoder and the channel buffer are guarded by the reset alone, so an RTL simulation from an all-ones start fires them before the reset has acted (the gate-level runs carry no assertions)
 - the bench reads STATUS.symbol_locked nowhere
 - the first tie pass, ahead of the main placement, keeps the older column grouping, because row-ordered groups made the routability-driven placement diverge (run place-h); only the later pass groups by rows
-- the global placement with the region strips comes close to diverging: it falls back to an earlier iteration at about 410 (runs s and u), and with the APP channels blocked as well it did diverge (run t)
+- the global placement with the region strips comes close to diverging: it falls back to an earlier iteration at about 410 (runs s and u), and with the APP channels blocked as well it did diverge (run t); on the netlist of commit a7df61f it blew up at the default step coefficient of 1.05 and ran to its iteration limit at an overflow of 0.32, and with the coefficient at 1.03 run ai fell back to iteration 668 at an overflow of 0.192
 
 ## Running it
 
