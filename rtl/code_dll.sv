@@ -121,10 +121,9 @@ module code_dll (
   // sign of the new chip, and takes away the sample r + 1 before and the sample r after it. this
   // is zero for a received transition at the same sample, four times the chip step one to r
   // samples either side, and zero beyond, and it barely responds to the data channel, which is
-  // smooth over a few samples. r is 6, 3 and 2 in gears 1, 2 and 3. the late arm adds eight
-  // times the sample two after and takes away the sample three before, which measures the
-  // received transitions within two samples, and in gear 3 it takes the sample at the
-  // transition less the one before it, which measures a received transition at the same sample
+  // smooth over a few samples. r is 6, 3 and 2 in gears 1, 2 and 3. in gear 3 the late arm adds
+  // eight times the sample at each prompt transition less the one before it, which measures a
+  // received transition at the same sample
   logic transition_ahead3;
   logic transition_ahead1;
   logic transition_here;
@@ -136,7 +135,6 @@ module code_dll (
   logic fine_tap;
   logic fine_negative;
   logic window_tap;
-  logic window_negative;
 
   assign transition_ahead3 = chip_line[4] != chip_line[5];
   assign transition_ahead1 = chip_line[6] != chip_line[7];
@@ -175,7 +173,7 @@ module code_dll (
   end
 
   assign fine_tap = fine && (transition_ahead_far || transition_ahead1 || transition_here || transition_behind_far);
-  assign window_tap = fine && (gear == 2'd3 ? transition_ahead1 || transition_here : transition_ahead3 || transition_behind2);
+  assign window_tap = gear == 2'd3 && (transition_ahead1 || transition_here);
 
   always_comb begin
     if (transition_ahead1)
@@ -186,10 +184,6 @@ module code_dll (
       fine_negative = !ahead_far_chip;
     else
       fine_negative = !behind_far_chip;
-    if (gear == 2'd3)
-      window_negative = transition_here ? chip_line[7] : !chip_line[6];
-    else
-      window_negative = transition_behind2 ? chip_line[9] : !chip_line[4];
   end
 
   // half-chip sums
@@ -222,8 +216,8 @@ module code_dll (
       fine_q = fine_negative ? -(18'(coarse_q) <<< 2) : 18'(coarse_q) <<< 2;
     end
     if (window_tap) begin
-      window_i = window_negative ? -(18'(coarse_i) <<< 3) : 18'(coarse_i) <<< 3;
-      window_q = window_negative ? -(18'(coarse_q) <<< 3) : 18'(coarse_q) <<< 3;
+      window_i = chip_line[7] ? -(18'(coarse_i) <<< 3) : 18'(coarse_i) <<< 3;
+      window_q = chip_line[7] ? -(18'(coarse_q) <<< 3) : 18'(coarse_q) <<< 3;
     end
   end
 
@@ -382,14 +376,16 @@ module code_dll (
 
   // gears
   // gear 0 pulls in with early and late eight samples either side of the prompt, at the full gain
-  // until the code is within two samples, then at half and a quarter of it. gears 1 to 3 steer on
-  // the transition taps, whose reach narrows from 6 to 3 to 2 samples, and each gear halves and
-  // quarters the gain. the taps are blind beyond their reach, so a gear that does not find the
-  // code starts again from gear 0 at the full gain
-  logic [1:0] gear_shift;
+  // until the code is aligned with the prompt powered, then at half and a quarter of it, and
+  // from five dumps later it hands over to the transition taps once aligned. at the reduced gain
+  // an unaligned dump 8 averages again, at the full gain if the prompt is not powered. gears 1
+  // and 2 steer on taps that reach 6 and 3 samples, at half and then a quarter of the gain, for
+  // three dumps each. gear 3 steers on taps that reach 2 samples at half, a quarter and then an
+  // eighth of the gain, so that one dump at the lower gains moves the code by less than a sample.
+  // a code that gear 3 does not find goes back to gear 0 at half gain
+  logic [2:0] gear_shift;
   logic [3:0] dwell;
   logic pulled;
-  logic close;
   logic aligned;
   logic advance;
   logic retreat;
@@ -400,14 +396,16 @@ module code_dll (
 
   always_comb begin
     if (gear == 2'd0 && !pulled)
-      gear_shift = 2'd0;
-    else if (dwell < (gear == 2'd3 ? 4'd6 : 4'd2))
-      gear_shift = 2'd1;
+      gear_shift = 3'd0;
+    else if (gear == 2'd3)
+      gear_shift = dwell < 4'd3 ? 3'd1 : dwell < 4'd6 ? 3'd2 : 3'd3;
+    else if (dwell < 4'd2)
+      gear_shift = 3'd1;
     else
-      gear_shift = 2'd2;
+      gear_shift = 3'd2;
     fine = gear != 2'd0;
-    advance = aligned && gear != 2'd3 && (gear == 2'd0 ? pulled && dwell >= 4'd5 : dwell >= 4'd3);
-    retreat = !aligned && dwell == 4'd8 && gear != 2'd3;
+    advance = gear != 2'd3 && (gear == 2'd0 ? aligned && pulled && dwell >= 4'd5 : dwell >= 4'd3);
+    retreat = !aligned && dwell == 4'd8 && gear == 2'd0 && pulled;
     settled = gear == 2'd3 && dwell >= 4'd3;
     integrating = gear == 2'd3 && dwell >= 4'd6;
     restart = integrating && !aligned && align_count == 4'd0;
@@ -415,28 +413,24 @@ module code_dll (
 
   // alignment
   // the discriminator and the prompt power are averaged from the start of each gear or its gains,
-  // over about four dumps. in gear 0 the code counts as aligned when the average discriminator is
-  // below the average prompt power times 1/4, which is about four samples off, and as close below
-  // 1/8, about two samples off. in gears 1 and 2 it counts as aligned when the average transition
-  // measure of the late arm exceeds the average prompt power times 1/8, half its value in step.
+  // over about four dumps. the prompt is powered when its average exceeds three times the floor.
+  // in gear 0 the code counts as aligned when the prompt is powered and the average
+  // discriminator is below the average prompt power times 1/4, which is about four samples off.
   // gear 3 judges every dump alone, aligned when the late arm's measure of that dump exceeds its
   // prompt power times 1/16, a quarter of its value in step
   logic signed [23:0] drift_sum;
   logic [22:0] power_sum;
   logic [22:0] drift_size;
-  logic drift_negative;
   logic signed [19:0] presence;
+  logic powered;
 
   always_ff @(posedge clk) begin
     drift_size <= drift_sum[23] ? 23'(-drift_sum) : drift_sum[22:0];
-    drift_negative <= drift_sum[23];
     if (gear == 2'd3)
       aligned <= !presence[19] && (24'(presence) << 4) > 24'(power_prompt);
-    else if (fine)
-      aligned <= !drift_negative && (28'(drift_size) << 3) > 28'(power_sum);
     else
-      aligned <= (28'(drift_size) << 2) < 28'(power_sum);
-    close <= (28'(drift_size) << 3) < 28'(power_sum);
+      aligned <= (28'(drift_size) << 2) < 28'(power_sum) && powered;
+    powered <= 25'({power_sum, 2'd0}) > 25'({noise_floor, 1'b0}) + 25'(noise_floor);
   end
 
   // loop gain
@@ -456,8 +450,8 @@ module code_dll (
   always_ff @(posedge clk) begin
     discriminator <= 20'(power_early) - (fine ? 20'(power_prompt) : 20'(power_late));
     presence <= 20'(power_late) - 20'(power_prompt);
-    proportional_amount <= {1'b0, proportional_shift} + 6'd8 - {4'd0, gear_shift};
-    integral_amount <= {1'b0, integral_shift} + 6'd13 - {4'd0, gear_shift};
+    proportional_amount <= {1'b0, proportional_shift} + 6'd8 - {3'd0, gear_shift};
+    integral_amount <= {1'b0, integral_shift} + 6'd13 - {3'd0, gear_shift};
     proportional_step <= 32'((64'(discriminator) <<< proportional_amount) >>> 7);
     integral_step <= integrating ? 46'(64'(discriminator) <<< integral_amount) : '0;
   end
@@ -472,15 +466,17 @@ module code_dll (
   // failure down, between 0 and 15, and lock goes when the count falls back to 0. in gear 3 from
   // its dump 3, an aligned dump counts up and another one down in a second count, and lock comes
   // with a pass and an aligned dump at counts of 8 and 5 or more. from dump 6 of gear 3 an
-  // unaligned dump at a second count of 0 drops lock and starts again from gear 0. while unlocked,
-  // eight dumps in a row that fail at a count of 0 slip the code and start the gears again
+  // unaligned dump at a second count of 0 drops lock and goes back to gear 0. while unlocked,
+  // eight dumps in a row that fail at a count of 0 slip the code and start the gears again at
+  // the full gain. the first 15 dumps of gear 0 at the full gain do not count, so no slip acts
+  // while it pulls the code in
   logic dump_pass;
   logic slip_vote;
   logic slip;
   logic [3:0] lock_count;
   logic [2:0] search_count;
 
-  assign slip_vote = !code_locked && !dump_pass && lock_count == 4'd0;
+  assign slip_vote = !code_locked && !dump_pass && lock_count == 4'd0 && (gear != 2'd0 || pulled || dwell == 4'd15);
   assign slip = floor_ready && slip_vote && search_count == 3'd7;
 
   // the presence compare is registered, so that the update at step 20 starts from a flop.
@@ -560,16 +556,14 @@ module code_dll (
           search_count <= '0;
         end
 
-        if (slip || restart || retreat || advance || gear == 2'd0 && !pulled && close && dwell >= 4'd3) begin
-          if (slip || restart)
-            gear <= 2'd0;
-          else if (advance)
+        if (slip || restart || retreat || advance || gear == 2'd0 && !pulled && aligned && dwell >= 4'd3) begin
+          if (advance && !slip)
             gear <= gear + 2'd1;
-          else if (retreat)
+          else
             gear <= 2'd0;
-          if (slip || restart || retreat)
+          if (slip || retreat && !powered)
             pulled <= 1'b0;
-          else if (gear == 2'd0 && close && dwell >= 4'd3)
+          else if (gear == 2'd0 && aligned)
             pulled <= 1'b1;
           dwell <= '0;
           drift_sum <= '0;
@@ -577,7 +571,7 @@ module code_dll (
         end else begin
           if (dwell != 4'd15)
             dwell <= dwell + 4'd1;
-          drift_sum <= drift_sum + 24'(fine ? presence : discriminator) - (drift_sum >>> 2);
+          drift_sum <= drift_sum + 24'(discriminator) - (drift_sum >>> 2);
           power_sum <= power_sum + 23'(power_prompt) - (power_sum >> 2);
         end
       end else if (tick) begin
