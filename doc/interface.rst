@@ -242,7 +242,7 @@ SYMBOL_GAIN       lock_window         [19:16]    6           lock test every 2^n
 
 The reset of CODE_POLY gives 1 + x^3 + x^10, and that of CODE_RATE gives 1.84375 Mchip/s, which is 64 samples a chip.
 CODE_RATE must give at least 44 samples a chip (at most 0x05D1745D, 2.68 Mchip/s), and 2^integration x samples a chip must not exceed 32,768.
-The k of the CODE_GAIN rows is the gain shift of the code DLL, 0 to 2, and the integrator adds only in gear 3 from its dump 6 (Walrus-MDM specification, section Code DLL).
+The k of the CODE_GAIN rows is the gain shift of the code DLL, 0 to 3, and the integrator adds only in gear 3 from its dump 6 (Walrus-MDM specification, section Code DLL).
 The reset of SYMBOL_RATE is a spacing of 1.96667 samples at the decimator's 59 MHz output, half of a 15 Msym/s symbol.
 
 Frame sync

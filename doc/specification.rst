@@ -131,7 +131,7 @@ Each of the early, prompt and late arms adds the baseband (``base_i`` and ``base
 In gears 1 to 3 the early and late arms also add transition taps.
 A tap adds the baseband sample at a given offset from a transition of the prompt chip, with the sign of the new chip and a weight.
 The early arm's taps weigh the samples one before and at each transition by +4, and the samples r + 1 before and r after it by -4, where the reach r is 6, 3 and 2 samples in gears 1, 2 and 3.
-The late arm's taps weigh the sample two after each transition by +8 and the sample three before it by -8 in gears 1 and 2, and in gear 3 the sample at the transition by +8 and the sample one before it by -8.
+In gear 3 the late arm's taps weigh the sample at each transition by +8 and the sample one before it by -8. In gears 1 and 2 the late arm has no taps.
 A noise arm correlates the baseband with the tick chip eight chips back, inverted in the second half of each chip, so the received code cancels in it except within eight samples of its transitions.
 The arm sums are scaled by 2^-(integration + 1), limited to -511 to +511, and each arm's power is the sum of the squares of its I and Q sums.
 The floor is the noise arm's power averaged with four fraction bits, with weights of 1, 1/2, 1/4 and 1/8 for the first four dumps and 1/16 after them.
@@ -139,40 +139,44 @@ The floor is the noise arm's power averaged with four fraction bits, with weight
 The discriminator D is the early power less the late power in gear 0, and the early power less the prompt power in gears 1 to 3.
 The transition measure M is the late power less the prompt power.
 For a received transition that comes k samples after a transition of the prompt chip, the early taps make D positive for k from -r to -1, zero for k = 0 and negative for k from 1 to r, and add nothing to it beyond the reach.
-At the reset settings and 64 samples a chip, M is about a quarter of the prompt power for a received code in step, and about zero for a received code more than two samples off in gears 1 and 2, or off by one sample or more in gear 3.
+At the reset settings and 64 samples a chip, M in gear 3 is about a quarter of the prompt power for a received code in step, and about zero for a received code off by one sample or more.
 The taps combine samples so that a signal that is smooth over a few samples, as the data channel is, adds little to D and M, while the code steps at its transitions.
 At the end of each dump the proportional term becomes D x 2^(P + 1 - k), the integrator (14 fraction bits) adds D x 2^(I - 1 - k) in gear 3 from its dump 6, and the NCO step becomes CODE_RATE plus the proportional term and the integrator's integer part.
-P and I are the shift fields of CODE_GAIN, and k is the gain shift, 0 for the full gain, 1 for half and 2 for a quarter of it.
+P and I are the shift fields of CODE_GAIN, and k is the gain shift, 0 for the full gain, 1 for half, 2 for a quarter and 3 for an eighth of it.
 At the reset gains in the air format the full gain takes out about half of the code offset in each dump in gear 0 and a quarter of it about 15%.
 
-The gears advance on measured alignment.
-In gears 0 to 2, D (gear 0) or M (gears 1 and 2) and the prompt power are each averaged in a sum that adds the dump's value and drops a quarter of the sum, and both sums are cleared when a gear or its sequence of gains starts.
-In gear 0 the code is aligned when the size of the D sum is below the prompt sum times 1/4, which is about four samples off, and close when it is below the prompt sum times 1/8, about two samples off.
-In gears 1 and 2 the code is aligned when the M sum exceeds the prompt sum times 1/8.
+Gear 0 advances on measured alignment, gears 1 and 2 after a fixed number of dumps, and gear 3 measures alignment in every dump.
+In gear 0, D and the prompt power are each averaged in a sum that adds the dump's value and drops a quarter of the sum, and both sums are cleared when a gear or its sequence of gains starts.
+The prompt is powered when the prompt sum exceeds the floor times 3/4, that is an average prompt power above three times the floor.
+In gear 0 the code is aligned when the prompt is powered and the size of the D sum is below the prompt sum times 1/4, which is about four samples off.
 Gear 3 judges each dump alone, and the code is aligned when the dump's M exceeds its prompt power times 1/16.
 The decisions at the end of a dump use the values up to the dump before, and the dumps of a gear are counted from 0.
 
 ====  =============================  =========================================================  ===========================================
 gear  discriminator                  gain shift k                                               narrows to the next gear
 ====  =============================  =========================================================  ===========================================
-0     early and late 8 samples off   0 until close at dump 3 or later, then 1 for two dumps,    when aligned at dump 5 or later after the
+0     early and late 8 samples off   0 until aligned at dump 3 or later, then 1 for two dumps,  when aligned at dump 5 or later after the
                                      then 2                                                     change from the full gain
-1     transition taps, reach 6       1 for two dumps, then 2                                    when aligned at dump 3 or later
-2     transition taps, reach 3       1 for two dumps, then 2                                    when aligned at dump 3 or later
-3     transition taps, reach 2       1 for six dumps, then 2                                    last gear
+1     transition taps, reach 6       1 for two dumps, then 2                                    at dump 3
+2     transition taps, reach 3       1 for two dumps, then 2                                    at dump 3
+3     transition taps, reach 2       1 for three dumps, 2 for three dumps, then 3               last gear
 ====  =============================  =========================================================  ===========================================
 
-A gear of 0 to 2 that is not aligned at its dump 8 starts again from gear 0 with its sequence of gains at the full gain.
-Because the taps of gears 1 to 3 are blind beyond their reach, each narrowing waits for the alignment test, and a code that moves out of reach is found by the test and starts again from gear 0.
+In gear 0 after the change from the full gain, a dump 8 that is not aligned clears the sums and starts the count of dumps again, with the gains from k = 1 again if the prompt is powered and at the full gain if not.
+Gears 1 and 2 do not test alignment, because with the data channel present their measures are too noisy to decide within a few dumps. A code beyond the reach of their taps is found by gear 3's test, which sends it back to gear 0.
+One dump of gear 3 at k = 2 or 3 moves the local code by less than a sample for the D of a code one sample off, so that the code can rest in step for the per-dump test.
 
 A dump passes the lock test when the prompt power exceeds three times the floor.
 From the ninth dump on, a pass counts up and a failure down, between 0 and 15.
 In gear 3 from its dump 3, an aligned dump counts up and another one down in a second count, between 0 and 15, which is cleared elsewhere.
 ``code_locked`` rises with a dump that passes and is aligned at counts of 8 and 5 or more, and falls with the first count reaching 0.
-In gear 3 from its dump 6, locked or not, a dump that is not aligned at a second count of 0 clears ``code_locked`` and starts the gears again from gear 0 at the full gain.
+In gear 3 from its dump 6, locked or not, a dump that is not aligned at a second count of 0 clears ``code_locked`` and goes back to gear 0 after the change from the full gain, at k = 1 for two dumps and then 2.
 The integrator keeps its value through every start of the gears.
-Lock comes at the end of the 26th dump at the earliest, and in the air format at the reset settings within 120 dumps (123,000 cycles), for a start within half a chip and for a received code whose phase steps before lock.
-While unlocked, eight dumps in a row that fail at a count of 0 retard the local code by half a chip and start the gears again from gear 0.
+While unlocked, eight dumps in a row that fail at a count of 0 retard the local code by half a chip and start the gears again from gear 0 at the full gain.
+The first 15 dumps of gear 0 at the full gain, counted from its start, do not vote for a slip, and a dump that does not vote ends the run of eight, so that no slip acts while gear 0 pulls the code in.
+Lock comes at the end of the 26th dump at the earliest.
+In the air format at the reset settings and without noise, a received code that starts within half a chip of edge 0 locks within about 66 dumps (68,000 cycles), and a received code whose phase steps before lock within 120 dumps (123,000 cycles).
+The first figure is not met by every data sequence. In run dll-lock of the code DLL harness, 23 of 390 such streams, with the code up to 0.48 chip early or 0.45 chip late, locked later, the latest after 88 dumps (90,083 cycles), and every lock was within 1/25 chip and was kept.
 ``tx_range_en`` is CTRL.tx_range_en while the code is locked.
 
 ``tx_range_chip`` is the prompt chip.
