@@ -271,14 +271,20 @@ def symbol_lock_case(directory, name, channel, seed, symbol_count, sample_count)
     return changes
 
 
-def range_case(directory, name, sample_count, channel, seed, data=True, hold=0):
+def frequency_word(hz):
+    return int(round(hz / signal_gen.SAMPLE_RATE * 2 ** 32)) & 0xFFFF_FFFF
+
+
+def range_case(directory, name, sample_count, channel, seed, data=True, hold=0, carrier_freq=0):
     """Air frames with or without the ranging code, or the code alone. The settings lines give the
     start delay, whether the code is present, its taps and length, the received chip period in
     units of 2^-16 samples, and the edges that the testbench keeps after the stream. A seventh
     line gives the start of chip 0 in units of 2^-16 samples after the sample that the edge
     setting CTRL.demod_en takes, two's complement, and is left out where chip 0 starts with that
     sample. Where the received code moves, an eighth and a ninth line give the edge from whose
-    sample on it moves and its delay in units of 2^-16 samples."""
+    sample on it moves and its delay in units of 2^-16 samples. A tenth line gives the value of
+    CARRIER_FREQ, written before CTRL, and is left out where it is 0. Where it is given, the
+    seventh to ninth lines are written too, with 0 for a code that does not move."""
     rng = np.random.default_rng(seed)
     symbols = np.zeros(0, dtype=complex)
     if data:
@@ -292,30 +298,38 @@ def range_case(directory, name, sample_count, channel, seed, data=True, hold=0):
     settings = [RANGE_START_DELAY, int(channel.code_level > 0), channel.pn_taps, channel.pn_length,
                 int(round(channel.chip_samples * 65536)), hold]
     start = int(round((channel.code_offset_chips * channel.chip_samples + RANGE_START_DELAY) * 65536))
-    if channel.code_level > 0 and (start != 0 or channel.code_steps):
+    if channel.code_level > 0 and (start != 0 or channel.code_steps or carrier_freq):
         settings.append(start & 0xFFFF_FFFF)
     for sample, chips in channel.code_steps:
         delay = int(round(chips * channel.chip_samples * 65536))
         settings += [sample + RANGE_START_DELAY, delay & 0xFFFF_FFFF]
+    if carrier_freq:
+        if len(channel.code_steps) > 1 or channel.code_level == 0:
+            raise ValueError(f"{name}: CARRIER_FREQ needs the code and at most one move")
+        if not channel.code_steps:
+            settings += [0, 0]
+        settings.append(carrier_freq)
     write(directory, f"{name}.range", [f"{value:08x}" for value in settings])
 
 
 def code_alone(name, seed, ppm, noise_sigma, carrier_offset_hz, carrier_phase_rad):
     """The ranging code without the data channel, its chip rate ppm off the nominal one, followed
-    by 44,000 edges without any signal."""
+    by 80,000 edges without any signal, in which the local code slips at least twice after it
+    loses lock."""
     chip_samples = 64.0 / (1.0 + ppm * 1e-6)
     channel = signal_gen.Channel(seed=seed, noise_sigma=noise_sigma,
                                  carrier_offset_hz=carrier_offset_hz,
                                  carrier_phase_rad=carrier_phase_rad, chip_samples=chip_samples,
                                  code_offset_chips=-RANGE_START_DELAY / chip_samples)
-    return dict(name=name, samples=80000, seed=seed, channel=channel, data=False, hold=44000)
+    return dict(name=name, samples=80000, seed=seed, channel=channel, data=False, hold=80000)
 
 
 def range_specs():
     """Uplinks for the code DLL at its reset settings: the code with data and no noise, starting in
-    step, 0.3 chip late and 0.23 or 0.45 chip early, or moving before lock by 9, 15 or 16 samples
-    late or 11 samples early, data without the code at noise sigma 0 to 60, and the code alone
-    100 ppm fast and slow, each carrier within 2 kHz of CARRIER_FREQ."""
+    step, 0.3 chip late and 0.23, 0.28, 0.37, 0.44, 0.45 or 0.48 chip early, or moving before lock
+    by 9, 15 or 16 samples late or 11 samples early, data without the code at noise sigma 0 to 60,
+    and the code alone 100 ppm fast and slow, each carrier within 2 kHz of CARRIER_FREQ. Streams
+    marked tuned set CARRIER_FREQ to their carrier offset, the others leave it at 0."""
     in_step = -RANGE_START_DELAY / 64.0
     return [
         dict(name="range_tracking_0", samples=80000, seed=40,
@@ -368,13 +382,48 @@ def range_specs():
                                         carrier_phase_rad=3.0, timing_offset=0.15,
                                         code_offset_chips=in_step,
                                         code_steps=[(17141 - RANGE_START_DELAY, 16 / 64.0)])),
+
+        # starts up to 0.48 chip early, to be locked by edge 68,000, and another step of 11
+        # samples early, with the carrier loop started at the carrier offset
+        dict(name="range_start_early_28_0", samples=100000, seed=371, tuned=True,
+             channel=signal_gen.Channel(seed=371, noise_sigma=0.0, carrier_offset_hz=448.0,
+                                        carrier_phase_rad=1.6441183787447173,
+                                        timing_offset=0.30186466454628313,
+                                        code_offset_chips=in_step - 0.28)),
+        dict(name="range_start_early_28_1", samples=100000, seed=3183, tuned=True,
+             channel=signal_gen.Channel(seed=3183, noise_sigma=0.0, carrier_offset_hz=448.0,
+                                        carrier_phase_rad=0.9396928740934213,
+                                        timing_offset=0.8609002707313063,
+                                        code_offset_chips=in_step - 0.28)),
+        dict(name="range_start_early_37", samples=100000, seed=2110, tuned=True,
+             channel=signal_gen.Channel(seed=2110, noise_sigma=0.0, carrier_offset_hz=-335.0,
+                                        carrier_phase_rad=6.051990461905216,
+                                        timing_offset=0.11585077656011489,
+                                        code_offset_chips=in_step - 0.37)),
+        dict(name="range_start_early_44", samples=100000, seed=852, tuned=True,
+             channel=signal_gen.Channel(seed=852, noise_sigma=0.0, carrier_offset_hz=278.0,
+                                        carrier_phase_rad=2.302470816026221,
+                                        timing_offset=0.8517373302454369,
+                                        code_offset_chips=in_step - 0.44)),
+        dict(name="range_start_early_48", samples=100000, seed=889, tuned=True,
+             channel=signal_gen.Channel(seed=889, noise_sigma=0.0, carrier_offset_hz=-700.0,
+                                        carrier_phase_rad=5.275737214754238,
+                                        timing_offset=0.6647629739490991,
+                                        code_offset_chips=in_step - 0.48)),
+        dict(name="range_step_early_tuned", samples=136000, seed=1222, tuned=True,
+             channel=signal_gen.Channel(seed=1222, noise_sigma=0.0, carrier_offset_hz=-141.0,
+                                        carrier_phase_rad=1.9967612473606209,
+                                        timing_offset=0.2748123820242385,
+                                        code_offset_chips=in_step,
+                                        code_steps=[(19187 - RANGE_START_DELAY, -11 / 64.0)])),
     ]
 
 
 def range_cases(directory, summary):
     for spec in range_specs():
+        carrier_freq = frequency_word(spec["channel"].carrier_offset_hz) if spec.get("tuned") else 0
         range_case(directory, spec["name"], spec["samples"], spec["channel"], spec["seed"],
-                   spec.get("data", True), spec.get("hold", 0))
+                   spec.get("data", True), spec.get("hold", 0), carrier_freq)
         summary.append((spec["name"], spec["samples"], spec["channel"].noise_sigma))
 
 
