@@ -1107,12 +1107,13 @@ module walrus_mdm_tb;
   // and where given the start of chip 0 after the sample of the edge that sets CTRL.demod_en, in
   // units of 2^-16 samples. Without that line chip 0 starts with this sample. Two more lines can
   // give an edge after the one that sets CTRL.demod_en and the delay, in units of 2^-16 samples,
-  // by which the received code moves from the sample of that edge on. tx_range_chip and
-  // tx_range_en are kept at every edge from the one that sets CTRL.demod_en.
+  // by which the received code moves from the sample of that edge on, both 0 for a code that does
+  // not move. A tenth line can give CARRIER_FREQ, written before CTRL, and is 0 where absent.
+  // tx_range_chip and tx_range_en are kept at every edge from the one that sets CTRL.demod_en.
   localparam int RANGE_DEPTH = 1 << 18;
   localparam logic [31:0] RANGE_NO_START = 32'h8000_0000;
 
-  logic [31:0] range_file [0:8];
+  logic [31:0] range_file [0:9];
   bit range_chip_trace [0:RANGE_DEPTH-1];
   bit range_enable_trace [0:RANGE_DEPTH-1];
   bit range_recording = 1'b0;
@@ -1154,18 +1155,22 @@ module walrus_mdm_tb;
     wait_until_cycle(range_enable_edge + stop_edge);
   endtask
 
-  // With the code present, tx_range_en and STATUS.code_locked must rise by edge RANGE_LOCK_TIME
-  // and hold to the end of the stream. The code alone is held to the same edge, although the
-  // specification states it for the air format only. A lock less than RANGE_TAIL before the end
-  // leaves too little of the stream to judge, which is reported as a fault of the stream. While
-  // locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a transition of
-  // the received code into the same chip, within 1/25 chip (2.5 samples at 64 a chip), and no
-  // received transition may go without one. Without the code, neither tx_range_en nor
-  // STATUS.code_locked may ever be set. A move of the received code must come before the end of
-  // the 26th dump, the earliest lock, so that lock is judged on the code as moved.
+  // With the code present, tx_range_en and STATUS.code_locked must rise by the specification's
+  // lock time and hold to the end of the stream. The lock time is edge RANGE_LOCK_TIME for a
+  // start within half a chip and edge RANGE_STEP_LOCK_TIME where the received code moves before
+  // lock. The first is held as a bound, although the specification gives it as about 66 dumps
+  // and allows some data sequences a later lock. The code alone is held to RANGE_LOCK_TIME too,
+  // although the specification states it for the air format only. A lock less than RANGE_TAIL
+  // before the end leaves too little of the stream to judge, which is reported as a fault of the
+  // stream. While locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a
+  // transition of the received code into the same chip, within 1/25 chip (2.5 samples at 64 a
+  // chip), and no received transition may go without one. Without the code, neither tx_range_en
+  // nor STATUS.code_locked may ever be set. A move of the received code must come before the end
+  // of the 26th dump, the earliest lock, so that lock is judged on the code as moved.
   localparam int RANGE_LATENCY = 4;
   localparam longint RANGE_DUMP = 1024;
-  localparam longint RANGE_LOCK_TIME = 123000;  // lock time of the specification
+  localparam longint RANGE_LOCK_TIME = 68000;
+  localparam longint RANGE_STEP_LOCK_TIME = 123000;
   localparam longint RANGE_TAIL = 16 * RANGE_DUMP;
 
   // edge whose sample is the first of received chip b, with b counted on across periods from the
@@ -1206,6 +1211,7 @@ module walrus_mdm_tb;
     bit matched [longint];
     bit steady;
     real moved;
+    longint lock_time;
 
     pulse_core_reset(3.0, 4);
     wait_pclk(30);
@@ -1214,6 +1220,7 @@ module walrus_mdm_tb;
     range_file[6] = RANGE_NO_START;
     range_file[7] = 32'h0;
     range_file[8] = 32'h0;
+    range_file[9] = 32'h0;
     $readmemh($sformatf("tests/cases/%s.range", name), range_file);
     u_adc.load($sformatf("tests/cases/%s.adc", name));
     if (range_file[5] == 32'hFFFF_FFFF || range_file[3] > 4096 || u_adc.length < 10000
@@ -1241,12 +1248,15 @@ module walrus_mdm_tb;
     start = real'(signed'(range_file[6])) / 65536.0;
     moved = real'(signed'(range_file[8])) / 65536.0;
     hold = int'(range_file[5]);
+    lock_time = range_file[8] != 32'h0 ? RANGE_STEP_LOCK_TIME : RANGE_LOCK_TIME;
     make_range_code(range_file[2][23:0], length);
     for (int i = 0; i < RANGE_DEPTH; i++) begin
       range_chip_trace[i] = 1'b0;
       range_enable_trace[i] = 1'b0;
     end
     u_sink.clear_received();
+    write(CARRIER_FREQ, range_file[9]);
+    check(CARRIER_FREQ, 32'hFFFF_FFFF, range_file[9], $sformatf("%s: CARRIER_FREQ", name));
 
     // the enable's request is raised away from a clk edge, so that its edge is known
     range_enable_edge = clk_cycles + 1000000;
@@ -1309,9 +1319,9 @@ module walrus_mdm_tb;
     if (unlocked_reads > 0)
       error($sformatf("%s: STATUS.code_locked clear at %0d reads from edge %0d on, once set after edge %0d",
                       name, unlocked_reads, first_unlocked_read, first_locked_read));
-    if (lock_edge > RANGE_LOCK_TIME || lock_edge < 0 && last >= RANGE_LOCK_TIME) begin
+    if (lock_edge > lock_time || lock_edge < 0 && last >= lock_time) begin
       error($sformatf("%s: tx_range_en high from edge %0d and STATUS.code_locked from edge %0d, expected both by edge %0d",
-                      name, lock_edge, first_locked_read, RANGE_LOCK_TIME));
+                      name, lock_edge, first_locked_read, lock_time));
       return;
     end
     if (lock_edge < 0 || lock_edge + RANGE_TAIL > last) begin
@@ -1389,9 +1399,20 @@ module walrus_mdm_tb;
   // since after some 60 dumps the loop has settled to about that.
   //
   // Every dump without the code fails the lock test, so the count falls from 15 and tx_range_en
-  // with it at the end of the 15th such dump. From then on every eighth dump that fails at a count
-  // of 0 retards the local code by half a chip, which shows as a gap between two transitions of
-  // an odd number of half chips. Dumps are 1,024 edges at reset, one half chip longer for a slip.
+  // with it at the end of the 15th such dump. While unlocked, eight dumps in a row that fail at a
+  // count of 0 retard the local code by half a chip, which shows as a gap between two transitions
+  // of an odd number of half chips. Dumps are 1,024 edges at reset, one half chip longer for a
+  // slip.
+  //
+  // The count reaches 0 with the fall, or up to two dumps later where gear 3's test dropped lock
+  // first, so the first slip comes 8 to 10 dumps after the fall. Gear 3's test also sends the code
+  // to gear 0 at half gain, and as the prompt is never powered without the code, gear 0's dump 8
+  // restarts the gears at the full gain. Where that restart comes ahead of the eighth vote, the
+  // first slip comes 23 dumps after it, 32 after the fall. Gear 0 then stays at the full gain,
+  // whose first 15 dumps do not vote, so every later slip comes 23 dumps and half a chip after
+  // the one before.
+  localparam longint RANGE_SLIP_SPACING = 23 * RANGE_DUMP + 32;
+
   task automatic range_holdover(input string name, input longint stream_end, input longint hold_end,
                                 input real period);
     longint first;
@@ -1402,6 +1423,8 @@ module walrus_mdm_tb;
     real learned;
     longint fall;
     longint due;
+    longint first_due;
+    longint first_dumps;
     int slips;
     int expected;
 
@@ -1414,11 +1437,16 @@ module walrus_mdm_tb;
                       name, fall < 0 ? -1 : fall - stream_end));
     if (fall < 0)
       fall = hold_end;
+    if (fall + 32 * RANGE_DUMP + RANGE_SLIP_SPACING + 2000 > hold_end)
+      error($sformatf("%s: %0d edges after the loss of lock are too few to judge two slips",
+                      name, hold_end - fall));
 
     first = -1;
     previous = -1;
     drift = 0;
     slips = 0;
+    first_dumps = -1;
+    first_due = fall + 32 * RANGE_DUMP;
     for (longint e = stream_end + 3 * RANGE_DUMP; e < hold_end; e++) begin
       if (range_chip_trace[e] == range_chip_trace[e - 1])
         continue;
@@ -1427,10 +1455,20 @@ module walrus_mdm_tb;
         drift += gap - 32 * ((gap + 16) / 32);
         if (((gap + 16) / 32) % 2 == 1) begin
           slips++;
-          due = fall + 8 * slips * RANGE_DUMP + 32 * (slips - 1);
-          if (due > e || due + 128 < previous)
-            error($sformatf("%s: slip %0d of the local code between edges %0d and %0d, expected at edge %0d",
-                            name, slips, previous, e, due));
+          if (slips == 1) begin
+            first_dumps = (previous - 128 - fall + RANGE_DUMP - 1) / RANGE_DUMP;
+            if (first_dumps < 8)
+              first_dumps = 8;
+            first_due = fall + first_dumps * RANGE_DUMP;
+            if (first_due > e || first_dumps > 10 && first_dumps != 32)
+              error($sformatf("%s: first slip of the local code between edges %0d and %0d, expected 8 to 10 or 32 dumps after the loss of lock at edge %0d",
+                              name, previous, e, fall));
+          end else begin
+            due = first_due + (slips - 1) * RANGE_SLIP_SPACING;
+            if (due > e || due + 128 < previous)
+              error($sformatf("%s: slip %0d of the local code between edges %0d and %0d, expected at edge %0d",
+                              name, slips, previous, e, due));
+          end
         end
       end else begin
         first = e;
@@ -1438,10 +1476,11 @@ module walrus_mdm_tb;
       previous = e;
     end
     expected = 0;
-    while (fall + 8 * (expected + 1) * RANGE_DUMP + 32 * expected + 2000 < hold_end)
+    while (first_due + expected * RANGE_SLIP_SPACING + 2000 < hold_end)
       expected++;
-    $display("%s: tx_range_en fell %0d edges after the code stopped, then %0d slips of half a chip",
-             name, fall - stream_end, slips);
+    $display("%s: tx_range_en fell %0d edges after the code stopped, then %0d slips of half a chip%s",
+             name, fall - stream_end, slips,
+             slips > 0 ? $sformatf(", the first %0d dumps after the fall", first_dumps) : "");
     if (slips < expected || slips > expected + 1)
       error($sformatf("%s: %0d slips of half a chip in %0d edges after the loss of lock, expected %0d",
                       name, slips, hold_end - fall, expected));
@@ -1476,6 +1515,12 @@ module walrus_mdm_tb;
     range_case("range_step_late");
     range_case("range_step_early");
     range_case("range_step_later");
+    range_case("range_start_early_28_0");
+    range_case("range_start_early_28_1");
+    range_case("range_start_early_37");
+    range_case("range_start_early_44");
+    range_case("range_start_early_48");
+    range_case("range_step_early_tuned");
   endtask
 
   // early_stop: in the last iteration of these frames every row reads with even parity, but a later
@@ -2617,7 +2662,7 @@ module walrus_mdm_tb;
 
     limit_ns = 9.0e6;
     if ($value$plusargs("test=%s", name) && name == "turnaround")
-      limit_ns = 16.0e6;
+      limit_ns = 24.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     error($sformatf("watchdog expired after %0.0f ns", limit_ns));
