@@ -328,8 +328,9 @@ def range_specs():
     """Uplinks for the code DLL at its reset settings: the code with data and no noise, starting in
     step, 0.3 chip late and 0.23, 0.28, 0.37, 0.44, 0.45 or 0.48 chip early, or moving before lock
     by 9, 15 or 16 samples late or 11 samples early, data without the code at noise sigma 0 to 60,
-    and the code alone 100 ppm fast and slow, each carrier within 2 kHz of CARRIER_FREQ. Streams
-    marked tuned set CARRIER_FREQ to their carrier offset, the others leave it at 0."""
+    the code alone 100 ppm fast and slow, and 60 ppm fast moving 6 samples late after lock, each
+    carrier within 2 kHz of CARRIER_FREQ. Streams marked tuned set CARRIER_FREQ to their carrier
+    offset, the others leave it at 0."""
     in_step = -RANGE_START_DELAY / 64.0
     return [
         dict(name="range_tracking_0", samples=80000, seed=40,
@@ -360,6 +361,16 @@ def range_specs():
                                         carrier_phase_rad=1.3, code_level=0.0)),
         code_alone("range_fast", 44, 100.0, 20.0, 1200.0, 0.9),
         code_alone("range_slow", 45, -100.0, 20.0, -700.0, 2.6),
+
+        # the code alone 60 ppm fast, moved 6 samples late at edge 60,000, beyond the reach of
+        # gear 3's taps, and stopped 8 dumps later, so that gear 3's test drops lock after the code
+        # stops and before the count reaches 0
+        dict(name="range_moved_locked", samples=68000, seed=48, data=False, hold=80000,
+             channel=signal_gen.Channel(seed=48, noise_sigma=20.0, carrier_offset_hz=900.0,
+                                        carrier_phase_rad=1.9, chip_samples=64.0 / (1.0 + 60e-6),
+                                        code_offset_chips=-RANGE_START_DELAY * (1.0 + 60e-6) / 64.0,
+                                        code_steps=[(60000 - RANGE_START_DELAY,
+                                                     6.0 * (1.0 + 60e-6) / 64.0)])),
 
         # a start 0.23 chip early, and steps of the code before the 26th dump. These streams
         # run to 136,000 samples, so that a lock by edge 119,600 leaves 16 dumps to judge
