@@ -1165,8 +1165,10 @@ module walrus_mdm_tb;
   // stream. While locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a
   // transition of the received code into the same chip, within 1/25 chip (2.5 samples at 64 a
   // chip), and no received transition may go without one. Without the code, neither tx_range_en
-  // nor STATUS.code_locked may ever be set. A move of the received code must come before the end
-  // of the 26th dump, the earliest lock, so that lock is judged on the code as moved.
+  // nor STATUS.code_locked may ever be set. A move of the received code before the end of the
+  // 26th dump, the earliest lock, comes before lock, and lock is judged on the code as moved. A
+  // later move must come at least RANGE_TAIL after the lock and six dumps before the code stops,
+  // and lock is judged up to the move.
   localparam int RANGE_LATENCY = 4;
   localparam longint RANGE_DUMP = 1024;
   localparam longint RANGE_LOCK_TIME = 68000;
@@ -1211,7 +1213,9 @@ module walrus_mdm_tb;
     bit matched [longint];
     bit steady;
     real moved;
+    bit late_move;
     longint lock_time;
+    longint judge_end;
 
     pulse_core_reset(3.0, 4);
     wait_pclk(30);
@@ -1230,12 +1234,14 @@ module walrus_mdm_tb;
     end
     if (range_file[6] == RANGE_NO_START)
       range_file[6] = 32'h0;
+    late_move = range_file[8] != 32'h0 && longint'(range_file[7]) >= 26 * RANGE_DUMP;
 
     // received code start, within half a chip and only with the code
     if ((range_file[1] != 32'h1 && range_file[6] != 32'h0)
         || 2 * longint'(signed'(range_file[6])) > longint'(range_file[4])
         || -2 * longint'(signed'(range_file[6])) > longint'(range_file[4])
-        || longint'(range_file[7]) >= 26 * RANGE_DUMP
+        || late_move && (range_file[5] == 32'h0
+                         || longint'(range_file[7]) + 6 * RANGE_DUMP > longint'(range_file[0]) + u_adc.length)
         || (range_file[1] != 32'h1 && range_file[8] != 32'h0)) begin
       error($sformatf("%s: received code start 0x%08h, beyond half a chip of period 0x%08h, or moved by 0x%08h at edge %0d",
                       name, range_file[6], range_file[4], range_file[8], range_file[7]));
@@ -1248,7 +1254,7 @@ module walrus_mdm_tb;
     start = real'(signed'(range_file[6])) / 65536.0;
     moved = real'(signed'(range_file[8])) / 65536.0;
     hold = int'(range_file[5]);
-    lock_time = range_file[8] != 32'h0 ? RANGE_STEP_LOCK_TIME : RANGE_LOCK_TIME;
+    lock_time = range_file[8] != 32'h0 && !late_move ? RANGE_STEP_LOCK_TIME : RANGE_LOCK_TIME;
     make_range_code(range_file[2][23:0], length);
     for (int i = 0; i < RANGE_DEPTH; i++) begin
       range_chip_trace[i] = 1'b0;
@@ -1324,9 +1330,10 @@ module walrus_mdm_tb;
                       name, lock_edge, first_locked_read, lock_time));
       return;
     end
-    if (lock_edge < 0 || lock_edge + RANGE_TAIL > last) begin
+    judge_end = late_move ? longint'(range_file[7]) : last;
+    if (lock_edge < 0 || lock_edge + RANGE_TAIL > judge_end) begin
       error($sformatf("%s: the stream is too short, it ends at edge %0d and the lock from edge %0d needs %0d edges after it",
-                      name, last, lock_edge, RANGE_TAIL));
+                      name, judge_end, lock_edge, RANGE_TAIL));
       return;
     end
     if (first_locked_read < 0) begin
@@ -1338,15 +1345,18 @@ module walrus_mdm_tb;
       error($sformatf("%s: tx_range_en fell at edge %0d, locked from edge %0d, and was high for %0d of %0d edges",
                       name, loss_edge, lock_edge, locked_edges, last));
       last = loss_edge;
+      if (loss_edge < judge_end)
+        judge_end = loss_edge;
     end
-    start += moved;
+    if (!late_move)
+      start += moved;
 
     lowest = 1 << 30;
     highest = -(1 << 30);
     judged = 0;
     wrong = 0;
     first_wrong = -1;
-    for (longint e = lock_edge + 1; e < last; e++) begin
+    for (longint e = lock_edge + 1; e < judge_end; e++) begin
       if (range_chip_trace[e] == range_chip_trace[e - 1])
         continue;
       boundary = longint'($floor((real'(e - RANGE_LATENCY) - start) / period + 0.5));
@@ -1367,7 +1377,7 @@ module walrus_mdm_tb;
     end
     missing = 0;
     first_missing = -1;
-    for (longint b = longint'($ceil((real'(lock_edge + 96) - start) / period)); chip_start(b, period, start) + 32 < last; b++) begin
+    for (longint b = longint'($ceil((real'(lock_edge + 96) - start) / period)); chip_start(b, period, start) + 32 < judge_end; b++) begin
       chip = code_chip(b, length);
       if (range_code[chip] != range_code[(chip + length - 1) % length] && !matched.exists(b)) begin
         missing++;
@@ -1388,7 +1398,7 @@ module walrus_mdm_tb;
       error($sformatf("%s: tx_range_chip follows the received code at %0d to %0d edges, more than 1/25 chip from %0d",
                       name, lowest, highest, RANGE_LATENCY));
     if (hold > 0)
-      range_holdover(name, last, last + hold, period);
+      range_holdover(name, last, last + hold, period, late_move ? longint'(range_file[7]) : -1);
   endtask
 
   // When the received code stops, the arm powers and so the discriminator are 0, the proportional
@@ -1411,10 +1421,16 @@ module walrus_mdm_tb;
   // first slip comes 23 dumps after it, 32 after the fall. Gear 0 then stays at the full gain,
   // whose first 15 dumps do not vote, so every later slip comes 23 dumps and half a chip after
   // the one before.
+  //
+  // A move of the code after lock by more than the reach of gear 3's taps leaves the prompt
+  // powered, so the count stays at 15, but no dump of gear 3 is aligned. Its test then drops lock
+  // by the 18th dump after the move, which must come after the code stops. The count reaches 0 at
+  // least three dumps later, so the restart at the full gain always comes first and the first
+  // slip comes exactly 32 dumps after the fall.
   localparam longint RANGE_SLIP_SPACING = 23 * RANGE_DUMP + 32;
 
   task automatic range_holdover(input string name, input longint stream_end, input longint hold_end,
-                                input real period);
+                                input real period, input longint move_edge);
     longint first;
     longint previous;
     longint gap;
@@ -1422,19 +1438,25 @@ module walrus_mdm_tb;
     real received;
     real learned;
     longint fall;
+    longint earliest;
+    longint latest;
     longint due;
     longint first_due;
     longint first_dumps;
     int slips;
     int expected;
+    string allowed;
 
+    allowed = move_edge < 0 ? "8 to 10 or 32" : "exactly 32";
+    earliest = move_edge < 0 ? stream_end + 15 * RANGE_DUMP : stream_end;
+    latest = move_edge < 0 ? stream_end + 17 * RANGE_DUMP + 64 : move_edge + 18 * RANGE_DUMP + 64;
     fall = -1;
     for (longint e = stream_end; e < hold_end && fall < 0; e++)
       if (!range_enable_trace[e])
         fall = e;
-    if (fall < stream_end + 15 * RANGE_DUMP || fall > stream_end + 17 * RANGE_DUMP + 64)
-      error($sformatf("%s: tx_range_en fell %0d edges after the code stopped, expected after the 15th dump without it",
-                      name, fall < 0 ? -1 : fall - stream_end));
+    if (fall < earliest || fall > latest)
+      error($sformatf("%s: tx_range_en fell %0d edges after the code stopped, expected %0d to %0d",
+                      name, fall < 0 ? -1 : fall - stream_end, earliest - stream_end, latest - stream_end));
     if (fall < 0)
       fall = hold_end;
     if (fall + 32 * RANGE_DUMP + RANGE_SLIP_SPACING + 2000 > hold_end)
@@ -1460,9 +1482,9 @@ module walrus_mdm_tb;
             if (first_dumps < 8)
               first_dumps = 8;
             first_due = fall + first_dumps * RANGE_DUMP;
-            if (first_due > e || first_dumps > 10 && first_dumps != 32)
-              error($sformatf("%s: first slip of the local code between edges %0d and %0d, expected 8 to 10 or 32 dumps after the loss of lock at edge %0d",
-                              name, previous, e, fall));
+            if (first_due > e || first_dumps != 32 && (first_dumps > 10 || move_edge >= 0))
+              error($sformatf("%s: first slip of the local code between edges %0d and %0d, expected %0s dumps after the loss of lock at edge %0d",
+                              name, previous, e, allowed, fall));
           end else begin
             due = first_due + (slips - 1) * RANGE_SLIP_SPACING;
             if (due > e || due + 128 < previous)
@@ -1511,6 +1533,7 @@ module walrus_mdm_tb;
     range_case("range_absent_1");
     range_case("range_fast");
     range_case("range_slow");
+    range_case("range_moved_locked");
     range_case("range_start_early");
     range_case("range_step_late");
     range_case("range_step_early");
