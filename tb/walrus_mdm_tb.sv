@@ -1107,12 +1107,13 @@ module walrus_mdm_tb;
   // and where given the start of chip 0 after the sample of the edge that sets CTRL.demod_en, in
   // units of 2^-16 samples. Without that line chip 0 starts with this sample. Two more lines can
   // give an edge after the one that sets CTRL.demod_en and the delay, in units of 2^-16 samples,
-  // by which the received code moves from the sample of that edge on. tx_range_chip and
-  // tx_range_en are kept at every edge from the one that sets CTRL.demod_en.
+  // by which the received code moves from the sample of that edge on, both 0 for a code that does
+  // not move. A tenth line can give CARRIER_FREQ, written before CTRL, and is 0 where absent.
+  // tx_range_chip and tx_range_en are kept at every edge from the one that sets CTRL.demod_en.
   localparam int RANGE_DEPTH = 1 << 18;
   localparam logic [31:0] RANGE_NO_START = 32'h8000_0000;
 
-  logic [31:0] range_file [0:8];
+  logic [31:0] range_file [0:9];
   bit range_chip_trace [0:RANGE_DEPTH-1];
   bit range_enable_trace [0:RANGE_DEPTH-1];
   bit range_recording = 1'b0;
@@ -1154,18 +1155,24 @@ module walrus_mdm_tb;
     wait_until_cycle(range_enable_edge + stop_edge);
   endtask
 
-  // With the code present, tx_range_en and STATUS.code_locked must rise by edge RANGE_LOCK_TIME
-  // and hold to the end of the stream. The code alone is held to the same edge, although the
-  // specification states it for the air format only. A lock less than RANGE_TAIL before the end
-  // leaves too little of the stream to judge, which is reported as a fault of the stream. While
-  // locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a transition of
-  // the received code into the same chip, within 1/25 chip (2.5 samples at 64 a chip), and no
-  // received transition may go without one. Without the code, neither tx_range_en nor
-  // STATUS.code_locked may ever be set. A move of the received code must come before the end of
-  // the 26th dump, the earliest lock, so that lock is judged on the code as moved.
+  // With the code present, tx_range_en and STATUS.code_locked must rise by the specification's
+  // lock time and hold to the end of the stream. The lock time is edge RANGE_LOCK_TIME for a
+  // start within half a chip and edge RANGE_STEP_LOCK_TIME where the received code moves before
+  // lock. The first is held as a bound, although the specification gives it as about 66 dumps
+  // and allows some data sequences a later lock. The code alone is held to RANGE_LOCK_TIME too,
+  // although the specification states it for the air format only. A lock less than RANGE_TAIL
+  // before the end leaves too little of the stream to judge, which is reported as a fault of the
+  // stream. While locked, every transition of tx_range_chip must come RANGE_LATENCY edges after a
+  // transition of the received code into the same chip, within 1/25 chip (2.5 samples at 64 a
+  // chip), and no received transition may go without one. Without the code, neither tx_range_en
+  // nor STATUS.code_locked may ever be set. A move of the received code before the end of the
+  // 26th dump, the earliest lock, comes before lock, and lock is judged on the code as moved. A
+  // later move must come at least RANGE_TAIL after the lock and six dumps before the code stops,
+  // and lock is judged up to the move.
   localparam int RANGE_LATENCY = 4;
   localparam longint RANGE_DUMP = 1024;
-  localparam longint RANGE_LOCK_TIME = 123000;  // lock time of the specification
+  localparam longint RANGE_LOCK_TIME = 68000;
+  localparam longint RANGE_STEP_LOCK_TIME = 123000;
   localparam longint RANGE_TAIL = 16 * RANGE_DUMP;
 
   // edge whose sample is the first of received chip b, with b counted on across periods from the
@@ -1206,6 +1213,9 @@ module walrus_mdm_tb;
     bit matched [longint];
     bit steady;
     real moved;
+    bit late_move;
+    longint lock_time;
+    longint judge_end;
 
     pulse_core_reset(3.0, 4);
     wait_pclk(30);
@@ -1214,6 +1224,7 @@ module walrus_mdm_tb;
     range_file[6] = RANGE_NO_START;
     range_file[7] = 32'h0;
     range_file[8] = 32'h0;
+    range_file[9] = 32'h0;
     $readmemh($sformatf("tests/cases/%s.range", name), range_file);
     u_adc.load($sformatf("tests/cases/%s.adc", name));
     if (range_file[5] == 32'hFFFF_FFFF || range_file[3] > 4096 || u_adc.length < 10000
@@ -1223,12 +1234,14 @@ module walrus_mdm_tb;
     end
     if (range_file[6] == RANGE_NO_START)
       range_file[6] = 32'h0;
+    late_move = range_file[8] != 32'h0 && longint'(range_file[7]) >= 26 * RANGE_DUMP;
 
     // received code start, within half a chip and only with the code
     if ((range_file[1] != 32'h1 && range_file[6] != 32'h0)
         || 2 * longint'(signed'(range_file[6])) > longint'(range_file[4])
         || -2 * longint'(signed'(range_file[6])) > longint'(range_file[4])
-        || longint'(range_file[7]) >= 26 * RANGE_DUMP
+        || late_move && (range_file[5] == 32'h0
+                         || longint'(range_file[7]) + 6 * RANGE_DUMP > longint'(range_file[0]) + u_adc.length)
         || (range_file[1] != 32'h1 && range_file[8] != 32'h0)) begin
       error($sformatf("%s: received code start 0x%08h, beyond half a chip of period 0x%08h, or moved by 0x%08h at edge %0d",
                       name, range_file[6], range_file[4], range_file[8], range_file[7]));
@@ -1241,12 +1254,15 @@ module walrus_mdm_tb;
     start = real'(signed'(range_file[6])) / 65536.0;
     moved = real'(signed'(range_file[8])) / 65536.0;
     hold = int'(range_file[5]);
+    lock_time = range_file[8] != 32'h0 && !late_move ? RANGE_STEP_LOCK_TIME : RANGE_LOCK_TIME;
     make_range_code(range_file[2][23:0], length);
     for (int i = 0; i < RANGE_DEPTH; i++) begin
       range_chip_trace[i] = 1'b0;
       range_enable_trace[i] = 1'b0;
     end
     u_sink.clear_received();
+    write(CARRIER_FREQ, range_file[9]);
+    check(CARRIER_FREQ, 32'hFFFF_FFFF, range_file[9], $sformatf("%s: CARRIER_FREQ", name));
 
     // the enable's request is raised away from a clk edge, so that its edge is known
     range_enable_edge = clk_cycles + 1000000;
@@ -1309,14 +1325,15 @@ module walrus_mdm_tb;
     if (unlocked_reads > 0)
       error($sformatf("%s: STATUS.code_locked clear at %0d reads from edge %0d on, once set after edge %0d",
                       name, unlocked_reads, first_unlocked_read, first_locked_read));
-    if (lock_edge > RANGE_LOCK_TIME || lock_edge < 0 && last >= RANGE_LOCK_TIME) begin
+    if (lock_edge > lock_time || lock_edge < 0 && last >= lock_time) begin
       error($sformatf("%s: tx_range_en high from edge %0d and STATUS.code_locked from edge %0d, expected both by edge %0d",
-                      name, lock_edge, first_locked_read, RANGE_LOCK_TIME));
+                      name, lock_edge, first_locked_read, lock_time));
       return;
     end
-    if (lock_edge < 0 || lock_edge + RANGE_TAIL > last) begin
+    judge_end = late_move ? longint'(range_file[7]) : last;
+    if (lock_edge < 0 || lock_edge + RANGE_TAIL > judge_end) begin
       error($sformatf("%s: the stream is too short, it ends at edge %0d and the lock from edge %0d needs %0d edges after it",
-                      name, last, lock_edge, RANGE_TAIL));
+                      name, judge_end, lock_edge, RANGE_TAIL));
       return;
     end
     if (first_locked_read < 0) begin
@@ -1328,15 +1345,18 @@ module walrus_mdm_tb;
       error($sformatf("%s: tx_range_en fell at edge %0d, locked from edge %0d, and was high for %0d of %0d edges",
                       name, loss_edge, lock_edge, locked_edges, last));
       last = loss_edge;
+      if (loss_edge < judge_end)
+        judge_end = loss_edge;
     end
-    start += moved;
+    if (!late_move)
+      start += moved;
 
     lowest = 1 << 30;
     highest = -(1 << 30);
     judged = 0;
     wrong = 0;
     first_wrong = -1;
-    for (longint e = lock_edge + 1; e < last; e++) begin
+    for (longint e = lock_edge + 1; e < judge_end; e++) begin
       if (range_chip_trace[e] == range_chip_trace[e - 1])
         continue;
       boundary = longint'($floor((real'(e - RANGE_LATENCY) - start) / period + 0.5));
@@ -1357,7 +1377,7 @@ module walrus_mdm_tb;
     end
     missing = 0;
     first_missing = -1;
-    for (longint b = longint'($ceil((real'(lock_edge + 96) - start) / period)); chip_start(b, period, start) + 32 < last; b++) begin
+    for (longint b = longint'($ceil((real'(lock_edge + 96) - start) / period)); chip_start(b, period, start) + 32 < judge_end; b++) begin
       chip = code_chip(b, length);
       if (range_code[chip] != range_code[(chip + length - 1) % length] && !matched.exists(b)) begin
         missing++;
@@ -1378,7 +1398,7 @@ module walrus_mdm_tb;
       error($sformatf("%s: tx_range_chip follows the received code at %0d to %0d edges, more than 1/25 chip from %0d",
                       name, lowest, highest, RANGE_LATENCY));
     if (hold > 0)
-      range_holdover(name, last, last + hold, period);
+      range_holdover(name, last, last + hold, period, late_move ? longint'(range_file[7]) : -1);
   endtask
 
   // When the received code stops, the arm powers and so the discriminator are 0, the proportional
@@ -1389,11 +1409,28 @@ module walrus_mdm_tb;
   // since after some 60 dumps the loop has settled to about that.
   //
   // Every dump without the code fails the lock test, so the count falls from 15 and tx_range_en
-  // with it at the end of the 15th such dump. From then on every eighth dump that fails at a count
-  // of 0 retards the local code by half a chip, which shows as a gap between two transitions of
-  // an odd number of half chips. Dumps are 1,024 edges at reset, one half chip longer for a slip.
+  // with it at the end of the 15th such dump. While unlocked, eight dumps in a row that fail at a
+  // count of 0 retard the local code by half a chip, which shows as a gap between two transitions
+  // of an odd number of half chips. Dumps are 1,024 edges at reset, one half chip longer for a
+  // slip.
+  //
+  // The count reaches 0 with the fall, or up to two dumps later where gear 3's test dropped lock
+  // first, so the first slip comes 8 to 10 dumps after the fall. Gear 3's test also sends the code
+  // to gear 0 at half gain, and as the prompt is never powered without the code, gear 0's dump 8
+  // restarts the gears at the full gain. Where that restart comes ahead of the eighth vote, the
+  // first slip comes 23 dumps after it, 32 after the fall. Gear 0 then stays at the full gain,
+  // whose first 15 dumps do not vote, so every later slip comes 23 dumps and half a chip after
+  // the one before.
+  //
+  // A move of the code after lock by more than the reach of gear 3's taps leaves the prompt
+  // powered, so the count stays at 15, but no dump of gear 3 is aligned. Its test then drops lock
+  // by the 18th dump after the move, which must come after the code stops. The count reaches 0 at
+  // least three dumps later, so the restart at the full gain always comes first and the first
+  // slip comes exactly 32 dumps after the fall.
+  localparam longint RANGE_SLIP_SPACING = 23 * RANGE_DUMP + 32;
+
   task automatic range_holdover(input string name, input longint stream_end, input longint hold_end,
-                                input real period);
+                                input real period, input longint move_edge);
     longint first;
     longint previous;
     longint gap;
@@ -1401,24 +1438,37 @@ module walrus_mdm_tb;
     real received;
     real learned;
     longint fall;
+    longint earliest;
+    longint latest;
     longint due;
+    longint first_due;
+    longint first_dumps;
     int slips;
     int expected;
+    string allowed;
 
+    allowed = move_edge < 0 ? "8 to 10 or 32" : "exactly 32";
+    earliest = move_edge < 0 ? stream_end + 15 * RANGE_DUMP : stream_end;
+    latest = move_edge < 0 ? stream_end + 17 * RANGE_DUMP + 64 : move_edge + 18 * RANGE_DUMP + 64;
     fall = -1;
     for (longint e = stream_end; e < hold_end && fall < 0; e++)
       if (!range_enable_trace[e])
         fall = e;
-    if (fall < stream_end + 15 * RANGE_DUMP || fall > stream_end + 17 * RANGE_DUMP + 64)
-      error($sformatf("%s: tx_range_en fell %0d edges after the code stopped, expected after the 15th dump without it",
-                      name, fall < 0 ? -1 : fall - stream_end));
+    if (fall < earliest || fall > latest)
+      error($sformatf("%s: tx_range_en fell %0d edges after the code stopped, expected %0d to %0d",
+                      name, fall < 0 ? -1 : fall - stream_end, earliest - stream_end, latest - stream_end));
     if (fall < 0)
       fall = hold_end;
+    if (fall + 32 * RANGE_DUMP + RANGE_SLIP_SPACING + 2000 > hold_end)
+      error($sformatf("%s: %0d edges after the loss of lock are too few to judge two slips",
+                      name, hold_end - fall));
 
     first = -1;
     previous = -1;
     drift = 0;
     slips = 0;
+    first_dumps = -1;
+    first_due = fall + 32 * RANGE_DUMP;
     for (longint e = stream_end + 3 * RANGE_DUMP; e < hold_end; e++) begin
       if (range_chip_trace[e] == range_chip_trace[e - 1])
         continue;
@@ -1427,10 +1477,20 @@ module walrus_mdm_tb;
         drift += gap - 32 * ((gap + 16) / 32);
         if (((gap + 16) / 32) % 2 == 1) begin
           slips++;
-          due = fall + 8 * slips * RANGE_DUMP + 32 * (slips - 1);
-          if (due > e || due + 128 < previous)
-            error($sformatf("%s: slip %0d of the local code between edges %0d and %0d, expected at edge %0d",
-                            name, slips, previous, e, due));
+          if (slips == 1) begin
+            first_dumps = (previous - 128 - fall + RANGE_DUMP - 1) / RANGE_DUMP;
+            if (first_dumps < 8)
+              first_dumps = 8;
+            first_due = fall + first_dumps * RANGE_DUMP;
+            if (first_due > e || first_dumps != 32 && (first_dumps > 10 || move_edge >= 0))
+              error($sformatf("%s: first slip of the local code between edges %0d and %0d, expected %0s dumps after the loss of lock at edge %0d",
+                              name, previous, e, allowed, fall));
+          end else begin
+            due = first_due + (slips - 1) * RANGE_SLIP_SPACING;
+            if (due > e || due + 128 < previous)
+              error($sformatf("%s: slip %0d of the local code between edges %0d and %0d, expected at edge %0d",
+                              name, slips, previous, e, due));
+          end
         end
       end else begin
         first = e;
@@ -1438,10 +1498,11 @@ module walrus_mdm_tb;
       previous = e;
     end
     expected = 0;
-    while (fall + 8 * (expected + 1) * RANGE_DUMP + 32 * expected + 2000 < hold_end)
+    while (first_due + expected * RANGE_SLIP_SPACING + 2000 < hold_end)
       expected++;
-    $display("%s: tx_range_en fell %0d edges after the code stopped, then %0d slips of half a chip",
-             name, fall - stream_end, slips);
+    $display("%s: tx_range_en fell %0d edges after the code stopped, then %0d slips of half a chip%s",
+             name, fall - stream_end, slips,
+             slips > 0 ? $sformatf(", the first %0d dumps after the fall", first_dumps) : "");
     if (slips < expected || slips > expected + 1)
       error($sformatf("%s: %0d slips of half a chip in %0d edges after the loss of lock, expected %0d",
                       name, slips, hold_end - fall, expected));
@@ -1472,10 +1533,17 @@ module walrus_mdm_tb;
     range_case("range_absent_1");
     range_case("range_fast");
     range_case("range_slow");
+    range_case("range_moved_locked");
     range_case("range_start_early");
     range_case("range_step_late");
     range_case("range_step_early");
     range_case("range_step_later");
+    range_case("range_start_early_28_0");
+    range_case("range_start_early_28_1");
+    range_case("range_start_early_37");
+    range_case("range_start_early_44");
+    range_case("range_start_early_48");
+    range_case("range_step_early_tuned");
   endtask
 
   // early_stop: in the last iteration of these frames every row reads with even parity, but a later
@@ -2617,7 +2685,7 @@ module walrus_mdm_tb;
 
     limit_ns = 9.0e6;
     if ($value$plusargs("test=%s", name) && name == "turnaround")
-      limit_ns = 16.0e6;
+      limit_ns = 24.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     error($sformatf("watchdog expired after %0.0f ns", limit_ns));
