@@ -43,7 +43,22 @@ Among the starts, the families 0.37, 0.44 and 0.48 chip early held all seven str
 The target of about 66 dumps (68,000 cycles) for a start within half a chip is still missed by 23 of the 390 starts, about one in seventeen, so it stays open.
 In the late streams that were traced, gear 0 handed over a code 4 to 11 samples off, beyond the reach of the narrow gears' taps, and gear 3 sent it back to gear 0 once or twice. With the data channel present, gear 0's discriminator wanders by a few samples over tens of dumps even at a quarter of the gain, while without the data channel it settles within a sample.
 
-The bench's ``turnaround`` run on the RTL of 537873b locked every range stream within 1/25 chip (``range_tracking_1`` latest among the starts at 49,136) and the workload stream, at noise sigma 120, passes its range check.
-Its code-alone streams expected the old slip rule after the loss of lock, and the bench's record of the new streams and slip rule is in its own commits.
+The bench now holds a start to edge 68,000 and a step to edge 123,000, writes CARRIER_FREQ from the stream, and judges the slips after the loss of lock by the new rule (the first 8 to 10 dumps after the fall of ``tx_range_en``, the next ones 23 dumps and half a chip apart).
+Five new starts of run ``turnaround`` are draws of run dll-lock that fail on the older RTL:
+
+===============================  ======================  ======================
+stream                           RTL of 37266b6          RTL of 537873b
+===============================  ======================  ======================
+``range_start_early_28_0``       69,599, late            58,335
+``range_start_early_28_1``       75,743, late            38,879
+``range_start_early_37``         72,665, late            63,449
+``range_start_early_44``         never                   47,060
+``range_start_early_48``         never                   45,010
+``range_step_early_tuned``       117,733                 49,125
+===============================  ======================  ======================
+
+``range_step_early_tuned`` has the step of -11 samples at edge 19,187 but passes on both RTLs, since no draw of that case failed on the older one.
+The code-alone streams now hold 80,000 edges after the code stops and show three slips, and ``range_moved_locked`` moves the code 6 samples after lock and stops it, which catches the one code DLL mutant that had survived (gear 0 never starts its count again at dump 8).
+The workload stream, at noise sigma 120, passes its range check, and every existing range stream locks within its deadline.
 
 Not checked here: noise on the data channel and code (beyond the bench's workload stream), code rates other than 64 samples a chip, and integration lengths other than 16 chips.

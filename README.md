@@ -10,10 +10,11 @@ It is one flat block, `walrus_mdm`, on IHP SG13G2 at 118 MHz with ten SRAM macro
 The picture is run ah's routed layout as handed over (the chain stage after its two ECO rounds), on the RTL of commit 6bf8e63: the channel buffer on the west edge, message bank 0 on the north edge, bank 1 on the south edge, the three APP macros stacked on the east edge, and the decoder's routing (red) between them; it is the flow's own routing view of the chain stage's final report.
 
 **The design is not signed off.**
-The RTL is frozen at commit 37266b6. Against the RTL of commit 6bf8e63, from which run ah's layout was made, it changes the code DLL alone: gears 1 to 3 steer on transition taps, which the data channel barely reaches, and gear 3 judges alignment on every dump and starts the gears again when the code leaves it. With the data channel present the older DLL could lock 3 to 14 samples off the received code after a phase step before lock; bench run `turnaround` shows this with the streams `range_step_late`, `range_step_early` and `range_step_later`, which fail on the older RTL and pass on this one ([runs/code-dll-taps.rst](runs/code-dll-taps.rst)).
-The layout of this RTL, run ai ([runs/full-pass-ai.rst](runs/full-pass-ai.rst)), went from an empty build folder through the route stage in 93.5 minutes, then its first ECO round, which repaired the database to +0.002 ns of setup and +0.050 ns of hold before its reroute and left the flow's final report at -0.10 ns, with 181 router violations and 4 antenna nets for the round's metal-only stage; that stage was still converging, at 55 violations, when the run was stopped.
-Its chain stage, views and sign-off have not run, so the picture, the table and the rows of `signoff/pending` below remain those of run ah, on the RTL of commit 6bf8e63, which differs from the present RTL in the code DLL alone.
-On run ai's route stage database, before any ECO, `signoff run -D stage=final --only slack,electrical,clocks,routing,antenna,macros` read setup -1.057 ns on 74 endpoints, hold -0.070 ns at the fast corner, 33 capacitance and 4 slew pins, 23 Metal4 shorts between the supply and one net that the route stage's antenna reroute left, and one antenna violation; rtl, equiv and gatesim passed on its global route netlist.
+The RTL is frozen at commit 537873b.
+It differs from the RTL of commit 6bf8e63, whose layout (run ah) is the last one finished, in the code DLL alone.
+The code DLL steers its narrow gears on transition taps, which the data channel barely reaches, and it locks within 1/25 chip of the received code after a start anywhere within half a chip or a phase step before lock ([runs/code-dll-taps.rst](runs/code-dll-taps.rst), [runs/code-dll-lock.rst](runs/code-dll-lock.rst)).
+Run aj, the layout of this RTL from an empty build folder, passed its placement (worst setup slack -0.046 ns, floorplan check passed) and global route (no overflow, 11.69 m of wire, equiv 6 of 6 on its netlist), and its route stage, ECO rounds, views and sign-off had not finished when this was written ([runs/full-pass-aj.rst](runs/full-pass-aj.rst)).
+Until run aj has been through its ECO rounds, views and a full sign-off run, the picture, the table of targets and the rows of `signoff/pending` are those of run ah, whose code DLL can lock off the received code after a phase step before lock and can fail to lock from a start 0.37 chip early or more.
 
 The RTL of commit 6bf8e63, against that of commit ea77af4, from which the routed layouts up to run ae were made, mended four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
 The code NCO's tick was also taken off a 32-bit carry path, with the same output at every edge.
@@ -68,14 +69,14 @@ The specification's size table carries the measured counts.
 
 ## Status
 
-The RTL was first frozen at commit 557742c, again at commit ea77af4 for the five findings R11 to R15 of the design review's table of findings, again at commit f5c1a7f for the first three faults above, again at commit 6bf8e63 for the code DLL's lock off the received code, and again at commit 37266b6 for the code DLL's lock off the received code after a phase step before lock (commit a7df61f holds the same logic with three declarations after their first use, which the four-state Icarus run cannot elaborate).
+The RTL was first frozen at commit 557742c, again at commit ea77af4 for the five findings R11 to R15 of the design review's table of findings, again at commit f5c1a7f for the first three faults above, again at commit 6bf8e63 for the code DLL's lock off the received code, again at commit 37266b6 for the code DLL's lock off the received code after a phase step before lock, and again at commit 537873b for the code DLL's late lock or none from a start 0.28 to 0.48 chip early and after a phase step before lock.
 A later RTL change needs a reason of the same kind: a report, a review finding or a failing test.
 
 Closed: the specification, interface and review table (`doc/`), the reference model and cases (`model/`, `tests/cases/`), the schedule generator with its proof, the whole RTL at full size, the self-checking testbench (twelve runs, all passing), the four-state check, constraints for both modes with the crossings listed, the flow from synthesis to GDS with the floorplan, power grid, scan, placement, tree, pre-route, antenna and ECO scripts, the scan shift simulation of every chain, the hand-off views in both modes at every corner on run ah's routed layout, and a full `signoff` run in both modes on that layout (run ah, RTL of commit 6bf8e63), which passes drc, lvs, routing, antenna, rtl, equiv and gatesim.
 
 Open:
 
-- the layout of the present RTL: run ai's ECO rounds, chain stage, `make views`, the full sign-off run and the project's scan shift, clock, withdrawn-macro and four-state checks on it have not run to their end; until they have, the table's figures are those of run ah, whose code DLL can lock off the received code after a phase step before lock
+- the layout of the present RTL: run aj's route stage, ECO rounds, chain stage, `make views`, the full sign-off run and the project's scan shift, clock, withdrawn-macro and four-state checks on its routed layout have not run to their end; until they have, the table's figures are those of run ah
 - setup at the slow corner in functional mode (-0.056 ns on 2 of 39,009 endpoints, 0.109 ns in all, from u_demod.middle_sum[1] to u_demod.symbol_locked), one capacitance pin at 301.4 fF against 300 fF, and register clock slew at the typical corner (186.02 ps on 7 pins) on run ah's routed layout, each listed in `signoff/pending`; a further ECO round from the chain stage, or a route stage whose pre-route repair leaves no rebuffer chain, is next
 - the pre-route hook's setup repair (`flow/pre_detail_route.tcl`) still strings rebuffer chains, which the chain stage cuts after the ECO rounds; taking them out in the hook itself needs a new route stage and has not run
 - `make signoff` from a clean checkout has not run as one command, because it takes more than one session (on this machine run ah's route stage took 95.6 minutes, the ECO rounds 99, the chain stage 19, a full sign-off run one to one and three quarter hours, most of it drc)
@@ -85,9 +86,9 @@ Open:
 Known weaknesses, none of them a failing check:
 
 - the carrier loop does not acquire at the reset gains below an Es/N0 of about 8 dB (noise sigma 250 at amplitude 200), far above where the code works
-- the code DLL's lock time in the air format spreads widely, from 26 to about 110 dumps, mostly because gear 0's full gain turns the data channel's share of its discriminator into steps of several samples a dump; in the scratch harness of [runs/code-dll-taps.rst](runs/code-dll-taps.rst) the median was 37,852 cycles for 54 starts and 58,343 for 72 phase steps, and the bench's `range_step_early` locks at about 112,600, close to the specification's 123,000; the harness drew 126 streams with the code, so misses rarer than about one in a hundred would not have shown, and it ran no noise
-- on the bench's streams the code DLL locks 28,654 to 112,613 cycles after the enable, the slowest being `range_step_early`, whose code steps 11 samples early before lock, against the specification's 123,000; the bench asks lock by edge 123,000 with 16 dumps of the stream after it, and no stream is long enough (about 139,400 samples) for every lock that the specification allows, so a lock later than 16 dumps before a stream's end fails as a stream too short; `range_step_early` leaves 23,427 edges
-- the bench's checks of the DLL use nine streams with the data channel and the code (two in step, one 0.3 chip late, one 0.45 chip early, one 0.23 chip early, and four whose code moves before lock by 9, 15 and 16 samples late and 11 early), two without the code and two of the code alone 100 ppm off its rate; four mutants survive, for which no port or register shows a difference: the schedule's `reading` stuck at 1 in its gap, the core's synchroniser of the reset flag and `u_adc.sample_q` without their reset, and an APP macro's B_MEN stuck at 1 (its idle writes land on words that are written again before they are read)
+- the code DLL misses the specification's lock time of about 66 dumps (68,000 cycles) for a start within half a chip in 23 of the 390 air-format starts of run dll-lock ([runs/code-dll-lock.rst](runs/code-dll-lock.rst)), about one in seventeen, the latest after 90,083 cycles; with the data channel present, gear 0 can hand over a code 4 to 11 samples off, beyond the narrow gears' reach, and gear 3 sends it back; every lock in that run was within 1/25 chip and was kept, and the 116 phase steps locked within 119,806 cycles against 123,000
+- the bench's checks of the DLL use fifteen streams with the data channel and the code (two in step, one 0.3 chip late, seven 0.23 to 0.48 chip early, four whose code moves before lock by 9, 15 and 16 samples late and 11 early, and one that steps 11 samples early at edge 19,187), two without the code and three of the code alone, 100 ppm fast, 100 ppm slow and 60 ppm fast with a move of 6 samples after lock; they lock 27,630 to 79,865 cycles after the enable; four mutants survive, for which no port or register shows a difference: the schedule's `reading` stuck at 1 in its gap, the core's synchroniser of the reset flag and `u_adc.sample_q` without their reset, and an APP macro's B_MEN stuck at 1 (its idle writes land on words that are written again before they are read)
+- the bench holds a start to edge 68,000 as a strict bound, which the specification states as an approximate figure that some data sequences miss, and its five early starts are draws of run dll-lock that lock within it; the step stream `range_step_early_tuned`, the specification's case of an 11-sample step at edge 19,187, passes on the RTL of commit 37266b6 too, since none of 116 draws of such steps failed there
 - the ranging code adds self-interference to the in-phase soft symbols
 - the APP load takes 402 cycles, not the planned 240, so a frame writer stretches it by up to 11 cycles instead of 7
 - the flow constrains `scan_en` at the functional period, so repair spends buffers on the scan-enable tree that shift mode at 40 ns does not need; run ah's tree report reads -4.17 ns on the scan enable of a Q store clock gate (run ag -2.68 ns)
