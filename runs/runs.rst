@@ -698,11 +698,21 @@ A dash marks a figure that the stage does not give.
      - 23 shorts (sign-off's routing check)
      - 3.21 (design area, 68% utilization)
      - full-pass-ai
+   * - aj
+     - 537873b
+     - from an empty build folder through the route stage (143 min, router clean, 6 antenna nets) and the first ECO round (router clean, final report -1.23 ns); its metal-only stage was stopped; not signed off
+     - -1.36 (sign-off, route stage before ECO)
+     - -90.6 (sign-off, 382 endpoints)
+     - -0.054 (sign-off, fast)
+     - 0
+     - 0 (sign-off's routing check)
+     - 3.20 (design area, 68% utilization)
+     - full-pass-aj
 
 Run place-c stopped at the flow's own check after scan stitching, because the clk chains' port lists in both SDCs ended at 18 and 20 after the change to 21 chains.
 The check did what it is for, and commit bdba11a corrected the lists.
 
-The README gives the figures of runs ah and ae, and run ai's state; runs g, m and place-j held that place before.
+The README gives the figures of runs ah and ae, and run aj's state; runs g, m and place-j held that place before.
 Its placement figures, from ``make place`` and ``make check-floorplan``, are those of place-d below except for the region density (75.2% and 76.8%, reported as open), 79,960 cells and a WNS of -0.00 ns.
 The figures of run place-d follow.
 Its figures, from ``make place``, ``make place-timing`` and ``make check-floorplan``:

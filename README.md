@@ -13,7 +13,7 @@ The picture is run ah's routed layout as handed over (the chain stage after its 
 The RTL is frozen at commit 537873b.
 It differs from the RTL of commit 6bf8e63, whose layout (run ah) is the last one finished, in the code DLL alone.
 The code DLL steers its narrow gears on transition taps, which the data channel barely reaches, and it locks within 1/25 chip of the received code after a start anywhere within half a chip or a phase step before lock ([runs/code-dll-taps.rst](runs/code-dll-taps.rst), [runs/code-dll-lock.rst](runs/code-dll-lock.rst)).
-Run aj, the layout of this RTL from an empty build folder, passed its placement (worst setup slack -0.046 ns, floorplan check passed) and global route (no overflow, 11.69 m of wire, equiv 6 of 6 on its netlist), and its route stage, ECO rounds, views and sign-off had not finished when this was written ([runs/full-pass-aj.rst](runs/full-pass-aj.rst)).
+Run aj, the layout of this RTL from an empty build folder ([runs/full-pass-aj.rst](runs/full-pass-aj.rst)), passed placement (worst setup slack -0.046 ns, floorplan check passed) and global route (no overflow, 11.69 m of wire; rtl 7 of 7, equiv 6 of 6 and gatesim 24 of 24 on its netlist). Its route stage took 143 minutes and left setup at -1.36 ns on 382 endpoints, hold at -0.054 ns at the fast corner and 6 antenna nets by sign-off's count, with routing and lvs passing; its first ECO round routed clean with no antenna net and left the flow's final report at -1.23 ns, and the round's metal-only stage was running when the run was stopped to land within the session.
 Until run aj has been through its ECO rounds, views and a full sign-off run, the picture, the table of targets and the rows of `signoff/pending` are those of run ah, whose code DLL can lock off the received code after a phase step before lock and can fail to lock from a start 0.37 chip early or more.
 
 The RTL of commit 6bf8e63, against that of commit ea77af4, from which the routed layouts up to run ae were made, mended four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
@@ -61,7 +61,7 @@ The earlier layouts are listed in [runs/runs.rst](runs/runs.rst) with their comm
 | gate-level simulation | the bench on the synthesized and the final netlist, from random starts and all ones | 24 of 24 on the synthesized and routed netlists | 24 of 24 (run ae) |
 | equivalence with the synthesized netlist and with the RTL | proved | equiv 6 of 6; rtl 7 of 7, with u_bridge.state and u_decoder.read_group_d compared over its random runs (`[[retimed]]`) | equiv 6 of 6, rtl 7 of 7 (run ae, against its own RTL) |
 
-Runs: `ai` is the flow of commit 37266b6 from an empty build folder, recorded in [runs/full-pass-ai.rst](runs/full-pass-ai.rst) and not yet through sign-off; `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, then the two ECO rounds with the scripts of commit 652817a on 12 threads and the chain stage of commit 3beabf7 on 4 threads, then `make views`, `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro and four-state checks on the chain stage's database; `make place-timing` and `make check-floorplan` ran on its placed database ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
+Runs: `aj` is the flow of commit 537873b from an empty build folder, recorded in [runs/full-pass-aj.rst](runs/full-pass-aj.rst) and not yet through sign-off; `ai` is the flow of commit 37266b6, superseded by the RTL of commit 537873b and stopped in its first ECO round ([runs/full-pass-ai.rst](runs/full-pass-ai.rst)); `ah` is the flow of commit 6bf8e63 from an empty build folder, `make grt FLOW_THREADS=6` and `make route FLOW_THREADS=10 ROUTE_THREADS=10`, then the two ECO rounds with the scripts of commit 652817a on 12 threads and the chain stage of commit 3beabf7 on 4 threads, then `make views`, `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift, withdrawn-macro and four-state checks on the chain stage's database; `make place-timing` and `make check-floorplan` ran on its placed database ([runs/full-pass-ah.rst](runs/full-pass-ah.rst)); `bench` is `signoff run signoff/walrus_mdm.toml --only lock,design,bench,coverage,mutants -j 6`, the step of `make ci` on a clean clone of commit c36d0d2; `ae` is the second ECO round and its metal-only stage of commit e2de06e on run ad's routed database, then `signoff run signoff/walrus_mdm.toml -j 10 --record` and the project's clock, scan shift and withdrawn-macro checks ([runs/full-pass-ae.rst](runs/full-pass-ae.rst)); `ag` (RTL of commit f5c1a7f) and `ad`, `aa`, `v`, `x` and `y` (RTL of commit ea77af4) are earlier runs, listed in [runs/runs.rst](runs/runs.rst) with their records.
 
 The cell count is more than twice the plan's.
 Synthesized alone, the decoder came to about 30,700 logic cells against the planned 20,000 (the 88-word Q store and its read selection, the state banks, a 624-flop load buffer), and the demodulator to about 17,800 against 11,000 (mixer multipliers, the Farrow interpolator and the programmable 32-bit loops).
