@@ -76,7 +76,8 @@ Closed: the specification, interface and review table (`doc/`), the reference mo
 
 Open:
 
-- the layout of the present RTL: run aj's route stage, ECO rounds, chain stage, `make views`, the full sign-off run and the project's scan shift, clock, withdrawn-macro and four-state checks on its routed layout have not run to their end; until they have, the table's figures are those of run ah
+- the layout of the present RTL: run aj's ECO rounds, chain stage, `make views`, the full sign-off run and the project's scan shift, clock, withdrawn-macro and four-state checks on its routed layout have not run to their end; until they have, the table's figures are those of run ah
+- the code DLL misses the specification's lock time of about 66 dumps (68,000 cycles) for a start within half a chip in 23 of the 390 air-format starts of run dll-lock ([runs/code-dll-lock.rst](runs/code-dll-lock.rst)), about one in seventeen, the latest after 90,083 cycles; with the data channel present, gear 0 can hand over a code 4 to 11 samples off, beyond the narrow gears' reach, and gear 3 sends it back; every lock in that run was within 1/25 chip and was kept, and the 116 phase steps locked within 119,806 cycles against 123,000
 - setup at the slow corner in functional mode (-0.056 ns on 2 of 39,009 endpoints, 0.109 ns in all, from u_demod.middle_sum[1] to u_demod.symbol_locked), one capacitance pin at 301.4 fF against 300 fF, and register clock slew at the typical corner (186.02 ps on 7 pins) on run ah's routed layout, each listed in `signoff/pending`; a further ECO round from the chain stage, or a route stage whose pre-route repair leaves no rebuffer chain, is next
 - the pre-route hook's setup repair (`flow/pre_detail_route.tcl`) still strings rebuffer chains, which the chain stage cuts after the ECO rounds; taking them out in the hook itself needs a new route stage and has not run
 - `make signoff` from a clean checkout has not run as one command, because it takes more than one session (on this machine run ah's route stage took 95.6 minutes, the ECO rounds 99, the chain stage 19, a full sign-off run one to one and three quarter hours, most of it drc)
@@ -86,7 +87,6 @@ Open:
 Known weaknesses, none of them a failing check:
 
 - the carrier loop does not acquire at the reset gains below an Es/N0 of about 8 dB (noise sigma 250 at amplitude 200), far above where the code works
-- the code DLL misses the specification's lock time of about 66 dumps (68,000 cycles) for a start within half a chip in 23 of the 390 air-format starts of run dll-lock ([runs/code-dll-lock.rst](runs/code-dll-lock.rst)), about one in seventeen, the latest after 90,083 cycles; with the data channel present, gear 0 can hand over a code 4 to 11 samples off, beyond the narrow gears' reach, and gear 3 sends it back; every lock in that run was within 1/25 chip and was kept, and the 116 phase steps locked within 119,806 cycles against 123,000
 - the bench's checks of the DLL use fifteen streams with the data channel and the code (two in step, one 0.3 chip late, seven 0.23 to 0.48 chip early, four whose code moves before lock by 9, 15 and 16 samples late and 11 early, and one that steps 11 samples early at edge 19,187), two without the code and three of the code alone, 100 ppm fast, 100 ppm slow and 60 ppm fast with a move of 6 samples after lock; they lock 27,630 to 79,865 cycles after the enable; four mutants survive, for which no port or register shows a difference: the schedule's `reading` stuck at 1 in its gap, the core's synchroniser of the reset flag and `u_adc.sample_q` without their reset, and an APP macro's B_MEN stuck at 1 (its idle writes land on words that are written again before they are read)
 - the bench holds a start to edge 68,000 as a strict bound, which the specification states as an approximate figure that some data sequences miss, and its five early starts are draws of run dll-lock that lock within it; the step stream `range_step_early_tuned`, the specification's case of an 11-sample step at edge 19,187, passes on the RTL of commit 37266b6 too, since none of 116 draws of such steps failed there
 - the ranging code adds self-interference to the in-phase soft symbols
