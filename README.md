@@ -13,7 +13,7 @@ The picture is run ah's routed layout as handed over (the chain stage after its 
 The RTL is frozen at commit 537873b.
 It differs from the RTL of commit 6bf8e63, whose layout (run ah) is the last one finished, in the code DLL alone.
 The code DLL steers its narrow gears on transition taps, which the data channel barely reaches, and it locks within 1/25 chip of the received code after a start anywhere within half a chip or a phase step before lock ([runs/code-dll-taps.rst](runs/code-dll-taps.rst), [runs/code-dll-lock.rst](runs/code-dll-lock.rst)).
-Run aj, the layout of this RTL from an empty build folder ([runs/full-pass-aj.rst](runs/full-pass-aj.rst)), passed placement (worst setup slack -0.046 ns, floorplan check passed) and global route (no overflow, 11.69 m of wire; rtl 7 of 7, equiv 6 of 6 and gatesim 24 of 24 on its netlist). Its route stage took 143 minutes and left setup at -1.36 ns on 382 endpoints, hold at -0.054 ns at the fast corner and 6 antenna nets by sign-off's count, with routing and lvs passing; its first ECO round routed clean with no antenna net and left the flow's final report at -1.23 ns, and the round's metal-only stage was running when the run was stopped to land within the session.
+Run aj, the layout of this RTL from an empty build folder ([runs/full-pass-aj.rst](runs/full-pass-aj.rst)), passed placement (worst setup slack -0.046 ns, floorplan check passed) and global route (no overflow, 11.69 m of wire; rtl 7 of 7, equiv 6 of 6 and gatesim 24 of 24 on its netlist). Its route stage took 143 minutes and left setup at -1.36 ns on 382 endpoints, hold at -0.054 ns at the fast corner and 6 antenna nets by sign-off's count, with drc, lvs, routing and macros passing; its first ECO round routed clean with no antenna net and left the flow's final report at -1.23 ns, and the round's metal-only stage was running when the run was stopped to land within the session.
 Until run aj has been through its ECO rounds, views and a full sign-off run, the picture, the table of targets and the rows of `signoff/pending` are those of run ah, whose code DLL can lock off the received code after a phase step before lock and can fail to lock from a start 0.37 chip early or more.
 
 The RTL of commit 6bf8e63, against that of commit ea77af4, from which the routed layouts up to run ae were made, mended four faults, each shown by a bench phase that fails on the older RTL: a test-input LLR of -32 stopped the simulation on an assertion of the APP load (run `clipped`), clearing CTRL.test_input while the frame sync was in lock misaligned every later frame (run `stream`), the code DLL wandered by up to 0.3 chip, lost lock and declared lock without a code with the data channel present, and it declared lock up to 0.3 chip off for a received code that did not start exactly in step, or never locked at 0.45 chip early (run `turnaround`, streams `range_late`, `range_early` and `range_moved`).
